@@ -1,0 +1,50 @@
+# =============================================================================
+# sae_top.toml
+# Sign-off configuration of the engine's top level
+# =============================================================================
+include = "signoff/sae_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/sae_top/1_synth.v"
+odb   = "build/sae_top/6_final.odb"
+gds   = "build/sae_top/6_final.gds"
+
+# SRAM with the project's model and the run-time view without power groups
+[[macro]]
+name  = "fakeregfile_128x64"
+lib   = "build/views/fakeregfile_128x64.lib"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# hardened slice, from its own run
+[[macro]]
+name = "sae_slice"
+lef  = "build/sae_slice/views/sae_slice.lef"
+gds  = "build/sae_slice/6_final.gds"
+lib  = { slow = "build/sae_slice/views/sae_slice_slow.lib", typical = "build/sae_slice/views/sae_slice_typical.lib", fast = "build/sae_slice/views/sae_slice_fast.lib" }
+
+# modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/sae_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sae_top.sdc"]
+vars = { MODE = "shift" }
+
+# scan is inserted by the flow after synthesis
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are substituted and chains stitched after placement"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each through a two-register synchronizer on core_clk"
