@@ -1,0 +1,200 @@
+===================================================
+Sparse-Gradient Scatter-Add Engine: Design Review
+===================================================
+
+1 Findings
+==========
+
+The architecture plan was reviewed against the requirements before any design
+work. Concrete cases were worked through it step by step, and its area, pin,
+timing, clock and power budgets were recomputed. Only faults shown with a
+failing case were reported, and the plan was then fixed. The findings are
+listed in the following table. Bench runs are runs of ``tb/sae_tb.sv`` selected
+by ``+test``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Rows in rotation with hits and misses alternating make two slices evict
+       in phase. A two-beat eviction buffer accepts a victim read only when
+       empty, so a miss row takes 20 cycles and the engine runs at 5.0 cycles
+       a row (4.63 in blocks of four).
+     - high
+     - Eviction buffer of four beats, with a victim read launched only
+       against free space that counts reads in flight.
+     - ``+test=workload`` (``cycles_per_row`` 4.0 in both hit patterns),
+       ``+test=evict_storm``
+   * - R2
+     - With a one-row queue behind the in-order router, rows A and B to slice
+       0 followed by C to slice 1 lose 3 cycles. Indices in pairs run at 5.5
+       cycles a row, and a random spread at 6.8 with half hitting.
+     - high
+     - Input queue of two rows (8 beats) with credits. The workload is
+       defined in rotation with a written hit pattern and a phase of pairs,
+       and a random-spread run reports its own figure.
+     - ``+test=workload``, ``+test=random_spread``
+       (``cycles_per_row_random``)
+   * - R3
+     - After traffic ends every slice root gate closes. A drain start then
+       sends ``drain_req`` that no slice register clocks, so ``drain_done``
+       never comes and ``in_ready`` stays 0. The gate also closes before a
+       slice sees the end of its reset.
+     - high
+     - The gate is also open from drain start until ``drain_done`` is
+       captured, during any reset and four cycles after it, and for every
+       command into a slice.
+     - ``+test=gate_idle``, ``+test=drain``, ``+test=resets``
+   * - R4
+     - A drain start after beats 0 and 1 of a missing row drops ``in_ready``
+       in mid-row. The victim's writeback row never completes and the drain
+       never ends, or the slot drains without beats 2 and 3. Rows still in
+       the ingress and router registers could be staged after their slice
+       has drained.
+     - high
+     - The drain takes effect at a row boundary, and ``drain_req`` leaves only
+       when the ingress stage, router and boundary registers are empty.
+     - ``+test=drain``
+   * - R5
+     - Both resets held 16 cycles with the divider toggle held at 0 close the
+       AXI clock gate, so ``axi_clk`` has no edge in reset and the AXI
+       outputs stay X.
+     - medium
+     - The toggle is held at 1 during a joint reset, and the AXI domain's
+       reset is released at least two core cycles after the divider restarts.
+     - four-state reset simulation (``make signoff``), ``+test=resets``
+   * - R6
+     - Counters on ``axi_clk`` miss row events in one divider phase, a
+       one-cycle framing error can be missed, a two-cycle write strobe acts
+       twice, and a write during a core reset is answered and lost. Four
+       slices can report hits in one cycle.
+     - medium
+     - Counters, sticky flags and control registers are on ``core_clk`` and
+       add 0 to 4 events a cycle. The slave reads them as levels, turns each
+       write into one core strobe and accepts nothing during the core reset.
+     - ``+test=registers``, ``+test=workload``, ``+test=resets``
+   * - R7
+     - With the ECO 2 threshold at 16, a row paused after beat 1 allocates a
+       writeback row for its victim, the free count falls to 15 and
+       ``in_ready`` drops in mid-row. The victim's row never completes.
+     - medium
+     - The threshold acts only at a row boundary, and the specification
+       states that 17 to 31 stop the ingress.
+     - ECO 2 revision bench, thresholds 0, 1, 16 and 17 with a row paused in
+       mid-row
+   * - R8
+     - A registered valid and ready across the slice boundary makes a loop of
+       3 to 4 cycles per eviction beat, while a slice with only misses needs a
+       beat every 2 cycles. The engine falls to one row in 6 to 8 cycles. A
+       FIFO per stream would add about 3,400 registers.
+     - high
+     - The top pulls evictions by grant against a published beat count at a
+       fixed latency, and the ingress uses credits.
+     - ``+test=workload``, ``+test=evict_storm``
+   * - R9
+     - The SRAM's typical view gives 1.345 pJ per clock edge, about 4.8 mW an
+       SRAM with free-running clocks, and sign-off adds 2.5 mW on top. The 36
+       SRAMs count 160 to 250 mW against the 90 mW of the IR split, and the
+       top's drop reaches 2.1 to 4.4% against its 2.0%.
+     - high
+     - SRAM clocks gated by pending accesses, a run-time copy of the view
+       without its placeholder power groups so that each SRAM counts 2.5 mW,
+       and bumps fed as pad areas.
+     - sign-off power and IR checks at both levels, IR-split check
+       (``make signoff``)
+   * - R10
+     - With per-slice router stages at the centre, a cut just east of the
+       router carries about 1,140 wires against about 1,100 tracks in a 50 um
+       spine, and the writeback SRAMs block M4 over 33.6 um of it.
+     - medium
+     - One ingress bus along the spine with each slice's output stage at its
+       pins, a spine of about 64 um, and the writeback SRAMs in the eastern
+       third.
+     - the top's global route stage, with no overflow and its congestion map
+   * - R11
+     - The top's ingress, router and capture stages run free at idle, about
+       3,100 registers and 3.4 mW at the slow corner, and SLVT leakage adds
+       about 1.9 mW. Idle comes to about 5.7 mW against 15% of about 34 mW.
+     - medium
+     - Every data bank is gated on its valid bits, SLVT is kept out of logic
+       that runs at idle, and both figures are measured at the slow corner.
+     - idle-power check on the final netlist (``make signoff``)
+   * - B1
+     - The SRAMs' 50 ps hold time needs about 5 buffers on each of about 544
+       SRAM input nets, about 2,700 cells a slice, which the size table left
+       out.
+     - low
+     - Added to the size table.
+     - sign-off hold timing at the fast corner, slice
+   * - B2
+     - ECO 1 changes about 24 cells in each of 8 lanes, about 200 a slice,
+       which the plan had not counted against the 1% ceiling of about 300.
+     - low
+     - None needed. The count is within the ceiling and stated in the
+       specification.
+     - ECO 1 sign-off, frozen-instance limit
+
+2 Cases Found Later
+===================
+
+A later reading of the plan found four further cases, listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - An AXI4-Lite master clocked by ``clk`` cannot know the divider phase.
+       It sees a ready for two core cycles and cannot tell at which edge the
+       handshake took place.
+     - high
+     - Output ``axil_phase``, 1 in core cycles that end with an ``axi_clk``
+       edge. The master acts only at those edges.
+     - ``+test=registers``
+   * - L2
+     - The slice root gate can close on an accepted beat before ``busy``
+       rises, because ``busy`` reaches the top two cycles after the command.
+     - high
+     - The gate is held open four cycles after each command, and ``busy``
+       covers pending work, input capture registers and pulse outputs.
+     - ``+test=gate_idle``
+   * - L3
+     - A core reset in mid-row leaves the sender at a later beat while the
+       block restarts at beat 0, so every later row is misaligned.
+     - medium
+     - The specification settles it. The sender abandons a cut row and
+       restarts at beat 0.
+     - ``+test=resets``
+   * - L4
+     - Write data accepted while the core is in reset is answered and lost.
+     - medium
+     - The slave accepts AW and W only together and never during the core
+       reset.
+     - ``+test=resets``
+
+3 Checked and Found Sound
+=========================
+
+The review also worked through the following and found no fault: the data
+layouts from ingress beat to staging word, eviction beat, writeback word and
+drain beat, the reread at R+8 after the write at R+6 for back-to-back rows of
+one index and for stalled miss rows, the LRU choice against a row in flight,
+the lookup path (about 280 ps of slack at the slow corner, including about
+170 ps of fan-out to the eight SRAMs), the port budgets, the half-period slice
+boundaries and the longest wires (each with more than 300 ps to spare), the
+pin counts of every edge, the slice area (44.6% of 143 x 102 um) and the scan
+shift time (chains of about 740 flops in 7.4 us). These are exercised by
+``+test=same_index``, ``+test=numerics``, ``+test=random +seed=1`` and
+``+test=random +seed=2``, and by sign-off timing.

@@ -1,0 +1,412 @@
+==============================================
+Sparse-Gradient Scatter-Add Engine: Interface
+==============================================
+
+1 Ports
+=======
+
+``sae_top`` has one clock input, two asynchronous reset inputs, an ingress
+stream of gradient rows, a drain stream of FP32 rows to the DMA, an AXI4-Lite
+register slave and 40 scan chains. The ports are listed in the following
+table. Directions are seen from the block. All ports except the resets and
+scan are synchronous to ``clk``, and the AXI4-Lite channels are sampled and
+driven on ``axi_clk`` edges, which ``axil_phase`` marks (section 4.3).
+
+=================  ====  =====  ====  ==============================================
+Port               Dir   Width  Side  Description
+=================  ====  =====  ====  ==============================================
+``clk``            in    1      S     core clock, 900 MHz, scan clock in shift
+``rst_n``          in    1      S     core reset, asynchronous, active low
+``axil_rst_n``     in    1      N     AXI4-Lite reset, asynchronous, active low
+``scan_en``        in    1      S     scan shift enable, 0 in functional use
+``scan_in``        in    40     S     scan chain inputs
+``scan_out``       out   40     S     scan chain outputs
+``in_valid``       in    1      W     ingress beat valid
+``in_ready``       out   1      W     ingress beat accepted, register output
+``in_last``        in    1      W     1 on beat 3 of a row
+``in_index``       in    24     W     row index, sampled on beat 0
+``in_data``        in    256    W     16 BF16 elements
+``out_valid``      out   1      E     drain beat valid, register output
+``out_ready``      in    1      E     drain beat accepted
+``out_last``       out   1      E     1 on beat 7 of a row
+``out_index``      out   24     E     row index, constant over the row
+``out_data``       out   256    E     8 FP32 elements
+``axil_awvalid``   in    1      N     write address valid
+``axil_awready``   out   1      N     write address ready
+``axil_awaddr``    in    12     N     write byte address
+``axil_wvalid``    in    1      N     write data valid
+``axil_wready``    out   1      N     write data ready
+``axil_wdata``     in    32     N     write data
+``axil_wstrb``     in    4      N     write byte strobes
+``axil_bvalid``    out   1      N     write response valid
+``axil_bready``    in    1      N     write response ready
+``axil_bresp``     out   2      N     write response, always OKAY (00)
+``axil_arvalid``   in    1      N     read address valid
+``axil_arready``   out   1      N     read address ready
+``axil_araddr``    in    12     N     read byte address
+``axil_rvalid``    out   1      N     read data valid
+``axil_rready``    in    1      N     read data ready
+``axil_rdata``     out   32     N     read data
+``axil_rresp``     out   2      N     read response, always OKAY (00)
+``axil_phase``     out   1      N     1 in core cycles that end with an
+                                      ``axi_clk`` edge
+=================  ====  =====  ====  ==============================================
+
+There are no ``AWPROT`` or ``ARPROT`` ports.
+
+2 Ingress Stream
+================
+
+2.1 Transfer rules
+------------------
+
+A beat is taken at a rising edge of ``clk`` at which ``in_valid`` and
+``in_ready`` are both 1. ``in_ready`` is a register output and does not depend
+on ``in_valid``. Once ``in_valid`` is 1, the sender must hold it and the beat's
+values until the beat is taken. A row is four beats. ``in_index`` is sampled
+on beat 0 and ignored on beats 1 to 3. The beat layout is given in the
+following table, where element ``j`` of a beat is in ``in_data[16j+15:16j]``
+(``j`` = 0 to 15).
+
+====  ===============  ===========
+Beat  Elements         ``in_last``
+====  ===============  ===========
+0     0 to 15          0
+1     16 to 31         0
+2     32 to 47         0
+3     48 to 63         1
+====  ===============  ===========
+
+``in_ready`` can fall between any two beats when the router has no credit
+for the slice of the current row. For a batch-end drain, and in the ECO 2 revision
+for the writeback threshold, it falls only at a row boundary. A sender that
+has started a row must complete it, because a drain waits for the row's last
+beat.
+
+2.2 Framing
+-----------
+
+A beat counter in the block owns framing, and every row is taken as four
+beats. ``in_last`` must be 1 on beat 3 and 0 on beats 0 to 2. A mismatch on
+any beat sets the sticky flag ``ERROR.FRAMING`` and does not change the
+framing. ``ROWS_IN`` counts each accepted beat 3.
+
+3 Drain Stream
+==============
+
+A beat is taken at a rising edge of ``clk`` at which ``out_valid`` and
+``out_ready`` are both 1. ``out_valid`` is a register output and does not
+depend on ``out_ready``. While ``out_valid`` is 1 and ``out_ready`` is 0,
+``out_data``, ``out_index`` and ``out_last`` hold their values. A row is eight
+beats, and the beats of one row are sent before any beat of the next.
+``out_valid`` can be 0 between two beats of a row. ``out_index`` is the full
+24-bit index and is constant over the row. The beat layout is given in the
+following table, where element ``j`` of a beat is in ``out_data[32j+31:32j]``
+(``j`` = 0 to 7).
+
+====  ==============  ============
+Beat  Elements        ``out_last``
+====  ==============  ============
+0     0 to 7          0
+1     8 to 15         0
+2     16 to 23        0
+3     24 to 31        0
+4     32 to 39        0
+5     40 to 47        0
+6     48 to 55        0
+7     56 to 63        1
+====  ==============  ============
+
+A row leaves the drain stream each time its index is evicted or drained, so an
+index can appear more than once in a batch. Rows of one index leave in the
+order of their eviction. The order between rows of different indices is free.
+``ROWS_OUT`` counts each beat 7 taken.
+
+4 AXI4-Lite Slave
+=================
+
+4.1 Writes
+----------
+
+The slave accepts a write only when ``axil_awvalid`` and ``axil_wvalid`` are
+both 1, no write response is pending, and neither reset is asserted. It then
+raises ``axil_awready`` and ``axil_wready`` together for one ``axi_clk`` cycle,
+so the address and data are always taken at the same edge. The master must
+not wait for either ready before raising the other valid. Each accepted write
+gives one ``axil_bvalid`` response with ``axil_bresp`` = OKAY, also for an
+unmapped address, and turns into exactly one write strobe on ``core_clk``.
+Only byte lanes whose ``axil_wstrb`` bit is 1 are written.
+
+4.2 Reads
+---------
+
+The slave raises ``axil_arready`` when no read data is pending and neither
+reset is asserted, so one read is outstanding at a time. The registers are read
+as levels on ``core_clk`` state, and ``axil_rdata`` is registered on
+``axi_clk``. ``axil_rresp`` is OKAY, also for an unmapped address. Address bits
+1:0 are ignored on both channels.
+
+4.3 Phase output
+----------------
+
+``axi_clk`` is generated inside the block, so a master clocked by ``clk``
+cannot see its phase. ``axil_phase`` is a ``core_clk`` register that is 1 in
+every core cycle that ends with an ``axi_clk`` rising edge. The master must
+sample the slave's outputs and update its own only at core edges that end a
+cycle with ``axil_phase`` at 1, and hold its outputs at all other edges. The
+following table shows the relation in normal running.
+
+=========================  ===  ===  ===  ===  ===  ===
+Core cycle                 k    k+1  k+2  k+3  k+4  k+5
+=========================  ===  ===  ===  ===  ===  ===
+``axil_phase``             1    0    1    0    1    0
+``axi_clk`` edge at end    yes  no   yes  no   yes  no
+=========================  ===  ===  ===  ===  ===  ===
+
+During a joint reset ``axil_phase`` is 1 in every cycle and ``axi_clk`` rises
+at every core edge. During a reset of one domain alone it keeps alternating.
+
+5 Registers
+===========
+
+The register map is given in the following table. Addresses are byte offsets
+of 32-bit words. Any other address reads 0, ignores writes and responds OKAY.
+
+==========  ================  ======  ======================================
+Offset      Name              Access  Content
+==========  ================  ======  ======================================
+``0x000``   ``CTRL``          W       commands, reads 0
+``0x004``   ``STATUS``        R       drain state and free writeback rows
+``0x008``   ``ERROR``         R/W1C   sticky error flags
+``0x00C``   ``WB_THRESHOLD``  R/W     ECO 2 field, reads 0 in the base design
+``0x010``   ``ROWS_IN``       R       rows accepted at the ingress
+``0x014``   ``HITS``          R       rows that hit in a slice
+``0x018``   ``MISSES``        R       rows that missed in a slice
+``0x01C``   ``ROWS_OUT``      R       rows sent on the drain stream
+==========  ================  ======  ======================================
+
+The fields are given in the following table. Bits not listed read 0 and ignore
+writes. All state is on ``core_clk`` and takes its reset value with the core
+reset.
+
+================  =====  ================  =====  =============================
+Register          Bits   Field             Reset  Function
+================  =====  ================  =====  =============================
+``CTRL``          0      ``DRAIN_START``   0      write 1 to start a batch-end
+                                                  drain
+``CTRL``          1      ``COUNT_CLEAR``   0      write 1 to zero the four
+                                                  counters
+``STATUS``        0      ``DRAIN_BUSY``    0      1 while a drain is pending or
+                                                  running
+``STATUS``        12:8   ``WB_FREE_ROWS``  16     free writeback rows, 0 to 16
+``ERROR``         0      ``FRAMING``       0      set by an ``in_last``
+                                                  mismatch, write 1 to clear
+``WB_THRESHOLD``  4:0    ``THRESHOLD``     0      ECO 2 only (specification,
+                                                  section 15)
+``ROWS_IN``       31:0   count             0      accepted beat 3
+``HITS``          31:0   count             0      slice lookup that hit
+``MISSES``        31:0   count             0      slice lookup that missed
+``ROWS_OUT``      31:0   count             0      drain beat 7 taken
+================  =====  ================  =====  =============================
+
+The counters are 32 bits wide and wrap. Each adds 0 to 4 events a cycle,
+because the four slices can report in one cycle. When the engine is idle,
+``HITS`` plus ``MISSES`` equals ``ROWS_IN``. A read returns all 32 bits from
+one core cycle.
+
+6 Resets at the Ports
+=====================
+
+The port states during each reset are given in the following table. A reset
+takes effect after the two-stage synchronizer. The AXI slave leaves its reset
+two core cycles later than the synchronizer. The minimum length of each reset is 16 core
+cycles (specification, section 8).
+
+====================================================  ==========  ==========  ====
+Ports                                                 Core reset  AXI reset   Both
+====================================================  ==========  ==========  ====
+``in_ready``                                          0           normal      0
+``out_valid``                                         0           normal      0
+``axil_awready``, ``axil_wready``, ``axil_arready``   0           0           0
+``axil_bvalid``, ``axil_rvalid``                      normal      0           0
+``axil_rdata``, ``axil_bresp``, ``axil_rresp``        normal      0           0
+``axil_phase``                                        alternates  alternates  1
+====================================================  ==========  ==========  ====
+
+After a release, a master may present a transfer from the first cycle after
+the pin rises, and the transfer is taken once the ready rises. A core reset
+clears all staged sums and the rows in the writeback buffer, so a batch must be
+drained before it.
+
+7 Ordering and Collisions
+=========================
+
+The outcome of each case where requests meet on one address or resource is
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two rows of one index in flight
+     - Both reach the same slice in acceptance order. The second adds into
+       the sum of the first, and the additions take place in acceptance order.
+   * - A hit on a row still in the adders
+     - The reread of each word comes at least two cycles after its write, so
+       the result equals the sequential sum. No bypass exists.
+   * - Eviction of an index and a new row of it
+     - The lookups are in acceptance order. A row that arrives after the
+       eviction misses and starts a new sum from -0.0. The index leaves the
+       drain stream once for each eviction, in eviction order, and the DMA
+       adds both rows. A slice holds at most one staged copy of an index.
+   * - A miss in a set while another row of that set is in the pipeline
+     - The row in the pipeline is the most recently used of its set and is
+       never the victim.
+   * - Evictions from several slices
+     - One beat is granted a cycle, round robin. Rows of different slices
+       leave in an order that is free. Rows of one slice leave in eviction
+       order.
+   * - No free writeback row
+     - Beat 0 of the next victim is not granted. The slice's eviction buffer
+       fills, its pipeline stalls, its credits run out, and ``in_ready``
+       falls. No data is lost and the order is kept.
+   * - ``out_ready`` held at 0
+     - The writeback buffer fills, and the stall spreads to the ingress as
+       above. Transfer resumes when ``out_ready`` rises.
+   * - ``DRAIN_START`` in mid-row
+     - The row is completed and is part of the drain. ``in_ready`` falls at
+       the row boundary.
+   * - ``DRAIN_START`` against traffic
+     - Every row accepted before ``in_ready`` fell is drained before
+       ``DRAIN_BUSY`` clears. Victims already evicted and drained rows leave
+       in completion order.
+   * - ``DRAIN_START`` while a drain is pending or running
+     - No effect. No second drain is queued.
+   * - ``DRAIN_START`` with nothing staged
+     - The drain completes once the writeback buffer is empty.
+   * - ``COUNT_CLEAR`` in a cycle with events
+     - The counter becomes the number of events of that cycle.
+   * - ``CTRL`` write with both bits set
+     - Both commands take effect.
+   * - ``ERROR`` write of 1 in a cycle with a new framing error
+     - The set wins and ``FRAMING`` stays 1.
+   * - A read and a write accepted in the same ``axi_clk`` cycle
+     - The order is free. The read returns the value before or after the
+       write.
+   * - A read accepted after the B handshake of a write
+     - The read returns the value after the write.
+   * - A register read while a counter counts
+     - The read returns the value of one core cycle.
+   * - A write or read offered during the core reset
+     - It is not accepted until the core reset ends.
+   * - A write accepted before the core reset whose strobe falls in the reset
+     - It has no effect, because the registers take their reset. Its
+       response is still given.
+   * - A write accepted before the AXI reset
+     - It takes effect once. Its response may be lost, so the master must be
+       reset together with the slave.
+   * - Core and AXI resets released in either order or together
+     - Each domain leaves reset on its own. An AXI transfer is accepted only
+       when both are out of reset.
+   * - A row cut by the core reset at the ingress
+     - The row is abandoned, not staged and not counted. The sender must
+       restart it at beat 0 after the reset.
+   * - A row cut by the core reset on the drain stream
+     - ``out_valid`` falls and the rest of the row is not sent. The DMA
+       discards a row that ends without ``out_last``.
+
+8 Slice Boundary Protocol
+=========================
+
+8.1 Signals
+-----------
+
+Every signal between the top and a slice is launched by a register and
+captured by a register on each side, so no ready signal crosses the boundary.
+Cycle k is the time between core edges k and k+1. The slice ports are listed in
+the following table, with directions seen from the slice.
+
+==================  ====  =====  ============================================
+Port                Dir   Width  Description
+==================  ====  =====  ============================================
+``clk``             in    1      gated core clock from the slice root gate
+``rst_n``           in    1      synchronous reset, active low
+``in_valid``        in    1      one cycle per ingress beat
+``in_last``         in    1      1 on beat 3
+``in_index``        in    22     ``index[23:2]``, the same on every beat
+``in_data``         in    256    ingress beat as at the top port
+``in_credit``       out   1      pulse for each beat taken from the queue
+``ev_count``        out   4      eviction beats written to the buffer, mod 16
+``ev_grant``        in    1      pulse for each granted eviction beat
+``ev_valid``        out   1      eviction beat valid
+``ev_last``         out   1      1 on eviction beat 7 of a victim
+``ev_index``        out   22     victim's ``index[23:2]``
+``ev_data``         out   256    eviction beat ``k``, elements ``8k`` to
+                                 ``8k+7``
+``drain_req``       in    1      pulse to start the slice drain
+``drain_done``      out   1      pulse when the slice drain is finished
+``busy``            out   1      level, the slice has work
+``hit_event``       out   1      pulse on a lookup that hits
+``miss_event``      out   1      pulse on a lookup that misses
+``scan_en``         in    1      scan shift enable
+``scan_in``         in    8      scan chain inputs
+``scan_out``        out   8      scan chain outputs
+==================  ====  =====  ============================================
+
+8.2 Ingress credits
+-------------------
+
+The top keeps a credit counter per slice, reset to 8, the number of queue
+entries. A beat is sent to a slice only while its counter is above 0, which
+decrements it, and each captured ``in_credit`` pulse adds one. A send and a
+captured credit in one cycle leave the counter unchanged. The slice captures
+each beat in an input register, which needs no credit, and moves it into the
+queue. It pulses ``in_credit`` for each beat that leaves the queue.
+
+8.3 Eviction grants
+-------------------
+
+``ev_count`` is a wrapping count of the eviction beats written into the
+slice's buffer since reset. The top keeps a wrapping count of the grants it has
+sent to that slice, and the beats available are the difference modulo 16,
+which is 0 to 4. Because the top's copy of ``ev_count`` lags, the figure can
+be low but never high. The top grants at most one beat a cycle over all
+slices, and only to a slice with beats available. A slice must accept grants
+in consecutive cycles. A granted beat follows a fixed latency, as the
+following table shows.
+
+=========  ===================================================
+Cycle      Register holding the grant or the beat
+=========  ===================================================
+k          top grant register (``ev_grant`` = 1)
+k+1        slice grant capture register
+k+2        slice ``ev_*`` output registers (``ev_valid`` = 1)
+k+3        top capture register, written to writeback
+           address ``{row, beat}``
+=========  ===================================================
+
+The eight beats of a victim leave in order 0 to 7, and victims leave in
+eviction order.
+
+8.4 Drain and events
+--------------------
+
+``drain_req`` is a one-cycle pulse sent to every slice together.
+``drain_done`` is a one-cycle pulse when the slice drain is finished
+(specification, section 3.4). ``hit_event`` or ``miss_event`` pulses once for
+each row, at the lookup of its beat 0.
+
+8.5 Busy and the root gate
+--------------------------
+
+``busy`` is a register computed from the slice's next state. It is 1 in cycle
+k when the slice state after edge k holds any pending work, when any input
+capture register holds a command, or when any pulse output (``in_credit``,
+``drain_done``, ``hit_event``, ``miss_event``, ``ev_valid``) is 1. The root
+gate of the slice is enabled by the conditions of the specification, section
+9. Every command opens the gate for the edge that captures it, and a hold of
+four cycles after each command covers the cycles before the top sees
+``busy``, so the slice clock never stops with a command or a pulse
+outstanding.

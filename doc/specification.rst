@@ -1,0 +1,662 @@
+==================================================
+Sparse-Gradient Scatter-Add Engine: Specification
+==================================================
+
+1 Design
+========
+
+The engine accumulates BF16 embedding-row gradients into FP32 partial sums
+and hands evicted or drained rows to the memory-side DMA, which adds them into
+the host table. It is built in ASAP7 at 900 MHz as two hardened levels. The
+top level, ``sae_top``, contains the router, the writeback buffer, the
+batch-end drain, the AXI4-Lite registers, clocking and resets. It instantiates
+four copies of one hardened partition, ``sae_slice``, each holding a tag
+array, a staging store and an accumulator. The slices are the instances
+``u_slice_0`` to ``u_slice_3``, and slice ``s`` serves the rows with
+``index[1:0] = s``.
+
+Rows arrive at the west edge as four 256-bit beats, each row carrying 64 BF16
+elements and a 24-bit index. The router sends each row to its slice. The slice
+looks the row up in its tag array, reads the staged partial sums, adds the row
+and writes the sums back. A miss allocates a way and sends the victim row to
+the writeback buffer, which streams it to the DMA from the east edge as eight
+256-bit beats of FP32 sums. A batch-end drain, started from a register, empties
+every slice and then the writeback buffer.
+
+The main figures of the design are given in the following table.
+
+=============================  ==========================================
+Item                           Value
+=============================  ==========================================
+Core clock                     900 MHz (1.111 ns)
+AXI4-Lite clock                450 MHz, divided from the core clock
+Scan shift clock               100 MHz
+Sustained rate                 one row every 4 core cycles
+Slices                         4, each 8 sets of 4 ways (32 rows)
+Writeback buffer               16 rows
+Accumulator lanes per slice    8 planned (parameter ``LANES``, 4 accepted)
+SRAM macros                    36 ``fakeregfile_128x64``
+Planned size                   about 27,000 cells a slice, 12,000 top
+Process and corner             ASAP7, SS 0.63 V 100 C (hold also at FF)
+=============================  ==========================================
+
+The ports, registers and the outcome of every collision at the ports are
+specified in the interface specification. Chip integration is described in the
+integration notes.
+
+2 Function and Number Format
+============================
+
+2.1 Rows and indices
+--------------------
+
+A row is 64 elements. The 24-bit index selects the slice with ``index[1:0]``,
+the set within the slice with ``index[4:2]`` and the 19-bit tag with
+``index[23:5]``. Inside a slice the index is carried as ``index[23:2]``, so the
+set is its bits 2:0 and the tag its bits 21:3.
+
+2.2 Arithmetic
+--------------
+
+Each BF16 element is widened to FP32 by appending 16 zero bits and is then
+added into the staged sum with IEEE 754 binary32 addition, rounding to nearest
+even. A newly allocated row starts from -0.0 (``0x80000000``), which is the
+additive identity for every value, so the first add returns the incoming
+element after the input rules below. Additions into one index take place in
+the order in which the rows were accepted at the ingress, and the reference
+model follows the same order.
+
+The special cases are resolved as listed in the following table.
+
+============================================  ===================================
+Case                                          Result
+============================================  ===================================
+Subnormal input                               zero of the same sign
+Subnormal result                              zero with the sign of the exact sum
+Either operand NaN                            ``0x7FC00000``
+Infinity plus infinity of opposite sign       ``0x7FC00000``
+Overflow (base design)                        infinity of the sum's sign
+Overflow (ECO 1)                              ``0x7F7FFFFF`` or ``0xFF7FFFFF``
+x + (-x), x finite and nonzero                +0.0
+-0.0 + -0.0                                   -0.0
++0.0 + -0.0                                   +0.0
+============================================  ===================================
+
+An infinite operand that is not cancelled gives infinity in both revisions,
+because ECO 1 changes only the value selected by the overflow flag.
+
+3 Slice
+=======
+
+3.1 Tag array and replacement
+-----------------------------
+
+The tag array is held in flops as 8 sets of 4 ways, each with a valid bit and a
+19-bit tag. A lookup that matches a valid way is a hit. On a miss the lowest
+numbered invalid way is allocated, or, when all four are valid, the least
+recently used way. Every hit and every allocation makes that way the most
+recently used. Every valid row is dirty, so every victim is sent to the
+writeback buffer. Because the way of a row still in the pipeline is the most
+recently used of its set, it is never chosen as a victim.
+
+3.2 Pipeline
+------------
+
+The slice takes one beat every ``16 / LANES`` cycles and processes ``LANES``
+elements a cycle. Cycle ``c`` of a beat handles elements ``c * LANES`` to
+``c * LANES + LANES - 1``. Element ``e`` of a beat is stored in macro
+``e % 8``, in the low half for ``e < 8`` and the high half otherwise.
+
+The pipeline for 8 lanes is given in the following table. Cycle R is the
+core edge at which the staging SRAMs capture the read address.
+
+=========  =============  ==================================================
+Stage      Cycle or edge  Work
+=========  =============  ==================================================
+Queue                     input register and a queue of 8 beats (two rows)
+Lookup     cycle R-1      tag compare, way select and LRU update on beat 0,
+                          read address driven to all eight SRAMs
+Read       edge R         SRAMs capture the read address, read data is
+                          captured in the read register at R+1
+Add        R+1 to R+5     three FP32 adder stages, low halves one cycle
+                          ahead of high halves
+Write      edge R+5, R+6  SRAMs capture the low halves at R+5 and the high
+                          halves at R+6, selected by the write mask
+=========  =============  ==================================================
+
+The beats of one row read different words, and the next row of the same index
+reads a given word no earlier than R+8. The last write of that word is at R+6,
+which leaves two cycles of margin, so no bypass exists. A beat leaves the queue
+in cycle R-1 and its last write lands at R+6, within the 8 cycles that a reread
+allows. With 4 lanes a beat spans four cycles and a reread comes no earlier
+than R+16.
+
+3.3 Eviction buffer and stalls
+------------------------------
+
+On a miss with a valid victim, each beat's read returns the victim's words
+instead of partial sums. The adders start from -0.0, and the words read go to
+an eviction buffer of four beats. One read gives two eviction beats, ``2b``
+from the low halves and ``2b+1`` from the high halves, so a victim row leaves
+as eight beats. A read that returns victim data is launched only when the
+following holds, where the reads in flight are those launched but not yet
+written into the buffer::
+
+    buffer_beats + 2 * victim_reads_in_flight + 2 <= 4
+
+This condition and an empty queue are the only stalls of the slice pipeline.
+Eviction beats leave the buffer when the top grants them (interface
+specification, section 8).
+
+3.4 Slice drain
+---------------
+
+On ``drain_req`` the slice waits until its queue and pipeline are empty. It
+then reads every valid slot in order from slot 0 to slot 31, four victim reads
+a slot, and invalidates the slot. Once its eviction buffer is empty and every
+beat has been granted and sent, it pulses ``drain_done``. A slice with no valid
+slot pulses ``drain_done`` a few cycles after ``drain_req``.
+
+4 Top Level
+===========
+
+The top level contains the units listed in the following table, from west to
+east.
+
+=================  ==========================================================
+Unit               Contents
+=================  ==========================================================
+Ingress stage      port registers with a skid buffer, beat counter, framing
+Router             one ingress bus along the spine, a credit counter and an
+                   output register stage per slice at that slice's pins
+Eviction arbiter   one grant a cycle, round robin, writeback row allocation
+Writeback buffer   16 rows in four SRAMs, index table, free-row count,
+                   completion FIFO
+Drain stage        read sequencer, output registers with a skid buffer
+Registers          AXI4-Lite slave on ``axi_clk``, register file on
+                   ``core_clk``
+Clocking           divider, slice root gates, reset synchronizers
+=================  ==========================================================
+
+4.1 Router
+----------
+
+The router holds a credit counter per slice, reset to 8 (the depth of the
+slice queue). A beat is sent to slice ``s`` only while its counter is above 0,
+which decrements it, and each captured ``in_credit`` pulse adds one. The slice
+is chosen from the index on beat 0 and held for the four beats of the row. The
+ingress bus is in order, so a row waiting for credit holds back the rows
+behind it.
+
+4.2 Eviction arbiter and writeback buffer
+-----------------------------------------
+
+The arbiter gives at most one grant a cycle, round robin over the slices that
+have eviction beats available. Beat 0 of a victim is granted only when a
+writeback row is free, and the row is allocated at that grant. Later beats of
+the victim continue into the same row, so up to four rows are open at a time.
+Beat ``k`` is captured three cycles after its grant and written to writeback
+address ``{row, k}``. When beat 7 has been written, the row enters a completion
+FIFO. The index table holds the full index of each row, ``{ev_index, s}``. The
+free-row count is a 5-bit register (0 to 16).
+
+4.3 Drain stream
+----------------
+
+The drain stage reads the eight beats of the row at the head of the completion
+FIFO and presents them on ``out_*`` through output registers with a skid
+buffer. The row is freed after its beat 7 has been read. Rows therefore leave
+in completion order.
+
+4.4 Batch-end drain
+-------------------
+
+A write of 1 to ``CTRL.DRAIN_START`` sets the drain pending. ``in_ready`` falls
+at the next row boundary (ingress beat counter 0). Once the ingress stage,
+router and boundary registers hold no beat, ``drain_req`` is sent to all four
+slices. The drain is complete when every slice's ``drain_done`` has been
+captured and the writeback buffer and drain output stage are empty.
+``STATUS.DRAIN_BUSY`` then clears and ``in_ready`` may rise again. A drain
+start while a drain is pending or running has no effect.
+
+5 Performance
+=============
+
+The engine sustains one row every 4 cycles when the indices are spread over
+the slices and at least half the rows hit. The sizes that set this rate are
+derived below.
+
+*Slice rate.* With 8 lanes a beat takes 2 cycles and a row 8 cycles. An even
+spread gives each slice one row in 16 cycles, so the slice runs at half its
+capacity. With 4 lanes a row takes 16 cycles, which meets the rate only with an
+even spread.
+
+*Writeback port.* At half the rows missing, a victim of 8 beats arrives every
+8 cycles, which is one writeback write a cycle, the full capacity of the port.
+The eviction streams must therefore not lose cycles to handshakes, which is why
+the top pulls beats by grant at a fixed latency instead of a registered
+ready.
+
+*Eviction buffer.* Two slices can evict in phase. With two beats a victim read
+could be launched only into an empty buffer, and a miss row would take 20
+cycles (5.0 cycles a row for the engine). With four beats and the launch rule
+of section 3.3, a second read overlaps the drain of the first.
+
+*Input queue.* A one-row queue behind the in-order router loses 3 cycles
+whenever two rows for one slice are followed by a row for another. The design
+review's cycle model of the router and slices gave 5.5 cycles a row for indices in pairs with
+one row of queue, and 4.0 with 6 or 8 beats. The queue holds 8 beats.
+
+The sustained rate is measured by the testbench on a workload that sends rows
+to the slices in rotation with exactly half of them hitting, first alternating
+hit and miss, then in blocks of four misses and four hits, then with indices in
+pairs (``index[1:0]`` = 0, 0, 1, 1, 2, 2, 3, 3), with ``out_ready`` held at 1.
+It prints ``FIGURE cycles_per_row``, which is the number of cycles from the
+first to the last accepted beat of the steady window, plus one, divided by the
+rows in the window. The figure must be 4.0. A second run with a uniformly
+random ``index[1:0]`` prints ``FIGURE cycles_per_row_random`` for the record.
+
+6 Memories
+==========
+
+All 36 macros are ``fakeregfile_128x64``, a two-port SRAM of 128 words of 64
+bits (8.36 x 33.6 um, signal pins on one long edge on M4, typical view only).
+A read at a rising ``rclk`` with ``ren_in`` at 1 loads ``rdata_out``, which
+holds otherwise. A write at a rising ``wclk`` with ``wen_in`` at 1 writes the
+bits whose ``wmask_in`` is 1. The macros are used through the wrapper
+``sae_sram_2p_128x64``, which contains only the macro (instance ``u_macro``).
+Simulation uses the project's model of the macro, because the shipped model
+has different ports. A read and a write of one address at the same edge return
+X in the model. The design never does this, because of the reread spacing of
+section 3.2 and the row allocation of section 4.2.
+
+The two stores and their address maps are given in the following table.
+
+====================  ======  ===========================  ========================
+Store                 Macros  Address                      Word of macro m or q
+====================  ======  ===========================  ========================
+Staging, per slice    8       ``{slot[4:0], beat[1:0]}``,  bits 31:0 element
+                              slot = ``{set, way}``        ``16b+m``, bits 63:32
+                                                           element ``16b+8+m``
+Writeback, top        4       ``{row[3:0], beat[2:0]}``    bits ``64q+63:64q`` of
+                                                           drain beat ``k``
+====================  ======  ===========================  ========================
+
+A staged row fills four words in each of the eight staging macros (2,048
+bits). A writeback row fills eight words in each of the four writeback macros,
+so macro ``q`` at beat ``k`` holds elements ``8k+2q`` (low) and ``8k+2q+1``
+(high). The SRAM contents are never reset. A newly allocated row does not use
+its read data, so the contents need no initial value.
+
+Each slice drives its eight ``rclk`` pins through one clock gate and its eight
+``wclk`` pins through another, each enabled by a pending read or write, and
+the writeback buffer does the same. The slice SRAM wrappers are
+``gen_sram[m].u_sram`` and the top ones ``gen_wb_sram[q].u_sram``.
+
+7 Clocks and Modes
+==================
+
+The design has one clock input, ``clk``, and the clocks listed in the
+following table. There are no asynchronous clocks.
+
+=============  =======  ==========================================  ========
+Clock          Mode     Source                                      Period
+=============  =======  ==========================================  ========
+``core_clk``   func     port ``clk``                                1.111 ns
+``axi_clk``    func     output of ``u_clocking/u_axi_gate``,        2.222 ns
+                        edges 1, 2 and 5 of ``core_clk``
+``scan_clk``   shift    port ``clk``                                10 ns
+=============  =======  ==========================================  ========
+
+The divider is the register ``div_toggle`` on ``core_clk``, which drives the
+enable of the clock gate ``u_clocking/u_axi_gate``. It toggles every cycle and
+is held at 1 while both synchronized resets are asserted::
+
+    div_toggle <= (core_rst_sync & axi_rst_sync) ? 1 : ~div_toggle
+
+``axi_clk`` therefore rises at every second rising edge of ``core_clk`` with a
+25% duty cycle, and at every core edge during a joint reset. The generated
+clock is defined on the gate's output pin, never on a register. The output
+``axil_phase`` is a separate register with the same next value as
+``div_toggle``, placed at the north pins, and it is 1 in the core cycles that
+end with an ``axi_clk`` edge.
+
+Two modes are timed. In ``func``, ``scan_en`` is 0 by case analysis. In
+``shift``, ``scan_en`` is 1, every clock gate is open through its SE pin, and
+all flops shift on ``clk`` at 100 MHz. Capture uses the ``func`` timing.
+
+8 Resets
+========
+
+8.1 Structure
+-------------
+
+The core reset ``rst_n`` and the AXI reset ``axil_rst_n`` are asynchronous and
+active low. Each passes a two-register synchronizer (``sae_sync``) clocked by
+``core_clk``. The synchronizer flops have no reset, and the pin drives only the
+D input of the first stage. Every other register has a synchronous reset,
+because the ASAP7 scan flops have no asynchronous reset. The synchronized AXI
+reset is delayed by two more ``core_clk`` registers. The AXI-domain registers
+reset at ``axi_clk`` edges while the synchronized reset or either delayed copy
+is asserted, so they enter reset with the synchronizer and leave it two core
+cycles after it. Each slice receives its
+reset from a top register (``slice_rst_n_q``) at its pins.
+
+All state that the core uses (control, status, counters, sticky flags and the
+ECO 2 field) is held on ``core_clk`` and reset by the core reset. The AXI
+domain holds only the slave's handshake state.
+
+8.2 Minimum length
+------------------
+
+Each reset pin must be held asserted for at least 16 ``core_clk`` cycles, with
+``clk`` running. The length is set by the AXI reset alone, during which the
+divider runs at half rate. The AXI-domain reset begins two core cycles after
+the pin falls and ends four core cycles after it rises, so 16 cycles give the
+AXI registers at least 8 ``axi_clk`` edges in reset. For the core reset, 16
+cycles cover the synchronizer and the ``slice_rst_n_q`` stage with a wide
+margin, and the slice root gates are open during the reset and for four cycles
+after it.
+
+8.3 Behaviour
+-------------
+
+The behaviour of each reset is given in the following table. The states of
+the ports are specified in the interface specification, section 6.
+
+=====================  ====================================================
+Reset                  Effect
+=====================  ====================================================
+Core reset alone       All core state is cleared. Staged sums, rows in the
+                       writeback buffer, a pending drain, the counters and
+                       ``ERROR`` are lost. No port accepts a
+                       transfer. ``axi_clk`` keeps running at half rate and the
+                       AXI slave keeps its state.
+AXI reset alone        The AXI slave returns to idle and its outputs are 0.
+                       The core, its registers and both streams keep running.
+                       No write strobe reaches the core.
+Both resets            ``axi_clk`` runs at the core rate so that the AXI
+                       registers take their reset. The release of either
+                       reset first, or of both in one cycle, is allowed.
+=====================  ====================================================
+
+After a joint reset the AXI-domain reset is released at least two core cycles after
+the divider restarts, so the AXI registers leave reset on a regular
+``axi_clk`` edge. A row that was in mid-transfer at the ingress when the core
+reset was asserted is abandoned, and the sender restarts at beat 0 after the
+reset ends. In the four-state reset simulation, no control output of either
+level may be X after the reset.
+
+9 Clock Gating
+==============
+
+Every clock gate is an instance of ``sae_clock_gate`` around the kit cell
+``ICGx1_ASAP7_75t_R`` (instance ``u_icg``), with its SE pin on ``scan_en``.
+With no traffic the root gate of each slice is closed, so the whole slice
+clock tree stops. The root gate of slice ``s`` is enabled for edge k+1 when any
+of the conditions in the following table holds in cycle k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Condition
+     - Reason
+   * - Core reset asserted
+     - slice registers take the reset
+   * - Four cycles after the core reset ends
+     - the release reaches the slice
+   * - A top command register for slice ``s`` is nonzero (``in_valid``,
+       ``ev_grant``, ``drain_req``)
+     - the command is captured
+   * - Hold counter of slice ``s`` nonzero (loaded with 4 by every command)
+     - covers the cycles before ``busy`` returns to the top
+   * - Captured ``busy`` of slice ``s``
+     - pending work in the slice
+   * - ``drain_wait`` of slice ``s``, from ``drain_req`` until
+       ``drain_done`` is captured
+     - ``drain_done`` is produced
+
+The hold counter is needed because a command captured by the slice at edge
+k+1 raises ``busy`` in cycle k+1, and the top sees it only in cycle k+2. The
+slice's ``busy`` is computed from its next state and covers every pending work
+item and every pulse output (interface specification, section 8.5).
+
+Inside each level, register banks have their own gates enabled by their valid
+bits. These are the slice input queue, lane stages, eviction buffer and SRAM
+clocks, and at the top the ingress skid and pipeline stages, the router
+stages, the writeback tables, the drain registers and the AXI registers. At
+idle only valid and control registers are clocked.
+
+10 Scan
+=======
+
+Each slice has 8 scan chains on its ports ``scan_in[7:0]`` and
+``scan_out[7:0]``, and the top has 8 chains of its own. The top ports connect
+them as listed in the following table.
+
+======================  ========================================
+Top ports               Chains
+======================  ========================================
+``scan_in[7:0]``        the top's chains 0 to 7
+``scan_in[15:8]``       ``u_slice_0`` chains 0 to 7
+``scan_in[23:16]``      ``u_slice_1`` chains 0 to 7
+``scan_in[31:24]``      ``u_slice_2`` chains 0 to 7
+``scan_in[39:32]``      ``u_slice_3`` chains 0 to 7
+``scan_out[n]``         output of the chain on ``scan_in[n]``
+======================  ========================================
+
+In the RTL each slice ties its ``scan_out`` to 0 and the top ties
+``scan_out[7:0]`` to 0. The flow substitutes scan flops and stitches the chains
+after placement. About 6,000 flops a slice at the planned size give chains of
+about 750 flops, which shift in 7.5 us at 100 MHz. The top's 4,800 registers
+give chains of about 600. Flops added by an ECO join existing chains.
+
+11 Floorplan
+============
+
+11.1 Slice
+----------
+
+The slice outline follows from its cell and macro area at 45% utilization,
+counted as standard-cell plus macro area over core area on the design placed
+at RTL freeze before timing repair. At the planned 27,000 cells, with the 22%
+share of registers of the size table (section 14), the cells take::
+
+    5,980 scan flops x 0.365 um2   = 2,180 um2
+    21,020 other cells x 0.1 um2   = 2,100 um2
+    8 macros x 8.36 x 33.6 um      = 2,250 um2
+    core area = (2,180 + 2,100 + 2,250) / 0.45 = 14,500 um2
+
+At 1.4:1 this gives a slice of about 143 x 102 um. The eight SRAMs stand in one
+row along the edge away from the spine, as four pairs with their pin edges
+facing a channel of about 18 um. The row is 4 x (2 x 8.36 + 18) = 139 um wide,
+which fits the 143 um edge. Each channel holds the read and write registers of
+its two lanes, and their adders sit just below. The tag array is placed
+centrally below the lanes, because its read address fans out to all eight SRAMs
+in the lookup cycle. The input queue, eviction buffer and control sit along
+the pin edge.
+
+The slice has 590 signal pins. They sit on the long edge facing the spine, in
+the half nearest the die centre, which is 71.5 um long and gives 1,490 M5
+tracks at 48 nm.
+
+11.2 Top
+--------
+
+The four slices sit in a 2x2 array around a horizontal spine that runs from
+the ingress pins on the west edge to the drain pins on the east edge. The north
+slices are placed R0 and MY and the south slices MX and R180, so every slice's
+pin cluster faces the spine near the die centre. The widest cut of the spine,
+just east of the centre, carries the ingress bus (about 280 wires) and the two
+west eviction streams (about 285 each), about 850 wires. A spine 64 um tall
+has 1,330 M4 tracks at 48 nm and 1,000 M6 tracks at 64 nm, so that cut uses
+36% of them. The die size follows::
+
+    width  = 143 + 12 + 143 = 298 um of slices and channel, about 305 um die
+    height = 102 + 64 + 102 = 268 um of slices and spine, about 270 um die
+
+The die is about 305 x 270 um (1.13:1). The channels between the two north
+slices and between the two south slices are at most 12 um. The top's own cells
+and four SRAMs take about 3,600 um2 of the spine's 19,500 um2, so the spine
+height is set by wires, not by area.
+
+The AXI registers, the divider and the slice root gates sit at the spine's
+centre, and the eviction arbiter just east of it. The four writeback SRAMs
+stand in the eastern third of the spine, as two pairs with their pin edges
+facing a common channel, beside the drain stage at the east edge. The top's
+clock enters through the south channel, and a balanced tree from the spine's
+centre feeds the four slice root gates and the top's register banks. It is
+balanced against each slice's insertion delay from the slice's timing views.
+Inside each slice the SRAM clock pins hang on the register tree.
+
+The pin sides are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Interface
+     - Side
+   * - Ingress stream (``in_*``)
+     - west, within the spine
+   * - Drain stream (``out_*``)
+     - east, within the spine
+   * - AXI4-Lite (``axil_*``, including ``axil_rst_n`` and ``axil_phase``)
+     - north, in the channel between the north slices
+   * - Clock, reset and scan (``clk``, ``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``)
+     - south, in the channel between the south slices
+
+Signals use M1 to M6 in a slice and M1 to M7 at the top. M8 and M9 carry only
+power.
+
+12 Power Grid and IR Drop
+=========================
+
+A slice's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. M5 straps cross each SRAM to join its M4 supply stripes. The top has an
+M8 and M9 mesh over the whole die, joined to the slices' M6 pins by via stacks
+and to the spine's own grid. The top is fed on M9 at the bump pads, each taken
+as its pad area.
+
+The static IR-drop limit of 3% per rail is split between the levels, because
+their drops add. The top takes 2.0% and each slice 1.0%. Each SRAM is taken at
+2.5 mW, which is 20 mW in a slice and 90 mW for the engine. The flow and
+sign-off read a run-time copy of the SRAM's typical view without its
+placeholder power groups, written to the build folder by a committed script,
+so that each SRAM counts 2.5 mW once. Power and IR figures that rest on this
+view are estimates. The split is revisited with measured figures, keeping the
+sum at 3%.
+
+Idle standard-cell power, with the clock running and no traffic, must stay at
+or below 15% of the power at the sustained rate. Both are measured on the final
+netlist with extracted parasitics at the slow corner and also reported at the
+typical corner. Leakage counts at the slow corner, so SLVT cells are kept out
+of logic that runs at idle.
+
+13 Timing Budgets
+=================
+
+The port budgets are counted from the mean clock arrival at the port
+registers, with minimum delays of 0. The time left inside the block is the
+period less the external delay and the setup uncertainty, as the following
+table shows.
+
+======================  ==========  ========  ===========  ===========  ========
+Ports                   Clock       Period    External     Uncertainty  Inside
+======================  ==========  ========  ===========  ===========  ========
+``in_*`` in and out     core_clk    1,111 ps  555 ps       33 ps        523 ps
+``out_*`` in and out    core_clk    1,111 ps  500 ps       33 ps        578 ps
+``axil_*`` in and out   axi_clk     2,222 ps  890 ps       67 ps        1,265 ps
+``axil_phase``          core_clk    1,111 ps  890 ps       33 ps        188 ps
+======================  ==========  ========  ===========  ===========  ========
+
+``axil_phase`` is sampled by the AXI4-Lite master at every core edge, so it is
+timed against ``core_clk``, and its register sits at the north pins to fit the
+188 ps. Scan ports are budgeted against ``scan_clk`` in ``shift``.
+
+Inside the engine, each slice boundary gives half the period (555 ps) to each
+side. Every boundary signal is registered on both sides, and flat timing across
+both levels confirms the whole path. The critical paths expected are the FP32
+adder stages, the SRAM read data into the read register, and the lookup path
+from the tag registers through compare and way select to the SRAM read
+address.
+
+Setup uncertainty is 3% of each period (33.3 ps for ``core_clk``, 66.7 ps for
+``axi_clk``, 300 ps in ``shift``) and hold uncertainty is 8 ps. On-chip
+variation is 5%, and the SRAMs carry a 10% derate because they have only a
+typical view. Setup is signed off at SS 0.63 V 100 C and hold at SS and FF.
+LVT is the base threshold flavour, RVT is used where slack allows, and SLVT
+only on critical paths, on at most 35% of cells.
+
+14 Size
+=======
+
+The planned size is about 27,000 cells a slice and 12,000 for the top's own
+logic, about 120,000 in all with 36 SRAMs. The estimates in the following
+table are for 8 lanes. Figures from the first synthesis replace them, and that
+synthesis decides which lane count comes nearest the planned size.
+
+=========================================================  =========  ======
+Unit                                                       Registers  Cells
+=========================================================  =========  ======
+Slice input queue (8 beats) and widening                   2,240      4,500
+Tag array, LRU and lookup                                  700        2,500
+Read and write data registers                              1,040      2,000
+Eight FP32 lanes, three stages                             1,600      14,400
+Eviction buffer (4 beats) and slice control                1,400      3,600
+Hold buffers on SRAM inputs (about 5 on each of 544 nets)             2,700
+Clock gates and repair buffers                                        1,800
+Slice total                                                6,980      31,500
+Top's own logic                                            4,800      12,000
+=========================================================  =========  ======
+
+The top's own logic covers the ingress stage, router, arbiter, writeback
+buffer, drain stage, registers and clocking. The slice total at 8 lanes is
+above the plan. Its cells would take about
+5,000 um2, which gives 50% utilization in the outline of section 11.1. Four
+lanes remove about 8,000 cells. The outline is set at RTL freeze from the
+synthesized size.
+
+15 Changes after Netlist Freeze
+===============================
+
+Two functional ECOs follow netlist freeze. Each is a script on the routed
+database of the frozen design, proved equivalent to the changed RTL and signed
+off again. Macros, the clock tree and existing placement stay frozen. At most
+1% of instances may be added or moved at each level, about 300 in a slice and
+120 at the top, and new flops join existing clock leaves and scan chains.
+
+*ECO 1 (slice).* An overflowing sum saturates to the largest finite FP32 value
+of its sign instead of infinity. The base design already computes an overflow
+flag in the adders' last stage and selects infinity with it, so the change
+replaces a constant. It changes about 24 cells in each of 8 lanes, about 200 in
+a slice.
+
+*ECO 2 (top).* ``in_ready`` also falls while the writeback buffer's free-row
+count is below the 5-bit field ``WB_THRESHOLD[4:0]``, and a field of 0
+disables this. It acts only at a row boundary (ingress beat counter 0),
+because a fall in mid-row could hold a victim's writeback row open for good. A
+field of 17 to 31 therefore stops the ingress, since the count never exceeds
+16. The base design keeps the free-row count in a register, reserves the
+register word on ``core_clk`` and leaves setup slack on the input cone of the
+``in_ready`` register. Placement density near the lanes' last stage and near
+the ingress ready logic is kept below 65%, so that the new cells fit.
+
+16 Verification
+===============
+
+A bit-exact reference model gives the expected sums and eviction order. Two
+Murphi models are run by ``make model``. The first is message-level (rows, tag
+state, evictions, the writeback buffer, the DMA and the batch-end drain) and
+checks that every accepted gradient is drained once, that an index has at most
+one staged copy, that rows of one index leave in order, and that nothing
+deadlocks. The second follows the slice pipeline cycle by cycle with only the
+stall of section 3.3.
+
+The self-checking testbench predicts each slice's eviction sequence exactly,
+because rows of one index always reach the same slice and a slice's order does
+not depend on timing. It checks each drained row against the head of that
+slice's expected queue. The runs and the findings they cover are listed in the
+design review. Results of the runs are kept in ``runs/``.
