@@ -1,0 +1,126 @@
+// =============================================================================
+// sae_evict_arbiter.sv
+// Round-robin eviction grants and writeback row allocation
+// =============================================================================
+
+module sae_evict_arbiter (
+    input  logic            clk,
+    input  logic            core_rst,
+
+    input  logic [3:0][3:0] slice_ev_count,
+    output logic [3:0]      slice_grant,
+
+    input  logic            row_available,
+    input  logic [3:0]      free_row,
+    output logic            allocate,
+
+    output logic            write_valid,
+    output logic [1:0]      write_slice,
+    output logic [3:0]      write_row,
+    output logic [2:0]      write_beat
+);
+
+    // -------------------------------------------------------------------------
+    // Beats waiting in each slice
+    // -------------------------------------------------------------------------
+    logic [3:0][3:0] ev_count_q;
+    logic [3:0][3:0] granted_q;
+    logic [3:0][2:0] victim_beat_q;
+    logic [3:0][3:0] open_row_q;
+    logic [3:0]      eligible;
+
+    always_ff @(posedge clk) begin
+        if (core_rst) begin
+            ev_count_q <= '0;
+        end else begin
+            ev_count_q <= slice_ev_count;
+        end
+    end
+
+    // Beat 0 of a victim also needs a free writeback row
+    for (genvar s = 0; s < 4; s++) begin : gen_eligible
+        assign eligible[s] = (ev_count_q[s] != granted_q[s])
+                           & ((victim_beat_q[s] != 3'd0) | row_available);
+    end
+
+    // -------------------------------------------------------------------------
+    // Round robin
+    // -------------------------------------------------------------------------
+    logic [1:0] last_q;
+    logic [1:0] pick;
+    logic [1:0] candidate;
+    logic       pick_valid;
+
+    always_comb begin
+        pick_valid = 1'b0;
+        pick       = last_q;
+        for (int offset = 4; offset >= 1; offset--) begin
+            candidate = last_q + offset[1:0];
+            if (eligible[candidate]) begin
+                pick_valid = 1'b1;
+                pick       = candidate;
+            end
+        end
+    end
+
+    assign allocate = pick_valid & (victim_beat_q[pick] == 3'd0);
+
+    // -------------------------------------------------------------------------
+    // Grant state
+    // -------------------------------------------------------------------------
+    logic [3:0] grant_row;
+    logic [3:0] grant_q;
+
+    assign grant_row = allocate ? free_row : open_row_q[pick];
+
+    always_ff @(posedge clk) begin
+        if (core_rst) begin
+            last_q        <= 2'd0;
+            grant_q       <= 4'b0000;
+            granted_q     <= '0;
+            victim_beat_q <= '0;
+            open_row_q    <= '0;
+        end else begin
+            grant_q <= '0;
+            if (pick_valid) begin
+                last_q                <= pick;
+                grant_q[pick]         <= 1'b1;
+                granted_q[pick]       <= granted_q[pick] + 4'd1;
+                victim_beat_q[pick]   <= victim_beat_q[pick] + 3'd1;
+                open_row_q[pick]      <= grant_row;
+            end
+        end
+    end
+
+    assign slice_grant = grant_q;
+
+    // -------------------------------------------------------------------------
+    // Write pipeline
+    // -------------------------------------------------------------------------
+    // A beat granted in cycle k is held by the top's capture register in cycle
+    // k+3, where stage 3 below names its row and beat.
+    logic [3:0]      stage_valid_q;
+    logic [3:0][1:0] stage_slice_q;
+    logic [3:0][3:0] stage_row_q;
+    logic [3:0][2:0] stage_beat_q;
+
+    always_ff @(posedge clk) begin
+        if (core_rst) begin
+            stage_valid_q <= 4'b0000;
+        end else begin
+            stage_valid_q <= {stage_valid_q[2:0], pick_valid};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage_slice_q <= {stage_slice_q[2:0], pick};
+        stage_row_q   <= {stage_row_q[2:0], grant_row};
+        stage_beat_q  <= {stage_beat_q[2:0], victim_beat_q[pick]};
+    end
+
+    assign write_valid = stage_valid_q[3];
+    assign write_slice = stage_slice_q[3];
+    assign write_row   = stage_row_q[3];
+    assign write_beat  = stage_beat_q[3];
+
+endmodule

@@ -1,0 +1,139 @@
+// =============================================================================
+// sae_evict_buffer.sv
+// Four-beat eviction buffer with grant-driven output
+// =============================================================================
+
+module sae_evict_buffer (
+    input  logic         clk,
+    input  logic         rst,
+    input  logic         scan_en,
+
+    input  logic         reserve,
+    output logic         space_available,
+    output logic         idle,
+
+    input  logic         write_valid,
+    input  logic         write_last,
+    input  logic [21:0]  write_index,
+    input  logic [255:0] write_data,
+
+    input  logic         grant,
+    output logic [3:0]   ev_count,
+    output logic         ev_valid,
+    output logic         ev_last,
+    output logic [21:0]  ev_index,
+    output logic [255:0] ev_data,
+    output logic         active_next
+);
+
+    localparam int DEPTH = 4;
+
+    // -------------------------------------------------------------------------
+    // Space
+    // -------------------------------------------------------------------------
+    // A victim read reserves its two beats when it is launched, and a beat
+    // gives its place back when it is granted. A read is launched only while
+    // at most two beats are reserved, so the four entries never overflow.
+    logic [2:0] reserved_q;
+    logic [2:0] reserved_next;
+
+    assign reserved_next = reserved_q + {1'b0, reserve, 1'b0} - {2'd0, grant};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reserved_q <= 3'd0;
+        end else begin
+            reserved_q <= reserved_next;
+        end
+    end
+
+    assign space_available = reserved_q <= 3'd2;
+    assign idle            = reserved_q == 3'd0;
+
+    // -------------------------------------------------------------------------
+    // Entries
+    // -------------------------------------------------------------------------
+    // The low two bits of the published beat count are the write pointer.
+    logic [3:0]   write_count_q;
+    logic [1:0]   read_pointer_q;
+    logic [255:0] entry_data  [DEPTH];
+    logic [21:0]  entry_index [DEPTH];
+    logic         entry_last  [DEPTH];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            write_count_q  <= 4'd0;
+            read_pointer_q <= 2'd0;
+        end else begin
+            if (write_valid) begin
+                write_count_q <= write_count_q + 4'd1;
+            end
+            if (grant) begin
+                read_pointer_q <= read_pointer_q + 2'd1;
+            end
+        end
+    end
+
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+        logic         entry_clk;
+        logic [255:0] data_q;
+        logic [21:0]  index_q;
+        logic         last_q;
+
+        sae_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (write_valid & (write_count_q[1:0] == 2'(entry))),
+            .scan_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            data_q  <= write_data;
+            index_q <= write_index;
+            last_q  <= write_last;
+        end
+
+        assign entry_data[entry]  = data_q;
+        assign entry_index[entry] = index_q;
+        assign entry_last[entry]  = last_q;
+    end
+
+    // -------------------------------------------------------------------------
+    // Output registers
+    // -------------------------------------------------------------------------
+    logic         ev_valid_q;
+    logic         ev_last_q;
+    logic         output_clk;
+    logic [21:0]  ev_index_q;
+    logic [255:0] ev_data_q;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ev_valid_q <= 1'b0;
+            ev_last_q  <= 1'b0;
+        end else begin
+            ev_valid_q <= grant;
+            ev_last_q  <= grant & entry_last[read_pointer_q];
+        end
+    end
+
+    sae_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (grant),
+        .scan_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        ev_index_q <= entry_index[read_pointer_q];
+        ev_data_q  <= entry_data[read_pointer_q];
+    end
+
+    assign ev_count    = write_count_q;
+    assign ev_valid    = ev_valid_q;
+    assign ev_last     = ev_last_q;
+    assign ev_index    = ev_index_q;
+    assign ev_data     = ev_data_q;
+    assign active_next = (reserved_next != 3'd0) | grant;
+
+endmodule
