@@ -35,10 +35,31 @@ verdict() {
     [ "$code" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
+# A deliberate fault, planted in a copy of the sources, must make a check fail
+# with its own message.
+expect_failure() {
+    local patch=$1 message=$2
+    shift 2
+    local copy=build/ci/fault_$(basename "$patch" .patch)
+    rm -rf "$copy"
+    mkdir -p "$copy"
+    cp -r rtl sim tests scripts constraints flow "$copy"/
+    (cd "$copy" && patch -s -p1 <"$OLDPWD/$patch") || return 1
+    local log=$copy/check.log
+    if (cd "$copy" && "$@") >"$log" 2>&1; then
+        echo "the check passed on the planted fault"
+        return 1
+    fi
+    grep -q "$message" "$log"
+}
+
 mkdir -p build/ci
 
 step "views" make views
 step "model tests" python3 -m unittest discover -s model -p 'test_*.py'
+step "four-state reset simulation" bash scripts/reset_xcheck.sh build/ci/xcheck
+step "four-state reset simulation fails on a bad input" expect_failure tests/faults/xcheck_skid_count_without_reset.patch \
+    "reset_xcheck: FAILED" bash scripts/reset_xcheck.sh
 step "top function" verdict build/ci/top_function.log signoff/sae_top.toml --only lock,design,bench,mutants
 step "slice function" verdict build/ci/slice_function.log signoff/sae_slice.toml --only lock,design
 step "slice global placement" make slice-gpl THREADS="$THREADS"

@@ -48,3 +48,9 @@ scheme = "reset"
 from   = ["rst_n", "axil_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each through a two-register synchronizer on core_clk"
+
+# the four-state reset simulation must see an unreset control register
+[[fault]]
+patch   = "tests/faults/xcheck_skid_count_without_reset.patch"
+command = "bash scripts/reset_xcheck.sh"
+says    = "reset_xcheck: FAILED"

@@ -1,0 +1,41 @@
+# =============================================================================
+# sae_slice.toml
+# Sign-off configuration of the hardened accumulation slice
+# =============================================================================
+include  = "signoff/sae_slice.limits.toml"
+design   = "designs/sae_slice.json"
+patience = 3
+
+[files]
+synth = "build/sae_slice/1_synth.v"
+odb   = "build/sae_slice/6_final.odb"
+gds   = "build/sae_slice/6_final.gds"
+
+# SRAM with the project's model and the run-time view without power groups
+[[macro]]
+name  = "fakeregfile_128x64"
+lib   = "build/views/fakeregfile_128x64.lib"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/sae_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sae_slice.sdc"]
+
+# boundary budget, half the core period on each side
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+# scan is inserted by the flow after synthesis
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are substituted and chains stitched after placement"
