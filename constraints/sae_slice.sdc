@@ -1,0 +1,107 @@
+# =============================================================================
+# sae_slice.sdc
+# Slice timing constraints for modes func and shift
+# =============================================================================
+
+# Units are those of the kit's Liberty: ps and fF.
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(SDC_MODE)]} {
+    set mode $::env(SDC_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift}} {
+    error "sae_slice.sdc: unknown mode $mode"
+}
+
+# The flow sets SDC_SCAN_FREE so that placement and repair see the scan
+# shift paths at the core period as well as the functional ones.
+set scan_free [expr {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)}]
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+    set clock_name       core_clk
+    set period           1111
+    set setup_margin     33.3
+} else {
+    set clock_name       scan_clk
+    set period           10000
+    set setup_margin     300
+}
+set hold_margin          8
+
+create_clock -name $clock_name -period $period [get_ports clk]
+set_clock_uncertainty -setup $setup_margin [get_clocks $clock_name]
+set_clock_uncertainty -hold  $hold_margin  [get_clocks $clock_name]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# -----------------------------------------------------------------------------
+# On-chip variation
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has only a typical view, so its own delays get twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+
+# Scan enable is held by case analysis in each mode: 0 selects the functional
+# data in func, 1 the chains in shift. The flow leaves it free.
+if {!$scan_free} {
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
+# Port electrical environment
+# -----------------------------------------------------------------------------
+
+# Every slice port is driven by, or drives, a register of the top.
+set driver_cell      BUFx4_ASAP7_75t_L
+set port_load        4
+
+set data_inputs  [all_inputs -no_clocks]
+set data_outputs [all_outputs]
+
+set_driving_cell -lib_cell $driver_cell -pin Y [all_inputs]
+set_load $port_load $data_outputs
+
+# -----------------------------------------------------------------------------
+# Slice boundary budget
+# -----------------------------------------------------------------------------
+
+# Both sides of the boundary are registered, and each side has half the
+# period for its clock-to-output, wire and setup.
+#
+#     top register and wire   555 ps   input delay
+#     slice register and wire 555 ps   output delay
+#     minimum delay             0 ps   both directions
+set input_budget     555
+set output_budget    555
+set minimum_budget   0
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $clock_name]
+
+set_input_delay  {*}$outside -max $input_budget   $data_inputs
+set_input_delay  {*}$outside -min $minimum_budget $data_inputs
+set_output_delay {*}$outside -max $output_budget  $data_outputs
+set_output_delay {*}$outside -min $minimum_budget $data_outputs

@@ -1,0 +1,255 @@
+# =============================================================================
+# slice_global_place.tcl
+# Timing-driven global placement and scan chain stitching
+# =============================================================================
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/slice_settings.tcl
+set out_dir $::env(OUT_DIR)
+
+read_db $out_dir/2_2_scan.odb
+read_kit_libs SS
+set block [ord::get_db_block]
+
+set ::env(SDC_SCAN_FREE) 1
+read_constraints $::env(SDC_FILE)
+
+set_kit_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+    -clock $min_clock_layer-$max_signal_layer
+
+# -----------------------------------------------------------------------------
+# Macro legality
+# -----------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        error "Macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "Macro $name lies outside the core"
+    }
+    foreach {other other_box} $macro_boxes {
+        if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+            [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+            error "Macro $name overlaps $other"
+        }
+    }
+    lappend macro_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "Global place: [expr {[llength $macro_boxes] / 2}] macros fixed inside the core, no overlap"
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+
+# Scan enable is left alone here and gets its own tree after placement, since
+# the placer's buffering strings its 8,000 loads into one long chain.
+set_dont_touch [get_nets $scan_enable_port]
+global_placement -timing_driven -routability_driven -density $place_density
+unset_dont_touch [get_nets $scan_enable_port]
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Each chain takes a vertical strip of the core with an equal share of the
+# flops. It runs up the left half of its strip and down the right half, so
+# both of its ends lie near the pins on the bottom edge.
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend flops [list $inst {*}[center_of $inst]]
+    }
+}
+set flops [lsort -real -index 1 $flops]
+set flop_count [llength $flops]
+
+set chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set first [expr {$chain * $flop_count / $scan_chain_count}]
+    set last  [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
+    set strip [lrange $flops $first $last]
+    set middle [expr {[llength $strip] / 2}]
+    set up   [lsort -real -increasing -index 2 [lrange $strip 0 [expr {$middle - 1}]]]
+    set down [lsort -real -decreasing -index 2 [lrange $strip $middle end]]
+    set order [lmap entry [concat $up $down] {lindex $entry 0}]
+
+    # A chain must not end on a synchronizer's first stage.
+    if {[string match $sync_first_stage_pattern [[lindex $order end] getName]]} {
+        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+    lappend chains $order
+}
+
+set tie_nets {}
+set chain 0
+foreach order $chains {
+    set scan_in_net [$block findNet "$scan_in_port\[$chain\]"]
+    if {$scan_in_net eq "NULL"} {
+        error "Scan: no net for $scan_in_port\[$chain\]"
+    }
+    set previous $scan_in_net
+    foreach inst $order {
+        set serial_in [$inst findITerm SI]
+        if {[$serial_in getNet] ne "NULL"} {
+            $serial_in disconnect
+        }
+        $serial_in connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    # The port is driven by a buffer from the tie cell until the chain takes it over.
+    set port_net [[$block findBTerm "$scan_out_port\[$chain\]"] getNet]
+    set driver ""
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "Scan: $scan_out_port\[$chain\] is not driven by a buffer"
+    }
+    set driver_input [$driver findITerm A]
+    lappend tie_nets [$driver_input getNet]
+    $driver_input disconnect
+    $driver_input connect $previous
+    puts "Scan: chain $chain has [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+    incr chain
+}
+
+# Tie cells left without a load are removed.
+foreach net [lsort -unique $tie_nets] {
+    set loads 0
+    set tie ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tie [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        if {$tie ne ""} {
+            odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+
+# Loads are split at the median of the longer side of their bounding box until
+# each group fits one buffer, which is placed at the group's centroid. The
+# buffers then form the loads of the next level up.
+proc split_by_location {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set middle [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$middle - 1}]] $limit] \
+                   [split_by_location [lrange $sorted $middle end] $limit]]
+}
+
+proc build_fanout_tree {net_name buffer_cell limit} {
+    set block [ord::get_db_block]
+    set level 0
+    while {1} {
+        set loads {}
+        foreach iterm [[$block findNet $net_name] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set box [[$iterm getInst] getBBox]
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+                [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+        }
+        if {[llength $loads] <= $limit} {
+            break
+        }
+        set index 0
+        foreach group [split_by_location $loads $limit] {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+            insert_buffer -net $net_name -buffer_cell $buffer_cell \
+                -load_pins [lmap item $group {lindex $item 0}] \
+                -location [list $x $y] \
+                -buffer_name ${net_name}_tree_${level}_$index \
+                -net_name ${net_name}_tree_${level}_$index
+            incr index
+        }
+        puts "Scan enable: level $level has $index buffers"
+        incr level
+    }
+}
+
+build_fanout_tree $scan_enable_port $scan_enable_buffer $scan_enable_fanout
+
+# -----------------------------------------------------------------------------
+# Supplies
+# -----------------------------------------------------------------------------
+
+global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+            puts "Supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+    }
+}
+if {$unconnected} {
+    error "Global place: $unconnected supply pins unconnected"
+}
+# Cells are not yet on rows, so only the grid's own shapes are checked here.
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+# -----------------------------------------------------------------------------
+# Constraint checks
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+check_constraints
+
+# -----------------------------------------------------------------------------
+# Reports and database
+# -----------------------------------------------------------------------------
+
+set report [open $out_dir/reports/global_place.txt w]
+puts $report [format "scan_chains      %d" $scan_chain_count]
+puts $report [format "scan_flops       %d" $flop_count]
+puts $report [format "wns_ns           %.3f" [expr {[sta::worst_slack -max] / 1000.0}]]
+puts $report [format "tns_ns           %.3f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
+close $report
+
+write_db $out_dir/3_gpl.odb
