@@ -7,7 +7,7 @@ design   = "designs/sae_slice.json"
 patience = 3
 
 [files]
-synth = "build/sae_slice/1_synth.v"
+synth = "build/sae_slice/synth.v"
 odb   = "build/sae_slice/6_final.odb"
 gds   = "build/sae_slice/6_final.gds"
 
