@@ -7,6 +7,7 @@ module sae_axil_slave (
     input  logic        clk,
     input  logic        axi_clk,
     input  logic        core_rst,
+    input  logic        core_rst_ahead,
     input  logic        axi_rst,
     input  logic        div_toggle,
     input  logic        scan_en,
@@ -53,20 +54,27 @@ module sae_axil_slave (
     logic [31:0] write_data_q;
     logic [3:0]  write_byte_enable_q;
 
-    // The ready outputs are masked by the core reset directly, because a
-    // registered mask would still show ready in the first cycles of the reset.
-    assign axil_awready = write_ready_q & ~core_rst;
-    assign axil_wready  = write_ready_q & ~core_rst;
-    assign write_accept = axil_awready & axil_awvalid & axil_wvalid;
+    assign axil_awready = write_ready_q;
+    assign axil_wready  = write_ready_q;
+    assign write_accept = write_ready_q & axil_awvalid & axil_wvalid;
+
+    // Ready drives the pins straight from its flop, so the core reset clears
+    // it two core cycles early. It is then already 0 when core_rst rises in
+    // either divider phase, and it cannot rise before core_rst falls.
+    always_ff @(posedge axi_clk) begin
+        if (axi_rst | core_rst_ahead) begin
+            write_ready_q <= 1'b0;
+        end else begin
+            write_ready_q <= ~write_ready_q & ~write_pending_q & ~bvalid_q
+                           & axil_awvalid & axil_wvalid;
+        end
+    end
 
     always_ff @(posedge axi_clk) begin
         if (axi_rst) begin
-            write_ready_q   <= 1'b0;
             write_pending_q <= 1'b0;
             bvalid_q        <= 1'b0;
         end else begin
-            write_ready_q   <= ~write_ready_q & ~write_pending_q & ~bvalid_q & ~core_rst
-                             & axil_awvalid & axil_wvalid;
             write_pending_q <= write_accept;
             if (write_accept) begin
                 bvalid_q <= 1'b1;
@@ -125,16 +133,23 @@ module sae_axil_slave (
     logic        data_clk;
     logic [31:0] rdata_q;
 
-    assign axil_arready = read_ready_q & ~core_rst;
-    assign read_accept  = axil_arready & axil_arvalid;
+    assign axil_arready = read_ready_q;
+    assign read_accept  = read_ready_q & axil_arvalid;
+
+    // Cleared ahead of core_rst like the write ready
+    always_ff @(posedge axi_clk) begin
+        if (axi_rst | core_rst_ahead) begin
+            read_ready_q <= 1'b0;
+        end else begin
+            read_ready_q <= ~read_ready_q & ~read_pending_q & ~rvalid_q & axil_arvalid;
+        end
+    end
 
     always_ff @(posedge axi_clk) begin
         if (axi_rst) begin
-            read_ready_q   <= 1'b0;
             read_pending_q <= 1'b0;
             rvalid_q       <= 1'b0;
         end else begin
-            read_ready_q   <= ~read_ready_q & ~read_pending_q & ~rvalid_q & ~core_rst & axil_arvalid;
             read_pending_q <= read_accept;
             if (read_pending_q) begin
                 rvalid_q <= 1'b1;

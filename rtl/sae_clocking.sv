@@ -12,6 +12,8 @@ module sae_clocking (
     input  logic [3:0] slice_busy,
     input  logic [3:0] drain_wait,
     output logic       core_rst,
+    output logic       core_rst_early,
+    output logic       core_rst_ahead,
     output logic       axi_rst,
     output logic       axi_clk,
     output logic       div_toggle,
@@ -24,6 +26,9 @@ module sae_clocking (
     // Reset synchronizers
     // -------------------------------------------------------------------------
     logic core_rst_n_sync;
+    logic core_rst_sync;
+    logic core_rst_mid;
+    logic core_rst_late;
     logic axi_rst_n_sync;
     logic axi_rst_sync;
     logic axi_rst_mid;
@@ -41,8 +46,24 @@ module sae_clocking (
         .sync_out (axi_rst_n_sync)
     );
 
-    assign core_rst     = ~core_rst_n_sync;
-    assign axi_rst_sync = ~axi_rst_n_sync;
+    assign core_rst_sync = ~core_rst_n_sync;
+    assign axi_rst_sync  = ~axi_rst_n_sync;
+
+    // Core reset trails its synchronizer by two stages
+    always_ff @(posedge clk) begin
+        core_rst_mid  <= core_rst_sync;
+        core_rst_late <= core_rst_mid;
+    end
+
+    assign core_rst = core_rst_late;
+
+    // The port ready and valid registers are cleared from these windows rather
+    // than masked by core_rst after the flop. core_rst_early leads core_rst by
+    // one cycle for core_clk registers, and core_rst_ahead leads it by two for
+    // axi_clk registers, which update only every second core edge. Both fall
+    // with core_rst.
+    assign core_rst_early = core_rst_mid | core_rst_late;
+    assign core_rst_ahead = core_rst_sync | core_rst_mid | core_rst_late;
 
     // AXI release trails the divider restart by two core cycles
     always_ff @(posedge clk) begin
@@ -62,10 +83,15 @@ module sae_clocking (
     logic axil_phase_q;
 
     // Held at 1 during a joint reset, so axi_clk runs at the core rate then.
-    assign div_toggle_d = (core_rst & axi_rst_sync) | ~div_toggle_q;
+    assign div_toggle_d = (core_rst_sync & axi_rst_sync) | ~div_toggle_q;
 
-    always_ff @(posedge clk) begin
+    // Both flops are kept, because synthesis would otherwise merge them on
+    // their common D input. The port flop then drives only axil_phase.
+    (* keep *) always_ff @(posedge clk) begin
         div_toggle_q <= div_toggle_d;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
         axil_phase_q <= div_toggle_d;
     end
 

@@ -6,6 +6,7 @@
 module sae_drain (
     input  logic         clk,
     input  logic         core_rst,
+    input  logic         core_rst_early,
     input  logic         scan_en,
 
     input  logic         ready_valid,
@@ -139,7 +140,7 @@ module sae_drain (
     logic [255:0]      port_data_q;
     logic              row_sent_q;
 
-    assign out_valid      = port_valid_q & ~core_rst;
+    assign out_valid      = port_valid_q;
     assign handshake      = out_valid & out_ready;
     assign port_free      = ~port_valid_q | handshake;
     assign skid_filled    = skid_count_q != 2'd0;
@@ -151,15 +152,23 @@ module sae_drain (
     assign skid_entry_write[0] = skid_write & ~skid_write_pointer_q;
     assign skid_entry_write[1] = skid_write & skid_write_pointer_q;
 
+    // Cleared one cycle ahead of core_rst, so the port needs no mask after
+    // the flop and is 0 in every cycle of the reset.
+    always_ff @(posedge clk) begin
+        if (core_rst_early) begin
+            port_valid_q <= 1'b0;
+        end else begin
+            port_valid_q <= port_load | (port_valid_q & ~handshake);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (core_rst) begin
-            port_valid_q         <= 1'b0;
             skid_count_q         <= 2'd0;
             skid_write_pointer_q <= 1'b0;
             skid_read_pointer_q  <= 1'b0;
             row_sent_q           <= 1'b0;
         end else begin
-            port_valid_q <= port_load | (port_valid_q & ~handshake);
             skid_count_q <= skid_count_q + {1'b0, skid_write} - {1'b0, port_from_skid};
             if (skid_write) begin
                 skid_write_pointer_q <= ~skid_write_pointer_q;

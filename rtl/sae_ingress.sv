@@ -6,6 +6,7 @@
 module sae_ingress (
     input  logic         clk,
     input  logic         core_rst,
+    input  logic         core_rst_early,
     input  logic         scan_en,
     input  logic         drain_stop,
 
@@ -34,8 +35,8 @@ module sae_ingress (
     logic [1:0] accept_beat_q;
     logic       row_accepted_q;
 
-    assign in_ready = in_ready_q & ~core_rst;
-    assign accept   = in_valid & in_ready;
+    assign in_ready = in_ready_q;
+    assign accept   = in_valid & in_ready_q;
 
     always_ff @(posedge clk) begin
         if (core_rst) begin
@@ -127,8 +128,10 @@ module sae_ingress (
     assign ready_if_accept = ((count_q == 2'd0) | ((count_q == 2'd1) & dequeue))
                            & ~(drain_stop & (accept_beat_q == 2'd3));
 
+    // Cleared one cycle ahead of core_rst, so the port needs no mask after
+    // the flop and is 0 in every cycle of the reset.
     always_ff @(posedge clk) begin
-        if (core_rst) begin
+        if (core_rst_early) begin
             in_ready_q <= 1'b0;
         end else begin
             in_ready_q <= accept ? ready_if_accept : ready_if_idle;

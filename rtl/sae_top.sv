@@ -50,6 +50,8 @@ module sae_top (
     // Internal nets
     // -------------------------------------------------------------------------
     logic       core_rst;
+    logic       core_rst_early;
+    logic       core_rst_ahead;
     logic       axi_rst;
     logic       axi_clk;
     logic       div_toggle;
@@ -128,43 +130,46 @@ module sae_top (
     assign slice_command = slice_in_valid | slice_ev_grant | slice_drain_req;
 
     sae_clocking u_clocking (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .axil_rst_n    (axil_rst_n),
-        .scan_en       (scan_en),
-        .slice_command (slice_command),
-        .slice_busy    (slice_busy),
-        .drain_wait    (drain_wait),
-        .core_rst      (core_rst),
-        .axi_rst       (axi_rst),
-        .axi_clk       (axi_clk),
-        .div_toggle    (div_toggle),
-        .axil_phase    (axil_phase),
-        .slice_clk     (slice_clk),
-        .slice_rst_n   (slice_rst_n)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .axil_rst_n     (axil_rst_n),
+        .scan_en        (scan_en),
+        .slice_command  (slice_command),
+        .slice_busy     (slice_busy),
+        .drain_wait     (drain_wait),
+        .core_rst       (core_rst),
+        .core_rst_early (core_rst_early),
+        .core_rst_ahead (core_rst_ahead),
+        .axi_rst        (axi_rst),
+        .axi_clk        (axi_clk),
+        .div_toggle     (div_toggle),
+        .axil_phase     (axil_phase),
+        .slice_clk      (slice_clk),
+        .slice_rst_n    (slice_rst_n)
     );
 
     // -------------------------------------------------------------------------
     // Ingress and router
     // -------------------------------------------------------------------------
     sae_ingress u_ingress (
-        .clk           (clk),
-        .core_rst      (core_rst),
-        .scan_en       (scan_en),
-        .drain_stop    (drain_busy),
-        .in_valid      (in_valid),
-        .in_ready      (in_ready),
-        .in_last       (in_last),
-        .in_index      (in_index),
-        .in_data       (in_data),
-        .bus_valid     (bus_valid),
-        .bus_ready     (bus_ready),
-        .bus_last      (bus_last),
-        .bus_index     (bus_index),
-        .bus_data      (bus_data),
-        .idle          (ingress_idle),
-        .row_accepted  (row_accepted),
-        .framing_error (framing_error)
+        .clk            (clk),
+        .core_rst       (core_rst),
+        .core_rst_early (core_rst_early),
+        .scan_en        (scan_en),
+        .drain_stop     (drain_busy),
+        .in_valid       (in_valid),
+        .in_ready       (in_ready),
+        .in_last        (in_last),
+        .in_index       (in_index),
+        .in_data        (in_data),
+        .bus_valid      (bus_valid),
+        .bus_ready      (bus_ready),
+        .bus_last       (bus_last),
+        .bus_index      (bus_index),
+        .bus_data       (bus_data),
+        .idle           (ingress_idle),
+        .row_accepted   (row_accepted),
+        .framing_error  (framing_error)
     );
 
     sae_router u_router (
@@ -353,6 +358,7 @@ module sae_top (
     sae_drain u_drain (
         .clk               (clk),
         .core_rst          (core_rst),
+        .core_rst_early    (core_rst_early),
         .scan_en           (scan_en),
         .ready_valid       (ready_valid),
         .ready_row         (ready_row),
@@ -394,6 +400,7 @@ module sae_top (
         .clk               (clk),
         .axi_clk           (axi_clk),
         .core_rst          (core_rst),
+        .core_rst_ahead    (core_rst_ahead),
         .axi_rst           (axi_rst),
         .div_toggle        (div_toggle),
         .scan_en           (scan_en),
