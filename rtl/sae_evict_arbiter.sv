@@ -21,7 +21,7 @@ module sae_evict_arbiter (
 );
 
     // -------------------------------------------------------------------------
-    // Beats waiting in each slice
+    // Beats published by each slice
     // -------------------------------------------------------------------------
     logic [3:0][3:0] ev_count_q;
     logic [3:0][3:0] granted_q;

@@ -32,8 +32,10 @@ module sae_evict_buffer (
     // Space
     // -------------------------------------------------------------------------
     // A victim read reserves its two beats when it is launched, and a beat
-    // gives its place back when it is granted. A read is launched only while
-    // at most two beats are reserved, so the four entries never overflow.
+    // gives its place back at the edge after its grant is captured. The grant
+    // held in the capture register already counts as free space, so a read
+    // can be launched in that cycle. Its first beat lands three edges later,
+    // after the granted beat has left its entry.
     logic [2:0] reserved_q;
     logic [2:0] reserved_next;
 
@@ -47,32 +49,55 @@ module sae_evict_buffer (
         end
     end
 
-    assign space_available = reserved_q <= 3'd2;
+    assign space_available = (reserved_q <= 3'd2) | ((reserved_q == 3'd3) & grant);
     assign idle            = reserved_q == 3'd0;
+
+    // -------------------------------------------------------------------------
+    // Published count
+    // -------------------------------------------------------------------------
+    // Both beats of a victim read launched in cycle L are published at edge
+    // L+1, ahead of their data. The top captures the count at L+2, grants at
+    // L+3 at the earliest, and the grant is captured here at L+4. The output
+    // registers therefore take the low beat (written at L+3) no earlier than
+    // L+5 and the high beat (written at L+4, granted a cycle later) no
+    // earlier than L+6.
+    logic [3:0] ev_count_q;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ev_count_q <= 4'd0;
+        end else if (reserve) begin
+            ev_count_q <= ev_count_q + 4'd2;
+        end
+    end
 
     // -------------------------------------------------------------------------
     // Entries
     // -------------------------------------------------------------------------
-    // The low two bits of the published beat count are the write pointer.
-    logic [3:0]   write_count_q;
-    logic [1:0]   read_pointer_q;
+    // The pointers carry one bit above the entry number, so that a full
+    // buffer and an empty one differ.
+    logic [2:0]   write_pointer_q;
+    logic [2:0]   read_pointer_q;
+    logic [2:0]   held;
     logic [255:0] entry_data  [DEPTH];
     logic [21:0]  entry_index [DEPTH];
     logic         entry_last  [DEPTH];
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            write_count_q  <= 4'd0;
-            read_pointer_q <= 2'd0;
+            write_pointer_q <= 3'd0;
+            read_pointer_q  <= 3'd0;
         end else begin
             if (write_valid) begin
-                write_count_q <= write_count_q + 4'd1;
+                write_pointer_q <= write_pointer_q + 3'd1;
             end
             if (grant) begin
-                read_pointer_q <= read_pointer_q + 2'd1;
+                read_pointer_q <= read_pointer_q + 3'd1;
             end
         end
     end
+
+    assign held = write_pointer_q - read_pointer_q;
 
     for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
         logic         entry_clk;
@@ -82,7 +107,7 @@ module sae_evict_buffer (
 
         sae_clock_gate u_gate (
             .clk         (clk),
-            .enable      (write_valid & (write_count_q[1:0] == 2'(entry))),
+            .enable      (write_valid & (write_pointer_q[1:0] == 2'(entry))),
             .scan_enable (scan_en),
             .gated_clk   (entry_clk)
         );
@@ -113,7 +138,7 @@ module sae_evict_buffer (
             ev_last_q  <= 1'b0;
         end else begin
             ev_valid_q <= grant;
-            ev_last_q  <= grant & entry_last[read_pointer_q];
+            ev_last_q  <= grant & entry_last[read_pointer_q[1:0]];
         end
     end
 
@@ -125,15 +150,26 @@ module sae_evict_buffer (
     );
 
     always_ff @(posedge output_clk) begin
-        ev_index_q <= entry_index[read_pointer_q];
-        ev_data_q  <= entry_data[read_pointer_q];
+        ev_index_q <= entry_index[read_pointer_q[1:0]];
+        ev_data_q  <= entry_data[read_pointer_q[1:0]];
     end
 
-    assign ev_count    = write_count_q;
+    assign ev_count    = ev_count_q;
     assign ev_valid    = ev_valid_q;
     assign ev_last     = ev_last_q;
     assign ev_index    = ev_index_q;
     assign ev_data     = ev_data_q;
     assign active_next = (reserved_next != 3'd0) | grant;
+
+    // -------------------------------------------------------------------------
+    // Checks
+    // -------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            a_granted_beat_present : assert (!grant || held != 3'd0);
+            a_no_overflow          : assert (!write_valid || held < 3'(DEPTH));
+            a_reservation_bound    : assert (reserved_q <= 3'(DEPTH));
+        end
+    end
 
 endmodule

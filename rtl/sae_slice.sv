@@ -29,7 +29,9 @@ module sae_slice #(
     output logic         miss_event,
 
     input  logic         scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [7:0]   scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [7:0]   scan_out
 );
 

@@ -86,6 +86,7 @@ var
   pipe           : array [age_t] of pipe_entry;
 
   -- slice eviction buffer and grants
+  evict_reserved : evict_fill_t;
   evict_fill     : evict_fill_t;
   evict_new      : 0..2;
   grant_capture  : boolean;
@@ -116,15 +117,22 @@ begin
   return w;
 end;
 
-function victim_reads_in_flight() : 0..1;
+-- Victim beats launched but not yet in the buffer. The low beat of a read
+-- lands at the edge that ends age 1, the high beat at the edge after.
+function beats_in_flight() : 0..5;
+var n : 0..5;
 begin
-  if pipe[0].busy & pipe[0].victim then return 1; endif;
-  return 0;
+  n := 0;
+  if pipe[0].busy & pipe[0].victim then n := n + 2; endif;
+  if pipe[1].busy & pipe[1].victim then n := n + 2; endif;
+  if pipe[2].busy & pipe[2].victim then n := n + 1; endif;
+  return n;
 end;
 
+-- A grant in the capture register frees its place in the same cycle
 function victim_launch_ok() : boolean;
 begin
-  return evict_fill + 2 * victim_reads_in_flight() + 2 <= EVICT_DEPTH;
+  return evict_reserved - (grant_capture ? 1 : 0) + 2 <= EVICT_DEPTH;
 end;
 
 function pipe_empty() : boolean;
@@ -209,6 +217,7 @@ begin
     clear_entry(pipe[a]);
   endfor;
 
+  evict_reserved := 0;
   evict_fill := 0;
   evict_new := 0;
   grant_capture := false;
@@ -315,20 +324,31 @@ ruleset send : send_t; grant : boolean; start : boolean do
       check_read(read_entry.slot, read_entry.beat);
     endif;
 
-    -- victim data into the eviction buffer
+    -- both beats of a victim read published at its launch
     evict_new := 0;
-    if pipe[0].busy & pipe[0].victim then
-      if evict_fill + 2 > EVICT_DEPTH then error "eviction buffer overflow"; endif;
-      evict_fill := evict_fill + 2;
-      evict_new := 2;
+    if issue then
+      if read_entry.victim then
+        evict_new := 2;
+      endif;
     endif;
+    evict_reserved := evict_reserved + evict_new - (grant_capture ? 1 : 0);
 
-    -- granted beat out
+    -- granted beat out, taken from the entries as they were before this edge
     if grant_capture then
       if evict_fill = 0 then error "grant with an empty eviction buffer"; endif;
       evict_fill := evict_fill - 1;
     endif;
     grant_capture := old_grant;
+
+    -- victim data into the eviction buffer
+    if pipe[1].busy & pipe[1].victim then
+      if evict_fill = EVICT_DEPTH then error "eviction buffer overflow"; endif;
+      evict_fill := evict_fill + 1;
+    endif;
+    if pipe[2].busy & pipe[2].victim then
+      if evict_fill = EVICT_DEPTH then error "eviction buffer overflow"; endif;
+      evict_fill := evict_fill + 1;
+    endif;
 
     -- pipeline shift
     for a : 1..PIPE_AGES-1 do
@@ -398,7 +418,7 @@ ruleset send : send_t; grant : boolean; start : boolean do
       else
         slice_drain := SLICE_FLUSH;
       endif;
-    elsif slice_drain = SLICE_FLUSH & evict_fill = 0 & !grant_capture then
+    elsif slice_drain = SLICE_FLUSH & evict_reserved = 0 then
       slice_drain := SLICE_RUN;
       done_now := true;
     endif;
@@ -459,11 +479,11 @@ invariant "credits balance the queue"
   credit + (router_full ? 1 : 0) + (input_full ? 1 : 0) + queue_fill
     + (in_credit ? 1 : 0) + (credit_capture ? 1 : 0) = QUEUE_DEPTH;
 
-invariant "eviction buffer within its depth"
-  evict_fill + 2 * victim_reads_in_flight() <= EVICT_DEPTH;
+invariant "reservations cover the buffer and the beats in flight"
+  evict_reserved = evict_fill + beats_in_flight();
 
-invariant "arbiter never grants past the buffer"
-  available + (grant_reg ? 1 : 0) + (grant_capture ? 1 : 0) + evict_new = evict_fill;
+invariant "arbiter never grants past the published beats"
+  available + (grant_reg ? 1 : 0) + (grant_capture ? 1 : 0) + evict_new = evict_reserved;
 
 invariant "one staged copy per index"
   forall v : way_t do
