@@ -5,6 +5,7 @@
 
 import argparse
 import os
+import re
 
 import klayout.db as db
 import klayout.lay as lay
@@ -20,17 +21,33 @@ arguments = parser.parse_args()
 # Read the layout
 # -----------------------------------------------------------------------------
 
+# KLayout reads the pins and straps from the DEF. The cell boxes come from the
+# DEF's components and the LEF sizes, because the reader leaves the standard
+# cells of these LEF files without geometry.
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [os.path.abspath(path) for path in arguments.lef]
 config.read_lef_with_def = False
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
 options.lefdef_config = config
 
 source = db.Layout()
 source.read(arguments.def_file, options)
 top = source.top_cell()
+
+sizes = {}
+for path in arguments.lef:
+    with open(path) as handle:
+        text = handle.read()
+    for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text,
+                                          re.MULTILINE | re.DOTALL):
+        sizes[name] = (float(width), float(height))
+
+with open(arguments.def_file) as handle:
+    definition = handle.read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
+components = definition[definition.index("COMPONENTS"):definition.index("END COMPONENTS")]
+placed = re.findall(r"- \S+ (\S+).*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)",
+                    components)
 
 # -----------------------------------------------------------------------------
 # Picture layers
@@ -55,25 +72,26 @@ canvas = picture.create_cell(top.name)
 layers = {name: picture.layer(number, 0) for number, (name, _, _) in enumerate(groups)}
 
 
-def group_of(cell):
-    if cell.name.startswith("VIA"):
-        return None
-    if source.cell(cell.cell_index()).bbox().width() > 20 / source.dbu:
+def group_of(master, width, height):
+    if width * height > 50:
         return "macros"
-    name = cell.name
     for prefix, group in (("SDF", "flops"), ("DFF", "flops"), ("ICG", "clock gates"),
                           ("TAPCELL", "taps"), ("BUF", "buffers"), ("INV", "buffers"),
                           ("HB", "buffers")):
-        if name.startswith(prefix):
+        if master.startswith(prefix):
             return group
     return "logic"
 
 
 canvas.shapes(layers["die"]).insert(db.Box(top.bbox()))
-for instance in top.each_inst():
-    group = group_of(instance.cell)
-    if group is not None:
-        canvas.shapes(layers[group]).insert(instance.bbox())
+for master, x, y, orientation in placed:
+    if master not in sizes:
+        continue
+    width, height = sizes[master]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    box = db.DBox(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
+    canvas.shapes(layers[group_of(master, width, height)]).insert(box)
 
 for index in source.layer_indexes():
     info = source.get_info(index)

@@ -53,7 +53,7 @@ puts "Global place: [expr {[llength $macro_boxes] / 2}] macros fixed inside the 
 # -----------------------------------------------------------------------------
 
 # Scan enable is left alone here and gets its own tree after placement, since
-# the placer's buffering strings its 8,000 loads into one long chain.
+# the placer's buffering strings its thousands of loads into one long chain.
 set_dont_touch [get_nets $scan_enable_port]
 global_placement -timing_driven -routability_driven -density $place_density
 unset_dont_touch [get_nets $scan_enable_port]
@@ -65,15 +65,12 @@ unset_dont_touch [get_nets $scan_enable_port]
 # Each chain takes a vertical strip of the core with an equal share of the
 # flops. It runs up the left half of its strip and down the right half, so
 # both of its ends lie near the pins on the bottom edge.
-proc center_of {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flops [list $inst {*}[center_of $inst]]
+        set box [$inst getBBox]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
 }
 set flops [lsort -real -index 1 $flops]
@@ -229,6 +226,7 @@ foreach inst [$block getInsts] {
 if {$unconnected} {
     error "Global place: $unconnected supply pins unconnected"
 }
+
 # Cells are not yet on rows, so only the grid's own shapes are checked here.
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning

@@ -77,7 +77,7 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
 
 # No chain may end on the first stage of a synchronizer.
-set sync_first_stage_pattern {*u_sync*stage1*}
+set sync_first_stage_pattern {*meta_q*}
 
 # -----------------------------------------------------------------------------
 # Placement

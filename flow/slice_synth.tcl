@@ -43,7 +43,7 @@ chformal -remove
 delete t:\$print
 
 # Registers take the name of the signal that they hold.
-yosys rename -wire
+yosys rename -wire -suffix _reg
 opt -purge
 
 # -----------------------------------------------------------------------------

@@ -29,9 +29,10 @@ sdc  = ["constraints/sae_slice.sdc"]
 # boundary budget, half the core period on each side
 [[timing.port]]
 name      = ["*"]
-modes     = ["func"]
 input_ns  = [0.0, 0.555]
 output_ns = [0.0, 0.555]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
 
 # scan is inserted by the flow after synthesis
 [[inserted]]
