@@ -35,7 +35,9 @@ model:
 # Physical flow of each level
 # -----------------------------------------------------------------------------
 -include flow/slice.mk
+-include flow/slice_backend.mk
 -include flow/top.mk
+-include flow/top_backend.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -7,7 +7,7 @@ include flow/common.mk
 
 SLICE_DIR        ?= $(BUILD)/sae_slice
 SLICE_THREADS    ?= $(THREADS)
-LANES            ?= 8
+LANES            ?= 4
 SLICE_SDC        := constraints/sae_slice.sdc
 SLICE_SCRIPTS    := flow/platform.tcl flow/slice_settings.tcl
 SLICE_PICTURE    ?= runs/sae_slice_place.png

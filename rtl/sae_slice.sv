@@ -4,7 +4,7 @@
 // =============================================================================
 
 module sae_slice #(
-    parameter int LANES = 8
+    parameter int LANES = 4
 ) (
     input  logic         clk,
     input  logic         rst_n,
