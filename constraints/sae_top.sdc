@@ -176,11 +176,13 @@ if {$scan_free} {
 # Reset pins
 # -----------------------------------------------------------------------------
 
-# rst_n and axil_rst_n are asynchronous and reach only the first stage of
-# their synchronizers. The bound of one core period keeps the pin-to-stage
-# wire short, and hold has no meaning for an asynchronous input.
 set reset_inputs [get_ports {rst_n axil_rst_n}]
 
 set_input_delay {*}$port_outside 0 $reset_inputs
+
+# rst_n and axil_rst_n are asynchronous and reach only the first stage of
+# their synchronizers, so one core period bounds the pin-to-stage wire.
 set_max_delay 1111 -ignore_clock_latency -from $reset_inputs
+
+# Hold has no meaning for an asynchronous input.
 set_false_path -hold -from $reset_inputs

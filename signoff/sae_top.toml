@@ -35,6 +35,26 @@ name = "shift"
 sdc  = ["constraints/sae_top.sdc"]
 vars = { MODE = "shift" }
 
+# drivers and loads at every port
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# scan ports in func carry the chains at half the core period
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5555]
+output_ns = [0.0, 0.5555]
+
+# in shift every port is held or sampled by the tester at half the scan period
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # scan is inserted by the flow after synthesis
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -1,0 +1,86 @@
+===========
+Run records
+===========
+
+1 Runs
+======
+
+Every run that decided something is listed below, with the commit whose
+sources it used. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+derates and the specification's uncertainty. Before the clock tree, clocks are
+ideal and hold is only indicative. Overflow is the global router's congestion
+estimate, and area is standard-cell area without SRAMs or slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - slice-p1
+     - e7755cd
+     - sae_slice, LANES 8
+     - placement
+     - +0.025
+     - 0
+     - +0.011
+     - not run
+     - not run
+     - 4,841
+   * - top-p1
+     - e7755cd
+     - sae_top
+     - placement
+     - -0.0545
+     - -0.148
+     - +0.010
+     - 0
+     - not run
+     - 2,823
+   * - slice-p2
+     - 6fb39d9
+     - sae_slice, LANES 8
+     - placement
+     - -0.017
+     - -0.044
+     - +0.011
+     - not run
+     - not run
+     - 4,904
+   * - top-p2
+     - 6206e73
+     - sae_top
+     - placement
+     - +0.012
+     - 0
+     - +0.009
+     - 0
+     - not run
+     - 2,827
+   * - slice-p3
+     - 165e385
+     - sae_slice, LANES 4
+     - placement
+     - -0.006
+     - -0.006
+     - +0.011
+     - not run
+     - not run
+     - 4,141
+
+The records of these runs and of the bench's decisions follow.
+
+- ``lanes.rst``: the lane count from the first cell counts.
+- ``sustained_rate.rst``: the workload at 4.164 cycles a row, and its fix.
+- ``top_port_timing.rst``: the AXI4-Lite ready outputs at -0.0545 ns.
+- ``slice_placement.rst``: the slice's first placements and the scan enable.
+- ``mutants.rst``: the first mutant runs.
+
+The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``.
