@@ -1,0 +1,74 @@
+# =============================================================================
+# slice_backend.mk
+# Slice flow stages from clock tree to GDS
+# =============================================================================
+
+SLICE_FINAL_FILES := $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v \
+                     $(SLICE_DIR)/6_final.gds
+SLICE_LYT         := $(SLICE_DIR)/klayout.lyt
+KIT_DIR           := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: slice-cts slice-route slice-final
+
+slice-cts:   $(SLICE_DIR)/4_cts.odb
+slice-route: $(SLICE_DIR)/5_route.odb
+slice-final: $(SLICE_FINAL_FILES)
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+$(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_place.odb flow/slice_cts.tcl $(SLICE_SCRIPTS) \
+        $(SLICE_SDC) $(SRAM_VIEW) content-stamp
+	$(content_stamp)
+
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/stamps/cts
+	$(call run_stage,4_cts,$(SLICE_DIR),env $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice_cts.tcl)
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+$(SLICE_DIR)/stamps/route: $(SLICE_DIR)/4_cts.odb flow/slice_route.tcl $(SLICE_SCRIPTS) \
+        $(SLICE_SDC) $(SRAM_VIEW) content-stamp
+	$(content_stamp)
+
+$(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/stamps/route
+	$(call run_stage,5_route,$(SLICE_DIR),env $(SLICE_ENV) THREADS=$(SLICE_THREADS) \
+	    $(SLICE_OPENROAD) flow/slice_route.tcl)
+
+# -----------------------------------------------------------------------------
+# Fill, final views and GDS
+# -----------------------------------------------------------------------------
+
+# The stream reads its LEFs relative to the DEF's folder, so the layer map is
+# taken from a run-time copy of the kit's technology file written there.
+$(SLICE_LYT): $(KIT_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $< --output $@ --reference-dir $(SLICE_DIR) \
+	    --lef-files $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+	        $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+	        $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	        $(KIT_LEF_DIR)/fakeregfile_128x64.lef
+
+$(SLICE_DIR)/stamps/final: $(SLICE_DIR)/5_route.odb flow/slice_final.tcl $(SLICE_SCRIPTS) \
+        $(SLICE_SDC) $(SRAM_VIEW) content-stamp
+	$(content_stamp)
+
+$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v &: $(SLICE_DIR)/stamps/final
+	$(call run_stage,6_final,$(SLICE_DIR),env $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice_final.tcl)
+
+# The SRAM has no layout, so its cell stays empty in the stream.
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def $(SLICE_LYT)
+	$(call run_stage,6_gds,$(SLICE_DIR),env GDS_ALLOW_EMPTY='fakeregfile_128x64' \
+	    klayout -zz -rd design_name=sae_slice \
+	    -rd in_def=$(SLICE_DIR)/6_final.def \
+	    -rd in_files="$(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	        $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	        $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	    -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(SLICE_LYT) \
+	    -rd out_file=$@ \
+	    -rm $(FLOW_HOME)/util/def2stream.py)
