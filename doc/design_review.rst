@@ -9,8 +9,9 @@ The architecture plan was reviewed against the requirements before any design
 work. Concrete cases were worked through it step by step, and its area, pin,
 timing, clock and power budgets were recomputed. Only faults shown with a
 failing case were reported, and the plan was then fixed. The findings are
-listed in the following table. Bench runs are runs of ``tb/sae_tb.sv`` selected
-by ``+test``.
+listed in the following table. Bench runs are runs of the testbench
+``tb/sae_tb.sv`` selected by ``+test``. An entry marked not yet run names
+coverage that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +30,8 @@ by ``+test``.
      - high
      - Eviction buffer of four beats, with a victim read launched only
        against free space that counts reads in flight.
-     - ``+test=workload`` (``cycles_per_row`` 4.0 in both hit patterns),
-       ``+test=evict_storm``
+     - ``+test=workload`` (``cycles_per_row`` 4.000 at ``LANES`` = 4),
+       ``+test=evict_storm``, ``make model``
    * - R2
      - With a one-row queue behind the in-order router, rows A and B to slice
        0 followed by C to slice 1 lose 3 cycles. Indices in pairs run at 5.5
@@ -40,7 +41,7 @@ by ``+test``.
        defined in rotation with a written hit pattern and a phase of pairs,
        and a random-spread run reports its own figure.
      - ``+test=workload``, ``+test=random_spread``
-       (``cycles_per_row_random``)
+       (``cycles_per_row_random`` 6.159 at ``LANES`` = 4, recorded only)
    * - R3
      - After traffic ends every slice root gate closes. A drain start then
        sends ``drain_req`` that no slice register clocks, so ``drain_done``
@@ -60,7 +61,7 @@ by ``+test``.
      - high
      - The drain takes effect at a row boundary, and ``drain_req`` leaves only
        when the ingress stage, router and boundary registers are empty.
-     - ``+test=drain``
+     - ``+test=drain``, ``make model``
    * - R5
      - Both resets held 16 cycles with the divider toggle held at 0 close the
        AXI clock gate, so ``axi_clk`` has no edge in reset and the AXI
@@ -68,7 +69,8 @@ by ``+test``.
      - medium
      - The toggle is held at 1 during a joint reset, and the AXI domain's
        reset is released at least two core cycles after the divider restarts.
-     - four-state reset simulation (``make signoff``), ``+test=resets``
+     - ``scripts/reset_xcheck.sh`` (four-state reset simulation),
+       ``+test=resets``
    * - R6
      - Counters on ``axi_clk`` miss row events in one divider phase, a
        one-cycle framing error can be missed, a two-cycle write strobe acts
@@ -87,7 +89,7 @@ by ``+test``.
      - The threshold acts only at a row boundary, and the specification
        states that 17 to 31 stop the ingress.
      - ECO 2 revision bench, thresholds 0, 1, 16 and 17 with a row paused in
-       mid-row
+       mid-row (not yet run)
    * - R8
      - A registered valid and ready across the slice boundary makes a loop of
        3 to 4 cycles per eviction beat, while a slice with only misses needs a
@@ -96,7 +98,7 @@ by ``+test``.
      - high
      - The top pulls evictions by grant against a published beat count at a
        fixed latency, and the ingress uses credits.
-     - ``+test=workload``, ``+test=evict_storm``
+     - ``+test=workload``, ``+test=evict_storm``, ``make model``
    * - R9
      - The SRAM's typical view gives 1.345 pJ per clock edge, about 4.8 mW an
        SRAM with free-running clocks, and sign-off adds 2.5 mW on top. The 36
@@ -106,8 +108,8 @@ by ``+test``.
      - SRAM clocks gated by pending accesses, a run-time copy of the view
        without its placeholder power groups so that each SRAM counts 2.5 mW,
        and bumps fed as pad areas.
-     - sign-off power and IR checks at both levels, IR-split check
-       (``make signoff``)
+     - sign-off power and IR checks at both levels (not yet run), IR-split
+       script (not yet written or run)
    * - R10
      - With per-slice router stages at the centre, a cut just east of the
        router carries about 1,140 wires against about 1,100 tracks in a 50 um
@@ -116,7 +118,8 @@ by ``+test``.
      - One ingress bus along the spine with each slice's output stage at its
        pins, a spine of about 64 um, and the writeback SRAMs in the eastern
        third.
-     - the top's global route stage, with no overflow and its congestion map
+     - the flow's global route of the top, with no overflow and its
+       congestion map (not yet run, the top is placed)
    * - R11
      - The top's ingress, router and capture stages run free at idle, about
        3,100 registers and 3.4 mW at the slow corner, and SLVT leakage adds
@@ -124,27 +127,27 @@ by ``+test``.
      - medium
      - Every data bank is gated on its valid bits, SLVT is kept out of logic
        that runs at idle, and both figures are measured at the slow corner.
-     - idle-power check on the final netlist (``make signoff``)
+     - idle-power script on the final netlist (not yet written or run)
    * - B1
      - The SRAMs' 50 ps hold time needs about 5 buffers on each of about 544
        SRAM input nets, about 2,700 cells a slice, which the size table left
        out.
      - low
      - Added to the size table.
-     - sign-off hold timing at the fast corner, slice
+     - sign-off hold timing of the slice at the fast corner (not yet run)
    * - B2
      - ECO 1 changes about 24 cells in each of 8 lanes, about 200 a slice,
        which the plan had not counted against the 1% ceiling of about 300.
      - low
      - None needed. The count is within the ceiling and stated in the
        specification.
-     - ECO 1 sign-off, frozen-instance limit
+     - ECO 1 sign-off, frozen-instance limit (not yet run)
 
 2 Cases Found Later
 ===================
 
-A later reading of the plan found four further cases, listed in the following
-table.
+A later reading of the plan found four further cases, and the testbench found
+one on the first RTL. They are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +186,18 @@ table.
      - The slave accepts AW and W only together and never during the core
        reset.
      - ``+test=resets``
+   * - L5
+     - The workload ran at 4.164 cycles a row on the first RTL (8 lanes).
+       With rows in rotation and alternating hits, two slices each launch a
+       victim read every 4 cycles, so a read's buffer space must be free
+       again within 8 cycles. Beats were counted once in the buffer and
+       their space freed one edge after the grant capture, a loop of 8
+       cycles, and 9 when two slices competed for the writeback port.
+     - high
+     - ``ev_count`` steps by 2 at the edge after each victim read is
+       launched, and a captured grant frees its space in the same cycle.
+       The loop is 5 to 6 cycles and the buffer stays at four beats.
+     - ``+test=workload`` (4.000, was 4.164), ``make model``
 
 3 Checked and Found Sound
 =========================
@@ -190,7 +205,8 @@ table.
 The review also worked through the following and found no fault: the data
 layouts from ingress beat to staging word, eviction beat, writeback word and
 drain beat, the reread at R+8 after the write at R+6 for back-to-back rows of
-one index and for stalled miss rows, the LRU choice against a row in flight,
+one index and for stalled miss rows (at the 4 lanes as built, the reread at
+R+16 follows the last write at R+8), the LRU choice against a row in flight,
 the lookup path (about 280 ps of slack at the slow corner, including about
 170 ps of fan-out to the eight SRAMs), the port budgets, the half-period slice
 boundaries and the longest wires (each with more than 300 ps to spare), the

@@ -5,9 +5,13 @@ Sparse-Gradient Scatter-Add Engine: Integration Notes
 1 Block
 =======
 
-``sae_top`` is a hard macro of about 305 x 270 um that contains four hardened
-``sae_slice`` partitions and 36 SRAMs. Its signals use M1 to M7, and M8 and M9
-carry only power. The chip holds eight engines, one per memory channel group,
+``sae_top`` is a hard macro that contains four hardened ``sae_slice``
+partitions and 36 SRAMs. Placed with the views of the 8-lane slice, its die is
+310.18 x 278.91 um. With the 4-lane slice of the design as built, the same
+floorplan rules give 302.18 x 273.51 um, which the top's next run will confirm
+(specification, section 11.2). Its signals use M1 to M7, and M8 and M9 carry
+only power. The ingress and drain pins are on M4, the AXI4-Lite, clock, reset
+and scan pins on M3. The chip holds eight engines, one per memory channel group,
 and each engine is placed with its ingress pins on the west edge facing the
 fabric router, its drain pins on the east edge facing the DMA, the AXI4-Lite
 pins on the north edge and clock, reset and scan on the south edge
@@ -26,9 +30,16 @@ block's timing views.
 ``rst_n`` and ``axil_rst_n`` are asynchronous and active low, and each is
 synchronized inside the block. Each must be held for at least 16 cycles of
 ``clk`` with ``clk`` running, because every register behind the synchronizers
-resets synchronously. The two resets may be asserted and released in any
-order. A core reset clears all staged sums and the writeback buffer, so it
-must follow a completed drain in normal operation.
+resets synchronously. After power-up both resets must be asserted together
+at least once, because the AXI clock divider has no reset of its own and is
+set only by a joint reset. After that the two resets may be asserted and
+released in any order.
+
+A core reset clears all staged sums and the writeback buffer, so it must
+follow a completed drain in normal operation. A register write accepted in the
+last cycles before a core reset is cleared with the rest of the core state,
+although its response is given, so software should not rely on a write made
+just before the reset.
 
 ``scan_en`` must be 0 in functional use. In shift mode it opens every clock
 gate of the block.
@@ -101,19 +112,21 @@ figures are kept in ``runs/``.
 8 Hand-off Views
 ================
 
-The Makefile builds the views listed in the following table for the base
-revision and for the revision with both ECOs, at both levels.
+The Makefile builds the slice views that the top reads, listed in the
+following table. They are written from the latest slice database, and they
+carry the slice's clock insertion delay once its clock tree has been built.
 
-===========  ===================================================
-View         Content
-===========  ===================================================
-GDS          final layout
-LEF          abstract with pins and blockages
-Liberty      timing at the slow, typical and fast corners
-Netlist      final Verilog netlist with scan
-SPEF         extracted parasitics
-SDC          constraints for the ``func`` and ``shift`` modes
-===========  ===================================================
+=================================================  ===================================
+File                                               Content
+=================================================  ===================================
+``build/sae_slice/views/sae_slice.lef``            abstract with pins and blockages
+``build/sae_slice/views/sae_slice_slow.lib``       timing at the slow corner
+``build/sae_slice/views/sae_slice_typical.lib``    timing at the typical corner
+``build/sae_slice/views/sae_slice_fast.lib``       timing at the fast corner
+=================================================  ===================================
 
-The SRAMs have only a typical view, so timing and power figures that depend on
-them are estimates.
+The constraints for the ``func`` and ``shift`` modes are the committed SDC
+files of each level. The GDS, the final netlists with scan and the SPEF of both
+levels, for the base revision and for the revision with both ECOs, come with
+the back end of the flow and have not yet been built. The SRAMs have only a typical view,
+so timing and power figures that depend on them are estimates.

@@ -135,6 +135,8 @@ so the address and data are always taken at the same edge. The master must
 not wait for either ready before raising the other valid. Each accepted write
 gives one ``axil_bvalid`` response with ``axil_bresp`` = OKAY, also for an
 unmapped address, and turns into exactly one write strobe on ``core_clk``.
+For a handshake at ``axi_clk`` edge E, the strobe is in core cycle E+1 and the
+register takes the write at core edge E+2. ``axil_bvalid`` is 1 from edge E.
 Only byte lanes whose ``axil_wstrb`` bit is 1 are written.
 
 4.2 Reads
@@ -143,8 +145,10 @@ Only byte lanes whose ``axil_wstrb`` bit is 1 are written.
 The slave raises ``axil_arready`` when no read data is pending and neither
 reset is asserted, so one read is outstanding at a time. The registers are read
 as levels on ``core_clk`` state, and ``axil_rdata`` is registered on
-``axi_clk``. ``axil_rresp`` is OKAY, also for an unmapped address. Address bits
-1:0 are ignored on both channels.
+``axi_clk``. For a handshake at ``axi_clk`` edge E, ``axil_rdata`` holds the
+registers as they are in core cycle E+1, and ``axil_rvalid`` is 1 from edge
+E+2. ``axil_rresp`` is OKAY, also for an unmapped address. Address bits 1:0 are
+ignored on both channels.
 
 4.3 Phase output
 ----------------
@@ -164,7 +168,11 @@ Core cycle                 k    k+1  k+2  k+3  k+4  k+5
 =========================  ===  ===  ===  ===  ===  ===
 
 During a joint reset ``axil_phase`` is 1 in every cycle and ``axi_clk`` rises
-at every core edge. During a reset of one domain alone it keeps alternating.
+at every core edge, from cycle P+2 to cycle Q+1 in the terms of the
+specification, section 8.2. During a reset of one domain alone it keeps
+alternating. The divider has no reset of its own and takes a known phase only
+in a joint reset, so both resets must be asserted together once after
+power-up.
 
 5 Registers
 ===========
@@ -214,13 +222,36 @@ because the four slices can report in one cycle. When the engine is idle,
 ``HITS`` plus ``MISSES`` equals ``ROWS_IN``. A read returns all 32 bits from
 one core cycle.
 
+The edge at which each event or write reaches its register is given in the
+following table. A register write and an event meet when both reach the
+register at the same edge.
+
+====================================================  ============  ===========
+Cause                                                 Register      Edge
+====================================================  ============  ===========
+AXI write handshake at ``axi_clk`` edge E             the one       E+2
+                                                      written
+Ingress beat 3 taken at edge A                        ``ROWS_IN``   A+1
+Drain beat 7 taken at edge D                          ``ROWS_OUT``  D+1
+Beat with a wrong ``in_last`` taken at edge A         ``FRAMING``   A+2
+Beat 0 of a row taken at edge A, engine idle          ``HITS`` or   A+7
+                                                      ``MISSES``
+====================================================  ============  ===========
+
+The framing check is made as the beat leaves the ingress skid buffer. The
+edge A+2 holds when the router takes beats without a stall, and every cycle
+that the beat waits in the skid buffer adds one. An idle slice looks up a row
+in the first cycle after its beat 0 enters the slice queue, and its
+``hit_event`` or
+``miss_event`` pulse reaches the counter two edges after the pulse. For an idle
+engine, with the slice queue empty and credits held, the lookup is in cycle
+A+4 and the pulse in cycle A+5.
+
 6 Resets at the Ports
 =====================
 
-The port states during each reset are given in the following table. A reset
-takes effect after the two-stage synchronizer. The AXI slave leaves its reset
-two core cycles later than the synchronizer. The minimum length of each reset is 16 core
-cycles (specification, section 8).
+The port states during each reset are given in the following table. The
+minimum length of each reset is 16 core cycles (specification, section 8).
 
 ====================================================  ==========  ==========  ====
 Ports                                                 Core reset  AXI reset   Both
@@ -233,10 +264,40 @@ Ports                                                 Core reset  AXI reset   Bo
 ``axil_phase``                                        alternates  alternates  1
 ====================================================  ==========  ==========  ====
 
-After a release, a master may present a transfer from the first cycle after
-the pin rises, and the transfer is taken once the ready rises. A core reset
-clears all staged sums and the rows in the writeback buffer, so a batch must be
-drained before it.
+The following table gives the cycles in which the ports are held, with P the
+first core edge at which the synchronizer samples the pin asserted and Q the
+first edge at which it samples it released. Where two cycles are given, the
+first applies when edge P+2 or Q+4 is an ``axi_clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 18 18
+
+   * - Ports
+     - Reset
+     - Held from
+     - Free from
+   * - ``in_ready``, ``out_valid``
+     - core
+     - cycle P+3
+     - cycle Q+4
+   * - ``axil_awready``, ``axil_wready``, ``axil_arready``
+     - core
+     - cycle P+2 or P+3
+     - cycle Q+4 or Q+5
+   * - All ``axil_*`` outputs except ``axil_phase``
+     - AXI
+     - cycle P+2 or P+3
+     - cycle Q+4 or Q+5
+
+The port registers are cleared ahead of the core reset, so the ports are 0 in
+every cycle of it (cycles P+3 to Q+2). The last ingress beat before a core
+reset can be taken at edge P+3 and the last AXI handshake at edge P+2. Both
+are cleared with the rest of the core state. After a release, a master may
+present a transfer from the first cycle after the pin rises, and the transfer
+is taken once the ready rises. The first ingress beat can then be taken at
+edge Q+5. A core reset clears all staged sums and the rows in the writeback
+buffer, so a batch must be drained before it.
 
 7 Ordering and Collisions
 =========================
@@ -286,24 +347,29 @@ given in the following table.
      - No effect. No second drain is queued.
    * - ``DRAIN_START`` with nothing staged
      - The drain completes once the writeback buffer is empty.
-   * - ``COUNT_CLEAR`` in a cycle with events
-     - The counter becomes the number of events of that cycle.
+   * - ``COUNT_CLEAR`` and events reaching a counter at the same edge
+     - The counter becomes the number of those events. For a handshake at
+       edge E these are a beat 3 or a drain beat 7 taken at edge E+1, and
+       slice pulses in cycle E (section 5).
    * - ``CTRL`` write with both bits set
      - Both commands take effect.
-   * - ``ERROR`` write of 1 in a cycle with a new framing error
-     - The set wins and ``FRAMING`` stays 1.
-   * - A read and a write accepted in the same ``axi_clk`` cycle
-     - The order is free. The read returns the value before or after the
-       write.
+   * - ``ERROR`` write of 1 and a new framing error at the same edge
+     - The set wins and ``FRAMING`` stays 1. For a handshake at edge E this
+       is a mismatched beat taken at edge E with the router not stalled. A
+       mismatch one beat earlier is cleared.
+   * - A read and a write accepted at the same ``axi_clk`` edge
+     - The read returns the value before the write, because it samples the
+       registers one core edge before the write lands.
    * - A read accepted after the B handshake of a write
      - The read returns the value after the write.
    * - A register read while a counter counts
      - The read returns the value of one core cycle.
    * - A write or read offered during the core reset
      - It is not accepted until the core reset ends.
-   * - A write accepted before the core reset whose strobe falls in the reset
-     - It has no effect, because the registers take their reset. Its
-       response is still given.
+   * - A write accepted in the last cycles before the core reset (up to
+       edge P+2)
+     - It is cleared with the rest of the core state, also when its strobe
+       falls in the reset. Its response is still given.
    * - A write accepted before the AXI reset
      - It takes effect once. Its response may be lost, so the master must be
        reset together with the slave.
@@ -325,20 +391,25 @@ given in the following table.
 
 Every signal between the top and a slice is launched by a register and
 captured by a register on each side, so no ready signal crosses the boundary.
-Cycle k is the time between core edges k and k+1. The slice ports are listed in
+Cycle k is the time between core edges k and k+1. The slice registers
+``rst_n`` once more, so its reset lasts one cycle past ``rst_n``, and no
+command may arrive in the first cycle after ``rst_n`` rises. The top sends its
+first command three cycles later at the earliest. The slice ports are listed in
 the following table, with directions seen from the slice.
 
 ==================  ====  =====  ============================================
 Port                Dir   Width  Description
 ==================  ====  =====  ============================================
 ``clk``             in    1      gated core clock from the slice root gate
-``rst_n``           in    1      synchronous reset, active low
+``rst_n``           in    1      synchronous reset, active low, registered
+                                 again inside
 ``in_valid``        in    1      one cycle per ingress beat
 ``in_last``         in    1      1 on beat 3
 ``in_index``        in    22     ``index[23:2]``, the same on every beat
 ``in_data``         in    256    ingress beat as at the top port
 ``in_credit``       out   1      pulse for each beat taken from the queue
-``ev_count``        out   4      eviction beats written to the buffer, mod 16
+``ev_count``        out   4      eviction beats of launched victim reads,
+                                 mod 16
 ``ev_grant``        in    1      pulse for each granted eviction beat
 ``ev_valid``        out   1      eviction beat valid
 ``ev_last``         out   1      1 on eviction beat 7 of a victim
@@ -368,14 +439,19 @@ queue. It pulses ``in_credit`` for each beat that leaves the queue.
 8.3 Eviction grants
 -------------------
 
-``ev_count`` is a wrapping count of the eviction beats written into the
-slice's buffer since reset. The top keeps a wrapping count of the grants it has
-sent to that slice, and the beats available are the difference modulo 16,
-which is 0 to 4. Because the top's copy of ``ev_count`` lags, the figure can
-be low but never high. The top grants at most one beat a cycle over all
-slices, and only to a slice with beats available. A slice must accept grants
-in consecutive cycles. A granted beat follows a fixed latency, as the
-following table shows.
+``ev_count`` is a wrapping count, modulo 16, of the eviction beats of every
+victim read that the slice has launched since reset. It steps by 2 at the edge
+after each launch, ahead of the beats, which land in the buffer two and three
+edges after that (specification, section 3.3). The top keeps a wrapping count
+of the grants it has sent to that slice, and the beats available are the
+difference modulo 16, which is 0 to 4. The top's copy of ``ev_count`` lags by
+one cycle, so the figure can be low but is never ahead of the published beats.
+The first grant for a read's beats reaches the slice after the low beat has
+landed, and the second after the high beat. The top grants at most one beat a
+cycle over all slices, and only to a slice with beats available. A slice must
+accept grants in consecutive cycles, and a grant in its capture register
+frees that beat's place in the buffer in the same cycle. A granted beat
+follows a fixed latency, as the following table shows.
 
 =========  ===================================================
 Cycle      Register holding the grant or the beat
@@ -396,7 +472,7 @@ eviction order.
 ``drain_req`` is a one-cycle pulse sent to every slice together.
 ``drain_done`` is a one-cycle pulse when the slice drain is finished
 (specification, section 3.4). ``hit_event`` or ``miss_event`` pulses once for
-each row, at the lookup of its beat 0.
+each row, in the cycle after the lookup of its beat 0.
 
 8.5 Busy and the root gate
 --------------------------

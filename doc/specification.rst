@@ -25,20 +25,22 @@ every slice and then the writeback buffer.
 
 The main figures of the design are given in the following table.
 
-=============================  ==========================================
+=============================  ==============================================
 Item                           Value
-=============================  ==========================================
+=============================  ==============================================
 Core clock                     900 MHz (1.111 ns)
 AXI4-Lite clock                450 MHz, divided from the core clock
 Scan shift clock               100 MHz
-Sustained rate                 one row every 4 core cycles
+Sustained rate                 one row every 4 core cycles, indices spread
+                               evenly over the slices
 Slices                         4, each 8 sets of 4 ways (32 rows)
 Writeback buffer               16 rows
-Accumulator lanes per slice    8 planned (parameter ``LANES``, 4 accepted)
+Accumulator lanes per slice    4 (parameter ``LANES``, 8 also supported)
 SRAM macros                    36 ``fakeregfile_128x64``
-Planned size                   about 27,000 cells a slice, 12,000 top
+Size at synthesis              26,160 cells a slice, 14,785 in the top's own
+                               logic (section 14)
 Process and corner             ASAP7, SS 0.63 V 100 C (hold also at FF)
-=============================  ==========================================
+=============================  ==============================================
 
 The ports, registers and the outcome of every collision at the ports are
 specified in the interface specification. Chip integration is described in the
@@ -97,18 +99,31 @@ numbered invalid way is allocated, or, when all four are valid, the least
 recently used way. Every hit and every allocation makes that way the most
 recently used. Every valid row is dirty, so every victim is sent to the
 writeback buffer. Because the way of a row still in the pipeline is the most
-recently used of its set, it is never chosen as a victim.
+recently used of its set, it is never chosen as a victim. A hit that left the
+LRU order unchanged would break this, because the next miss in the set could
+then take the way of the row in flight.
 
 3.2 Pipeline
 ------------
 
 The slice takes one beat every ``16 / LANES`` cycles and processes ``LANES``
-elements a cycle. Cycle ``c`` of a beat handles elements ``c * LANES`` to
-``c * LANES + LANES - 1``. Element ``e`` of a beat is stored in macro
-``e % 8``, in the low half for ``e < 8`` and the high half otherwise.
+elements a cycle. The design is built with ``LANES`` = 4, so a beat takes four
+cycles and a row 16. Element ``e`` of a beat is stored in macro ``e % 8``, in
+the low half for ``e < 8`` and the high half otherwise. Cycle ``c`` of a beat
+handles elements ``4c`` to ``4c+3``, which gives the order of macros and
+halves in the following table. Cycle R is the core edge at which the staging
+SRAMs capture the read address.
 
-The pipeline for 8 lanes is given in the following table. Cycle R is the
-core edge at which the staging SRAMs capture the read address.
+=============  ============  ===========  =====  ===========
+Cycle of beat  Elements      Macros       Half   Write edge
+=============  ============  ===========  =====  ===========
+0              0 to 3        0 to 3       low    R+5
+1              4 to 7        4 to 7       low    R+6
+2              8 to 11       0 to 3       high   R+7
+3              12 to 15      4 to 7       high   R+8
+=============  ============  ===========  =====  ===========
+
+The stages of one beat are given in the following table.
 
 =========  =============  ==================================================
 Stage      Cycle or edge  Work
@@ -116,20 +131,25 @@ Stage      Cycle or edge  Work
 Queue                     input register and a queue of 8 beats (two rows)
 Lookup     cycle R-1      tag compare, way select and LRU update on beat 0,
                           read address driven to all eight SRAMs
-Read       edge R         SRAMs capture the read address, read data is
-                          captured in the read register at R+1
-Add        R+1 to R+5     three FP32 adder stages, low halves one cycle
-                          ahead of high halves
-Write      edge R+5, R+6  SRAMs capture the low halves at R+5 and the high
-                          halves at R+6, selected by the write mask
+Read       edge R         SRAMs capture the read address, read data and
+                          the incoming beat are captured at R+1
+Operand    R+1 to R+4     one group of four elements a cycle into the lanes
+Add        R+2 to R+7     three FP32 adder stages, group ``c`` leaves the
+                          last stage in cycle R+4+c
+Write      R+5 to R+8     group ``c`` is written at R+5+c under the write
+                          mask
 =========  =============  ==================================================
 
-The beats of one row read different words, and the next row of the same index
-reads a given word no earlier than R+8. The last write of that word is at R+6,
-which leaves two cycles of margin, so no bypass exists. A beat leaves the queue
-in cycle R-1 and its last write lands at R+6, within the 8 cycles that a reread
-allows. With 4 lanes a beat spans four cycles and a reread comes no earlier
-than R+16.
+Reads of one row are four cycles apart, and the beats of a row read different
+words. The next row of the same index therefore reads a given word no earlier
+than R+16, eight cycles after the last write of that word at R+8. No bypass
+exists. The read and the write of one address never meet at one edge.
+
+The parameter still supports ``LANES`` = 8. A beat then takes two cycles, the
+low halves of all eight macros followed by the high halves, the writes land at
+R+5 and R+6, and the next row reads a word at R+8, two cycles after its last
+write. The high-half write must land by R+6 in that configuration, since a
+write at R+8 would meet the reread at one edge.
 
 3.3 Eviction buffer and stalls
 ------------------------------
@@ -138,24 +158,43 @@ On a miss with a valid victim, each beat's read returns the victim's words
 instead of partial sums. The adders start from -0.0, and the words read go to
 an eviction buffer of four beats. One read gives two eviction beats, ``2b``
 from the low halves and ``2b+1`` from the high halves, so a victim row leaves
-as eight beats. A read that returns victim data is launched only when the
-following holds, where the reads in flight are those launched but not yet
-written into the buffer::
+as eight beats. Beat ``2b`` lands in the buffer at edge R+2 and beat ``2b+1``
+at R+3.
 
-    buffer_beats + 2 * victim_reads_in_flight + 2 <= 4
+A victim read is launched in cycle R-1 only when the following holds. The
+beats in flight are those of launched victim reads that have not yet landed,
+and ``grant_captured`` is 1 when the slice's grant capture register holds a
+grant in that cycle::
 
-This condition and an empty queue are the only stalls of the slice pipeline.
-Eviction beats leave the buffer when the top grants them (interface
-specification, section 8).
+    buffer_beats + beats_in_flight - grant_captured + 2 <= 4
+
+A captured grant frees its place in the same cycle, because the granted beat
+leaves its entry at the next edge, two edges before a read launched in that
+cycle lands its first beat. This condition and an empty queue are the only
+stalls of the slice pipeline.
+
+The slice publishes its eviction beats on ``ev_count`` from the launch of the
+read, not from their arrival in the buffer. The count steps by 2 at edge R,
+the top captures it at R+1, and its first grant for these beats reaches the
+slice's capture register at R+3 at the earliest, after the low beat has
+landed. The grant for the high beat comes at least one cycle later, after that
+beat has landed. The count wraps at 16, which must exceed the buffer depth of
+4. The top's figure of available beats may lag the published count but is
+never ahead of it. Eviction beats leave the buffer when the top grants them
+(interface specification, section 8.3).
 
 3.4 Slice drain
 ---------------
 
-On ``drain_req`` the slice waits until its queue and pipeline are empty. It
-then reads every valid slot in order from slot 0 to slot 31, four victim reads
-a slot, and invalidates the slot. Once its eviction buffer is empty and every
-beat has been granted and sent, it pulses ``drain_done``. A slice with no valid
-slot pulses ``drain_done`` a few cycles after ``drain_req``.
+On ``drain_req`` the slice first finishes every beat in its input register and
+queue, up to two rows, and waits until its pipeline is empty. It then reads
+every valid slot in order from slot 0 to slot 31, four victim reads a slot,
+and invalidates the slot. Once every eviction beat has been granted, it pulses
+``drain_done``. A slice with no valid slot pulses ``drain_done`` a few cycles
+after ``drain_req``, and a slice that has pulsed ``drain_done`` accepts the
+next ``drain_req``. Stopping the queue at ``drain_req`` would deadlock,
+because a queued row could never be staged and the slice would never become
+idle.
 
 4 Top Level
 ===========
@@ -192,50 +231,74 @@ behind it.
 -----------------------------------------
 
 The arbiter gives at most one grant a cycle, round robin over the slices that
-have eviction beats available. Beat 0 of a victim is granted only when a
-writeback row is free, and the row is allocated at that grant. Later beats of
-the victim continue into the same row, so up to four rows are open at a time.
+have eviction beats available. It finds beat 0 of a victim by counting its
+grants to each slice modulo 8, because ``ev_last`` arrives only three cycles
+after the grant. The beat that arrives for grant 7 carries ``ev_last``. Beat 0
+of a victim is granted only when a writeback row is free, and the row is
+allocated at that grant. Later beats of the victim continue into the same row
+and never wait for a free row, so up to four rows are open at a time. While
+beat 0 waits, the slice fills its eviction buffer and stalls. This cannot
+deadlock as long as the DMA takes beats.
+
 Beat ``k`` is captured three cycles after its grant and written to writeback
-address ``{row, k}``. When beat 7 has been written, the row enters a completion
-FIFO. The index table holds the full index of each row, ``{ev_index, s}``. The
-free-row count is a 5-bit register (0 to 16).
+address ``{row, k}``. When beat 7 has been written, the row enters a
+completion FIFO. The index table holds the full index of each row,
+``{ev_index, s}``. The free-row count is a 5-bit register (0 to 16).
 
 4.3 Drain stream
 ----------------
 
 The drain stage reads the eight beats of the row at the head of the completion
 FIFO and presents them on ``out_*`` through output registers with a skid
-buffer. The row is freed after its beat 7 has been read. Rows therefore leave
-in completion order.
+buffer. The row is freed when the read of its beat 7 is launched. Rows
+therefore leave in completion order. Rows of one index leave in the order of
+their eviction, also when a row from the batch-end drain follows an earlier
+eviction of that index, because both come from the same slice in order.
 
 4.4 Batch-end drain
 -------------------
 
 A write of 1 to ``CTRL.DRAIN_START`` sets the drain pending. ``in_ready`` falls
-at the next row boundary (ingress beat counter 0). Once the ingress stage,
-router and boundary registers hold no beat, ``drain_req`` is sent to all four
-slices. The drain is complete when every slice's ``drain_done`` has been
-captured and the writeback buffer and drain output stage are empty.
-``STATUS.DRAIN_BUSY`` then clears and ``in_ready`` may rise again. A drain
-start while a drain is pending or running has no effect.
+only at a row boundary (ingress beat counter 0). ``drain_req`` is sent to all
+four slices only once the ingress stage, the router stages and the boundary
+registers hold no beat, so no row can reach a slice after its drain. The drain
+is complete when every slice's ``drain_done`` has been captured, the free-row
+count is 16 and the drain output stage is empty. A row opened by a grant whose
+beats have not yet arrived counts as busy, so a ``drain_done`` that arrives
+ahead of the last eviction beats does not end the drain. ``STATUS.DRAIN_BUSY``
+then clears and ``in_ready`` may rise again. A drain start while a drain is
+pending or running has no effect, and a drain started directly after another
+one completes.
 
 5 Performance
 =============
 
-The engine sustains one row every 4 cycles when the indices are spread over
-the slices and at least half the rows hit. The sizes that set this rate are
-derived below.
+The engine sustains one row every 4 cycles when the indices are spread evenly
+over the slices and at least half the rows hit. The sizes that set this rate
+are derived below.
 
-*Slice rate.* With 8 lanes a beat takes 2 cycles and a row 8 cycles. An even
-spread gives each slice one row in 16 cycles, so the slice runs at half its
-capacity. With 4 lanes a row takes 16 cycles, which meets the rate only with an
-even spread.
+*Slice rate.* With 4 lanes a beat takes 4 cycles and a row 16. An even spread
+gives each slice one row in 16 cycles, which is exactly its capacity, so the
+engine rate holds only with an even spread. With a uniformly random
+``index[1:0]`` a slice receives runs of rows above its rate, and the in-order
+router passes the stall back to the ingress. With 8 lanes a row takes 8
+cycles, and the slice runs at half its capacity at the engine rate.
 
 *Writeback port.* At half the rows missing, a victim of 8 beats arrives every
 8 cycles, which is one writeback write a cycle, the full capacity of the port.
 The eviction streams must therefore not lose cycles to handshakes, which is why
 the top pulls beats by grant at a fixed latency instead of a registered
 ready.
+
+*Eviction loop.* A missing row launches a victim read with every beat, one
+every 4 cycles. The buffer holds the beats of two reads, so the space of a
+read must be free again 8 cycles after its launch. Counted from a launch in
+cycle L, the beats are published at L+1, captured by the top at L+2 and
+granted from L+3, and the two grants are captured at L+4 and L+5, where they
+free their places. The loop is 5 cycles, or 6 when two slices compete for the
+writeback port. The first RTL counted a beat only once it was in the buffer
+and freed its place one edge after the capture, a loop of 8 to 9 cycles, and
+lost one grant slot in nine (design review, L5).
 
 *Eviction buffer.* Two slices can evict in phase. With two beats a victim read
 could be launched only into an empty buffer, and a miss row would take 20
@@ -244,8 +307,9 @@ of section 3.3, a second read overlaps the drain of the first.
 
 *Input queue.* A one-row queue behind the in-order router loses 3 cycles
 whenever two rows for one slice are followed by a row for another. The design
-review's cycle model of the router and slices gave 5.5 cycles a row for indices in pairs with
-one row of queue, and 4.0 with 6 or 8 beats. The queue holds 8 beats.
+review's cycle model of the router and slices gave 5.5 cycles a row for indices
+in pairs with one row of queue, and 4.0 with 6 or 8 beats. The queue holds 8
+beats.
 
 The sustained rate is measured by the testbench on a workload that sends rows
 to the slices in rotation with exactly half of them hitting, first alternating
@@ -254,7 +318,16 @@ pairs (``index[1:0]`` = 0, 0, 1, 1, 2, 2, 3, 3), with ``out_ready`` held at 1.
 It prints ``FIGURE cycles_per_row``, which is the number of cycles from the
 first to the last accepted beat of the steady window, plus one, divided by the
 rows in the window. The figure must be 4.0. A second run with a uniformly
-random ``index[1:0]`` prints ``FIGURE cycles_per_row_random`` for the record.
+random ``index[1:0]`` prints ``FIGURE cycles_per_row_random`` for the record
+only. The measured figures are given in the following table.
+
+==========================  ======  ==========  ==============
+Run                         LANES   Workload    Random spread
+==========================  ======  ==========  ==============
+Testbench, RTL as built     4       4.000       6.159
+Testbench, RTL as built     8       4.000       4.628
+Testbench, first RTL        8       4.164       5.117
+==========================  ======  ==========  ==============
 
 6 Memories
 ==========
@@ -335,28 +408,71 @@ The core reset ``rst_n`` and the AXI reset ``axil_rst_n`` are asynchronous and
 active low. Each passes a two-register synchronizer (``sae_sync``) clocked by
 ``core_clk``. The synchronizer flops have no reset, and the pin drives only the
 D input of the first stage. Every other register has a synchronous reset,
-because the ASAP7 scan flops have no asynchronous reset. The synchronized AXI
-reset is delayed by two more ``core_clk`` registers. The AXI-domain registers
-reset at ``axi_clk`` edges while the synchronized reset or either delayed copy
-is asserted, so they enter reset with the synchronizer and leave it two core
-cycles after it. Each slice receives its
-reset from a top register (``slice_rst_n_q``) at its pins.
+because the ASAP7 scan flops have no asynchronous reset.
+
+The synchronized core reset passes two more ``core_clk`` registers and then
+becomes the core reset, which every core register uses. Each slice receives
+it from a top register (``slice_rst_n_q``) at its pins and registers it once
+more inside. The synchronized AXI reset also passes two more registers. The
+AXI-domain registers reset at ``axi_clk`` edges while the synchronized reset
+or either delayed copy is asserted, so they enter reset with the synchronizer
+and leave it two core cycles after it. The divider's joint-reset hold uses the
+two synchronized resets directly.
+
+The five port registers ``in_ready``, ``out_valid``, ``axil_awready``,
+``axil_wready`` and ``axil_arready`` drive their pins with no gate after the
+flop. They are cleared from earlier taps of the core reset chain, the
+``core_clk`` registers one stage ahead of the core reset and the ``axi_clk``
+registers two stages ahead, because the latter update only at every second
+core edge. They are therefore 0 in every cycle of the core reset and rise no
+earlier than the cycle after it.
 
 All state that the core uses (control, status, counters, sticky flags and the
 ECO 2 field) is held on ``core_clk`` and reset by the core reset. The AXI
 domain holds only the slave's handshake state.
 
-8.2 Minimum length
-------------------
+8.2 Timing and minimum length
+-----------------------------
+
+In the following table, P is the first core edge at which a synchronizer
+samples its pin asserted and Q the first edge at which it samples it released.
+For the divider hold, P belongs to the pin asserted last and Q to the pin
+released first. The port timing that follows from it is given in the interface specification,
+section 6.
+
+=========================================  ===============================
+Signal or event                            Cycles or edges
+=========================================  ===============================
+Synchronizer output asserted               cycles P+1 to Q
+Core reset asserted                        cycles P+3 to Q+2
+Top core registers take the reset          edges P+4 to Q+3
+Slice ``rst_n`` low                        cycles P+4 to Q+3
+Slice registers take the reset             edges P+6 to Q+5
+Slice root gates held open                 cycles P+3 to Q+6
+AXI-domain reset asserted                  cycles P+1 to Q+2
+Divider toggle held at 1 (joint reset)     cycles P+2 to Q+1
+=========================================  ===============================
+
+The reset runs as a pipeline, so every register reaches its reset state
+however short the assertion is, as long as the synchronizer samples it. The
+minimum length follows from what each reset must still cover:
+
+* An asynchronous pin held for n cycles may be sampled on only n-1 edges.
+* The slice takes the reset two edges after the top, and its local clock gates
+  have known enables only after its first reset edge. The root gates stay open
+  for four cycles after the core reset, which covers both.
+* In an AXI reset alone the AXI registers are clocked at half rate, so the
+  AXI-domain reset of n+2 cycles holds (n+2)/2 ``axi_clk`` edges.
+* At power-up the divider toggle, which has no reset of its own, takes a known
+  value only while both synchronized resets are asserted together. ``axi_clk``
+  then rises at every core edge, and the AXI registers take their reset.
 
 Each reset pin must be held asserted for at least 16 ``core_clk`` cycles, with
-``clk`` running. The length is set by the AXI reset alone, during which the
-divider runs at half rate. The AXI-domain reset begins two core cycles after
-the pin falls and ends four core cycles after it rises, so 16 cycles give the
-AXI registers at least 8 ``axi_clk`` edges in reset. For the core reset, 16
-cycles cover the synchronizer and the ``slice_rst_n_q`` stage with a wide
-margin, and the slice root gates are open during the reset and for four cycles
-after it.
+``clk`` running. The pin is then sampled on at least 15 edges. The core reset
+lasts at least 15 cycles and the slice takes at least 15 reset edges, against
+the 2 that it needs. The AXI-domain reset lasts at least 17 cycles, which hold
+at least 8 ``axi_clk`` edges in an AXI reset alone, against the 1 that it
+needs. After power-up both pins must be asserted together at least once.
 
 8.3 Behaviour
 -------------
@@ -369,9 +485,11 @@ Reset                  Effect
 =====================  ====================================================
 Core reset alone       All core state is cleared. Staged sums, rows in the
                        writeback buffer, a pending drain, the counters and
-                       ``ERROR`` are lost. No port accepts a
-                       transfer. ``axi_clk`` keeps running at half rate and the
-                       AXI slave keeps its state.
+                       ``ERROR`` are lost, and so is a register write whose
+                       strobe reaches the core in the last cycles before the
+                       reset. No port accepts a transfer. ``axi_clk`` keeps
+                       running at half rate and the AXI slave keeps its
+                       state.
 AXI reset alone        The AXI slave returns to idle and its outputs are 0.
                        The core, its registers and both streams keep running.
                        No write strobe reaches the core.
@@ -380,12 +498,12 @@ Both resets            ``axi_clk`` runs at the core rate so that the AXI
                        reset first, or of both in one cycle, is allowed.
 =====================  ====================================================
 
-After a joint reset the AXI-domain reset is released at least two core cycles after
-the divider restarts, so the AXI registers leave reset on a regular
-``axi_clk`` edge. A row that was in mid-transfer at the ingress when the core
-reset was asserted is abandoned, and the sender restarts at beat 0 after the
-reset ends. In the four-state reset simulation, no control output of either
-level may be X after the reset.
+After a joint reset the divider leaves its hold in cycle Q+1 and the AXI-domain
+reset ends in cycle Q+3, two core cycles later, so the AXI registers leave
+reset on a regular ``axi_clk`` edge. A row that was in mid-transfer at the
+ingress when the core reset was asserted is abandoned, and the sender restarts
+at beat 0 after the reset ends. In the four-state reset simulation, no control
+output of either level may be X after the reset.
 
 9 Clock Gating
 ==============
@@ -448,9 +566,10 @@ Top ports               Chains
 
 In the RTL each slice ties its ``scan_out`` to 0 and the top ties
 ``scan_out[7:0]`` to 0. The flow substitutes scan flops and stitches the chains
-after placement. About 6,000 flops a slice at the planned size give chains of
-about 750 flops, which shift in 7.5 us at 100 MHz. The top's 4,800 registers
-give chains of about 600. Flops added by an ECO join existing chains.
+after placement. The slice's 5,986 flops (slice scan step, ``LANES`` = 4) give
+chains of about 748 flops, which shift in 7.5 us at 100 MHz. The top's 5,111
+flops (top scan step) give chains of 638 or 639. Flops added by an ECO join
+existing chains.
 
 11 Floorplan
 ============
@@ -459,27 +578,29 @@ give chains of about 600. Flops added by an ECO join existing chains.
 ----------
 
 The slice outline follows from its cell and macro area at 45% utilization,
-counted as standard-cell plus macro area over core area on the design placed
-at RTL freeze before timing repair. At the planned 27,000 cells, with the 22%
-share of registers of the size table (section 14), the cells take::
+counted as standard-cell plus macro area over core area on the placed design.
+The placed slice with ``LANES`` = 4 gives::
 
-    5,980 scan flops x 0.365 um2   = 2,180 um2
-    21,020 other cells x 0.1 um2   = 2,100 um2
-    8 macros x 8.36 x 33.6 um      = 2,250 um2
-    core area = (2,180 + 2,100 + 2,250) / 0.45 = 14,500 um2
+    standard cells, 29,059 placed        = 4,141 um2
+    8 macros x 8.36 x 33.6 um            = 2,247 um2
+    core area = (4,141 + 2,247) / 0.45   = 14,200 um2
 
-At 1.4:1 this gives a slice of about 143 x 102 um. The eight SRAMs stand in one
-row along the edge away from the spine, as four pairs with their pin edges
-facing a channel of about 18 um. The row is 4 x (2 x 8.36 + 18) = 139 um wide,
-which fits the 143 um edge. Each channel holds the read and write registers of
-its two lanes, and their adders sit just below. The tag array is placed
-centrally below the lanes, because its read address fans out to all eight SRAMs
-in the lookup cycle. The input queue, eviction buffer and control sit along
-the pin edge.
+At 1.4:1 this is about 141 x 101 um. The flow sets a core of 142.0 x 101.4 um,
+which the row and site grid make 142.02 x 101.52 um (die 144.18 x 103.68 um).
+The placed utilization is 44.3%, and 43.2% with the synthesized cells alone.
 
-The slice has 590 signal pins. They sit on the long edge facing the spine, in
-the half nearest the die centre, which is 71.5 um long and gives 1,490 M5
-tracks at 48 nm.
+The eight SRAMs stand in one row along the edge away from the spine, as four
+pairs with their pin edges facing a channel of 18 um. The row is
+4 x (2 x 8.36 + 18) = 139 um wide, which fits the 142 um edge. Each channel
+holds the read and write registers of its two macros' lanes, and the adders
+sit just below. The tag array is placed centrally below the lanes, because its
+read address fans out to all eight SRAMs in the lookup cycle. The input queue,
+eviction buffer and control sit along the pin edge.
+
+The slice has 590 signal pins on M5. They sit on the long edge facing the
+spine, in the half nearest the die centre, at a pitch of 96 nm (every second
+M5 track, clear of the M5 straps), in the order ingress, eviction, control,
+scan and clock. The pins take about 57 um of the 71 um half edge.
 
 11.2 Top
 --------
@@ -491,42 +612,70 @@ pin cluster faces the spine near the die centre. The widest cut of the spine,
 just east of the centre, carries the ingress bus (about 280 wires) and the two
 west eviction streams (about 285 each), about 850 wires. A spine 64 um tall
 has 1,330 M4 tracks at 48 nm and 1,000 M6 tracks at 64 nm, so that cut uses
-36% of them. The die size follows::
+36% of them.
 
-    width  = 143 + 12 + 143 = 298 um of slices and channel, about 305 um die
-    height = 102 + 64 + 102 = 268 um of slices and spine, about 270 um die
+The die is two slices wide plus the gap between them and two slices tall plus
+the spine, each rounded to the site and row grid, with a margin of 1.08 um on
+every side::
 
-The die is about 305 x 270 um (1.13:1). The channels between the two north
-slices and between the two south slices are at most 12 um. The top's own cells
-and four SRAMs take about 3,600 um2 of the spine's 19,500 um2, so the spine
-height is set by wires, not by area.
+    core width  = 2 x slice width + 11.664 um
+    core height = 2 x slice height + 63.99 um
+
+The top has been floorplanned and placed with the views of the 8-lane slice
+(148.18 x 106.38 um). The measured figures are given in the following table,
+with the figures that the same rules give for the 4-lane slice
+(144.18 x 103.68 um). The top has not yet been run with the 4-lane slice.
+
+====================================  ===========================  ==================
+Item                                  Placed top, 8-lane slice     4-lane slice,
+                                                                   derived
+====================================  ===========================  ==================
+Die                                   310.18 x 278.91 um (1.11:1)  302.18 x 273.51 um
+                                                                   (1.10:1)
+Core                                  308.02 x 276.75 um           300.02 x 271.35 um
+Gaps between slices                   11.64 um                     11.64 um
+Spine height                          63.99 um                     63.99 um
+Writeback SRAM pairs (x)              217.66 to 285.10 um          east third, 24 um
+                                                                   from the core edge
+====================================  ===========================  ==================
 
 The AXI registers, the divider and the slice root gates sit at the spine's
 centre, and the eviction arbiter just east of it. The four writeback SRAMs
 stand in the eastern third of the spine, as two pairs with their pin edges
-facing a common channel, beside the drain stage at the east edge. The top's
-clock enters through the south channel, and a balanced tree from the spine's
-centre feeds the four slice root gates and the top's register banks. It is
-balanced against each slice's insertion delay from the slice's timing views.
-Inside each slice the SRAM clock pins hang on the register tree.
+facing a common channel of 12 um, beside the drain stage at the east edge. The
+top's clock enters through the south channel, and a balanced tree from the
+spine's centre feeds the four slice root gates and the top's register banks.
+It is balanced against each slice's insertion delay from the slice's timing
+views. Inside each slice the SRAM clock pins hang on the register tree.
 
-The pin sides are given in the following table.
+The pins of the top are placed as listed in the following table. Pins take
+every second track and are centred on their span.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 44 26 10 20
 
    * - Interface
      - Side
+     - Layer
+     - Pins (placed top)
    * - Ingress stream (``in_*``)
      - west, within the spine
+     - M4
+     - 283
    * - Drain stream (``out_*``)
      - east, within the spine
+     - M4
+     - 283
    * - AXI4-Lite (``axil_*``, including ``axil_rst_n`` and ``axil_phase``)
      - north, in the channel between the north slices
+     - M3
+     - 108
    * - Clock, reset and scan (``clk``, ``rst_n``, ``scan_en``, ``scan_in``,
        ``scan_out``)
      - south, in the channel between the south slices
+     - M3
+     - 83
 
 Signals use M1 to M6 in a slice and M1 to M7 at the top. M8 and M9 carry only
 power.
@@ -593,31 +742,26 @@ only on critical paths, on at most 35% of cells.
 14 Size
 =======
 
-The planned size is about 27,000 cells a slice and 12,000 for the top's own
-logic, about 120,000 in all with 36 SRAMs. The estimates in the following
-table are for 8 lanes. Figures from the first synthesis replace them, and that
-synthesis decides which lane count comes nearest the planned size.
+The requirements estimate about 27,000 cells a slice and 12,000 for the top's
+own logic, about 120,000 in all with 36 SRAMs. A slice with 8 lanes was first
+estimated at 31,500 cells. The lane count is the one whose first synthesis
+comes nearest 27,000 cells, which is 4 lanes. The measured sizes are given in the
+following table, each with the run it comes from.
 
-=========================================================  =========  ======
-Unit                                                       Registers  Cells
-=========================================================  =========  ======
-Slice input queue (8 beats) and widening                   2,240      4,500
-Tag array, LRU and lookup                                  700        2,500
-Read and write data registers                              1,040      2,000
-Eight FP32 lanes, three stages                             1,600      14,400
-Eviction buffer (4 beats) and slice control                1,400      3,600
-Hold buffers on SRAM inputs (about 5 on each of 544 nets)             2,700
-Clock gates and repair buffers                                        1,800
-Slice total                                                6,980      31,500
-Top's own logic                                            4,800      12,000
-=========================================================  =========  ======
+================================  =======  =====  ==================  =================
+Run                               Cells    Flops  Cell area (um2)     Utilization
+================================  =======  =====  ==================  =================
+Slice synthesis, LANES = 8        31,129   6,547  4,642               not placed
+Slice synthesis, LANES = 4        26,160   5,986  3,987               43.2%
+Placed slice, LANES = 4           29,059   5,986  4,141               44.3%
+Top synthesis, own logic          14,785   5,111  2,763               not applicable
+Placed top, 8-lane slice views    16,564   5,111  2,827               15.6% of rows
+================================  =======  =====  ==================  =================
 
-The top's own logic covers the ingress stage, router, arbiter, writeback
-buffer, drain stage, registers and clocking. The slice total at 8 lanes is
-above the plan. Its cells would take about
-5,000 um2, which gives 50% utilization in the outline of section 11.1. Four
-lanes remove about 8,000 cells. The outline is set at RTL freeze from the
-synthesized size.
+With 4 lanes the engine comes to about 4 x 29,060 + 16,560 = 132,800 placed
+cells with 36 SRAMs. The top's own logic is about 23% above the estimate,
+with 5,111 flops against the 4,800 estimated. The cell areas include the scan flops.
+The top's placed figures will change when it is run with the 4-lane slice.
 
 15 Changes after Netlist Freeze
 ===============================
@@ -625,14 +769,15 @@ synthesized size.
 Two functional ECOs follow netlist freeze. Each is a script on the routed
 database of the frozen design, proved equivalent to the changed RTL and signed
 off again. Macros, the clock tree and existing placement stay frozen. At most
-1% of instances may be added or moved at each level, about 300 in a slice and
-120 at the top, and new flops join existing clock leaves and scan chains.
+1% of instances may be added or moved at each level, about 290 in a slice and
+about 165 at the top on the placed counts of section 14, and new flops join
+existing clock leaves and scan chains.
 
 *ECO 1 (slice).* An overflowing sum saturates to the largest finite FP32 value
 of its sign instead of infinity. The base design already computes an overflow
 flag in the adders' last stage and selects infinity with it, so the change
-replaces a constant. It changes about 24 cells in each of 8 lanes, about 200 in
-a slice.
+replaces a constant. It changes about 24 cells in each of the 4 lanes, about
+100 in a slice.
 
 *ECO 2 (top).* ``in_ready`` also falls while the writeback buffer's free-row
 count is below the 5-bit field ``WB_THRESHOLD[4:0]``, and a field of 0
@@ -647,16 +792,63 @@ the ingress ready logic is kept below 65%, so that the new cells fit.
 16 Verification
 ===============
 
+16.1 Models
+-----------
+
 A bit-exact reference model gives the expected sums and eviction order. Two
-Murphi models are run by ``make model``. The first is message-level (rows, tag
-state, evictions, the writeback buffer, the DMA and the batch-end drain) and
-checks that every accepted gradient is drained once, that an index has at most
-one staged copy, that rows of one index leave in order, and that nothing
-deadlocks. The second follows the slice pipeline cycle by cycle with only the
-stall of section 3.3.
+Murphi models, checked with rumur, are run by ``make model``. The first is message-level (rows, tag state,
+evictions, the writeback buffer, the DMA and the batch-end drain) and checks
+that every accepted gradient is drained once, that an index has at most one
+staged copy, that rows of one index leave in order, and that nothing
+deadlocks. Any message that the receiving state does not expect is an error.
+The second follows one slice cycle by cycle, with its queue, tag array,
+pipeline, eviction buffer, grants and drain, and only the stalls of section
+3.3. It checks that no word is read before or at the edge of its pending
+write, that the LRU victim is never the way of a row in flight, that the
+buffer never overflows and that the arbiter's count is never ahead of the
+published beats. Both check that a started drain can always complete.
+
+Both models use the smallest tables at which rows collide in a set and an LRU
+victim must be chosen. Their sizes and results are given in the following
+table. The results are from one run of the committed models on one thread.
+
+=============================  ==================  ==================
+Item                           Message model       Pipeline model
+=============================  ==================  ==================
+Slices                         1                   1
+Sets x ways                    1 x 2               1 x 2
+Row indices                    3                   3
+Beats per row                  2                   4
+Slice queue (beats)            4                   8
+Eviction buffer (beats)        2                   4
+Writeback rows                 2                   not modelled
+Lanes                          no cycle timing     8
+States                         632,226             989,369
+Rules fired                    2,079,918           3,659,479
+Run time                       40 s                71 s
+=============================  ==================  ==================
+
+The models leave out resets, framing errors, clock gating, ``busy``, the
+counters, the AXI4-Lite registers and the ECO 2 threshold. Sums are counts, so
+FP32 rounding is left to the reference model, and one set stands for eight,
+because sets are independent. The message model has one slice, so several
+slices competing for writeback rows are not covered there. The pipeline model
+runs at 8 lanes, which is the tighter case for the reread, and the 4-lane
+timing of section 3.2 is checked only by the testbench. It sends the beats of
+a row back to back while credits last, so gaps inside a row are not covered.
+
+16.2 Testbench
+--------------
 
 The self-checking testbench predicts each slice's eviction sequence exactly,
 because rows of one index always reach the same slice and a slice's order does
 not depend on timing. It checks each drained row against the head of that
-slice's expected queue. The runs and the findings they cover are listed in the
-design review. Results of the runs are kept in ``runs/``.
+slice's expected queue. Its twelve runs are selected by ``+test``:
+``workload``, ``random_spread``, ``random`` (two seeds), ``same_index``,
+``evict_storm``, ``drain``, ``numerics``, ``framing``, ``resets``,
+``registers`` and ``gate_idle``. The counterexamples that the models gave
+are listed with their stimulus in the notes of the protocol models. A
+four-state simulation of the top in Icarus checks that no
+control output is unknown after a reset of 16 cycles. The runs and the
+findings they cover are listed in the design review, and the results of the
+runs are kept in ``runs/``.
