@@ -106,6 +106,10 @@ package sae_tb_pkg;
     // Batch drain
     bit            drain_pending = 1'b0;
     bit            drain_applied = 1'b0;
+
+    // Rows expected by the reference model's vectors
+    row_t          vector_expect [4][$];
+    int            vector_rows = 0;
     longint        drain_write_cycle = 0;
     longint        drain_seq = 0;
     longint        push_count = 0;
@@ -443,6 +447,28 @@ package sae_tb_pkg;
       out_row_count++;
     endfunction
 
+    function void check_vector_row(input logic [23:0] index, input logic [2047:0] data);
+      int slice;
+      row_t head;
+      slice = int'(index[1:0]);
+      if (vector_expect[slice].size() == 0) begin
+        fail($sformatf("drained row %h is not in the reference vectors", index));
+        return;
+      end
+      head = vector_expect[slice].pop_front();
+      if (head.index !== index)
+        fail($sformatf("vector row %0d: slice %0d drained index %h, expected %h", head.seq, slice, index,
+                       head.index));
+      else if (head.data !== data)
+        for (int e = 0; e < elements; e++)
+          if (head.data[32*e +: 32] !== data[32*e +: 32]) begin
+            fail($sformatf("vector row %0d: index %h element %0d is %h, expected %h", head.seq, index, e,
+                           data[32*e +: 32], head.data[32*e +: 32]));
+            return;
+          end
+      vector_rows++;
+    endfunction
+
     function void write_effect(input logic [11:0] addr, input logic [31:0] data,
                                          input logic [3:0] strb, input longint at);
       case ({addr[11:2], 2'b00})
@@ -555,6 +581,36 @@ package sae_tb_pkg;
       for (int e = 0; e < elements; e++)
         data[16*e +: 16] = chance(special_percent) ? special_bf16() : random_bf16();
       return data;
+    endfunction
+
+    // Four operands a column, so the third or fourth add cancels. Case 0
+    // must end on -0.0, because only the drained sum is seen. Cases 2 to
+    // 24 leave 2^-1 to 2^-23 of the larger operand and case 25 leaves 2^-24,
+    // so the sums need every normalization shift that cancellation can give.
+    function logic [63:0] cancel_column(input int column);
+      int kind;
+      int offset;
+      logic [15:0] value;
+      logic [63:0] operands;
+      kind = column % 27;
+      offset = rand_below(201) - 100;
+      case (kind)
+        0: operands = {16'h8000, 16'h8001, 16'h8000, 16'h8000};
+        1: begin
+          value = {1'b0, 8'(1 + rand_below(254)), 7'(rand32())};
+          operands = {16'h8000, 16'h8000, value ^ 16'h8000, value};
+        end
+        25: operands = {16'h3F80, 16'hB77F, 16'hBB7F, 16'hBF7F};
+        26: operands = {16'hC080, 16'h4000, 16'h3F80, 16'h3F80};
+        default: operands = {16'h8000, 16'hBF80, 1'b0, 8'(128 - kind), 7'd0, 16'h3F80};
+      endcase
+      for (int k = 0; k < 4; k++) begin
+        if (kind >= 2 && operands[16*k +: 15] != 15'd0)
+          operands[16*k + 7 +: 8] = 8'(int'(operands[16*k + 7 +: 8]) + offset);
+        if (column >= 27)
+          operands[16*k + 15] = ~operands[16*k + 15];
+      end
+      return operands;
     endfunction
 
   endclass
@@ -907,6 +963,7 @@ module sae_tb;
   logic [2047:0] out_row_data;
   bit            out_hold = 1'b0;
   logic [280:0]  out_hold_value;
+  bit            vector_active = 1'b0;
 
   always @(posedge clk) begin
     #(quarter_ns);
@@ -942,6 +999,8 @@ module sae_tb;
       out_row_data[256*out_row_beat +: 256] = out_data;
       if (out_row_beat == 7) begin
         m.check_out_row(out_row_index, out_row_data, cycle + 1);
+        if (vector_active)
+          m.check_vector_row(out_row_index, out_row_data);
         out_row_beat = 0;
       end else begin
         out_row_beat++;
@@ -1560,6 +1619,67 @@ module sae_tb;
     join
   endtask
 
+  // DRAIN_BUSY must stay set while drained rows wait in the writeback buffer
+  task automatic expect_drain_busy(input int free_rows);
+    logic [31:0] value;
+    bit ok;
+    longint at;
+    axi_read(ADDR_STATUS, value, ok, at);
+    if (!ok || value[0] !== 1'b1)
+      m.fail($sformatf("STATUS reads %h with drained rows held by the stalled drain stream", value));
+    if (free_rows >= 0 && value[12:8] !== 5'(free_rows))
+      m.fail($sformatf("WB_FREE_ROWS is %0d with the drain stream stalled, expected %0d", value[12:8], free_rows));
+    if (in_ready !== 1'b0)
+      m.fail("in_ready high during a drain");
+  endtask
+
+  // Drain with the drain stream stalled, with fewer rows than the buffer
+  // holds and with more
+  task automatic drain_stalled(input int rows);
+    for (int n = 0; n < rows; n++)
+      send(m.miss_index(n % 4, n / 4), m.random_row_data());
+    wait_idle(60);
+    out_ready_mode = 2;
+    axi_write(ADDR_CTRL, 32'h1);
+    send_random(2, 0);
+    for (int poll = 0; poll < 3; poll++) begin
+      steps(150);
+      expect_drain_busy((rows <= WB_ROWS) ? WB_ROWS - rows : 0);
+    end
+    out_ready_mode = 1;
+    out_ready_percent = 40;
+    wait_drain_done();
+    out_ready_mode = 0;
+    wait_idle(40);
+  endtask
+
+  // Rows wait in front of the router for slice 0 credits while its
+  // evictions are stalled, and DRAIN_START arrives then
+  task automatic drain_behind_credits();
+    longint last_accept;
+    for (int n = 0; n < 32; n++)
+      send_kind(ROW_MISS, 0);
+    wait_idle(40);
+    out_ready_mode = 2;
+    for (int n = 0; n < 40; n++)
+      send_kind(ROW_MISS, 0);
+    last_accept = cycle;
+    while (cycle - last_accept < 200) begin
+      @(negedge clk);
+      if (in_valid && in_ready)
+        last_accept = cycle;
+    end
+    step();
+    if (rows_finished == rows_queued)
+      m.fail("ingress did not stall behind the slice 0 credits");
+    axi_write(ADDR_CTRL, 32'h1);
+    steps(100);
+    expect_drain_busy(0);
+    out_ready_mode = 0;
+    wait_drain_done();
+    wait_idle(40);
+  endtask
+
   // R3 and R4
   task automatic test_drain();
     logic [31:0] value;
@@ -1585,6 +1705,12 @@ module sae_tb;
       end
     in_gap_percent = 0;
     wait_idle(20);
+    drain_and_check();
+
+    // Stalled drain stream, then rows held behind exhausted credits
+    drain_stalled(8);
+    drain_stalled(24);
+    drain_behind_credits();
     drain_and_check();
 
     // A second start while busy has no effect and queues nothing
@@ -1627,10 +1753,97 @@ module sae_tb;
                          m.fp_add(sums[k][0], sums[k][1]), sums[k][2]));
   endtask
 
+  // Reference model vectors, sent from reset in file order
+  logic [255:0] vector_word [1024];
+
+  task automatic replay_vectors();
+    logic [255:0] header;
+    row_t         row;
+    int           records;
+    int           expected;
+
+    for (int k = 0; k < 1024; k++)
+      vector_word[k] = 'x;
+    $readmemh("tests/cases/numerics.hex", vector_word);
+
+    // Expected rows are queued first, because an eviction can leave before
+    // the record after its send is reached
+    records = -1;
+    expected = 0;
+    for (int k = 0; k < 1024 / 9 && records < 0; k++) begin
+      header = vector_word[9 * k];
+      if (header[31:0] === 32'd4) begin
+        records = k;
+      end else if (header[31:0] === 32'd2) begin
+        row.seq = k;
+        row.index = header[55:32];
+        for (int w = 0; w < 8; w++)
+          row.data[256*w +: 256] = vector_word[9 * k + 1 + w];
+        m.vector_expect[int'(header[33:32])].push_back(row);
+        expected++;
+      end
+    end
+    if (records < 0) begin
+      m.fail("reference vectors have no end record");
+      return;
+    end
+
+    vector_active = 1'b1;
+    for (int k = 0; k < records; k++) begin
+      header = vector_word[9 * k];
+      case (header[31:0])
+        32'd1: send(header[55:32], {vector_word[9 * k + 4], vector_word[9 * k + 3], vector_word[9 * k + 2],
+                                    vector_word[9 * k + 1]});
+        32'd2: ;
+        32'd3: begin
+          drain_and_check();
+          steps(8);
+          expect_read(ADDR_ROWS_IN, header[95:64]);
+          expect_read(ADDR_HITS, header[127:96]);
+          expect_read(ADDR_MISSES, header[159:128]);
+          expect_read(ADDR_ROWS_OUT, header[191:160]);
+        end
+        default: m.fail($sformatf("reference vector record %0d has kind %h", k, header[31:0]));
+      endcase
+    end
+    wait_quiet();
+    vector_active = 1'b0;
+    for (int slice = 0; slice < 4; slice++)
+      if (m.vector_expect[slice].size() != 0)
+        m.fail($sformatf("%0d reference rows of slice %0d never drained", m.vector_expect[slice].size(), slice));
+    $display("reference vectors: %0d records, %0d of %0d expected rows matched", records, m.vector_rows,
+             expected);
+  endtask
+
+  // Every cancellation column in every element position of every slice
+  task automatic cancellation_sweep();
+    logic [23:0]   index [4];
+    logic [1023:0] rows [4][4];
+    logic [63:0]   column;
+
+    for (int group = 0; group < 54; group++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        index[slice] = m.miss_index(slice, group % 8);
+        for (int e = 0; e < 64; e++) begin
+          column = m.cancel_column((e + group + 13 * slice) % 54);
+          for (int r = 0; r < 4; r++)
+            rows[slice][r][16*e +: 16] = column[16*r +: 16];
+        end
+      end
+      for (int r = 0; r < 4; r++)
+        for (int slice = 0; slice < 4; slice++)
+          send(index[slice], rows[slice][r]);
+      if (group % 18 == 17)
+        drain_and_check();
+    end
+  endtask
+
   task automatic test_numerics();
     logic [23:0] index [8];
     logic [1023:0] data;
     check_fp_model();
+    replay_vectors();
+    cancellation_sweep();
 
     // Directed columns: ties, overflow, infinities, NaN payloads, signed
     // zeros and subnormal inputs and results
@@ -1813,12 +2026,84 @@ module sae_tb;
     read_check(ADDR_STATUS, value);
   endtask
 
+  task automatic core_reset_pulse();
+    set_core_reset(1'b1);
+    steps(16);
+    set_core_reset(1'b0);
+  endtask
+
+  // Every set of every slice is left with ways 1, 2 and 3 newer than way 0
+  // before a core reset. An age that missed its reset would then be lower
+  // than its reset value, and the victims after the reset would differ.
+  task automatic lru_after_reset();
+    logic [23:0] index [4][8][4];
+
+    for (int way = 0; way < 4; way++)
+      for (int set = 0; set < 8; set++)
+        for (int slice = 0; slice < 4; slice++) begin
+          index[slice][set][way] = m.miss_index(slice, set);
+          send(index[slice][set][way], m.random_row_data());
+        end
+    for (int way = 3; way > 0; way--)
+      for (int set = 0; set < 8; set++)
+        for (int slice = 0; slice < 4; slice++)
+          send(index[slice][set][way], m.random_row_data());
+    wait_idle(60);
+    core_reset_pulse();
+
+    for (int round = 0; round < 7; round++)
+      for (int set = 0; set < 8; set++)
+        for (int slice = 0; slice < 4; slice++)
+          send(m.miss_index(slice, set), m.random_row_data());
+    wait_quiet();
+    m.quiet = 1'b1;
+    expect_read(ADDR_ROWS_IN, 32'd224);
+    expect_read(ADDR_MISSES, 32'd224);
+    expect_read(ADDR_ROWS_OUT, 32'd96);
+    m.quiet = 1'b0;
+    final_check();
+  endtask
+
+  // A core reset while lookups are in flight in every slice, and the first
+  // rows a few cycles after ingress opens again
+  task automatic reset_during_lookups(input int offset, input int delay);
+    for (int n = 0; n < 16; n++)
+      send_kind(ROW_HIT, n % 4);
+    wait_idle(40);
+    for (int n = 0; n < 24; n++)
+      send_kind((n % 3 == 0) ? ROW_MISS : ROW_HIT, n % 4);
+    steps(30 + offset);
+    rows_queued -= ingress_queue.size();
+    ingress_queue.delete();
+    core_reset_pulse();
+    wait_rows();
+
+    // No event of the old traffic may be counted
+    wait (in_ready === 1'b1);
+    steps(delay);
+    for (int n = 0; n < 8; n++)
+      send_kind(n < 4 ? ROW_MISS : ROW_HIT, n % 4);
+    wait_quiet();
+    m.quiet = 1'b1;
+    expect_read(ADDR_ROWS_IN, 32'd8);
+    expect_read(ADDR_HITS, 32'd4);
+    expect_read(ADDR_MISSES, 32'd4);
+    expect_read(ADDR_ROWS_OUT, 32'd0);
+    m.quiet = 1'b0;
+    drain_and_check();
+  endtask
+
   // R5 and R6
   task automatic test_resets();
     logic [31:0] value;
     bit accepted;
     longint at;
     int pairs [6][2] = '{'{0, 0}, '{0, 5}, '{5, 0}, '{0, 3}, '{3, 0}, '{2, 2}};
+
+    // LRU order after a reset, and counters after a reset in mid-lookup
+    lru_after_reset();
+    for (int k = 0; k < 8; k++)
+      reset_during_lookups(k, k % 6);
 
     // Core reset alone in mid-traffic; the row in flight is abandoned
     out_ready_mode = 1;
