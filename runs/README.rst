@@ -64,6 +64,16 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - 0
      - not run
      - 2,827
+   * - slice-r1
+     - 6fb39d9
+     - sae_slice, LANES 8
+     - detailed route
+     - -0.002
+     - -0.002
+     - +0.001 (FF)
+     - 0
+     - 0 markers
+     - 5,502
    * - slice-p3
      - 165e385
      - sae_slice, LANES 4
@@ -81,6 +91,7 @@ The records of these runs and of the bench's decisions follow.
 - ``sustained_rate.rst``: the workload at 4.164 cycles a row, and its fix.
 - ``top_port_timing.rst``: the AXI4-Lite ready outputs at -0.0545 ns.
 - ``slice_placement.rst``: the slice's first placements and the scan enable.
-- ``mutants.rst``: the first mutant runs.
+- ``mutants.rst``: the mutant runs.
+- ``slice_route.rst``: the slice's first clock tree and route.
 
 The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``.

@@ -1,0 +1,54 @@
+==========================
+Slice clock tree and route
+==========================
+
+The first back-end run took the eight-lane slice (run slice-p2's placement)
+through the clock tree, repair and detailed routing (run slice-r1), to try the
+scripts before the lane count was settled. The clock tree starts at the slice
+clock pin. The tree builder put the 42 clock gates on a tree of their own and
+the 871 register sinks on another, and the SRAM clock pins hang behind their
+two gates on BUFx12 trees of eight sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, LANES 8 (ps)
+     - Insertion, LANES 4 (ps)
+   * - SS
+     - 273 to 376
+     - 277 to 371
+   * - FF
+     - 162 to 238
+     - 159 to 231
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, LANES 8
+     - Setup WNS / TNS at SS (ns)
+     - Hold at FF (ns)
+   * - After the tree and repair
+     - +0.009 / 0
+     - +0.009
+   * - Global route, before repair
+     - -0.100 / -1.97
+     - +0.004
+   * - Global route, after repair
+     - -0.020 / -0.059
+     - +0.008
+   * - Detailed route, extracted
+     - -0.002 / -0.002
+     - +0.001
+
+Global routing had no overflow (20.5% of the resources, M2 37%, M3 32%), and
+detailed routing ended with 0 markers, 204,612 um of wire and 387,156 vias.
+Hold repair after the tree added about 5,500 buffers (+5.5% of cell area).
+
+Two findings follow for the four-lane run. Hold at FF fell to +1 ps after
+routing, and flat timing across the levels is expected to be 4 to 6 ps worse
+inside a slice, so the hold margin of the repair after the tree should rise
+from 10 to about 20 ps. The insertion spread of 72 to 103 ps has not yet been
+held to sign-off's rule for port registers (5% of the period or 30 ps of the
+mean). Neither was changed before the four-lane route, which was started with
+the same scripts.
