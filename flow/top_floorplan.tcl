@@ -65,9 +65,10 @@ source $platform_dir/openRoad/make_tracks.tcl
 # -----------------------------------------------------------------------------
 
 # West and south slices sit on the core edges. East and north slices sit on
-# the site and row grid as close to the other edges as it allows.
+# the site and row grid as close to the other edges as it allows, east ones
+# two tracks in, since place_macro may move them by a track.
 set west_x  $core_llx
-set east_x  [expr {$core_llx + [snap_down [expr {$core_width - $slice_width}] $site_width]}]
+set east_x  [expr {$core_llx + [snap_down [expr {$core_width - $slice_width - 0.096}] $site_width]}]
 set south_y $core_lly
 set north_y [expr {$core_lly + [snap_down [expr {$core_height - $slice_height}] $row_height]}]
 

@@ -16,7 +16,9 @@ set core_margin        1.08
 set row_height         0.27
 set site_width         0.054
 set spine_height       64.0
-set slice_gap          11.664
+# The gap leaves two M4 tracks of room, because place_macro may move an east
+# slice by a track to put its pins on track.
+set slice_gap          11.76
 
 # -----------------------------------------------------------------------------
 # Slices
