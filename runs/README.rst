@@ -84,6 +84,16 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - not run
      - not run
      - 4,141
+   * - top-p3
+     - cd68b07
+     - sae_top, LANES 4 slice views
+     - placement
+     - +0.009
+     - 0
+     - +0.010
+     - 0
+     - not run
+     - 2,817
 
 The records of these runs and of the bench's decisions follow.
 

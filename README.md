@@ -8,8 +8,8 @@ flow is the project's own Yosys and OpenROAD Tcl driven by make, and sign-off is
 
 ![Placed top level](runs/sae_top_small.png)
 
-The picture shows the top level placed (run top-p2) with the four slices as grey blocks around the spine. It was made with
-the eight-lane slice, which is larger than the four-lane slice that the design now uses.
+The picture shows the top level placed (run top-p3) with the four slices as grey blocks around the spine and the four
+writeback SRAMs in its eastern third.
 
 ## Status
 
@@ -22,21 +22,21 @@ use ideal clocks; no routed figure is final yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | slice -0.006 ns, top +0.012 ns (placed) | slice-p3, top-p2 |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | slice -0.006 ns, top +0.009 ns (placed) | slice-p3, top-p3 |
 | Hold at SS and FF | >= 0 | not yet measured with a clock tree | |
 | Sustained rate | 4.0 cycles a row | 4.000 | bench `+test=workload`, commit 165e385 |
 | Random spread (record only) | | 6.159 cycles a row | bench `+test=random_spread`, commit 165e385 |
 | Cells a slice | about 27,000 | 26,160 at synthesis (LANES 4) | lanes.rst |
-| Top's own cells | about 12,000 | 14,775 at synthesis | top-p2 |
+| Top's own cells | about 12,000 | 14,785 at synthesis | top-p3 |
 | SRAM macros | 36 | 36 (8 a slice, 4 at the top) | |
 | Slice utilization | 45% at about 1.4:1 | 44.3% placed, 142.0 x 101.5 um core (1.40:1) | slice-p3 |
-| Top outline | roughly square | 310.2 x 278.9 um with the eight-lane slice | top-p2 |
-| Channels between slices | at most 12 um | 11.64 um | top-p2 |
+| Top outline | roughly square | 302.3 x 273.5 um die (1.11:1) | top-p3 |
+| Channels between slices | at most 12 um | 11.66 um | top-p3 |
 | SLVT share | at most 35% of cells | slice 7.8% (placed) | slice-p3 |
 | Idle power | at most 15% of full load | not yet measured | |
 | Static IR drop | 3% (top 2.0%, slice 1.0%) | not yet measured | |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | set in the flow, not yet checked on a routed top | |
-| Modes and scan | func and shift, full scan | every flop is a scan flop, 8 chains a level | slice-p3, top-p2 |
+| Modes and scan | func and shift, full scan | every flop is a scan flop, 8 chains a level | slice-p3, top-p3 |
 
 LANES is 4: the flow's first synthesis gave 31,129 cells a slice at eight lanes and 26,160 at four, and four lanes come
 nearest the planned 27,000 (`runs/lanes.rst`).
