@@ -103,5 +103,6 @@ The records of these runs and of the bench's decisions follow.
 - ``slice_placement.rst``: the slice's first placements and the scan enable.
 - ``mutants.rst``: the mutant runs.
 - ``slice_route.rst``: the slice's first clock tree and route.
+- ``top_cts.rst``: the first trial of the top's clock tree.
 
 The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``.
