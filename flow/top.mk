@@ -14,7 +14,7 @@ KIT_LEF_DIR      := $(FLOW_HOME)/platforms/asap7/lef
 KLAYOUT_PYTHON   ?= $(PYTHON_EXE)
 TOP_PICTURE      ?= runs/sae_top_place.png
 
-SLICE_VIEW_DB    ?= $(BUILD)/sae_slice/3_place.odb
+SLICE_VIEW_DB    ?= $(BUILD)/sae_slice/6_final.odb
 SLICE_VIEWS      ?= $(BUILD)/sae_slice/views
 TOP_SLICE_VIEWS  ?= $(SLICE_VIEWS)
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/sae_slice.lef $(SLICE_VIEWS)/sae_slice_slow.lib \

@@ -94,6 +94,16 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - 0
      - not run
      - 2,817
+   * - slice-r2
+     - cd68b07
+     - sae_slice, LANES 4
+     - GDS
+     - -0.011
+     - -0.015
+     - -0.003 (FF)
+     - 0
+     - 0 markers
+     - 4,638
 
 The records of these runs and of the bench's decisions follow.
 

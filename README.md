@@ -14,16 +14,17 @@ writeback SRAMs in its eastern third.
 ## Status
 
 The design is **not signed off**. Both levels are synthesized and placed at the 1.111 ns clock on their designed
-floorplans. The slice's back end (clock tree, routing, GDS) and the top's are being brought up, and no whole `signoff run`
-has passed yet. Open items stand in `signoff/pending`, and the runs behind every figure are in `runs/README.rst`.
+floorplans. The slice is routed to GDS with 0 router markers but misses setup by 11 ps at SS and hold by 3 ps at FF
+(run slice-r2). The top's clock tree has had one trial (`runs/top_cts.rst`) and the top is not routed. No whole
+`signoff run` has passed yet. Open items stand in `signoff/pending`, and the runs behind every figure are in `runs/README.rst`.
 
 The table below gives each target of the requirements against the latest measured figure. Figures from placed runs
 use ideal clocks; no routed figure is final yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | slice -0.006 ns, top +0.009 ns (placed) | slice-p3, top-p3 |
-| Hold at SS and FF | >= 0 | not yet measured with a clock tree | |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | slice -0.011 ns routed; top +0.009 ns placed | slice-r2, top-p3 |
+| Hold at SS and FF | >= 0 | slice +0.019 ns at SS, -0.003 ns at FF (routed); top not yet | slice-r2 |
 | Sustained rate | 4.0 cycles a row | 4.000 | bench `+test=workload`, commit 165e385 |
 | Random spread (record only) | | 6.159 cycles a row | bench `+test=random_spread`, commit 165e385 |
 | Cells a slice | about 27,000 | 26,160 at synthesis (LANES 4) | lanes.rst |
