@@ -195,10 +195,12 @@ proc build_fanout_tree {net_name buffer_cell limit} {
         foreach group [split_by_location $loads $limit] {
             set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
             set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+            # Buffers and nets take different names, because insert_buffer appends
+            # the same number to both and a netlist reader refuses a cell named as a net.
             insert_buffer -net $net_name -buffer_cell $buffer_cell \
                 -load_pins [lmap item $group {lindex $item 0}] \
                 -location [list $x $y] \
-                -buffer_name ${net_name}_tree_${level}_$index \
+                -buffer_name ${net_name}_buffer_${level}_$index \
                 -net_name ${net_name}_tree_${level}_$index
             incr index
         }

@@ -114,5 +114,6 @@ The records of these runs and of the bench's decisions follow.
 - ``mutants.rst``: the mutant runs.
 - ``slice_route.rst``: the slice's first clock tree and route.
 - ``top_cts.rst``: the first trial of the top's clock tree.
+- ``slice_signoff.rst``: the first whole sign-off run of the slice.
 
 The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``.

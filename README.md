@@ -15,8 +15,10 @@ writeback SRAMs in its eastern third.
 
 The design is **not signed off**. Both levels are synthesized and placed at the 1.111 ns clock on their designed
 floorplans. The slice is routed to GDS with 0 router markers but misses setup by 11 ps at SS and hold by 3 ps at FF
-(run slice-r2). The top's clock tree has had one trial (`runs/top_cts.rst`) and the top is not routed. No whole
-`signoff run` has passed yet. Open items stand in `signoff/pending`, and the runs behind every figure are in `runs/README.rst`.
+(run slice-r2). The top's clock tree has had one trial (`runs/top_cts.rst`) and the top is not routed. The slice's first
+whole `signoff run` passed 18 checks, DRC and LVS among them, and failed on the two slack misses and on a netlist naming
+fault of the scan-enable tree that stopped seven checks (`runs/slice_signoff.rst`); the fix is in the flow and waits for
+a rebuild. RTL freeze has not been declared. Open items stand in `signoff/pending`, and the runs behind every figure are in `runs/README.rst`.
 
 The table below gives each target of the requirements against the latest measured figure. Figures from placed runs
 use ideal clocks; no routed figure is final yet.
