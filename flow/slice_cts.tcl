@@ -86,9 +86,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Hold inside the slice reads 4 to 6 ps worse in flat timing across both
-# levels, and routing took up to 12 ps of hold at FF in the first routes, so
-# the slice keeps 20 ps of margin.
-set hold_margin 20
+# levels, so the slice keeps 10 ps of margin.
+set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30

@@ -76,8 +76,8 @@ route_reports global_route
 # Repair on global-route parasitics
 # -----------------------------------------------------------------------------
 
-# Hold keeps the 20 ps margin of the clock tree stage for flat timing.
-set hold_margin 20
+# Hold keeps the 10 ps margin of the clock tree stage for flat timing.
+set hold_margin 10
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
