@@ -52,3 +52,17 @@ from 10 to about 20 ps. The insertion spread of 72 to 103 ps has not yet been
 held to sign-off's rule for port registers (5% of the period or 30 ps of the
 mean). Neither was changed before the four-lane route, which was started with
 the same scripts.
+
+A first try at the larger margin failed. With 20 ps in the repair after the
+tree, the four-lane slice found 6,096 endpoints under the margin, inserted
+9,005 hold buffers and stopped at the repair's buffer ceiling of 30% of the
+cells::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 9005 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The margin went back to 10 ps. Most of those endpoints are likely scan shift
+paths between neighbouring flops, which the flow times at the core period
+with the scan enable free. The next try should read the hold endpoints by mode
+before it raises the margin or the ceiling.
