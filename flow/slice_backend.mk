@@ -53,7 +53,22 @@ $(SLICE_LYT): $(KIT_DIR)/KLayout/asap7.lyt
 	        $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	        $(KIT_LEF_DIR)/fakeregfile_128x64.lef
 
-$(SLICE_DIR)/stamps/final: $(SLICE_DIR)/5_route.odb flow/slice_final.tcl $(SLICE_SCRIPTS) \
+# -----------------------------------------------------------------------------
+# Timing repair on the routed database
+# -----------------------------------------------------------------------------
+
+# Routing moves slack by some picoseconds either way, so the last misses are
+# repaired on the extracted database and the touched nets routed again.
+$(SLICE_DIR)/stamps/eco: $(SLICE_DIR)/5_route.odb flow/eco_repair.tcl $(SLICE_SCRIPTS) \
+        $(SLICE_SDC) $(SRAM_VIEW) content-stamp
+	$(content_stamp)
+
+$(SLICE_DIR)/5_eco.odb: $(SLICE_DIR)/stamps/eco
+	$(call run_stage,5_eco,$(SLICE_DIR),env $(SLICE_ENV) LEVEL=slice STAGE=5_eco \
+	    IN_DB=$(SLICE_DIR)/5_route.odb OUT_DB=$@ CORNERS="slow fast" STEPS="setup hold" \
+	    THREADS=$(SLICE_THREADS) $(SLICE_OPENROAD) flow/eco_repair.tcl)
+
+$(SLICE_DIR)/stamps/final: $(SLICE_DIR)/5_eco.odb flow/slice_final.tcl $(SLICE_SCRIPTS) \
         $(SLICE_SDC) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 

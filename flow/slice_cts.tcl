@@ -89,7 +89,10 @@ report_worst_slack -min -digits 3
 # levels, so the slice keeps 10 ps of margin.
 set hold_margin 10
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Routing cost the slice 11 ps of setup after a repair to 0 (run slice-r2), so
+# the repair keeps 15 ps in hand.
+set setup_margin 15
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 
 # -----------------------------------------------------------------------------

@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/slice_settings.tcl
 set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
 
-read_db $out_dir/5_route.odb
+read_db $out_dir/5_eco.odb
 set block [ord::get_db_block]
 
 suppress_message STA 1212

@@ -126,7 +126,46 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-set top_tree_loads [$root_net getITerms]
+# -----------------------------------------------------------------------------
+# Port buffer and slice pin drivers
+# -----------------------------------------------------------------------------
+
+# The port's own driver reached the tree's root and the slice gates at the
+# die's centre over a bare wire (95 ps, 129 ps slew at SS). A strong buffer
+# at the port drives that wire instead.
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc iterm_location {iterm} {
+    global dbu
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set port_buffer BUFx16f_ASAP7_75t_$primary_vt
+set port_loads [$root_net getITerms]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+insert_buffer -buffer_cell $port_buffer -net [$root_net getName] \
+    -load_pins [lmap iterm $port_loads {iterm_pin $iterm}] \
+    -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+                    [expr {[$port_box yMax] / double($dbu) + 1.0}]] \
+    -buffer_name clock_port_buffer -net_name clock_port_net
+set root_net [[lindex $port_loads 0] getNet]
+puts "CTS: port buffer drives [$root_net getName]"
+
+# An ICGx1 drove each slice's clock pin over its channel with 269 ps of slew
+# at SS. A buffer at the pin drives the last stretch.
+set slice_driver BUFx12_ASAP7_75t_$primary_vt
+foreach {slice entry} $slice_gates {
+    set pin_iterm [[$block findInst $slice] findITerm $slice_clock_pin]
+    insert_buffer -buffer_cell $slice_driver -net [[$pin_iterm getNet] getName] \
+        -load_pins [list [iterm_pin $pin_iterm]] -location [iterm_location $pin_iterm] \
+        -buffer_name [regsub -all {\W} $slice _]_clock_driver \
+        -net_name [regsub -all {\W} $slice _]_clock_net
+}
+
 
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -204,7 +243,209 @@ proc pad_delay {loads name side offset_command} {
         set step [expr {abs($next - $offset) / $count}]
         set offset $next
     }
+
+    # One buffer is 25 to 50 ps, so the last one can overshoot further than
+    # the offset that it mended. It is taken out again then.
+    if {$added && abs($offset) > $balance_tolerance && abs($offset + $side * $step) < abs($offset)} {
+        remove_delay [net_driver [[lindex $loads 0] getNet]]
+        incr added -1
+    }
     return $added
+}
+
+proc remove_delay {driver} {
+    set inst  [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    set net   [$driver getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+}
+
+set delay_count 0
+
+# -----------------------------------------------------------------------------
+# Register branches
+# -----------------------------------------------------------------------------
+
+# The builder balanced its branches coarsely with delay buffers of its own:
+# the ungated registers, the axil_phase register on a port path among them,
+# came out 88 ps after the mean at SS. Those buffers are removed, and every
+# branch (each gate's registers, and each subtree of ungated registers) is
+# padded to the latest one. Gates are padded behind their output, parents
+# before the gates that they feed.
+set builder_delays [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] delaybuf_*]
+foreach name $builder_delays {
+    set inst   [$block findInst $name]
+    set input  [[$inst findITerm A] getNet]
+    set output [$inst findITerm Y]
+    set net    [$output getNet]
+    set loads  {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+estimate_parasitics -placement
+puts "CTS: [llength $builder_delays] builder delay buffers removed"
+
+proc gate_registers {gate} {
+    set sinks {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks [$inst getName]/CLK
+            }
+        }
+    }
+    return $sinks
+}
+
+# Returns the register pins below the net and whether a gate or macro lies
+# below it. The largest subtrees without either are kept as branches.
+proc ungated_branches {net} {
+    global ungated
+    set sinks    {}
+    set gated    0
+    set direct   {}
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            set gated 1
+        } elseif {[string match BUF* [$master getName]]} {
+            lassign [ungated_branches [[$inst findITerm Y] getNet]] below below_gated
+            lappend children [list $iterm $below $below_gated]
+            lappend sinks {*}$below
+            set gated [expr {$gated || $below_gated}]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend direct $iterm
+            lappend sinks [$inst getName]/CLK
+        } else {
+            set gated 1
+        }
+    }
+    if {$gated} {
+        foreach child $children {
+            lassign $child iterm below below_gated
+            if {!$below_gated && [llength $below]} {
+                lappend ungated [list [list $iterm] $below]
+            }
+        }
+        if {[llength $direct]} {
+            lappend ungated [list $direct [lmap iterm $direct {
+                string cat [[$iterm getInst] getName] /CLK}]]
+        }
+    }
+    return [list $sinks $gated]
+}
+
+proc branch_offset {pins corner target} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [pin_arrival $pin $corner]}]
+    }
+    return [expr {$total / [llength $pins] - $target}]
+}
+
+proc gate_loads {gate} {
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Gates in the order of their depth below the port.
+set gate_depth {}
+set pending [list [list $root_net 0]]
+while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net depth
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            dict set gate_depth $inst $depth
+            lappend pending [list [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]]
+        } elseif {[string match BUF* $master]} {
+            lappend pending [list [[$inst findITerm Y] getNet] $depth]
+        }
+    }
+}
+
+set ungated {}
+ungated_branches $root_net
+set branches {}
+set index 0
+foreach entry $ungated {
+    lassign $entry loads pins
+    lappend branches [list ungated_$index 0 $loads $pins]
+    incr index
+}
+foreach {gate depth} [lsort -stride 2 -index 1 -integer $gate_depth] {
+    set pins [gate_registers $gate]
+    if {[llength $pins]} {
+        lappend branches [list [$gate getName] $depth [gate_loads $gate] $pins]
+    }
+}
+
+set target [tcl::mathfunc::max {*}[lmap branch $branches {
+    branch_offset [lindex $branch 3] $balance_corner 0.0}]]
+puts [format "CTS: %d branches, the latest at %.1f ps" [llength $branches] $target]
+
+set branch_report {}
+foreach branch $branches {
+    lassign $branch name depth loads pins
+    set before [branch_offset $pins $balance_corner $target]
+    set count [pad_delay $loads [regsub -all {\W} $name _]_delay -1 \
+        [list branch_offset $pins $balance_corner $target]]
+    set after [branch_offset $pins $balance_corner $target]
+    lappend branch_report [list $name $depth [llength $pins] $before $after $count]
+    puts [format "CTS: branch %s depth %d, %d registers, offset %.1f ps, %d delay buffers, now %.1f ps" \
+        $name $depth [llength $pins] $before $count $after]
 }
 
 proc latest_offset {} {
@@ -213,8 +454,13 @@ proc latest_offset {} {
         slice_offset $slice $balance_corner}]]
 }
 
-set delay_count 0
 set balance_report {}
+set top_tree_loads {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend top_tree_loads $iterm
+    }
+}
 foreach {slice entry} $slice_gates {
     [clock_input [lindex $entry 0]] connect $root_net
 }
@@ -278,6 +524,173 @@ foreach {slice entry} $slice_gates {
 }
 
 # -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 30 ps of its clock's
+# mean arrival, which the builder's leaves miss by up to 80 ps (axil_phase).
+# A late register moves to the leaf net nearby whose registers arrive nearest
+# the mean, in the same gate's domain. An early one gets delay buffers.
+set port_window 25.0
+set port_radius 40.0
+set top_mean [mean_clock_arrival core_clk $balance_corner]
+
+proc register_offset {pin corner mean} {
+    return [expr {[pin_arrival $pin $corner] - $mean}]
+}
+
+proc clock_domain {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc domain_leaves {root corner} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {![[$inst getMaster] isBlock] && ![string match ICG* $master]
+                      && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers [$inst getName]/CLK
+            }
+        }
+        if {[llength $registers]} {
+            set driver [net_driver $net]
+            if {$driver ne ""} {
+                lappend leaves [list $net [branch_offset $registers $corner 0.0] \
+                    [inst_location [$driver getInst]]]
+            }
+        }
+    }
+    return $leaves
+}
+
+# Registers one combinational cone away from a data port, found on the
+# netlist: in from the inputs, and back from the outputs.
+proc port_cone {ports direction} {
+    global block
+    set found {}
+    set seen {}
+    set pending {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend pending [$bterm getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]]} {
+                continue
+            }
+            if {[$inst findITerm CLK] ne "NULL"} {
+                dict set found [$inst getName] $inst
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {$direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]} {
+                    lappend pending $next
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set data_inputs {}
+set data_outputs {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk rst_n axil_rst_n scan_en} || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        lappend data_inputs $name
+    } else {
+        lappend data_outputs $name
+    }
+}
+set port_registers [dict merge [port_cone $data_inputs in] [port_cone $data_outputs out]]
+
+set port_report {}
+set domains {}
+dict for {name inst} $port_registers {
+    set clock_iterm [$inst findITerm CLK]
+    set before [expr {[pin_arrival $name/CLK $balance_corner] - $top_mean}]
+    set action none
+    if {$before > $port_window} {
+        set root [clock_domain [$clock_iterm getNet]]
+        if {![dict exists $domains $root]} {
+            dict set domains $root [domain_leaves $root $balance_corner]
+        }
+        lassign [inst_location $inst] x y
+        set best ""
+        set best_offset $before
+        foreach leaf [dict get $domains $root] {
+            lassign $leaf net arrival location
+            lassign $location leaf_x leaf_y
+            set offset [expr {$arrival - $top_mean}]
+            if {abs($leaf_x - $x) + abs($leaf_y - $y) <= $port_radius && abs($offset) < abs($best_offset)} {
+                set best $net
+                set best_offset $offset
+            }
+        }
+        if {$best ne ""} {
+            set old_net [$clock_iterm getNet]
+            $clock_iterm disconnect
+            $clock_iterm connect $best
+            estimate_parasitics -placement
+            set moved [expr {[pin_arrival $name/CLK $balance_corner] - $top_mean}]
+            if {abs($moved) < abs($before)} {
+                set action "moved to [$best getName]"
+            } else {
+                $clock_iterm disconnect
+                $clock_iterm connect $old_net
+                estimate_parasitics -placement
+            }
+        }
+    } elseif {$before < -$port_window} {
+        set count [pad_delay [list $clock_iterm] [regsub -all {\W} $name _]_clock_delay -1 \
+            [list register_offset $name/CLK $balance_corner $top_mean]]
+        set action "$count delay buffers"
+    }
+    set after [expr {[pin_arrival $name/CLK $balance_corner] - $top_mean}]
+    if {$action ne "none" || abs($after) > $port_window} {
+        lappend port_report [list $name $before $after $action]
+        puts [format "CTS: port register %s offset %.1f ps, %s, now %.1f ps" $name $before $action $after]
+    }
+}
+puts "CTS: [dict size $port_registers] port registers"
+
+# -----------------------------------------------------------------------------
 # Writeback SRAM clock pins
 # -----------------------------------------------------------------------------
 
@@ -301,24 +714,35 @@ foreach inst [$block getInsts] {
 }
 
 # =============================================================================
-# Propagated clocks and timing repair
+# Propagated clocks
 # =============================================================================
 
-# Port budgets count from the built tree's mean arrival, so the SDC is read
-# again once the tree and its balance are final.
+# The AXI registers' arrival is taken from core_clk before the SDC comes
+# back, and from axi_clk after it, at each corner. The two differ by as much
+# as this two-corner session mixes axi_clk's source latency, which is why
+# repair runs one corner a session (top_repair.tcl).
+set axi_registers [gate_registers [$block findInst u_clocking.u_axi_gate.u_icg]]
+proc mean_pin_arrival {pins clock corner} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    foreach pin $pins {
+        set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+        set total [expr {$total + [sta::time_sta_ui [dict get $times $clock $corner]]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+set axi_latency {}
+foreach corner {slow fast} {
+    dict set axi_latency $corner [list [mean_pin_arrival $axi_registers core_clk $corner]]
+}
+
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    puts [format "CTS: before repair at %s, setup %.1f ps, hold %.1f ps" $corner \
-        [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+    dict lappend axi_latency $corner [mean_pin_arrival $axi_registers axi_clk $corner]
+    puts [format "CTS: AXI registers at %s, core_clk %.1f ps, axi_clk %.1f ps" $corner \
+        {*}[dict get $axi_latency $corner]]
 }
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
-    > $reports/cts_before_repair_hold.txt
-
-set hold_margin 10
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 
 # -----------------------------------------------------------------------------
 # Legalization
@@ -333,7 +757,7 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-write_db $out_dir/4_cts.odb
+write_db $out_dir/4_1_tree.odb
 estimate_parasitics -placement
 
 # =============================================================================
@@ -345,26 +769,11 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 
 set summary [open $reports/cts.txt w]
 foreach corner {slow fast} {
-    set prefix $reports/cts_$corner
-    report_checks -scenes $corner -path_delay max -group_path_count 20 \
-        -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 \
-        > ${prefix}_setup.txt
-    report_checks -scenes $corner -path_delay min -group_path_count 20 \
-        -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 \
-        > ${prefix}_hold.txt
-    report_clock_skew -setup -scenes $corner -digits 3 > ${prefix}_skew.txt
-    report_clock_skew -hold -scenes $corner -digits 3 >> ${prefix}_skew.txt
-    report_clock_latency -scenes $corner -digits 3 > ${prefix}_latency.txt
-
-    foreach {name value} [list \
-            wns_ns      [sta::worst_slack -max -scene $corner] \
-            tns_ns      [sta::total_negative_slack -max -scene $corner] \
-            hold_ns     [sta::worst_slack -min -scene $corner] \
-            hold_tns_ns [sta::total_negative_slack -min -scene $corner]] {
-        puts $summary [format "%-28s %.3f" ${corner}_$name [expr {$value / 1000.0}]]
-    }
+    report_clock_latency -scenes $corner -clock core_clk -digits 3 > $reports/cts_${corner}_latency.txt
     puts $summary [format "%-28s %.1f" ${corner}_top_mean_arrival_ps \
         [mean_clock_arrival core_clk $corner]]
+    puts $summary [format "%-28s %.1f %.1f" ${corner}_axi_core_vs_axi_clk_ps \
+        {*}[dict get $axi_latency $corner]]
     puts $summary [format "%-28s %.1f" ${corner}_slice_insertion_ps \
         [dict get $slice_insertion $corner]]
     foreach slice [dict keys $slice_gates] {
@@ -374,6 +783,15 @@ foreach corner {slow fast} {
 }
 
 puts $summary [format "%-28s %d" root_delay_buffers $root_delays]
+foreach entry $branch_report {
+    lassign $entry name depth registers before after count
+    puts $summary [format "branch  %-44s depth %d  registers %4d  offset %7.1f -> %7.1f ps  buffers %d" \
+        $name $depth $registers $before $after $count]
+}
+foreach entry $port_report {
+    lassign $entry name before after action
+    puts $summary [format "port_register  %-50s offset %7.1f -> %7.1f ps  %s" $name $before $after $action]
+}
 foreach entry $balance_report {
     lassign $entry slice gate tap count
     puts $summary [format "%-28s %d" ${slice}_delay_buffers $count]

@@ -9,7 +9,7 @@ set out_dir     $::env(OUT_DIR)
 set slice_views $::env(SLICE_VIEWS)
 set reports     $out_dir/reports
 
-read_db $out_dir/5_route.odb
+read_db $out_dir/5_eco.odb
 set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 
@@ -76,6 +76,9 @@ read_constraints $::env(SDC_FILE)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
+foreach copy {slow typical fast} {
+    file copy -force $out_dir/6_final.spef $out_dir/6_final_$copy.spef
+}
 read_spef $out_dir/6_final.spef
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

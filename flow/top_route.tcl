@@ -9,19 +9,13 @@ set out_dir     $::env(OUT_DIR)
 set slice_views $::env(SLICE_VIEWS)
 set reports     $out_dir/reports
 
-read_db $out_dir/4_cts.odb
+read_db $out_dir/5_2_grt_fast.odb
 set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 
-suppress_message STA 1212
-define_corners slow fast
-foreach {corner code} {slow SS fast FF} {
-    foreach lib [kit_libs $code] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $sram_lib
-    read_liberty -corner $corner $slice_views/sae_slice_$corner.lib
-}
+# One corner: with two, axi_clk takes its source latency from the other one.
+read_kit_libs SS
+read_liberty $slice_views/sae_slice_slow.lib
 
 set ::env(MODE) func
 set ::env(SDC_SCAN_FREE) 1
@@ -41,22 +35,18 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer_top \
 proc route_reports {stage} {
     global reports
     set summary [open $reports/${stage}_summary.txt w]
-    foreach corner {slow fast} {
-        report_checks -scenes $corner -path_delay max -group_path_count 10 \
-            -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 \
-            > $reports/${stage}_${corner}_setup.txt
-        report_checks -scenes $corner -path_delay min -group_path_count 10 \
-            -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3 \
-            > $reports/${stage}_${corner}_hold.txt
-        foreach {name value} [list \
-                wns_ns      [sta::worst_slack -max -scene $corner] \
-                tns_ns      [sta::total_negative_slack -max -scene $corner] \
-                hold_ns     [sta::worst_slack -min -scene $corner] \
-                hold_tns_ns [sta::total_negative_slack -min -scene $corner]] {
-            set line [format "%-22s %.3f" ${corner}_$name [expr {$value / 1000.0}]]
-            puts $summary $line
-            puts "$stage: $line"
-        }
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap input_pin fanout} -digits 3 > $reports/${stage}_slow_setup.txt
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap input_pin fanout} -digits 3 > $reports/${stage}_slow_hold.txt
+    foreach {name value} [list \
+            wns_ns      [sta::worst_slack -max] \
+            tns_ns      [sta::total_negative_slack -max] \
+            hold_ns     [sta::worst_slack -min] \
+            hold_tns_ns [sta::total_negative_slack -min]] {
+        set line [format "%-22s %.3f" slow_$name [expr {$value / 1000.0}]]
+        puts $summary $line
+        puts "$stage: $line"
     }
     close $summary
 }
@@ -70,29 +60,13 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
 
-# Without -allow_congestion the stage stops here on any overflow.
+# The repaired netlist is routed globally again for the detailed router's
+# guides. Without -allow_congestion the stage stops here on any overflow.
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/route_congestion.rpt
 
 estimate_parasitics -global_routing
 route_reports global_route
-
-# -----------------------------------------------------------------------------
-# Repair on global-route parasitics
-# -----------------------------------------------------------------------------
-
-set hold_margin 10
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-
-global_connect
-estimate_parasitics -global_routing
-route_reports global_route_repaired
 
 # -----------------------------------------------------------------------------
 # Detailed route
@@ -120,9 +94,7 @@ write_db $out_dir/5_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/5_route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/5_route.spef
-}
+read_spef $out_dir/5_route.spef
 route_reports route
 
 set report [open $reports/route_summary.txt a]

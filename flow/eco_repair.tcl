@@ -1,0 +1,158 @@
+# =============================================================================
+# eco_repair.tcl
+# Timing repair on a routed database
+# =============================================================================
+
+source $::env(FLOW_DIR)/platform.tcl
+set level $::env(LEVEL)
+source $::env(FLOW_DIR)/${level}_settings.tcl
+set out_dir $::env(OUT_DIR)
+set reports $out_dir/reports
+set stage   $::env(STAGE)
+set corners $::env(CORNERS)
+set steps   $::env(STEPS)
+
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set_thread_count $::env(THREADS)
+
+# -----------------------------------------------------------------------------
+# Corners and parasitics
+# -----------------------------------------------------------------------------
+
+# The top loads one corner a session, because with two its axi_clk takes the
+# source latency of the other.
+set kit_corners {slow SS typical TT fast FF}
+suppress_message STA 1212
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [kit_libs [dict get $kit_corners $corner]] {
+        read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $sram_lib
+    if {$level eq "top"} {
+        read_liberty -corner $corner $::env(SLICE_VIEWS)/sae_slice_$corner.lib
+    }
+}
+
+set ::env(MODE) func
+set ::env(SDC_SCAN_FREE) 1
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+
+set_kit_rc
+set_dont_use $dont_use_cells
+set top_layer [expr {$level eq "top" ? $max_signal_layer_top : $max_signal_layer}]
+set_routing_layers -signal $min_signal_layer-$top_layer -clock $min_clock_layer-$top_layer
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/${stage}_before.spef
+foreach corner $corners {
+    read_spef -corner $corner $out_dir/${stage}_before.spef
+}
+
+proc slack_lines {label} {
+    global corners
+    set lines {}
+    foreach corner $corners {
+        lappend lines [format "%-8s %-8s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps  hold tns %10.1f ps" \
+            $label $corner [sta::worst_slack -max -scene $corner] \
+            [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+    return $lines
+}
+set before [slack_lines before]
+puts [join $before \n]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# New and resized cells take the extracted parasitics of their nets' old
+# wiring, so the figures after repair are estimates until extraction.
+set locations {}
+foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+foreach step $steps {
+    switch $step {
+        setup {
+            repair_timing -setup -setup_margin 5 -repair_tns 100
+        }
+        hold {
+            repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+        }
+        default {
+            error "ECO: unknown step $step"
+        }
+    }
+}
+detailed_placement
+check_placement -verbose
+
+# Nets of moved, resized or new cells lose their wiring and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $locations $name] && [dict get $locations $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+global_connect
+
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $top_layer
+
+set markers 0
+if {[file exists $reports/${stage}_drc.rpt]} {
+    set handle [open $reports/${stage}_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+puts "ECO: $markers router markers"
+write_db $::env(OUT_DB)
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/${stage}.spef
+foreach corner $corners {
+    read_spef -corner $corner $out_dir/${stage}.spef
+}
+set after [slack_lines after]
+
+set summary [open $reports/$stage.txt w]
+puts $summary [join $before \n]
+puts $summary [join $after \n]
+puts $summary [format "%-8s %d" touched_nets [dict size $touched]]
+puts $summary [format "%-8s %d" router_markers $markers]
+close $summary
+puts [join $after \n]
+
+foreach corner $corners {
+    report_checks -scenes $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap input_pin fanout} -digits 3 > $reports/${stage}_${corner}_setup.txt
+    report_checks -scenes $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap input_pin fanout} -digits 3 > $reports/${stage}_${corner}_hold.txt
+}
