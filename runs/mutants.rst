@@ -94,3 +94,82 @@ signoff could not prove these equivalent, so they still count, and the item
 stays pending. The survivors of the second draw (1, 15, 17, 26, 30, 106) have
 not been analysed; 1 (a victim index bit) and 30 (an adder input bit) look
 reachable with directed data and are the next tests to write.
+
+Third round
+===========
+
+The ``gate_idle`` run gained a check of the edge at which a lookup event
+reaches its counter, from the table of event edges in the interface
+specification, section 5. With the engine idle, each slice receives a lone
+beat 0, taken at edge A, and beat 1 follows 30 cycles later, so that no
+further command holds the slice root gate open. A register read is then
+accepted at AXI edge A+5 or A+6, which returns the registers of cycle A+6 or
+A+7, and ``MISSES`` or ``HITS`` must step exactly between the two. The sweep
+makes 16 reads, a miss and a hit in every slice at each of the two edges, and
+fails if it meets neither edge. The RTL meets the edge in all 16.
+
+The check catches mutant 15 of the second draw, which holds the command hold
+of the slice root gates at 0. The slice then misses the edge after the one
+that captures beat 0, because the top sees ``busy`` only a cycle later, and
+the event arrives at A+8::
+
+    CHECK FAIL cycle 6877: slice 0 MISSES: read at edge A+6 gives 43, expected 44 (event due at edge A+7)
+
+The same fault, planted by ``tests/faults/slice_gate_without_hold.patch``
+(the hold term taken out of the root gate enable), fails only the
+``gate_idle`` run, in all eight reads at A+6. The draws were run again with
+these commands, and the results are given in the following table.
+
+::
+
+    signoff run signoff/sae_top.toml --only mutants --out build/mutants/default -j 2
+    signoff run signoff/sae_top.toml --only mutants --seed 2 --out build/mutants/seed2 -j 2
+    signoff run signoff/sae_top.toml --only design,bench,coverage --out build/mutants/bench -j 2
+
+==============  ============  ==================  =============  ========
+Draw            Second round  Third round         Control        Time
+==============  ============  ==================  =============  ========
+default         25 of 30      25 of 30 (83.3%)    18 of 20       764 s
+``--seed 2``    25 of 30      26 of 30 (86.7%)    19 of 20       596 s
+==============  ============  ==================  =============  ========
+
+The bench and coverage still pass, and the twelve runs take about 4 s of
+simulation. Gate-level runs of the new check were not made.
+
+The other survivors of the second draw were traced, and none changes a port.
+
+- 1, bit 21 of slice 1's victim index register stuck at 1: the register gives
+  ``ev_index`` only for eviction beats 2 to 7 of a missing row. Beats 0 and 1
+  take the index straight from the lookup, and the top writes its index table
+  at beat 0 alone, so no port shows the mutant, whatever the data.
+- 30, bit 2 of the staged operand stuck at 0 in the magnitude compare of
+  lane 1 in slice 3: the other operand is a widened BF16 value, whose low 16
+  bits are 0. Clearing bit 2 changes the compare only for such a value within
+  3 below the staged one, whose bits 2:0 are 4 to 7, and no such value exists.
+- 17, slice 0's command term inverted: with no command the hold is loaded in
+  every cycle, so the slice 0 clock never stops. With commands the hold and
+  ``busy`` keep the gate open as before.
+- 26, reset value of slice 1's adder valid inverted: one stale word is written
+  to the staging SRAMs in the first cycle after reset. Every slot is invalid
+  then, and the next row in it starts from -0.0 without reading the word.
+- 106, entry 1 of slice 2's eviction buffer clocked whenever the write pointer
+  is at 1: the beats of a victim read are written in consecutive cycles, so
+  the pointer stops only at even values, and at 1 the entry is written anyway.
+
+The survivors of the default draw are those of the second round. For 11 the
+earlier note is wrong: the mutated counter steps 4, 5, 6, 3, 0, which holds
+the gate for the same four cycles as 4, 3, 2, 1, 0, so the mutant is
+equivalent from every state that the core reset leaves.
+
+Mutants 4, 17 and 21 change only when a slice clock runs. A probe of the four
+slice root clocks was added to a copy of the bench for this trace and is not
+kept, because the bench may not reach inside the design (item
+``bench/inside`` of the design check). On the RTL, the last slice clock edge
+came at most 48 cycles after the last ingress beat, cycle with ``out_valid``
+at 1, AXI write or core reset, which is a full slice queue of 8 beats at 4
+cycles each, the write at R+8 and the ``busy`` and hold cycles. Mutants 17 and
+21 kept a slice clock running 168 to 462 cycles after that, in every run
+tried, so a bound of 64 cycles would catch both. Mutant 4 closes the gate
+earlier, which such a bound does not see. The specification lists the enable
+conditions of the root gates (section 9) but states no bound after traffic
+ends, and the default draw stays one mutant short of the bar.

@@ -74,3 +74,8 @@ reason = "asynchronous reset pins, each through a two-register synchronizer on c
 patch   = "tests/faults/xcheck_skid_count_without_reset.patch"
 command = "bash scripts/reset_xcheck.sh"
 says    = "reset_xcheck: FAILED"
+
+# the bench must see the slice gate close without its command hold
+[[fault]]
+patch = "tests/faults/slice_gate_without_hold.patch"
+fails = "bench"

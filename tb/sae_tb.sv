@@ -836,6 +836,8 @@ module sae_tb;
   longint       row_first_beat [$];
   longint       row_last_beat [$];
   int           in_gap_percent = 0;
+  longint       beat0_at = 0;
+  int           beat0_count = 0;
 
   // A core reset abandons the row in progress, and the next row starts at beat 0
   initial begin : ingress_driver
@@ -894,6 +896,8 @@ module sae_tb;
         end
         if (beat == 0) begin
           first_beat = cycle;
+          beat0_at = cycle;
+          beat0_count++;
           if (m.drain_pending && cycle > m.drain_write_cycle + DRAIN_CUT)
             m.drain_finished("row accepted during the drain");
         end
@@ -2315,6 +2319,63 @@ module sae_tb;
     final_check();
   endtask
 
+  // With the engine idle, the lookup event of a row whose beat 0 is taken at
+  // edge A reaches HITS or MISSES at edge A+7, and a read handshake at AXI
+  // edge E returns the registers of cycle E+1. Beat 1 is held back, so that
+  // only the slice root gate's own hold keeps the slice clocked after beat 0.
+  task automatic event_edge_sweep();
+    logic [23:0] index;
+    logic [11:0] addr;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] want;
+    string       name;
+    bit          ok;
+    bit          hit;
+    int          slice;
+    int          count;
+    int          offset;
+    int          seen [2] = '{0, 0};
+    longint      taken;
+    longint      at;
+
+    // Misses first, so that every slice has a row to hit
+    for (int trial = 0; trial < 16; trial++) begin
+      slice = trial % 4;
+      hit = trial >= 8;
+      wait_idle(40);
+      index = hit ? m.hit_index(slice) : m.rotating_miss(slice);
+      addr = hit ? ADDR_HITS : ADDR_MISSES;
+      name = hit ? "HITS" : "MISSES";
+      axi_read(addr, previous, ok, at);
+      steps((trial / 4) % 2);
+      count = beat0_count;
+      send_paused(index, 0, 30, 0, 0);
+      fork
+        begin
+          wait (beat0_count != count);
+          taken = beat0_at;
+        end
+        begin
+          step();
+          axi_read(addr, value, ok, at);
+        end
+      join
+      offset = int'(at - taken);
+      want = previous + ((offset >= 6) ? 32'd1 : 32'd0);
+      if (!ok)
+        m.fail($sformatf("read of %h failed", addr));
+      else if (value !== want)
+        m.fail($sformatf("slice %0d %s: read at edge A+%0d gives %0d, expected %0d (event due at edge A+7)",
+                         slice, name, offset, value, want));
+      if (offset == 5 || offset == 6)
+        seen[offset - 5]++;
+    end
+    $display("event edge sweep: %0d reads at edge A+5, %0d at edge A+6", seen[0], seen[1]);
+    if (seen[0] == 0 || seen[1] == 0)
+      m.fail("event edge sweep missed edge A+5 or A+6");
+  endtask
+
   // R3: the slice clock gate around beats after long pauses
   task automatic test_gate_idle();
     logic [23:0] index;
@@ -2343,6 +2404,8 @@ module sae_tb;
     for (int n = 0; n < 8; n++)
       send_paused(m.miss_index(0, n), 150, 0, 0, 0);
     wait_idle(300);
+
+    event_edge_sweep();
     final_check();
   endtask
 
