@@ -109,18 +109,25 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $touched {
+puts "ECO: [dict size $touched] nets touched"
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+global_connect
+
+# With only the touched nets unrouted, the detailed router met guides that
+# no longer matched untouched nets (ev_data[53], "pin not visited") and
+# stopped after a million markers. Every signal wire is therefore removed
+# and the whole level routed again on the new guides.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
-global_connect
 
-detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 \
-    -bottom_routing_layer $min_signal_layer -top_routing_layer $top_layer
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
 
 set markers 0
 if {[file exists $reports/${stage}_drc.rpt]} {

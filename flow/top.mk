@@ -6,7 +6,7 @@
 include flow/common.mk
 
 TOP_DIR          ?= $(BUILD)/sae_top
-TOP_THREADS      ?= 4
+TOP_THREADS      ?= 8
 TOP_RTL          ?= $(sort $(wildcard rtl/*.sv))
 TOP_SDC          := constraints/sae_top.sdc
 TOP_SCRIPTS      := flow/platform.tcl flow/top_settings.tcl

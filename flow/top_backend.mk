@@ -8,10 +8,6 @@ TOP_LYT         := $(TOP_DIR)/klayout.lyt
 SLICE_GDS       ?= $(BUILD)/sae_slice/6_final.gds
 KIT_DIR         := $(FLOW_HOME)/platforms/asap7
 
-# The back end uses at most 4 threads.
-ifeq ($(shell test $(TOP_THREADS) -gt 4 && echo over),over)
-    override TOP_THREADS := 4
-endif
 
 .PHONY: top-cts top-route top-final
 

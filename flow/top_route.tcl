@@ -72,8 +72,7 @@ route_reports global_route
 # Detailed route
 # -----------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1 \
-    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer_top
+detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
 
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {

@@ -104,6 +104,16 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - 0
      - 0 markers
      - 4,638
+   * - slice-r3
+     - a3ca732
+     - sae_slice, LANES 4
+     - GDS, repaired after routing
+     - +0.010
+     - 0
+     - +0.008 (FF)
+     - 0
+     - 0 markers
+     - 4,643
 
 The records of these runs and of the bench's decisions follow.
 

@@ -66,3 +66,50 @@ The margin went back to 10 ps. Most of those endpoints are likely scan shift
 paths between neighbouring flops, which the flow times at the core period
 with the scan enable free. The next try should read the hold endpoints by mode
 before it raises the margin or the ceiling.
+
+Repair on the routed slice
+==========================
+
+Run slice-r3 rebuilt the slice from global placement with the scan-enable
+tree's new names (commit 9cad582), 15 ps of setup margin at the clock tree
+and 10 ps at global route. Routing again cost a few picoseconds either way,
+so a repair stage on the extracted database (``flow/eco_repair.tcl``) now
+runs between routing and fill. It repaired 2 setup endpoints and added 40
+hold buffers, all of them on SRAM write-data pins, and touched 176 nets.
+
+The first try routed only the touched nets again. The detailed router met
+guides that no longer matched untouched nets and stopped after a million
+markers::
+
+    Error: ev_data[53] 2 pin not visited #guides = 19
+    Error: checkConnectivity break, net ev_data[53]
+
+The stage now removes every signal wire and routes the whole slice again on
+the new guides, which took about 25 minutes on 8 threads and ended with 0
+markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, slice-r3
+     - Setup WNS / TNS at SS (ns)
+     - Hold at FF (ns)
+   * - After the tree and repair
+     - +0.017 / 0
+     - +0.009
+   * - Global route, before repair
+     - -0.037 / -7.80
+     - -0.005
+   * - Global route, after repair
+     - -0.005 / -0.051
+     - +0.006
+   * - Detailed route, extracted
+     - -0.002 / -0.003
+     - -0.003
+   * - After the repair stage, routed again
+     - +0.010 / 0
+     - +0.008
+
+The final stage gave +0.215 ns setup and +0.013 ns hold at TT, and the
+slice has 33,132 cells with 4,642.7 um2 of standard-cell area in a
+14,417.9 um2 core.

@@ -60,8 +60,8 @@ step "model tests" python3 -m unittest discover -s model -p 'test_*.py'
 step "four-state reset simulation" bash scripts/reset_xcheck.sh build/ci/xcheck
 step "four-state reset simulation fails on a bad input" expect_failure tests/faults/xcheck_skid_count_without_reset.patch \
     "reset_xcheck: FAILED" bash scripts/reset_xcheck.sh
-step "top function" verdict build/ci/top_function.log signoff/sae_top.toml --only lock,design,bench,mutants
-step "slice function" verdict build/ci/slice_function.log signoff/sae_slice.toml --only lock,design
+step "top function" verdict build/ci/top_function.log signoff/sae_top.toml --only lock,design,bench,mutants,coverage
+step "slice function" verdict build/ci/slice_function.log signoff/sae_slice.toml --only lock,design,coverage
 step "slice global placement" make slice-gpl THREADS="$THREADS"
 step "slice floorplan targets" make slice-check-floorplan THREADS="$THREADS"
 step "floorplan check fails on a bad input" make slice-check-floorplan-fault THREADS="$THREADS"
