@@ -540,6 +540,18 @@ k+1 raises ``busy`` in cycle k+1, and the top sees it only in cycle k+2. The
 slice's ``busy`` is computed from its next state and covers every pending work
 item and every pulse output (interface specification, section 8.5).
 
+The idle power target (section 12) relies on the gates closing soon after
+traffic ends. In ``func``, when no ingress beat is taken, ``out_valid`` stays
+0, no AXI write is accepted and ``rst_n`` stays high for 64 core cycles, every
+slice root gate is closed and the slice clocks give no further edge. The gate
+of a slice opens again for the edge that captures its next command. Every
+victim row ends on the drain stream, so after the last cycle with
+``out_valid`` at 1 no slice waits for a grant. What remains are the beats
+already in the ingress stage, the router and the slice queue, then the write
+at R+8 and the ``busy`` and hold cycles. The longest case in simulation, a
+slice queue kept full by back-to-back rows, closes 48 cycles after the last
+beat is taken, which leaves a margin of 16 cycles.
+
 Inside each level, register banks have their own gates enabled by their valid
 bits. These are the slice input queue, lane stages, eviction buffer and SRAM
 clocks, and at the top the ingress skid and pipeline stages, the router

@@ -105,7 +105,7 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - 0 markers
      - 4,638
    * - slice-r3
-     - a3ca732
+     - c12bdc2
      - sae_slice, LANES 4
      - GDS, repaired after routing
      - +0.010

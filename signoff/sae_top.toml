@@ -79,3 +79,17 @@ says    = "reset_xcheck: FAILED"
 [[fault]]
 patch = "tests/faults/slice_gate_without_hold.patch"
 fails = "bench"
+
+# slice root clocks, probed at the kit clock gates, which the main bench may not reach
+[[extra_bench]]
+top       = "gate_idle_tb"
+files     = ["tests/gate_idle_tb.sv"]
+plusargs  = ["+seed=1"]
+timescale = "1ns/1ps"
+
+# The bench check runs only the main bench, so the second bench is built and
+# run here on its own, with the project's clock gate model.
+[[fault]]
+patch   = "tests/faults/slice_gate_stays_open.patch"
+command = "mkdir -p build/extra_bench/fault && verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DGATE_IDLE_OWN_ICG --top-module gate_idle_tb --Mdir build/extra_bench/fault -o gate_idle sim/fakeregfile_128x64.sv rtl/*.sv tests/gate_idle_tb.sv >build/extra_bench/fault/build.log 2>&1 && build/extra_bench/fault/gate_idle +seed=1"
+says    = "cycles after the last activity"
