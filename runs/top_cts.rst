@@ -72,3 +72,71 @@ Open: slice views written from the slice's own tree, the top placed again
 against the four-lane outline, the AXI and gated branches balanced by hand
 after the tree, and the crossings judged with one corner loaded. Routing and
 the final stage of the top have not run.
+
+Second trial: branch balance and one corner a session
+=====================================================
+
+The second trial (run top-t2, on the top placed against the slice views of
+run slice-r2) measured the corner mixing first. With both corners loaded,
+the AXI registers read these mean arrivals, under ``core_clk`` with the
+generated clock removed and under ``axi_clk`` once the SDC was read again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` (ps)
+     - ``axi_clk`` (ps)
+   * - SS
+     - 596.0
+     - 521.8
+   * - FF
+     - 362.2
+     - 446.2
+
+The same pins at SS in a session of one corner gave 592 ps under both
+clocks, so every repair and report of the top now loads one corner
+(``flow/top_repair.tcl``): design rules, setup and hold at SS, hold at FF,
+then setup at SS again. The tree step itself changed in four ways.
+
+- A BUFx16f at the clock port drives the wire to the die's centre. The port
+  had driven it bare (95 ps, 129 ps of slew at SS).
+- A BUFx12 at each slice's clock pin. The ICGx1 root gate drove the pin
+  over its channel with 269 ps of slew.
+- The builder's 27 delay buffers are removed, and every branch (each gate's
+  registers, each subtree of ungated registers) is padded to the latest one.
+  The builder had left the ungated registers 88 ps after the mean, with the
+  ``axil_phase`` register among them.
+- Each register on a port path that lies more than 25 ps from the mean
+  moves to a nearby leaf of its own gate's domain or gets delay buffers.
+  Of 932 such registers 15 were padded and ``axil_phase`` stayed at
+  +30.2 ps, for want of an earlier leaf within 40 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of top-t2
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+   * - Tree, before repair
+     - -109.3
+     - -68.8
+     - -29.8
+   * - After the one-corner repairs
+     - +0.2
+     - +13.8
+     - +9.0
+   * - Global route, repaired
+     - -4.2
+     - +13.9
+     - +9.6
+   * - Detailed route, extracted
+     - -45
+     - -40
+     - not read
+
+After the tree, the top's mean arrival was 501.3 ps at SS and the four
+slices lay 9.7, 6.8, 7.3 and -1.7 ps from it. The routed figures come from
+a two-corner-free session at SS, and the repair stage after routing
+(``flow/eco_repair.tcl``, fast corner first) is there for them.

@@ -40,3 +40,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are substituted and chains stitched after placement"
+
+# the eviction count moves by the two beats of a victim
+[[allow]]
+what   = "constant_output"
+names  = ["ev_count[0]"]
+reason = "the count advances by two, one for each beat of a victim, so its low bit is always 0; the port keeps the width that the interface gives"
