@@ -209,7 +209,8 @@ On the RTL the slice clocks stopped at most 48 cycles after traffic ended, in
 the back-to-back rows, and the run takes about 2,500 cycles.
 
 The default draw now catches mutant 21, the align stage valid term of slice
-0's activity inverted, which holds ``busy`` at 1 from reset on::
+0's activity inverted, which holds ``busy`` at 1 from reset on. Mutant 17 of
+the second draw, slice 0's command term inverted, fails with the same line::
 
     BENCH FAIL edge 85: slice 0 clock edge 65 cycles after the last activity (edge 20), bound 64
 
@@ -237,13 +238,14 @@ commands, and the results are given in the following table.
 ==============  ==================  ==================  =============  ========
 Draw            Third round         Fourth round        Control        Time
 ==============  ==================  ==================  =============  ========
-default         25 of 30 (83.3%)    DEFAULT_RESULT      DEFAULT_CTRL   DEFAULT_TIME
-``--seed 2``    26 of 30 (86.7%)    SEED2_RESULT        SEED2_CTRL     SEED2_TIME
+default         25 of 30 (83.3%)    26 of 30 (86.7%)    18 of 20       678 s
+``--seed 2``    26 of 30 (86.7%)    27 of 30 (90.0%)    19 of 20       611 s
 ==============  ==================  ==================  =============  ========
 
-Design, bench and coverage pass, with 610 of 612 lines and 267 of 268
-branches covered as before. The three faults pass. The survivors 4, 11, 18
-and 23 of the default draw are those traced in the third round. At a release
-only the main bench counts, and it alone still catches 25 of 30 of the default
-draw. Signoff now reports that nothing fails under the pending row of the
-top's mutants. The second bench was not run on netlists.
+Design, bench and coverage pass, with 610 of 612 lines and 267 of 268 branches
+covered as before. The three faults pass. The survivors 4, 11, 18 and 23 of
+the default draw, and 1, 26, 30 and 106 of the second, are those traced in the
+third round. At a release only the main bench counts, and it alone still
+catches 25 of 30 of the default draw. Signoff now reports that nothing fails
+under the pending row of the top's mutants. The second bench was not run on
+netlists.
