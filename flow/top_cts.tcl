@@ -535,6 +535,26 @@ set port_window 25.0
 set port_radius 40.0
 set top_mean [mean_clock_arrival core_clk $balance_corner]
 
+proc domain_nets {root corner} {
+    set nets {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set driver [net_driver $net]
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            lappend nets [list $net [pin_arrival [$inst getName]/[[$driver getMTerm] getName] $corner] \
+                [inst_location $inst]]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pending [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
 proc register_offset {pin corner mean} {
     return [expr {[pin_arrival $pin $corner] - $mean}]
 }
@@ -675,6 +695,29 @@ dict for {name inst} $port_registers {
                 $clock_iterm disconnect
                 $clock_iterm connect $old_net
                 estimate_parasitics -placement
+            }
+        }
+        # With no leaf near enough, the register hangs on an earlier net of
+        # its domain and is padded up to the mean.
+        if {[register_offset $name/CLK $balance_corner $top_mean] > $port_window} {
+            set tap ""
+            set tap_arrival -1e9
+            foreach entry [domain_nets $root $balance_corner] {
+                lassign $entry net arrival location
+                lassign $location net_x net_y
+                if {$arrival < $top_mean - $port_window && $arrival > $tap_arrival
+                    && abs($net_x - $x) + abs($net_y - $y) <= 3 * $port_radius} {
+                    set tap $net
+                    set tap_arrival $arrival
+                }
+            }
+            if {$tap ne ""} {
+                $clock_iterm disconnect
+                $clock_iterm connect $tap
+                estimate_parasitics -placement
+                set count [pad_delay [list $clock_iterm] [regsub -all {\W} $name _]_clock_delay -1 \
+                    [list register_offset $name/CLK $balance_corner $top_mean]]
+                set action "tapped [$tap getName] with $count delay buffers"
             }
         }
     } elseif {$before < -$port_window} {
