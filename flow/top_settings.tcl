@@ -114,7 +114,7 @@ set scan_chain_count   8
 set scan_enable_port   scan_en
 set scan_in_port       scan_in
 set scan_out_port      scan_out
-set sync_first_stage_pattern {*u_sync*meta_q*}
+set sync_first_stage_pattern {*_sync.meta_q*}
 
 # -----------------------------------------------------------------------------
 # Placement
