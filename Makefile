@@ -43,6 +43,34 @@ clean:
 	rm -rf $(BUILD)/*
 
 # -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+.PHONY: scan-shift flat-timing layout-figures idle-power ir-split
+
+# Both levels to GDS, then the sign-off command and the project's own checks.
+signoff:
+	$(MAKE) slice-final slice-views
+	$(MAKE) top-final
+	THREADS=$(THREADS) bash scripts/signoff.sh
+
+scan-shift:
+	bash scripts/scan_shift.sh slice
+	bash scripts/scan_shift.sh top
+
+flat-timing:
+	bash scripts/flat_timing.sh
+
+layout-figures:
+	bash scripts/layout_figures.sh slice
+	bash scripts/layout_figures.sh top
+
+idle-power:
+	bash scripts/idle_power.sh
+
+ir-split:
+	$(PYTHON) scripts/ir_split.py
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 .PHONY: ci

@@ -17,11 +17,13 @@ name  = "fakeregfile_128x64"
 lib   = "build/views/fakeregfile_128x64.lib"
 model = ["sim/fakeregfile_128x64.sv"]
 
-# hardened slice, from its own run
+# hardened slice, from its own run; its final netlist stands in for it in
+# gate-level simulation
 [[macro]]
-name = "sae_slice"
-lef  = "build/sae_slice/views/sae_slice.lef"
-gds  = "build/sae_slice/6_final.gds"
+name    = "sae_slice"
+lef     = "build/sae_slice/views/sae_slice.lef"
+gds     = "build/sae_slice/6_final.gds"
+netlist = "build/sae_slice/6_final.v"
 lib  = { slow = "build/sae_slice/views/sae_slice_slow.lib", typical = "build/sae_slice/views/sae_slice_typical.lib", fast = "build/sae_slice/views/sae_slice_fast.lib" }
 
 # modes
@@ -69,6 +71,13 @@ from   = ["rst_n", "axil_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each through a two-register synchronizer on core_clk"
 
+# the slices' constant eviction-count bit
+[[crossing]]
+scheme = "static"
+from   = ["u_slice_*.ev_count[0]"]
+to     = ["u_evict_arbiter.ev_count_q"]
+reason = "bit 0 of each slice's eviction count is a constant 0, because the count moves by the two beats of a victim, so its capture register never changes"
+
 # the four-state reset simulation must see an unreset control register
 [[fault]]
 patch   = "tests/faults/xcheck_skid_count_without_reset.patch"
@@ -93,3 +102,22 @@ timescale = "1ns/1ps"
 patch   = "tests/faults/slice_gate_stays_open.patch"
 command = "mkdir -p build/extra_bench/fault && verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DGATE_IDLE_OWN_ICG --top-module gate_idle_tb --Mdir build/extra_bench/fault -o gate_idle sim/fakeregfile_128x64.sv rtl/*.sv tests/gate_idle_tb.sv >build/extra_bench/fault/build.log 2>&1 && build/extra_bench/fault/gate_idle +seed=1"
 says    = "cycles after the last activity"
+
+# AXI4-Lite responses are always OKAY
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp", "axil_rresp"]
+reason = "every access, mapped or not, responds OKAY (interface specification, section 4)"
+
+# registers are word addressed
+[[allow]]
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "address bits 1:0 are the byte offset within a 32-bit register and are ignored"
+
+# only CTRL[1:0] and ERROR[0] take writes in the base design
+[[allow]]
+what   = "unread_input"
+names  = ["axil_wdata[2]", "axil_wdata[3]", "axil_wdata[4]", "axil_wdata[5]", "axil_wdata[6]", "axil_wdata[7]", "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]",
+          "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "the writable fields are CTRL bits 1:0 and ERROR bit 0, all in byte lane 0; every other bit ignores writes (interface specification, section 5)"
