@@ -201,6 +201,22 @@ proc run_session {} {
 # Parasitic annotation
 # =============================================================================
 
+proc driver_has_loads {name} {
+    if {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } elseif {[get_pins -quiet $name] ne ""} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+    } else {
+        return 1
+    }
+    if {$net eq ""} {
+        return 0
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    return [expr {[llength $loads] + [llength $outputs] > 0}]
+}
+
 proc report_annotation {} {
     global out_dir development top_spef levels
 
@@ -240,11 +256,20 @@ proc report_annotation {} {
             error "annotation report: $kind count differs from its list"
         }
         set groups {}
+        set loadless {}
         dict for {pin loads} [dict get $drivers $kind] {
+            # A port that drives nothing (an unread AXI bit) has no wire to annotate.
+            if {$kind eq "unannotated" && ![driver_has_loads $pin]} {
+                lappend loadless $pin
+                continue
+            }
             set level [level_of $pin]
             set load_levels [lsort -unique [lmap load $loads { level_of $load }]]
             set excused [expr {$excuse && ($level eq "top" || $load_levels eq "top")}]
             dict lappend groups [list $level $excused] [concat $pin [lrange $loads 0 0]]
+        }
+        if {[llength $loadless]} {
+            note "[llength $loadless] unannotated drivers have no load, for example [lindex $loadless 0]"
         }
         note [format "%-32s %8d" "Drivers $kind" [dict get $expected $kind]]
         foreach level $levels {
