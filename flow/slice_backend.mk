@@ -87,3 +87,19 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def $(SLICE_LYT)
 	    -rd tech_file=$(SLICE_LYT) \
 	    -rd out_file=$@ \
 	    -rm $(FLOW_HOME)/util/def2stream.py)
+
+# -----------------------------------------------------------------------------
+# Picture of the routed slice
+# -----------------------------------------------------------------------------
+
+.PHONY: slice-picture
+slice-picture: runs/sae_slice_final.png
+
+runs/sae_slice_final.png: $(SLICE_DIR)/6_final.def flow/layout_image.py
+	$(KLAYOUT_PYTHON) flow/layout_image.py $< $(SLICE_DIR)/reports/final.png --width 800 \
+	    --lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+	    --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+	    --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    --lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef
+	cp $(SLICE_DIR)/reports/final.png $@

@@ -119,3 +119,20 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_LYT) $(SLICE_GDS)
 	    -rd tech_file=$(TOP_LYT) \
 	    -rd out_file=$@ \
 	    -rm $(FLOW_HOME)/util/def2stream.py)
+
+# -----------------------------------------------------------------------------
+# Picture of the routed top
+# -----------------------------------------------------------------------------
+
+.PHONY: top-picture
+top-picture: runs/sae_top_final.png
+
+runs/sae_top_final.png: $(TOP_DIR)/6_final.def flow/layout_image.py
+	$(KLAYOUT_PYTHON) flow/layout_image.py $< $(TOP_DIR)/reports/final.png --width 800 \
+	    --lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+	    --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+	    --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    --lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef \
+	    --lef $(TOP_SLICE_VIEWS)/sae_slice.lef
+	cp $(TOP_DIR)/reports/final.png $@
