@@ -114,6 +114,36 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - 0
      - 0 markers
      - 4,643
+   * - top-t2
+     - a3ca732
+     - sae_top, slice-r2 views
+     - detailed route (trial)
+     - -0.045
+     - -0.126
+     - -0.040 (SS)
+     - 0
+     - 0 markers
+     - not read
+   * - top-r1
+     - c12bdc2
+     - sae_top, slice-r3 views
+     - GDS
+     - -0.060
+     - -0.060
+     - -0.0002 (FF)
+     - 0
+     - 0 markers
+     - 3,230
+   * - top-r2
+     - 970ea47
+     - sae_top, slice-r3 views
+     - GDS
+     - +0.0079
+     - 0
+     - -0.0024 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 3,221
 
 The records of these runs and of the bench's decisions follow.
 
@@ -123,7 +153,8 @@ The records of these runs and of the bench's decisions follow.
 - ``slice_placement.rst``: the slice's first placements and the scan enable.
 - ``mutants.rst``: the mutant runs.
 - ``slice_route.rst``: the slice's first clock tree and route.
-- ``top_cts.rst``: the first trial of the top's clock tree.
+- ``top_cts.rst``: the two trials of the top's clock tree.
+- ``top_route.rst``: the top's routed runs and their sign-off.
 - ``slice_signoff.rst``: the first whole sign-off run of the slice.
 
 The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``.

@@ -1,10 +1,9 @@
-=====================
+======================
 Top route and sign-off
-=====================
+======================
 
-Run top-r1 took the top to GDS against the views of slice run slice-r3
-(commit 970ea47 for the tree step, before the late-register tap). The
-clock tree stage found ``axil_phase``'s register 67.6 ps after the mean
+Run top-r1 (commit c12bdc2) took the top to GDS against the views of slice
+run slice-r3. The clock tree stage found ``axil_phase``'s register 67.6 ps after the mean
 with no leaf within 40 um, and left it there. Every other register on a
 port path ended within 25 ps of the mean.
 
@@ -75,3 +74,105 @@ passed.
      - every run stopped at 1 ns on ``a_reservation_bound``
      - the slices entered simulation as RTL, whose assertion read the
        random state before reset; the slice's final netlist now stands in
+
+Second routed run
+=================
+
+Run top-r2 (commit 970ea47 from the clock tree on, on top-r1's placement)
+hangs a port register that no nearby leaf can serve on an earlier net of
+its domain and pads it up to the mean. ``axil_phase``'s register went from
++67.6 ps to +6.7 ps, on a tap before slice 0's delay buffers, behind 12
+delay buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point of top-r2
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+   * - Tree, after the one-corner repairs
+     - +9.9
+     - +14.0
+     - +9.5
+   * - Global route, repaired
+     - +1.8
+     - +10.0
+     - +9.8
+   * - Detailed route, extracted
+     - -33
+     - -16
+     - -8.0
+   * - After the repair stage at FF, then at SS
+     - +5.4
+     - +14.7
+     - -2.4
+
+The repair stage at FF added hold buffers on 717 touched nets but left two
+scan inputs in ``u_ingress`` at -2.4 ps. Flat timing of the whole design
+(``scripts/flat_timing.sh``, both netlists with each copy's SPEF) gave
++3.5 ps setup at SS, the same -2.4 ps hold at FF, and these mean clock
+arrivals at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Mean (ps)
+     - Spread (ps)
+     - Offset from the top (ps)
+   * - top, ``core_clk``
+     - 5,050
+     - 469.6
+     - 108.0
+     -
+   * - u_slice_0
+     - 5,986
+     - 483.4
+     - 42.2
+     - +13.9
+   * - u_slice_1
+     - 5,986
+     - 469.1
+     - 42.2
+     - -0.4
+   * - u_slice_2
+     - 5,986
+     - 510.6
+     - 41.7
+     - +41.0
+   * - u_slice_3
+     - 5,986
+     - 473.5
+     - 41.7
+     - +3.9
+
+The sign-off run of top-r2 (``signoff run signoff/sae_top.toml -j 8 --out
+build/signoff_top``) passed structure, crossings, slack at SS and TT, port
+skew, LVS, IR drop, equivalence, power and mutants. Its misses, each in
+``signoff/pending``: hold at FF as above; clock-pin slew of 252.5 ps at TT
+at ``u_regs.misses_q[28]`` and one other register, which hang straight on a
+level-2 tree buffer once the tree step has removed the builder's delay
+buffer that drove each alone; data slew of 0.3435 ns against 0.32 at seven
+pins, which the repair after routing does not cover; gate-level
+simulation, where the slices enter as RTL and the evict buffer's
+assertions read their random state before the first reset; and the
+slice's open IR drop. The check ``levels`` was not judged in that run,
+because the configuration then named the slice's netlist, which made
+sign-off take the slice for a black box. The entry is gone, so the next
+run judges it, and the slice's open IR drop keeps it open. The top's own
+IR drop was 1.14% on VDD and 1.73% on VSS against its 2.0% share, and
+DRC passed (24 minutes of the 40-minute run).
+
+Not done in this run: a leaf buffer for each register that a removed
+delay buffer drove (written and set aside, not built), slew repair in the
+repair stage, and a second hold round at FF. The assertions' guard (wait
+for a first reset) changes the slice's synthesized netlist, so it waits
+for the slice's rebuild together with the grid fix for its IR drop.
+
+The own checks on top-r2: the scan shift simulation flushed all 40 chains
+(638 to 749 flops, 29,055 in all) at gate level, and the layout figures
+passed (die 302.3 x 273.5 um, aspect 1.105, channels 11.664 um, SLVT 1.8%
+at the top and 6.5% for the whole design). The idle-power check ran on
+top-r1's netlists: 8.33% at SS and 3.28% at TT, against 15%.

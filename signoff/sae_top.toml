@@ -17,13 +17,11 @@ name  = "fakeregfile_128x64"
 lib   = "build/views/fakeregfile_128x64.lib"
 model = ["sim/fakeregfile_128x64.sv"]
 
-# hardened slice, from its own run; its final netlist stands in for it in
-# gate-level simulation
+# hardened slice, from its own run
 [[macro]]
-name    = "sae_slice"
-lef     = "build/sae_slice/views/sae_slice.lef"
-gds     = "build/sae_slice/6_final.gds"
-netlist = "build/sae_slice/6_final.v"
+name = "sae_slice"
+lef  = "build/sae_slice/views/sae_slice.lef"
+gds  = "build/sae_slice/6_final.gds"
 lib  = { slow = "build/sae_slice/views/sae_slice_slow.lib", typical = "build/sae_slice/views/sae_slice_typical.lib", fast = "build/sae_slice/views/sae_slice_fast.lib" }
 
 # modes
