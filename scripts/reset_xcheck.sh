@@ -19,7 +19,7 @@ iverilog -g2012 -o "$out/xcheck.vvp" -s sae_reset_xcheck_tb \
     >"$out/build.log" 2>&1 || { cat "$out/build.log"; echo "reset_xcheck: build failed"; exit 1; }
 
 timeout 600 vvp -n "$out/xcheck.vvp" >"$out/run.log" 2>&1 || true
-grep -E "XCHECK" "$out/run.log" | head -20
+grep -m 20 -E "XCHECK" "$out/run.log" || true
 if grep -q "^XCHECK PASS" "$out/run.log" && ! grep -q "XCHECK FAIL" "$out/run.log"; then
     echo "reset_xcheck: passed"
 else
