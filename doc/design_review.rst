@@ -108,8 +108,10 @@ coverage that does not exist yet.
      - SRAM clocks gated by pending accesses, a run-time copy of the view
        without its placeholder power groups so that each SRAM counts 2.5 mW,
        and bumps fed as pad areas.
-     - sign-off power and IR checks at both levels (not yet run), IR-split
-       script (not yet written or run)
+     - sign-off power and IR checks at both levels (runs slice-r3 and top-r2:
+       the top's drop is 1.73% against 2.0%, the slice's 1.47% against 1.0%
+       misses, at two local hot spots), ``scripts/ir_split.py`` (VSS sum
+       3.20%, a miss, listed as pending)
    * - R10
      - With per-slice router stages at the centre, a cut just east of the
        router carries about 1,140 wires against about 1,100 tracks in a 50 um
@@ -118,8 +120,8 @@ coverage that does not exist yet.
      - One ingress bus along the spine with each slice's output stage at its
        pins, a spine of about 64 um, and the writeback SRAMs in the eastern
        third.
-     - the flow's global route of the top, with no overflow and its
-       congestion map (not yet run, the top is placed)
+     - the flow's global route of the top, with no overflow (runs top-r1 and
+       top-r2, 0 overflow, 0 router markers)
    * - R11
      - The top's ingress, router and capture stages run free at idle, about
        3,100 registers and 3.4 mW at the slow corner, and SLVT leakage adds
@@ -127,7 +129,8 @@ coverage that does not exist yet.
      - medium
      - Every data bank is gated on its valid bits, SLVT is kept out of logic
        that runs at idle, and both figures are measured at the slow corner.
-     - idle-power script on the final netlist (not yet written or run)
+     - ``scripts/idle_power.sh`` on the final netlists (run top-r1 with
+       slice-r3: 8.33% at SS and 3.28% at TT, against 15%)
    * - B1
      - The SRAMs' 50 ps hold time needs about 5 buffers on each of about 544
        SRAM input nets, about 2,700 cells a slice, which the size table left
