@@ -25,7 +25,7 @@ read_liberty -lib -overwrite $sram_lib
 # RTL
 # -----------------------------------------------------------------------------
 
-read_slang --top $design -G LANES=$lanes --ignore-assertions \
+read_slang --top $design -G LANES=$lanes --ignore-assertions -D SYNTHESIS \
     {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design

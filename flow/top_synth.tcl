@@ -27,7 +27,7 @@ read_liberty -lib -overwrite $sram_lib
 # The slice is a hardened partition, so only its ports are read here. Small
 # unpacked arrays (skid entries) written under separate clock gates stay
 # registers, because memory_map refuses ports on different clocks.
-read_slang --top $design --ignore-assertions --no-implicit-memories \
+read_slang --top $design --ignore-assertions --no-implicit-memories -D SYNTHESIS \
     --blackboxed-module sae_slice {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design

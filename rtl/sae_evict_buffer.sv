@@ -164,12 +164,33 @@ module sae_evict_buffer (
     // -------------------------------------------------------------------------
     // Checks
     // -------------------------------------------------------------------------
+`ifndef SYNTHESIS
+    // The checks start after a reset of at least 8 cycles. Before one, the
+    // state is unknown. From random flop states the six reset stages between
+    // rst_n and rst (two synchronizer stages, two delay stages and the slice
+    // reset register in the top, rst_q here) can also pulse rst for up to six
+    // cycles before the pin's level arrives, which resets this buffer but not
+    // the arbiter that drives grant.
+    int unsigned reset_cycles = 0;
+    bit          checking     = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (!rst) begin
-            a_granted_beat_present : assert (!grant || held != 3'd0);
-            a_no_overflow          : assert (!write_valid || held < 3'(DEPTH));
-            a_reservation_bound    : assert (reserved_q <= 3'(DEPTH));
+        if (rst) begin
+            if (reset_cycles < 8) begin
+                reset_cycles <= reset_cycles + 1;
+            end
+            if (reset_cycles >= 7) begin
+                checking <= 1'b1;
+            end
+        end else begin
+            reset_cycles <= 0;
+            if (checking) begin
+                a_granted_beat_present : assert (!grant || held != 3'd0);
+                a_no_overflow          : assert (!write_valid || held < 3'(DEPTH));
+                a_reservation_bound    : assert (reserved_q <= 3'(DEPTH));
+            end
         end
     end
+`endif
 
 endmodule
