@@ -18,7 +18,8 @@ slice-final: $(SLICE_FINAL_FILES)
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
-$(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_place.odb flow/slice_cts.tcl $(SLICE_SCRIPTS) \
+$(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_place.odb flow/slice_cts.tcl flow/slice_strap_drivers.tcl \
+        $(SLICE_SCRIPTS) \
         $(SLICE_SDC) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 

@@ -73,6 +73,42 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# SRAM clock drivers on the straps
+# -----------------------------------------------------------------------------
+
+# The drivers of the SRAM clock pins draw the most current of any standard
+# cell, so each is moved under the nearest M5 strap pair of its row and the
+# placement legalized around it (flow/slice_strap_drivers.tcl).
+source $::env(FLOW_DIR)/slice_strap_drivers.tcl
+set strap_drivers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    foreach pin_name {rclk wclk} {
+        foreach other [[[$inst findITerm $pin_name] getNet] getITerms] {
+            if {[$other isOutputSignal] && [lsearch -exact $strap_drivers [$other getInst]] < 0} {
+                lappend strap_drivers [$other getInst]
+            }
+        }
+    }
+}
+set strap_moves [move_onto_straps $block $strap_drivers $site_width]
+detailed_placement
+set strap_report [open $reports/cts_strap_drivers.txt w]
+puts $strap_report "# driver  distance_before_um  strap_pair_x_um  distance_after_um"
+foreach move $strap_moves inst $strap_drivers {
+    set after [strap_distance $block $inst]
+    puts $strap_report [format "%s %.3f %.3f %.3f" [lindex $move 0] [lindex $move 1] [lindex $move 2] $after]
+    # The legalizer may set a second driver beside the first, not farther.
+    if {$after > 1.5} {
+        error "CTS: [$inst getName] lies $after um from the nearest VDD strap after legalization"
+    }
+}
+close $strap_report
+puts "CTS: [llength $strap_drivers] SRAM clock drivers moved under M5 straps"
+
+# -----------------------------------------------------------------------------
 # Propagated clocks and timing repair
 # -----------------------------------------------------------------------------
 
