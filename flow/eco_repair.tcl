@@ -77,14 +77,71 @@ foreach inst [$block getInsts] {
     dict set locations [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# At the top, hold misses left after routing are mended by delay buffers in
+# front of each endpoint (step hold_patch). repair_timing -hold on the extracted top (run top-r2)
+# inserted 42 buffers and then took them all back: every net that it split
+# lost its extracted parasitics, the estimate read -22.1 ps in place of
+# -8.0 ps, and it ended with RSZ-0064 and no change.
+set patch_buffer  BUFx2_ASAP7_75t_R
+set patch_margin  6.0
+set patch_step    10.0
+set patch_limit   400
+
+proc hold_patch {} {
+    global block corners patch_buffer patch_margin patch_step patch_limit
+    set corner [lindex $corners end]
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count $patch_limit \
+                          -endpoint_path_count 1 -slack_max $patch_margin] {
+        set pin [get_property $path_end endpoint]
+        set slack [get_property $path_end slack]
+        # Output ports are left to the budgets.
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        lappend ends [list [get_full_name $pin] $slack]
+    }
+    set added 0
+    set lines {}
+    foreach entry $ends {
+        lassign $entry name slack
+        set count [expr {int(ceil(($patch_margin - $slack) / $patch_step))}]
+        set pin [get_pins $name]
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set box [$inst getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        for {set index 0} {$index < $count} {incr index} {
+            set net [get_full_name [get_nets -of_objects $pin]]
+            insert_buffer -buffer_cell $patch_buffer -net $net -load_pins $pin -location $location \
+                -buffer_name hold_patch_$added -net_name hold_patch_${added}_net
+            incr added
+        }
+        lappend lines [format "%s %.1f ps %d buffers" $name $slack $count]
+    }
+    puts "ECO: hold patch at $corner, [llength $ends] endpoints under $patch_margin ps, $added buffers"
+    return $lines
+}
+
+set patch_lines {}
 global_route -start_incremental
 foreach step $steps {
     switch $step {
+        design {
+            # Slew limits of 0.32 ns at SS were missed by up to 23.5 ps at 7
+            # pins after routing (run top-r2).
+            repair_design -slew_margin 10
+        }
         setup {
             repair_timing -setup -setup_margin 5 -repair_tns 100
         }
         hold {
             repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+        }
+        hold_patch {
+            set patch_lines [hold_patch]
         }
         default {
             error "ECO: unknown step $step"
@@ -154,6 +211,9 @@ puts $summary [join $before \n]
 puts $summary [join $after \n]
 puts $summary [format "%-8s %d" touched_nets [dict size $touched]]
 puts $summary [format "%-8s %d" router_markers $markers]
+foreach line $patch_lines {
+    puts $summary "hold_patch $line"
+}
 close $summary
 puts [join $after \n]
 
