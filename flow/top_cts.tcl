@@ -303,8 +303,79 @@ foreach name $builder_delays {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
 }
+
+# A register on a tree net that also feeds tree buffers hangs on that net's
+# long wire, and so does one placed far from its leaf net's driver:
+# u_regs.misses_q[28] (on a level-2 net, 119 um from its driver) read
+# 252.5 ps and u_core_sync.meta_q (137 um from its driver) 103.7 ps of clock
+# pin slew at TT against 60 ps (run top-r2), where no other register lay
+# more than 42 um from its driver. Each such register gets a leaf buffer of
+# its own beside it; the branch padding below counts it like any tree buffer.
+set leaf_distance 60.0
+
+proc bare_registers {root} {
+    global leaf_distance
+    set found {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set buffers 0
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+                if {[string match BUF* [$master getName]]} {
+                    incr buffers
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $iterm
+            }
+        }
+        if {$buffers} {
+            lappend found {*}$registers
+            continue
+        }
+        # On a leaf net, a register far from the net's driver hangs on a long
+        # wire of its own.
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [inst_location [$driver getInst]] driver_x driver_y
+        foreach iterm $registers {
+            lassign [inst_location [$iterm getInst]] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_distance} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
 estimate_parasitics -placement
-puts "CTS: [llength $builder_delays] builder delay buffers removed"
+set leaf_count 0
+foreach iterm [bare_registers [[$block findBTerm clk] getNet]] {
+    set name [[$iterm getInst] getName]
+    insert_buffer -buffer_cell $delay_buffer -net [[$iterm getNet] getName] \
+        -load_pins [list [iterm_pin $iterm]] -location [inst_location [$iterm getInst]] \
+        -buffer_name clock_leaf_$leaf_count -net_name clock_leaf_${leaf_count}_net
+    puts "CTS: leaf buffer clock_leaf_$leaf_count for $name"
+    incr leaf_count
+}
+estimate_parasitics -placement
+puts "CTS: [llength $builder_delays] builder delay buffers removed, $leaf_count leaf buffers added"
 
 proc gate_registers {gate} {
     set sinks {}

@@ -90,7 +90,9 @@ if {[llength $steps]} {
     foreach step $steps {
         switch $step {
             design {
-                repair_design
+                # Routing added up to 23.5 ps of slew over the 0.32 ns
+                # limit at SS (run top-r2), so the repair keeps 10% in hand.
+                repair_design -slew_margin 10
             }
             setup {
                 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -28,10 +28,12 @@ step() {
 }
 
 # Only SIGNOFF PASS signs a level off. OPEN still counts as a miss here.
+# Each run writes its figures to runs/signoff.csv (--record), which is
+# committed from the run that the README names.
 signoff_pass() {
     local name=$1
     local log=build/signoff_checks/$name.log
-    signoff run signoff/$name.toml -j "$THREADS" 2>&1 | tee "$log"
+    signoff run signoff/$name.toml -j "$THREADS" --record 2>&1 | tee "$log"
     grep -q '^SIGNOFF PASS' "$log"
 }
 
