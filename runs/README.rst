@@ -144,6 +144,16 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - 0
      - 0 markers, DRC passed
      - 3,221
+   * - slice-r4
+     - 59ad662
+     - sae_slice, LANES 4
+     - GDS, repaired after routing
+     - +0.006
+     - 0
+     - +0.007 (FF)
+     - 0
+     - 0 markers
+     - 4,655
 
 The records of these runs and of the bench's decisions follow.
 

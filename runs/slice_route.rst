@@ -113,3 +113,49 @@ markers.
 The final stage gave +0.215 ns setup and +0.013 ns hold at TT, and the
 slice has 33,132 cells with 4,642.7 um2 of standard-cell area in a
 14,417.9 um2 core.
+
+Run slice-r4
+============
+
+Run slice-r4 rebuilt the slice from synthesis (commit 59ad662, ``make
+slice-final slice-views`` on 8 threads, about 65 minutes). Two inputs had
+changed: both synthesis scripts define ``SYNTHESIS``, which keeps the
+evict buffer's checks out of synthesis, and the clock step moves the drivers
+of the SRAM clock pins under M5 straps (``runs/slice_signoff.rst``). The
+first change left the logic as it was but gave ABC a different netlist to
+map: 26,051 cells against 26,152, with the same flops, and the two netlists
+differ in mapping throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, slice-r4
+     - Setup WNS / TNS at SS (ns)
+     - Hold at FF (ns)
+   * - After the tree and repair
+     - +0.019 / 0
+     - +0.008
+   * - Global route, before repair
+     - -0.052 / -12.0
+     - -0.012
+   * - Global route, after repair
+     - -0.055 / -19.7
+     - +0.007
+   * - Detailed route, extracted
+     - -0.049 / -13.4
+     - +0.003
+   * - After the repair stage, routed again
+     - +0.006 / 0
+     - +0.007
+
+The worst path after routing ran from ``u_queue.read_pointer_q[2]`` to
+``u_tags.tag_q[4][17]``, through ``place2450`` (BUFx10, fanout 57, 63.9 fF),
+whose wire to ``place2448`` took 86 ps with 261 ps of slew. The repair at
+global route read +10.5 ps at its own end and -55 ps once the touched nets
+were routed globally again. The repair after routing touched 36 nets (3
+resizes, 1 clone, 7 hold buffers), and the level routed again on new guides
+read +5.6 ps at SS and +7.2 ps at FF when extracted, with 0 markers. The
+run does not separate the share of the cells changed from that of the new
+routing. No overflow at global route (21.8% of the resources used). The
+final stage gave +0.197 ns setup and +0.013 ns hold at TT; the slice has
+33,094 cells with 4,655.1 um2 of standard-cell area.

@@ -91,3 +91,49 @@ cells).
 The figures of the run were: setup +9.855 ps, hold +7.56 ps, 26,900 timed
 endpoints, 27.8 mW, 207,830 um of wire, 4,642.7 um2 of cells in a
 14,418 um2 core.
+
+The drop fix
+============
+
+The four hot cells are the drivers of the SRAM clock pins
+(``clkbuf_1_0_0`` and ``clkbuf_1_1_0`` of the read and the write clock),
+each a BUFx12 driving four SRAM clock pins. Sign-off's power list gives each
+32 uW (write) or 18 uW (read), the most of any standard cell; the SRAMs draw
+2.6 mW each but enter the grid through their own M4 stripes and the macro
+grid's M5 straps. Two such buffers at one row end, 4.1 um of M1 and M2 rail
+from the strap pair at x = 93.3 um, explain the 10.3 mV.
+
+Sign-off's own drop script (``build/signoff_slice/ir/VSS.tcl`` and
+``VDD.tcl``, written by the run above) was run again by hand on a copy of
+slice-r3's final database in which only those four cells were moved onto the
+middle of the nearest strap pair (3.3 and 4.1 um); the cells then overlap
+others, which the solver does not read. It gave::
+
+    VDD  Worstcase voltage: 6.97e-01 V   Percentage drop : 0.37 %
+    VSS  Worstcase voltage: 2.62e-03 V   Percentage drop : 0.37 %
+
+The new worst spot, 2.62 mV, lies under the round clock buffers of lane 0.
+The clock step now moves every driver of an SRAM clock pin under the nearest
+strap pair of its row before legalization (``flow/slice_strap_drivers.tcl``)
+and fails when one ends more than 1.5 um away; in run slice-r4 all four
+ended 0.114 um from a strap's centre.
+
+Run slice-r4: signed off
+========================
+
+The whole sign-off of run slice-r4 (``signoff run signoff/sae_slice.toml -j 3
+--record``, commit f7aaab1 for the layout, about 20 minutes) ended::
+
+    SIGNOFF PASS sae_slice: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+A run without ``--record`` just before (``--out build/signoff_slice_r4``) had
+the same 26 passes, ``record`` open for want of ``runs/signoff.csv``, and
+``ir`` failed only because its pending row had nothing left to excuse. The
+static drop is now 0.36% on VDD (worst 0.697 V) and 0.40% on VSS
+(2.82 mV), against the slice's 1.0% share. The run's figures, written to
+``runs/signoff.csv``::
+
+    setup_slack_ns=0.005615 hold_slack_ns=0.007189 timed_endpoints=26900
+    cell_area_um2=4655.1 core_area_um2=14418 die_area_um2=14949
+    power_mw=27.733 wire_length_um=2.0344e+05 synth_cells=26051

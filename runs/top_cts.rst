@@ -140,3 +140,46 @@ After the tree, the top's mean arrival was 501.3 ps at SS and the four
 slices lay 9.7, 6.8, 7.3 and -1.7 ps from it. The routed figures come from
 a two-corner-free session at SS, and the repair stage after routing
 (``flow/eco_repair.tcl``, fast corner first) is there for them.
+
+Trials 3 and 4, and the clock pins of run top-r2
+================================================
+
+Run top-r2's sign-off missed the clock pin slew at two registers (TT,
+limit 60 ps): ``u_regs.misses_q[28]`` read 252.5 ps and
+``u_clocking.u_core_sync.meta_q`` 103.7 ps. In top-r2's final database the
+first hangs on the level-2 net of ``clkbuf_2_3_0_clk_regs`` (16 loads,
+119 um from its driver), and the second on a net driven from the die's
+centre, 137 um away, since the register sits at ``rst_n``'s pin; no other
+register lay more than 42 um from its net's driver.
+
+Trial 3 (``build/top_dev``, top-r2's placement and slice-r3's views) gave a
+leaf buffer only to registers that a removed builder delay buffer had
+driven. There were none, so it added nothing. It also kept the port
+registers off the slices' delay chains, and ``axil_phase_q`` then found no
+earlier net within reach and stayed 67.6 ps late; setup after the tree's
+repairs read -49.5 ps at SS on the ``axil_phase`` output. That exclusion was
+dropped again. The trial went on through routing to try the repair stages
+after routing (``runs/top_route.rst``).
+
+The tree step now gives a BUFx4 leaf buffer to every register on a tree net
+that also feeds tree buffers, and to every register more than 60 um from its
+leaf net's driver. Trial 4 (``build/top_dev2``, the same inputs) found four
+(``misses_q[28]``, ``meta_q``, ``u_ingress.write_pointer_q`` and
+``u_router.gen_stage[2].last_q``). With the 10% slew margin of
+``repair_design`` it read, in one-corner sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of trial 4
+     - Setup at SS (ps)
+     - Hold (ps)
+   * - After the one-corner repairs
+     - +9.9
+     - +14.0 (SS), +9.5 (FF)
+   * - Global route, repaired
+     - +0.2
+     - +10.0 (SS), +10.0 (FF)
+
+with no slew, capacitance or fanout violation reported at SS after global
+route, where trial 3 had reported eleven clock leaf inputs over 320 ps.
