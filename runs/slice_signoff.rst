@@ -122,7 +122,7 @@ Run slice-r4: signed off
 ========================
 
 The whole sign-off of run slice-r4 (``signoff run signoff/sae_slice.toml -j 3
---record``, commit f7aaab1 for the layout, about 20 minutes) ended::
+--record``, layout from commit 59ad662, about 20 minutes) ended::
 
     SIGNOFF PASS sae_slice: 27 passed; not applicable: frozen, antenna,
     rebuilt, levels, goals, faults, record
