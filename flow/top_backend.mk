@@ -68,14 +68,15 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
 # Timing repair on the routed database
 # -----------------------------------------------------------------------------
 
-# One corner a session: slew and setup at the slow corner, then the hold
-# patch at the fast corner, which adds delay only on paths that it reads as
-# short. The final reports read both corners again.
+# One corner a session: slew, setup and the hold patch at the slow corner
+# (routing left -23.2 ps of hold at SS on a scan input in run top-r3), then
+# the hold patch at the fast corner, which adds delay only on paths that it
+# reads as short. The final reports read both corners again.
 TOP_ECO_ENV := env $(TOP_ENV) LEVEL=top THREADS=$(TOP_THREADS)
 
 $(TOP_DIR)/5_3_eco_slow.odb: $(TOP_DIR)/5_route.odb flow/eco_repair.tcl
 	$(call run_stage,5_3_eco_slow,$(TOP_DIR),$(TOP_ECO_ENV) STAGE=5_3_eco_slow IN_DB=$< OUT_DB=$@ \
-	    CORNERS=slow STEPS="design setup" $(TOP_OPENROAD) flow/eco_repair.tcl)
+	    CORNERS=slow STEPS="design setup hold_patch" $(TOP_OPENROAD) flow/eco_repair.tcl)
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_3_eco_slow.odb
 	$(call run_stage,5_4_eco_fast,$(TOP_DIR),$(TOP_ECO_ENV) STAGE=5_4_eco_fast IN_DB=$< OUT_DB=$@ \

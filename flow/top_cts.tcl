@@ -786,8 +786,13 @@ dict for {name inst} $port_registers {
                 $clock_iterm disconnect
                 $clock_iterm connect $tap
                 estimate_parasitics -placement
-                set count [pad_delay [list $clock_iterm] [regsub -all {\W} $name _]_clock_delay -1 \
-                    [list register_offset $name/CLK $balance_corner $top_mean]]
+                # The tap can lie far off: axil_phase_q on a leaf net with no
+                # buffer of its own read 128.8 ps of clock slew at SS after
+                # routing (run top-r3). So the first delay buffer always goes
+                # in, beside the register.
+                insert_delay [list $clock_iterm] 1 [regsub -all {\W} $name _]_clock_delay
+                set count [expr {1 + [pad_delay [list $clock_iterm] [regsub -all {\W} $name _]_clock_delay -1 \
+                    [list register_offset $name/CLK $balance_corner $top_mean]]}]
                 set action "tapped [$tap getName] with $count delay buffers"
             }
         }

@@ -176,3 +176,26 @@ The own checks on top-r2: the scan shift simulation flushed all 40 chains
 passed (die 302.3 x 273.5 um, aspect 1.105, channels 11.664 um, SLVT 1.8%
 at the top and 6.5% for the whole design). The idle-power check ran on
 top-r1's netlists: 8.33% at SS and 3.28% at TT, against 15%.
+
+Repair after routing, trial 3
+=============================
+
+Trial 3 (``build/top_dev``, top-r2's placement, slice-r3's views; its
+``axil_phase`` register untapped, see ``runs/top_cts.rst``) ran the new
+repair stages after routing, one corner a session:
+
+- At SS, ``repair_design -slew_margin 10`` and setup repair: 24 slew
+  violations found and 24 buffers inserted (RSZ-0034, RSZ-0038); setup
+  stayed at -59.6 ps on the ``axil_phase`` output, which repair could not
+  buffer (RSZ-0075 on ``axil_phase_q/QN``).
+- At FF, the hold patch: 41 endpoints under 6 ps of hold slack took 42
+  BUFx2 RVT buffers; after the level was routed again (0 markers) hold at
+  FF read +5.0 ps, from -5.8 ps before.
+
+Before that, ``repair_timing -hold`` had been tried by hand on top-r2's
+routed database at FF with its extracted parasitics loaded, with and without
+``global_route -start_incremental``. Both inserted up to 42 buffers, read
+-22.1 ps from the tenth iteration on where the extraction read -8.0 ps, and
+ended with no change and RSZ-0064: the nets that repair splits lose their
+extracted parasitics. That is why the top's hold after routing is patched
+by script.
