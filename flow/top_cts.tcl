@@ -769,31 +769,54 @@ dict for {name inst} $port_registers {
             }
         }
         # With no leaf near enough, the register hangs on an earlier net of
-        # its domain and is padded up to the mean.
-        if {[register_offset $name/CLK $balance_corner $top_mean] > $port_window} {
-            set tap ""
-            set tap_arrival -1e9
+        # its domain, behind a delay buffer of its own beside it, and is
+        # padded up to the mean. The tap can lie far off: axil_phase_q on a
+        # leaf net with no buffer of its own read 128.8 ps of clock slew at
+        # SS after routing (run top-r3), and a net's own arrival leaves out
+        # the wire to the register (one buffer behind the latest early net
+        # left axil_phase_q 56.4 ps late in run top-r4's first tree). So the
+        # candidates are tried from the latest down, each with its buffer in
+        # place, and the first that leaves the register no later than half
+        # the window is taken and padded up to the mean.
+        set late [register_offset $name/CLK $balance_corner $top_mean]
+        if {$late > $port_window} {
+            set candidates {}
             foreach entry [domain_nets $root $balance_corner] {
                 lassign $entry net arrival location
                 lassign $location net_x net_y
-                if {$arrival < $top_mean - $port_window && $arrival > $tap_arrival
+                if {$arrival < $top_mean - $port_window
                     && abs($net_x - $x) + abs($net_y - $y) <= 3 * $port_radius} {
-                    set tap $net
-                    set tap_arrival $arrival
+                    lappend candidates [list $arrival $net]
                 }
             }
-            if {$tap ne ""} {
+            set candidates [lsort -real -decreasing -index 0 $candidates]
+            set delay_name [regsub -all {\W} $name _]_clock_delay
+            set old_net [$clock_iterm getNet]
+            set tap ""
+            foreach candidate $candidates {
+                set net [lindex $candidate 1]
                 $clock_iterm disconnect
+                $clock_iterm connect $net
+                estimate_parasitics -placement
+                insert_delay [list $clock_iterm] 1 $delay_name
+                set offset [register_offset $name/CLK $balance_corner $top_mean]
+                remove_delay [net_driver [$clock_iterm getNet]]
+                if {$offset <= $port_window / 2} {
+                    set tap $net
+                    break
+                }
+            }
+            $clock_iterm disconnect
+            if {$tap ne ""} {
                 $clock_iterm connect $tap
                 estimate_parasitics -placement
-                # The tap can lie far off: axil_phase_q on a leaf net with no
-                # buffer of its own read 128.8 ps of clock slew at SS after
-                # routing (run top-r3). So the first delay buffer always goes
-                # in, beside the register.
-                insert_delay [list $clock_iterm] 1 [regsub -all {\W} $name _]_clock_delay
-                set count [expr {1 + [pad_delay [list $clock_iterm] [regsub -all {\W} $name _]_clock_delay -1 \
+                insert_delay [list $clock_iterm] 1 $delay_name
+                set count [expr {1 + [pad_delay [list $clock_iterm] $delay_name -1 \
                     [list register_offset $name/CLK $balance_corner $top_mean]]}]
                 set action "tapped [$tap getName] with $count delay buffers"
+            } else {
+                $clock_iterm connect $old_net
+                estimate_parasitics -placement
             }
         }
     } elseif {$before < -$port_window} {
