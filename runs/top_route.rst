@@ -199,3 +199,59 @@ routed database at FF with its extracted parasitics loaded, with and without
 ended with no change and RSZ-0064: the nets that repair splits lose their
 extracted parasitics. That is why the top's hold after routing is patched
 by script.
+
+Run top-r4
+==========
+
+Run top-r4 (commit 7a72a11, slice-r4's views, ``make top-final`` on 8
+threads) rebuilt the top from its floorplan, since the slice's views had
+changed. Two earlier starts of its clock tree were stopped and mended before
+it (commits 9b89a72 and 7a72a11, ``runs/top_cts.rst``), and run top-r3 before
+them was stopped in its repair after routing, with the same misses as below
+plus ``axil_phase``. Figures, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, top-r4
+     - Setup at SS (ps)
+     - Hold (ps)
+   * - After the one-corner repairs
+     - +12.2
+     - +14.2 (SS), +9.0 (FF)
+   * - Global route, repaired
+     - +7.9
+     - +10.9 (SS), +9.7 (FF)
+   * - Detailed route, extracted
+     - -25.8
+     - -22.6 (SS)
+   * - Repair at SS (slew, setup, hold patch), routed again
+     - -29.2
+     - +5.9 (SS)
+   * - Hold patch at FF, routed again
+     - -30.0
+     - +5.9 (FF)
+
+No overflow at global route (16.0% of the resources used), no slew,
+capacitance or fanout violation reported after it, 0 markers after each
+routing. The repair at SS found 24 slew violations and inserted 23 buffers;
+the hold patch at SS mended ``scan_in[5]`` and ``scan_in[6]`` into two SI
+pins (-29.9 and -22.6 ps, 7 buffers), and at FF four endpoints took one
+buffer each.
+
+The setup misses left are three scan outputs in func mode, where the SDC
+gives ``scan_out[*]`` half the core period: ``scan_out[16]`` -29.2 ps,
+``scan_out[9]`` -6.8 ps and ``scan_out[17]`` -4.1 ps after the repair at SS.
+Each comes from a slice's chain over 90 to 140 um of wire to a port on the
+die's bottom edge; on ``scan_out[9]`` the stretch behind a BUFx3 took
+82.8 ps with 255 ps of slew. ``repair_timing`` could not mend them
+(RSZ-0062). The global route's estimate read +94 to +130 ps on the same
+ports, so the routed wires fall far short of what the global router planned
+for them; why was not found.
+
+A stage that put BUFx12f repeaters along each such net, every 60 um, and
+routed the level again was tried on this run's database (5 repeaters, 0
+markers). It mended ``scan_out[16]`` (-12.9 ps) but left ``scan_out[17]`` at
+-37.3 ps and ``scan_out[9]`` at -15.0 ps, worse than before, so it was taken
+out again and the final stage reads the database of the hold patch at FF.
+The misses stand in ``signoff/pending``.
