@@ -154,6 +154,26 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - 0
      - 0 markers
      - 4,655
+   * - top-r3
+     - 1e7f139
+     - sae_top, slice-r4 views
+     - detailed route, stopped in repair
+     - -0.018
+     - -0.042
+     - -0.023 (SS)
+     - 0
+     - 0 markers
+     - not read
+   * - top-r4
+     - 7a72a11
+     - sae_top, slice-r4 views
+     - GDS, sign-off FAIL on shift hold only
+     - +0.0019 (sign-off)
+     - 0
+     - -0.0109 (FF, shift)
+     - 0
+     - 0 markers, DRC passed
+     - 3,275
 
 The records of these runs and of the bench's decisions follow.
 
