@@ -108,10 +108,11 @@ coverage that does not exist yet.
      - SRAM clocks gated by pending accesses, a run-time copy of the view
        without its placeholder power groups so that each SRAM counts 2.5 mW,
        and bumps fed as pad areas.
-     - sign-off power and IR checks at both levels (run top-r2: the top's
-       drop is 1.73% against 2.0%; run slice-r4: the slice's 0.40% against
-       1.0%, after slice-r3's 1.47% at two hot spots was traced to the SRAM
-       clock drivers and mended), ``scripts/ir_split.py``
+     - sign-off power and IR checks at both levels (run top-r4: the top's
+       drop is 1.91% VDD and 1.87% VSS against 2.0%; run slice-r4: the
+       slice's 0.40% against 1.0%, after slice-r3's 1.47% at two hot spots
+       was traced to the SRAM clock drivers and mended),
+       ``scripts/ir_split.py``
    * - R10
      - With per-slice router stages at the centre, a cut just east of the
        router carries about 1,140 wires against about 1,100 tracks in a 50 um
@@ -120,8 +121,8 @@ coverage that does not exist yet.
      - One ingress bus along the spine with each slice's output stage at its
        pins, a spine of about 64 um, and the writeback SRAMs in the eastern
        third.
-     - the flow's global route of the top, with no overflow (runs top-r1 and
-       top-r2, 0 overflow, 0 router markers)
+     - the flow's global route of the top, with no overflow (runs top-r1,
+       top-r2 and top-r4, 0 overflow, 0 router markers)
    * - R11
      - The top's ingress, router and capture stages run free at idle, about
        3,100 registers and 3.4 mW at the slow corner, and SLVT leakage adds

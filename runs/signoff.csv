@@ -13,3 +13,18 @@ sae_slice,setup_slack_ns,0.005615
 sae_slice,synth_cells,26051
 sae_slice,timed_endpoints,26900
 sae_slice,wire_length_um,203442
+sae_top,bench_cycles_per_row,4
+sae_top,bench_cycles_per_row_random,6.159
+sae_top,cell_area_um2,3274.68
+sae_top,core_area_um2,81440.8
+sae_top,die_area_um2,82679.9
+sae_top,excepted_endpoints,8
+sae_top,exceptions,3
+sae_top,hold_slack_ns,-0.010923
+sae_top,max_delays_ns,1.111
+sae_top,period_ns,1.111
+sae_top,power_mw,129.595
+sae_top,setup_slack_ns,0.001939
+sae_top,synth_cells,14785
+sae_top,timed_endpoints,24192
+sae_top,wire_length_um,283127

@@ -8,25 +8,29 @@ flow is the project's own Yosys and OpenROAD Tcl driven by make, and sign-off is
 
 ![Routed top level](runs/sae_top_final.png)
 
-The picture shows the routed top level (run top-r2): the four slices as grey blocks around the spine, the four
-writeback SRAMs in its eastern part, and the top's own logic and wiring in the spine. The routed slice is in
-`runs/sae_slice_final.png`.
+The picture shows the routed top level (run top-r4): the four slices as grey blocks, the spine between them with the
+top's logic and wiring, and the four writeback SRAMs in its eastern part. The routed slice is in
+`runs/sae_slice_final.png` (run slice-r4).
 
 ## Status
 
-The design is **not signed off**. Both levels reach GDS at the 1.111 ns clock, and `signoff run` has run in full on
-both. The RTL is frozen (see below).
+`sae_slice` is **signed off**; `sae_top` is **not**. Both levels reach GDS at the 1.111 ns clock, and `make signoff`
+ran end to end on the current build (the stages were up to date but the top's final stage, so it rebuilt only that):
 
-- `sae_slice` (run slice-r3): setup +9.9 ps at SS, hold +7.6 ps at FF, 0 router markers, and every check of its last
-  whole `signoff run` passes but the static IR drop, 1.12% on VDD and 1.47% on VSS against its 1.0% share
-  (`runs/slice_signoff.rst`).
-- `sae_top`: (run top-r2) setup +3.5 ps at SS in flat timing with the slices' SPEF, hold -2.4 ps at FF at two scan inputs,
-  0 router markers. Its `signoff run` passes DRC, LVS, its own IR drop share (1.73%), equivalence, crossings, power and mutants, and misses on
-  that hold, on two register clock pins with 252 ps of slew at TT, on slew at seven data pins, on gate-level simulation
-  (the slices' RTL assertions read their state before reset) and on the slice's open IR drop (`runs/top_route.rst`).
-- The own checks ran one by one on these runs: the scan shift simulation and the layout figures pass at both levels,
-  idle power passes, flat timing misses the same hold, and the IR split misses because the VSS drops add to 3.20%.
-  `make signoff`, which builds both levels and runs all of them in turn, has not yet run end to end.
+- `sae_slice` (run slice-r4): `signoff run --record` ended `SIGNOFF PASS sae_slice: 27 passed`. Setup +5.6 ps at SS,
+  hold +7.2 ps at FF, static drop 0.36% VDD and 0.40% VSS against its 1.0% share, 0 router markers
+  (`runs/slice_signoff.rst`, `runs/slice_route.rst`). Its figures are in `runs/signoff.csv`.
+- `sae_top` (run top-r4): `signoff run --record` ended `SIGNOFF FAIL sae_top: 29 passed; failed: slack`. Everything
+  else passed, DRC, LVS, IR drop (1.91% VDD, 1.87% VSS against 2.0%), clocks, electrical, crossings, equivalence,
+  gate-level simulation, mutants, coverage and the levels check among them. Setup is +1.9 ps at SS. The one miss is
+  hold in shift mode at 28 endpoints fed by AXI4-Lite input ports, -10.9 ps at FF, which the flow never repairs
+  because it repairs in func mode (`signoff/pending`, `runs/top_route.rst`).
+- The own checks, run by `make signoff` on these runs: the four-state reset simulation, the scan shift through all
+  40 chains (29,055 flops), the slice's layout figures, idle power (8.33% at SS, 3.33% at TT) and the IR split
+  (2.27% per rail against 3.0%) pass. Flat timing misses on the same shift-mode hold as the top's sign-off
+  (-10.9 ps at FF), with func setup +8.3 ps at SS. The top's layout figures miss on one clock buffer left without a
+  load by the tree step; every figure of the top itself passes. The planted-fault runs of each own check are the last
+  steps of `make signoff`.
 - Open items stand in `signoff/pending` with their figures and causes, and the runs behind every figure are in
   `runs/README.rst`.
 
@@ -34,33 +38,37 @@ The table below gives each target of the requirements against the latest measure
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | slice +9.9 ps; whole design +3.5 ps (flat) | slice-r3, top-r2 |
-| Hold at SS and FF | >= 0 | slice +7.6 ps at FF; top -2.4 ps at FF (2 scan inputs) | slice-r3, top-r2 |
-| Sustained rate | 4.0 cycles a row | 4.000 | bench `+test=workload`, commit 165e385 |
-| Random spread (record only) | | 6.159 cycles a row | bench `+test=random_spread`, commit 165e385 |
-| Cells a slice | about 27,000 | 26,160 at synthesis (LANES 4), 33,132 routed | lanes.rst, slice-r3 |
-| Top's own cells | about 12,000 | 14,785 at synthesis | top-p3 |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | slice +5.6 ps; top +1.9 ps (sign-off); whole design +8.3 ps in flat timing (func) | slice-r4, top-r4 |
+| Hold at SS, TT and FF | >= 0 | slice +7.2 ps at FF; top -10.9 ps at FF in shift (28 AXI input paths), func met | slice-r4, top-r4 |
+| Sustained rate | 4.0 cycles a row | 4.000 | sign-off bench, both levels, runs slice-r4 and top-r4 |
+| Random spread (record only) | | 6.159 cycles a row | sign-off bench, runs slice-r4 and top-r4 |
+| Cells a slice | about 27,000 | 26,051 at synthesis (LANES 4), 33,094 routed | slice-r4 |
+| Top's own cells | about 12,000 | 14,785 at synthesis | top-r4 |
 | SRAM macros | 36 | 36 (8 a slice, 4 at the top) | |
-| Slice utilization | 45% at about 1.4:1 | 48.2% routed, 142.0 x 101.5 um core (1.40:1) | slice-r3 |
-| Top outline | roughly square | 302.3 x 273.5 um die (1.11:1) | top-r2 |
-| Channels between slices | at most 12 um | 11.66 um | top-r2 |
-| SLVT share | at most 35% of cells | slice 7.2%, top 1.8%, whole design 6.5% | slice-r3, top-r2 |
-| Idle power | at most 15% of full load | 8.33% at SS, 3.28% at TT | top-r1 with slice-r3 |
-| Static IR drop | 3% (top 2.0%, slice 1.0%) | slice 1.12% VDD, 1.47% VSS (miss); top 1.14% VDD, 1.73% VSS; VSS sum 3.20% (miss) | slice-r3, top-r2 |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | held by sign-off's routing check at both levels | slice-r3, top-r2 |
-| Modes and scan | func and shift, full scan | 40 chains of 638 to 749 flops flushed at gate level | slice-r3, top-r2 |
-| Levels' clock balance (own) | slices within 5% of the period | slice means -0.4 to +41.0 ps from the top's at SS | top-r2 |
+| Slice utilization | 45% at about 1.4:1 | 48.3% routed, 142.0 x 101.5 um core (1.40:1) | slice-r4 |
+| Top outline | roughly square | 302.3 x 273.5 um die (1.11:1) | top-r4 |
+| Channels between slices | at most 12 um | 11.664 um | top-r4 |
+| SLVT share | at most 35% of cells | slice 7.0%, top 1.76%, whole design 6.25% | slice-r4, top-r4 |
+| Idle power | at most 15% of full load | 8.33% at SS, 3.33% at TT | slice-r4, top-r4 |
+| Static IR drop | 3% (top 2.0%, slice 1.0%) | slice 0.36% VDD, 0.40% VSS; top 1.91% VDD, 1.87% VSS; sum 2.27% per rail | slice-r4, top-r4 |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | held by sign-off's routing check at both levels | slice-r4, top-r4 |
+| Modes and scan | func and shift, full scan | 40 chains of 638 to 749 flops flushed at gate level | slice-r4, top-r4 |
+| Levels' clock balance (own) | slices within 5% of the period | slice means 7.1 to 50.0 ps from the top's at SS (limit 55.5) | top-r4 |
 
-Figures of paths that touch an SRAM rest on its typical-only view and are estimates. The idle-power figure is from
-the top of run top-r1, whose logic and clock structure equal top-r2's but for one register's clock tap.
+Figures of paths that touch an SRAM rest on its typical-only view and are estimates.
 
 ### RTL freeze
 
-The RTL is frozen at commit 165e385, the last commit that changed `rtl/`. From here on an RTL change needs a reason
-from a report, a review or a failing test. At freeze the routed slice holds 4,642.7 um2 of standard cells and
-2,247.2 um2 of SRAM (eight 8.36 x 33.6 um macros), 6,889.9 um2 in all. At 45% utilization and 1.4:1 that gives a
-core of about 146.4 x 104.6 um; the slice's core is 142.0 x 101.5 um (47.8%). The top's die is 302.3 x 273.5 um
-(1.11:1). Coverage joins CI from the freeze on.
+The RTL was frozen at commit 165e385. From there on an RTL change needs a reason from a report, a review or a failing
+test. One change has been made since: commit 1b34e4e makes the evict buffer's three assertions wait for a reset of at
+least 8 cycles and keeps them out of synthesis (`ifndef SYNTHESIS`, with both synthesis scripts defining `SYNTHESIS`).
+Its reason is the top's gate-level simulation from random state, which stopped at 3 ns on `a_granted_beat_present`
+(run top-r2). The synthesized logic is unchanged, but ABC maps the new netlist differently: 26,051 cells against
+26,152. At freeze the routed slice held 4,642.7 um2 of standard cells and 2,247.2 um2 of SRAM (eight 8.36 x 33.6 um
+macros), 6,889.9 um2 in all (run slice-r3); the signed-off slice holds 4,655.1 um2, 6,902.3 um2 in all (run
+slice-r4). At 45% utilization and 1.4:1 that gives a core of about 146.4 x 104.6 um (146.5 x 104.7 um for slice-r4);
+the slice's core is 142.0 x 101.5 um (47.9% for slice-r4). The top's die is 302.3 x 273.5 um (1.11:1). Coverage joins CI from the
+freeze on.
 
 ## Layout of the repository
 
