@@ -14,12 +14,16 @@ top's logic and wiring, and the four writeback SRAMs in its eastern part. The ro
 
 ## Status
 
-`sae_slice` is **signed off**; `sae_top` is **not**. Both levels reach GDS at the 1.111 ns clock, and `make signoff`
-ran end to end on the current build (the stages were up to date but the top's final stage, so it rebuilt only that):
+`sae_slice` is **signed off**; `sae_top` is **not**. Both levels reach GDS at the 1.111 ns clock. `make signoff` ran
+end to end on the build of runs slice-r4 and top-r4 (every stage was up to date but the top's final stage, which it
+rebuilt) in about 95 minutes and ended `12 passed, 3 failed`: the top's sign-off, flat timing and the top's layout
+figures, each listed below and in `signoff/pending`. The figures are from commit 7a72a11 for the top's layout and
+59ad662 for the slice's.
 
 - `sae_slice` (run slice-r4): `signoff run --record` ended `SIGNOFF PASS sae_slice: 27 passed`. Setup +5.6 ps at SS,
   hold +7.2 ps at FF, static drop 0.36% VDD and 0.40% VSS against its 1.0% share, 0 router markers
-  (`runs/slice_signoff.rst`, `runs/slice_route.rst`). Its figures are in `runs/signoff.csv`.
+  (`runs/slice_signoff.rst`, `runs/slice_route.rst`). Its figures are in `runs/signoff.csv`, and so are top-r4's,
+from its failing run.
 - `sae_top` (run top-r4): `signoff run --record` ended `SIGNOFF FAIL sae_top: 29 passed; failed: slack`. Everything
   else passed, DRC, LVS, IR drop (1.91% VDD, 1.87% VSS against 2.0%), clocks, electrical, crossings, equivalence,
   gate-level simulation, mutants, coverage and the levels check among them. Setup is +1.9 ps at SS. The one miss is
@@ -29,8 +33,8 @@ ran end to end on the current build (the stages were up to date but the top's fi
   40 chains (29,055 flops), the slice's layout figures, idle power (8.33% at SS, 3.33% at TT) and the IR split
   (2.27% per rail against 3.0%) pass. Flat timing misses on the same shift-mode hold as the top's sign-off
   (-10.9 ps at FF), with func setup +8.3 ps at SS. The top's layout figures miss on one clock buffer left without a
-  load by the tree step; every figure of the top itself passes. The planted-fault runs of each own check are the last
-  steps of `make signoff`.
+  load by the tree step; every figure of the top itself passes. Each own check's planted-fault run, the last steps of
+  `make signoff`, failed as it must.
 - Open items stand in `signoff/pending` with their figures and causes, and the runs behind every figure are in
   `runs/README.rst`.
 
