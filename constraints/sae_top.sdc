@@ -10,19 +10,25 @@
 # -----------------------------------------------------------------------------
 
 if {[info exists ::MODE]} {
-    set mode $::MODE
+    set modes $::MODE
 } elseif {[info exists ::env(MODE)]} {
-    set mode $::env(MODE)
+    set modes $::env(MODE)
 } else {
-    set mode func
+    set modes func
 }
-if {$mode ni {func shift}} {
-    error "sae_top.sdc: unknown mode $mode"
+foreach mode $modes {
+    if {$mode ni {func shift}} {
+        error "sae_top.sdc: unknown mode $mode"
+    }
 }
 
 # The flow sets SDC_SCAN_FREE so that placement and repair see the shift
-# paths at the core period as well as the functional ones.
+# paths at the core period as well as the functional ones. Only the flow may
+# time both modes in one session.
 set scan_free [expr {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)}]
+if {[llength $modes] > 1 && !$scan_free} {
+    error "sae_top.sdc: modes $modes together need SDC_SCAN_FREE"
+}
 
 # =============================================================================
 # Clocks
@@ -30,7 +36,7 @@ set scan_free [expr {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)
 
 set hold_margin 8
 
-if {$mode eq "func"} {
+if {"func" in $modes} {
     create_clock -name core_clk -period 1111 [get_ports clk]
     set_clock_uncertainty -setup 33.3 [get_clocks core_clk]
 
@@ -39,13 +45,25 @@ if {$mode eq "func"} {
     create_generated_clock -name axi_clk -source [get_ports clk] -master_clock core_clk \
         -edges {1 2 5} [get_pins {u_clocking.u_axi_gate.u_icg/GCLK}]
     set_clock_uncertainty -setup 66.7 [get_clocks axi_clk]
-
-    set port_clock core_clk
-} else {
+}
+if {$modes eq "shift"} {
     create_clock -name scan_clk -period 10000 [get_ports clk]
     set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+} elseif {"shift" in $modes} {
+    create_clock -name scan_clk -period 10000 -add [get_ports clk]
+    set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+}
 
-    set port_clock scan_clk
+# With both modes loaded in the flow, axi_clk on the AXI gate's output would
+# stop scan_clk there, and the AXI registers would drop out of shift. A copy
+# of scan_clk is therefore generated on the same pin. The functional clocks
+# and the scan clocks share the clk port but never run together, so no path
+# crosses between the two groups.
+if {[llength $modes] > 1} {
+    create_generated_clock -name axi_scan_clk -source [get_ports clk] -master_clock scan_clk \
+        -divide_by 1 -add [get_pins {u_clocking.u_axi_gate.u_icg/GCLK}]
+    set_clock_uncertainty -setup 300 [get_clocks axi_scan_clk]
+    set_clock_groups -logically_exclusive -group {core_clk axi_clk} -group {scan_clk axi_scan_clk}
 }
 set_clock_uncertainty -hold $hold_margin [all_clocks]
 
@@ -74,7 +92,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Scan enable is held by case analysis in each mode: 0 selects the functional
 # data and the gate enables in func, 1 the chains and open gates in shift.
 if {!$scan_free} {
-    set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+    set_case_analysis [expr {$modes eq "shift"}] [get_ports scan_en]
 }
 
 # =============================================================================
@@ -105,7 +123,7 @@ source /opt/signoff/sdc.tcl
 # -----------------------------------------------------------------------------
 
 # The fabric router is across the die, in both directions.
-if {$mode eq "func"} {
+if {"func" in $modes} {
     set core_outside [at_mean_arrival core_clk]
 
     set_input_delay  {*}$core_outside -max 555 $ingress_inputs
@@ -118,7 +136,7 @@ if {$mode eq "func"} {
 # Drain stream (core_clk)
 # -----------------------------------------------------------------------------
 
-if {$mode eq "func"} {
+if {"func" in $modes} {
     set_input_delay  {*}$core_outside -max 500 [get_ports out_ready]
     set_input_delay  {*}$core_outside -min 0   [get_ports out_ready]
     set_output_delay {*}$core_outside -max 500 $drain_outputs
@@ -131,7 +149,7 @@ if {$mode eq "func"} {
 
 # axil_phase is a core_clk register, but the master reads it as part of the
 # AXI interface, so it is budgeted against axi_clk like the other outputs.
-if {$mode eq "func"} {
+if {"func" in $modes} {
     set axi_outside [at_mean_arrival axi_clk]
 
     set_input_delay  {*}$axi_outside -max 890 $axi_inputs
@@ -144,25 +162,44 @@ if {$mode eq "func"} {
 # Scan and shift
 # -----------------------------------------------------------------------------
 
-# The tester drives and samples the chains at the scan clock, and in shift it
-# also holds or ignores every functional port, so all of them get half the
-# scan period. In func the scan ports matter only to the flow, which times the
-# chains at the core period.
-set port_outside [at_mean_arrival $port_clock]
-set port_period  [get_property [get_clocks $port_clock] period]
-set tester_budget [expr {0.5 * $port_period}]
+# In func the scan ports carry the chains at half the core period, as the
+# flow times the chains at the core period with scan_en free.
+if {"func" in $modes} {
+    set scan_inputs  [get_ports {scan_in[*]}]
+    set scan_outputs [get_ports {scan_out[*]}]
+    set scan_budget  555.5
 
-set tester_inputs  [get_ports {scan_in[*]}]
-set tester_outputs [get_ports {scan_out[*]}]
-if {$mode eq "shift"} {
-    set tester_inputs [concat $ingress_inputs [get_ports out_ready] $axi_inputs $tester_inputs]
-    set tester_outputs [all_outputs]
+    set_input_delay  {*}$core_outside -max $scan_budget $scan_inputs
+    set_input_delay  {*}$core_outside -min 0            $scan_inputs
+    set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
+    set_output_delay {*}$core_outside -min 0            $scan_outputs
 }
 
-set_input_delay  {*}$port_outside -max $tester_budget $tester_inputs
-set_input_delay  {*}$port_outside -min 0              $tester_inputs
-set_output_delay {*}$port_outside -max $tester_budget $tester_outputs
-set_output_delay {*}$port_outside -min 0              $tester_outputs
+# In shift the tester drives and samples the chains at the scan clock, and it
+# also holds or ignores every functional port, so all of them get half the
+# scan period. With func loaded too, these delays are added to the
+# functional ones.
+if {"shift" in $modes} {
+    set shift_outside [at_mean_arrival scan_clk]
+    if {"func" in $modes} {
+        lappend shift_outside -add_delay
+    }
+    set tester_budget  5000
+    set tester_inputs  [concat $ingress_inputs [get_ports out_ready] $axi_inputs [get_ports {scan_in[*]}]]
+    set tester_outputs [all_outputs]
+
+    set_input_delay  {*}$shift_outside -max $tester_budget $tester_inputs
+    set_input_delay  {*}$shift_outside -min 0              $tester_inputs
+    set_output_delay {*}$shift_outside -max $tester_budget $tester_outputs
+    set_output_delay {*}$shift_outside -min 0              $tester_outputs
+}
+
+# Scan enable and the reset pins are referred to the first mode's clock.
+if {"func" in $modes} {
+    set port_outside $core_outside
+} else {
+    set port_outside $shift_outside
+}
 
 # Only the flow leaves scan_en free. The tester switches it between shift and
 # capture at the scan clock, so its paths to over 5,000 flops and every clock

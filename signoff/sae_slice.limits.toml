@@ -32,3 +32,11 @@ ir_drop_pct = 1.0
 # each SRAM is taken at 2.5 mW
 [power]
 macro_mw = { fakeregfile_128x64 = 2.5 }
+
+# outline at RTL freeze: a 142.0 x 101.5 um core (1.40:1) in a 1.08 um margin,
+# which standard cells with scan flops and the eight SRAMs fill to 44.3% after
+# placement; the die stays within 3% of that outline
+[[goal]]
+figure = "die_area_um2"
+min    = 14500
+max    = 15400

@@ -65,3 +65,10 @@ macro_mw = { fakeregfile_128x64 = 2.5 }
 [[goal]]
 figure = "bench_cycles_per_row"
 max    = 4.0
+
+# outline at RTL freeze: a 302.3 x 273.5 um die (1.11:1) holding four slices
+# around the spine with channels under 12 um; the die stays within 3% of it
+[[goal]]
+figure = "die_area_um2"
+min    = 80200
+max    = 85200
