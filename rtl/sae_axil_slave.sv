@@ -9,6 +9,7 @@ module sae_axil_slave (
     input  logic        core_rst,
     input  logic        core_rst_ahead,
     input  logic        axi_rst,
+    input  logic        axi_rst_ahead,
     input  logic        div_toggle,
     input  logic        scan_en,
 
@@ -58,11 +59,11 @@ module sae_axil_slave (
     assign axil_wready  = write_ready_q;
     assign write_accept = write_ready_q & axil_awvalid & axil_wvalid;
 
-    // Ready drives the pins straight from its flop, so the core reset clears
-    // it two core cycles early. It is then already 0 when core_rst rises in
-    // either divider phase, and it cannot rise before core_rst falls.
+    // Ready drives the pins straight from its flop, so each reset clears it
+    // two core cycles early. It is then already 0 when core_rst or axi_rst
+    // rises in either divider phase, and it cannot rise before both fall.
     always_ff @(posedge axi_clk) begin
-        if (axi_rst | core_rst_ahead) begin
+        if (axi_rst_ahead | core_rst_ahead) begin
             write_ready_q <= 1'b0;
         end else begin
             write_ready_q <= ~write_ready_q & ~write_pending_q & ~bvalid_q
@@ -136,9 +137,9 @@ module sae_axil_slave (
     assign axil_arready = read_ready_q;
     assign read_accept  = read_ready_q & axil_arvalid;
 
-    // Cleared ahead of core_rst like the write ready
+    // Cleared ahead of both resets like the write ready
     always_ff @(posedge axi_clk) begin
-        if (axi_rst | core_rst_ahead) begin
+        if (axi_rst_ahead | core_rst_ahead) begin
             read_ready_q <= 1'b0;
         end else begin
             read_ready_q <= ~read_ready_q & ~read_pending_q & ~rvalid_q & axil_arvalid;
@@ -148,14 +149,19 @@ module sae_axil_slave (
     always_ff @(posedge axi_clk) begin
         if (axi_rst) begin
             read_pending_q <= 1'b0;
-            rvalid_q       <= 1'b0;
         end else begin
             read_pending_q <= read_accept;
-            if (read_pending_q) begin
-                rvalid_q <= 1'b1;
-            end else if (axil_rready) begin
-                rvalid_q <= 1'b0;
-            end
+        end
+    end
+
+    // A read taken at the last edge before axi_rst reaches the slave is
+    // answered at the first reset edge, so the load wins over the reset here
+    // and in rdata_q. The next reset edge clears both.
+    always_ff @(posedge axi_clk) begin
+        if (read_pending_q) begin
+            rvalid_q <= 1'b1;
+        end else if (axi_rst | axil_rready) begin
+            rvalid_q <= 1'b0;
         end
     end
 
@@ -183,10 +189,10 @@ module sae_axil_slave (
     );
 
     always_ff @(posedge data_clk) begin
-        if (axi_rst) begin
-            rdata_q <= 32'd0;
-        end else begin
+        if (read_pending_q) begin
             rdata_q <= read_data;
+        end else begin
+            rdata_q <= 32'd0;
         end
     end
 

@@ -15,6 +15,7 @@ module sae_clocking (
     output logic       core_rst_early,
     output logic       core_rst_ahead,
     output logic       axi_rst,
+    output logic       axi_rst_ahead,
     output logic       axi_clk,
     output logic       div_toggle,
     output logic       axil_phase,
@@ -71,9 +72,12 @@ module sae_clocking (
         axi_rst_late <= axi_rst_mid;
     end
 
-    // The AXI registers see the synchronized reset at once, so that their
-    // outputs are already 0 when axi_rst_late rises. Release is on axi_rst_late.
-    assign axi_rst = axi_rst_sync | axi_rst_mid | axi_rst_late;
+    // The AXI readies are cleared from the synchronizer on, two core cycles
+    // ahead of the slave's other registers, as for the core reset. A handshake
+    // can then complete only at an edge where the state behind it still runs.
+    // Both fall with axi_rst_late.
+    assign axi_rst       = axi_rst_late;
+    assign axi_rst_ahead = axi_rst_sync | axi_rst_mid | axi_rst_late;
 
     // -------------------------------------------------------------------------
     // Divider and AXI clock gate

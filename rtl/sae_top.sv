@@ -53,6 +53,7 @@ module sae_top (
     logic       core_rst_early;
     logic       core_rst_ahead;
     logic       axi_rst;
+    logic       axi_rst_ahead;
     logic       axi_clk;
     logic       div_toggle;
     logic [3:0] slice_clk;
@@ -141,6 +142,7 @@ module sae_top (
         .core_rst_early (core_rst_early),
         .core_rst_ahead (core_rst_ahead),
         .axi_rst        (axi_rst),
+        .axi_rst_ahead  (axi_rst_ahead),
         .axi_clk        (axi_clk),
         .div_toggle     (div_toggle),
         .axil_phase     (axil_phase),
@@ -402,6 +404,7 @@ module sae_top (
         .core_rst          (core_rst),
         .core_rst_ahead    (core_rst_ahead),
         .axi_rst           (axi_rst),
+        .axi_rst_ahead     (axi_rst_ahead),
         .div_toggle        (div_toggle),
         .scan_en           (scan_en),
         .axil_awvalid      (axil_awvalid),
