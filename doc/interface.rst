@@ -186,7 +186,7 @@ Offset      Name              Access  Content
 ``0x000``   ``CTRL``          W       commands, reads 0
 ``0x004``   ``STATUS``        R       drain state and free writeback rows
 ``0x008``   ``ERROR``         R/W1C   sticky error flags
-``0x00C``   ``WB_THRESHOLD``  R/W     ECO 2 field, reads 0 in the base design
+``0x00C``   ``WB_THRESHOLD``  R/W     ingress threshold, ECO 2 revision only
 ``0x010``   ``ROWS_IN``       R       rows accepted at the ingress
 ``0x014``   ``HITS``          R       rows that hit in a slice
 ``0x018``   ``MISSES``        R       rows that missed in a slice
@@ -209,8 +209,12 @@ Register          Bits   Field             Reset  Function
 ``STATUS``        12:8   ``WB_FREE_ROWS``  16     free writeback rows, 0 to 16
 ``ERROR``         0      ``FRAMING``       0      set by an ``in_last``
                                                   mismatch, write 1 to clear
-``WB_THRESHOLD``  4:0    ``THRESHOLD``     0      ECO 2 only (specification,
-                                                  section 15)
+``WB_THRESHOLD``  4:0    ``THRESHOLD``     0      free writeback rows below
+                                                  which ``in_ready`` falls at
+                                                  a row boundary, 0 disables
+                                                  (ECO 2 revision, in the base
+                                                  revision it reads 0 and
+                                                  ignores writes)
 ``ROWS_IN``       31:0   count             0      accepted beat 3
 ``HITS``          31:0   count             0      slice lookup that hit
 ``MISSES``        31:0   count             0      slice lookup that missed
@@ -218,9 +222,33 @@ Register          Bits   Field             Reset  Function
 ================  =====  ================  =====  =============================
 
 The counters are 32 bits wide and wrap. Each adds 0 to 4 events a cycle,
-because the four slices can report in one cycle. When the engine is idle,
-``HITS`` plus ``MISSES`` equals ``ROWS_IN``. A read returns all 32 bits from
-one core cycle.
+because the four slices can report in one cycle. A read returns all 32 bits
+from one core cycle.
+
+A row is counted twice, in ``ROWS_IN`` when its beat 3 is taken and in
+``HITS`` or ``MISSES`` when its beat 0 is looked up, which can be before or
+after beat 3. While the engine is idle (every row taken so far has reached
+both counts, and no row is part-way through the ingress), ``HITS`` plus
+``MISSES`` equals ``ROWS_IN`` for the counts since the core reset, and for the
+counts since a ``COUNT_CLEAR`` that reached the counters while the engine was
+idle. A clear at edge C keeps every event that reaches its counter at edge C
+or later and drops every earlier one, so it splits a row in flight. A row
+whose beat 3 was counted before C and whose lookup is counted at C or later
+(a clear between acceptance and lookup) adds 1 to ``HITS`` or ``MISSES`` and
+nothing to ``ROWS_IN``. A row whose lookup was counted before C and whose
+beat 3 is counted at C or later (a clear in a row paused after beat 0) adds 1
+to ``ROWS_IN`` only. Once idle, ``ROWS_IN`` minus ``HITS`` minus ``MISSES``
+is the number of rows of the second kind less the number of the first.
+
+In the ECO 2 revision, ``THRESHOLD`` holds the ingress at row boundaries
+while the writeback buffer is short of free rows. At a row boundary (ingress
+beat counter 0 after edge k+1), the rule holds ``in_ready`` at 0 in cycle k+1
+exactly when ``WB_FREE_ROWS`` in cycle k is below ``THRESHOLD`` in cycle k.
+A field of 0 disables the rule, and a field of 17 to 31 holds ``in_ready`` at
+0 until the field is lowered, because the count never exceeds 16. A value
+written at ``axi_clk`` edge E reaches the field at edge E+2 and acts on
+``in_ready`` from cycle E+3. A batch-end drain starts and completes while the
+rule holds the ingress. The field keeps its value through an AXI reset alone.
 
 The edge at which each event or write reaches its register is given in the
 following table. A register write and an event meet when both reach the
@@ -285,19 +313,78 @@ first applies when edge P+2 or Q+4 is an ``axi_clk`` edge.
      - core
      - cycle P+2 or P+3
      - cycle Q+4 or Q+5
-   * - All ``axil_*`` outputs except ``axil_phase``
+   * - ``axil_awready``, ``axil_wready``, ``axil_arready``
      - AXI
      - cycle P+2 or P+3
+     - cycle Q+4 or Q+5
+   * - ``axil_bvalid``, ``axil_rvalid``, ``axil_rdata``, ``axil_bresp``,
+       ``axil_rresp``
+     - AXI
+     - cycle P+4 or P+5 (P+6 or P+7 after a read taken at edge P+2 or P+3)
      - cycle Q+4 or Q+5
 
 The port registers are cleared ahead of the core reset, so the ports are 0 in
 every cycle of it (cycles P+3 to Q+2). The last ingress beat before a core
-reset can be taken at edge P+3 and the last AXI handshake at edge P+2. Both
-are cleared with the rest of the core state. After a release, a master may
+reset can be taken at edge P+3. The last AXI handshake is at edge P+2 or P+3,
+whichever is an ``axi_clk`` edge, because a ready set at the edge before it
+stays 1 until the next one. Both are cleared with the rest of the core state,
+and the AXI handshake is still answered. After a release, a master may
 present a transfer from the first cycle after the pin rises, and the transfer
 is taken once the ready rises. The first ingress beat can then be taken at
 edge Q+5. A core reset clears all staged sums and the rows in the writeback
 buffer, so a batch must be drained before it.
+
+In an AXI reset the readies are cleared from the synchronizer output (cycle
+P+1), two core cycles before the rest of the slave's registers (cycle P+3).
+The last handshake is then at edge P+2 or P+3, and the first edge at which the
+slave's state takes the reset is two core cycles later, at P+4 or P+5. A write
+taken at the last edge gives its strobe and raises ``axil_bvalid`` before that
+edge. A read taken at the last edge loads ``axil_rvalid`` and ``axil_rdata`` at
+that edge, because the load wins over the reset, and the next ``axi_clk``
+edge clears them. Every handshake thus gives exactly one strobe for a write
+and presents its response for at least one ``axi_clk`` cycle. A response that
+the master has not taken by the edge that clears it is lost. The following
+table shows the last write and the last read for a reset where edge P+2 is an
+``axi_clk`` edge, with the valids held from before edge P and ``axil_bready``
+and ``axil_rready`` at 1.
+
+=========================================  ===  ===  ===  ===  ===  ===  ===  ===
+Core cycle                                 P    P+1  P+2  P+3  P+4  P+5  P+6  P+7
+=========================================  ===  ===  ===  ===  ===  ===  ===  ===
+``axil_phase``                             0    1    0    1    0    1    0    1
+Synchronized AXI reset                     0    1    1    1    1    1    1    1
+Slave state in reset                       0    0    0    1    1    1    1    1
+``axil_awready``, ``axil_wready``          1    1    0    0    0    0    0    0
+``axil_bvalid``                            0    0    1    1    0    0    0    0
+Write strobe (core)                        0    0    0    1    0    0    0    0
+``axil_arready``                           1    1    0    0    0    0    0    0
+``axil_rvalid``                            0    0    0    0    1    1    0    0
+=========================================  ===  ===  ===  ===  ===  ===  ===  ===
+
+The AW and W handshake and the AR handshake are at edge P+2, the B handshake
+at P+4 and the R handshake at P+6. The following table shows the same for a
+reset where edge P+3 is an ``axi_clk`` edge.
+
+=========================================  ===  ===  ===  ===  ===  ===  ===  ===
+Core cycle                                 P    P+1  P+2  P+3  P+4  P+5  P+6  P+7
+=========================================  ===  ===  ===  ===  ===  ===  ===  ===
+``axil_phase``                             1    0    1    0    1    0    1    0
+Synchronized AXI reset                     0    1    1    1    1    1    1    1
+Slave state in reset                       0    0    0    1    1    1    1    1
+``axil_awready``, ``axil_wready``          0    1    1    0    0    0    0    0
+``axil_bvalid``                            0    0    0    1    1    0    0    0
+Write strobe (core)                        0    0    0    0    1    0    0    0
+``axil_arready``                           0    1    1    0    0    0    0    0
+``axil_rvalid``                            0    0    0    0    0    1    1    0
+=========================================  ===  ===  ===  ===  ===  ===  ===  ===
+
+Here the handshakes are at edge P+3, the B handshake at P+5 and the R
+handshake at P+7. In both phases no handshake is taken at an edge where the
+slave's state takes the reset. In a reset of both domains the divider hold
+starts at cycle P+2 (section 4.3). A write taken at the last edge before both
+resets can then lose its strobe, but only where the write would have reached
+its register at a core reset edge, so the result is the same. Its response is
+still given.
 
 7 Ordering and Collisions
 =========================
@@ -336,6 +423,10 @@ given in the following table.
    * - ``out_ready`` held at 0
      - The writeback buffer fills, and the stall spreads to the ingress as
        above. Transfer resumes when ``out_ready`` rises.
+   * - ``THRESHOLD`` written in mid-row, or ``WB_FREE_ROWS`` falling below
+       it in mid-row (ECO 2 revision)
+     - The row is completed. ``in_ready`` falls at the row boundary if the
+       count is then below the field.
    * - ``DRAIN_START`` in mid-row
      - The row is completed and is part of the drain. ``in_ready`` falls at
        the row boundary.
@@ -367,12 +458,14 @@ given in the following table.
    * - A write or read offered during the core reset
      - It is not accepted until the core reset ends.
    * - A write accepted in the last cycles before the core reset (up to
-       edge P+2)
+       edge P+2 or P+3, whichever is an ``axi_clk`` edge)
      - It is cleared with the rest of the core state, also when its strobe
        falls in the reset. Its response is still given.
-   * - A write accepted before the AXI reset
-     - It takes effect once. Its response may be lost, so the master must be
-       reset together with the slave.
+   * - A write or read accepted before the AXI reset (up to edge P+2 or P+3)
+     - A write takes effect once. Each presents its response before the
+       slave's state takes the reset at edge P+4 or P+5, or at P+6 or P+7 for
+       a read taken at the last edge (section 6). A response not taken by
+       then is lost, so the master must be reset together with the slave.
    * - Core and AXI resets released in either order or together
      - Each domain leaves reset on its own. An AXI transfer is accepted only
        when both are out of reset.

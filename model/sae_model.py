@@ -289,15 +289,47 @@ class SliceModel:
 
 
 # =============================================================================
+# Registers
+# =============================================================================
+
+REGISTER_OFFSETS = {
+    "CTRL":         0x000,
+    "STATUS":       0x004,
+    "ERROR":        0x008,
+    "WB_THRESHOLD": 0x00C,
+    "ROWS_IN":      0x010,
+    "HITS":         0x014,
+    "MISSES":       0x018,
+    "ROWS_OUT":     0x01C,
+}
+
+WRITEBACK_ROWS = 16
+THRESHOLD_MASK = 0x1F
+ADDRESS_MASK = 0xFFC
+
+
+# =============================================================================
 # Engine
 # =============================================================================
 
 class EngineModel:
+    """The base revision by default. saturate selects ECO 1 and
+    writeback_threshold the WB_THRESHOLD field of ECO 2."""
 
-    def __init__(self, saturate=False):
+    def __init__(self, saturate=False, writeback_threshold=False):
         self.saturate = saturate
-        self.slices = [SliceModel(s, saturate) for s in range(SLICES)]
+        self.writeback_threshold = writeback_threshold
+        self.core_reset()
+
+    def core_reset(self):
+        self.slices = [SliceModel(s, self.saturate) for s in range(SLICES)]
         self.clear_counters()
+        self.threshold = 0
+
+    # The AXI reset returns only the slave to idle. Every register, the
+    # threshold among them, keeps its value.
+    def axi_reset(self):
+        pass
 
     def clear_counters(self):
         self.rows_in = 0
@@ -333,3 +365,48 @@ class EngineModel:
 
     def evictions(self, slice_id):
         return list(self.slices[slice_id].evictions)
+
+    # -------------------------------------------------------------------------
+    # Register access
+    # -------------------------------------------------------------------------
+
+    # Rows leave the writeback buffer as soon as they are released here, so an
+    # idle engine has every row free and no drain running. The model sends no
+    # framing errors, so ERROR reads 0.
+    def read_register(self, address, free_rows=WRITEBACK_ROWS, drain_busy=False):
+        offset = address & ADDRESS_MASK
+        if offset == REGISTER_OFFSETS["STATUS"]:
+            return (free_rows << 8) | int(drain_busy)
+        if offset == REGISTER_OFFSETS["WB_THRESHOLD"]:
+            return self.threshold
+        counters = self.counters()
+        for name in counters:
+            if offset == REGISTER_OFFSETS[name]:
+                return counters[name]
+        return 0
+
+    # Every writable bit is in byte 0, so the other strobes change nothing.
+    # A drain start returns the drained rows.
+    def write_register(self, address, data, strobe=0xF):
+        offset = address & ADDRESS_MASK
+        if not strobe & 0x1:
+            return []
+        drained = []
+        if offset == REGISTER_OFFSETS["CTRL"]:
+            if data & 0x2:
+                self.clear_counters()
+            if data & 0x1:
+                drained = self.drain()
+        elif offset == REGISTER_OFFSETS["WB_THRESHOLD"]:
+            if self.writeback_threshold:
+                self.threshold = data & THRESHOLD_MASK
+        return drained
+
+    # -------------------------------------------------------------------------
+    # Ingress ready
+    # -------------------------------------------------------------------------
+
+    # The rule holds in_ready at 0 only at a row boundary. A field of 0 is
+    # never above the count, and a field of 17 to 31 always is.
+    def threshold_stop(self, free_rows):
+        return free_rows < self.threshold

@@ -551,6 +551,176 @@ class EngineTest(unittest.TestCase):
 
 
 # =============================================================================
+# ECO revision
+# =============================================================================
+
+NEGATIVE_INFINITY = POSITIVE_INFINITY | SIGN_BIT
+NEGATIVE_LARGEST = LARGEST_FINITE | SIGN_BIT
+TOP_ULP = 0x73800000
+WB_THRESHOLD = sae_model.REGISTER_OFFSETS["WB_THRESHOLD"]
+
+
+class Eco1Test(unittest.TestCase):
+
+    def assert_revisions(self, a, b, base, eco):
+        for left, right in ((a, b), (b, a)):
+            self.assertEqual(fp32_add(left, right), base,
+                             f"base 0x{left:08x} + 0x{right:08x}")
+            self.assertEqual(fp32_add(left, right, saturate=True), eco,
+                             f"ECO 1 0x{left:08x} + 0x{right:08x}")
+
+    def test_overflow_saturates_in_both_signs(self):
+        self.assert_revisions(LARGEST_FINITE, LARGEST_FINITE, POSITIVE_INFINITY, LARGEST_FINITE)
+        self.assert_revisions(NEGATIVE_LARGEST, NEGATIVE_LARGEST, NEGATIVE_INFINITY,
+                              NEGATIVE_LARGEST)
+        self.assert_revisions(0x7F000000, 0x7F000000, POSITIVE_INFINITY, LARGEST_FINITE)
+        self.assert_revisions(0xFF000000, 0xFF000000, NEGATIVE_INFINITY, NEGATIVE_LARGEST)
+
+    def test_tie_above_largest_finite_saturates(self):
+        half_ulp = TOP_ULP - (1 << 23)
+        self.assert_revisions(LARGEST_FINITE, half_ulp, POSITIVE_INFINITY, LARGEST_FINITE)
+        self.assert_revisions(NEGATIVE_LARGEST, half_ulp | SIGN_BIT, NEGATIVE_INFINITY,
+                              NEGATIVE_LARGEST)
+        self.assert_revisions(0x7F000000, 0x7EFFFFFF, POSITIVE_INFINITY, LARGEST_FINITE)
+
+    def test_one_ulp_below_overflow_is_exact(self):
+        self.assert_revisions(LARGEST_FINITE - 1, TOP_ULP, LARGEST_FINITE, LARGEST_FINITE)
+        self.assert_revisions(NEGATIVE_LARGEST - 1, TOP_ULP | SIGN_BIT, NEGATIVE_LARGEST,
+                              NEGATIVE_LARGEST)
+        self.assert_revisions(LARGEST_FINITE, TOP_ULP | SIGN_BIT, LARGEST_FINITE - 1,
+                              LARGEST_FINITE - 1)
+        below_half_ulp = TOP_ULP - (1 << 23) - 1
+        self.assert_revisions(LARGEST_FINITE, below_half_ulp, LARGEST_FINITE, LARGEST_FINITE)
+
+    def test_infinite_operands_stay_infinite(self):
+        for finite in (0, SIGN_BIT, f32(1.0), LARGEST_FINITE, NEGATIVE_LARGEST, 0x00000001):
+            self.assert_revisions(POSITIVE_INFINITY, finite, POSITIVE_INFINITY, POSITIVE_INFINITY)
+            self.assert_revisions(NEGATIVE_INFINITY, finite, NEGATIVE_INFINITY, NEGATIVE_INFINITY)
+        self.assert_revisions(POSITIVE_INFINITY, POSITIVE_INFINITY, POSITIVE_INFINITY,
+                              POSITIVE_INFINITY)
+        self.assert_revisions(NEGATIVE_INFINITY, NEGATIVE_INFINITY, NEGATIVE_INFINITY,
+                              NEGATIVE_INFINITY)
+        self.assert_revisions(POSITIVE_INFINITY, NEGATIVE_INFINITY, CANONICAL_NAN, CANONICAL_NAN)
+
+    def test_nan_operands_stay_nan(self):
+        for nan in (CANONICAL_NAN, 0x7F800001, 0xFFC00000, 0xFFFFFFFF):
+            for other in (f32(1.0), LARGEST_FINITE, POSITIVE_INFINITY, NEGATIVE_INFINITY, nan):
+                self.assert_revisions(nan, other, CANONICAL_NAN, CANONICAL_NAN)
+
+    def test_revisions_differ_only_on_finite_overflow(self):
+        rng = random.Random(12)
+        pairs = [overflow_pair(rng) for _ in range(20000)]
+        pairs += [(special_word(rng), special_word(rng)) for _ in range(5000)]
+        pairs += [(any_word(rng), any_word(rng)) for _ in range(5000)]
+        saturated = 0
+        for a, b in pairs:
+            base = fp32_add(a, b)
+            eco = fp32_add(a, b, saturate=True)
+            finite = not (sae_model.fp32_exponent(a) == 0xFF or sae_model.fp32_exponent(b) == 0xFF)
+            if finite and base & ~SIGN_BIT == POSITIVE_INFINITY:
+                self.assertEqual(eco, (base & SIGN_BIT) | LARGEST_FINITE,
+                                 f"0x{a:08x} + 0x{b:08x}")
+                saturated += 1
+            else:
+                self.assertEqual(eco, base, f"0x{a:08x} + 0x{b:08x}")
+        self.assertGreater(saturated, 1000)
+
+    # A saturated sum stays finite, so later adds into it can leave the
+    # largest value, where the base sum stays infinite.
+    def test_vector_files_differ_only_on_overflow(self):
+        files = {saturate: gen_vectors.parse(Path(gen_vectors.REPOSITORY, path).read_text())
+                 for path, saturate in gen_vectors.OUTPUTS}
+        self.assertEqual(len(files[False]), len(files[True]))
+        changed = 0
+        saturated = 0
+        for (kind, header, data), (_, eco_header, eco_data) in zip(files[False], files[True]):
+            self.assertEqual(header, eco_header)
+            if kind != gen_vectors.RECORD_EXPECT:
+                self.assertEqual(data, eco_data)
+                continue
+            base_words = sae_model.unpack_drain_beats(data)
+            eco_words = sae_model.unpack_drain_beats(eco_data)
+            for base, eco in zip(base_words, eco_words):
+                if base != eco:
+                    self.assertEqual(base & ~SIGN_BIT, POSITIVE_INFINITY)
+                    self.assertNotEqual(sae_model.fp32_exponent(eco), 0xFF)
+                    saturated += eco == (base & SIGN_BIT) | LARGEST_FINITE
+                    changed += 1
+        self.assertGreater(saturated, 0)
+        self.assertGreater(changed, saturated)
+
+
+class Eco2Test(unittest.TestCase):
+
+    def test_base_field_reads_zero_and_never_stops(self):
+        engine = EngineModel()
+        engine.write_register(WB_THRESHOLD, 0x1F)
+        self.assertEqual(engine.read_register(WB_THRESHOLD), 0)
+        self.assertFalse(any(engine.threshold_stop(free) for free in range(17)))
+
+    def test_field_reads_back_five_bits(self):
+        engine = EngineModel(writeback_threshold=True)
+        self.assertEqual(engine.read_register(WB_THRESHOLD), 0)
+        for value in (1, 16, 17, 31, 0xFFFFFFE5, 0):
+            engine.write_register(WB_THRESHOLD, value)
+            self.assertEqual(engine.read_register(WB_THRESHOLD), value & 0x1F)
+        engine.write_register(WB_THRESHOLD | 0x3, 9)
+        self.assertEqual(engine.read_register(WB_THRESHOLD), 9)
+
+    def test_field_needs_byte_zero(self):
+        engine = EngineModel(writeback_threshold=True)
+        engine.write_register(WB_THRESHOLD, 5)
+        engine.write_register(WB_THRESHOLD, 12, strobe=0xE)
+        self.assertEqual(engine.read_register(WB_THRESHOLD), 5)
+        engine.write_register(WB_THRESHOLD, 12, strobe=0x1)
+        self.assertEqual(engine.read_register(WB_THRESHOLD), 12)
+
+    def test_stop_follows_free_rows(self):
+        engine = EngineModel(writeback_threshold=True)
+        for threshold in range(32):
+            engine.write_register(WB_THRESHOLD, threshold)
+            for free in range(17):
+                self.assertEqual(engine.threshold_stop(free), free < threshold,
+                                 f"threshold {threshold}, {free} rows free")
+        engine.write_register(WB_THRESHOLD, 0)
+        self.assertFalse(any(engine.threshold_stop(free) for free in range(17)))
+        for threshold in (17, 31):
+            engine.write_register(WB_THRESHOLD, threshold)
+            self.assertTrue(all(engine.threshold_stop(free) for free in range(17)))
+
+    def test_resets(self):
+        engine = EngineModel(saturate=True, writeback_threshold=True)
+        engine.write_register(WB_THRESHOLD, 7)
+        engine.axi_reset()
+        self.assertEqual(engine.read_register(WB_THRESHOLD), 7)
+        engine.core_reset()
+        self.assertEqual(engine.read_register(WB_THRESHOLD), 0)
+        engine.write_register(WB_THRESHOLD, 3)
+        engine.axi_reset()
+        engine.core_reset()
+        self.assertEqual(engine.read_register(WB_THRESHOLD), 0)
+
+    def test_other_registers_unchanged(self):
+        for revision in (EngineModel(), EngineModel(saturate=True, writeback_threshold=True)):
+            revision.write_register(WB_THRESHOLD, 4)
+            revision.send_row(0x000010, row_of(ONE))
+            revision.send_row(0x000010, row_of(ONE))
+            offsets = sae_model.REGISTER_OFFSETS
+            self.assertEqual(revision.read_register(offsets["STATUS"]), 16 << 8)
+            self.assertEqual(revision.read_register(offsets["STATUS"], free_rows=3,
+                                                    drain_busy=True), (3 << 8) | 1)
+            self.assertEqual(revision.read_register(offsets["ROWS_IN"]), 2)
+            self.assertEqual(revision.read_register(offsets["HITS"]), 1)
+            self.assertEqual(revision.read_register(offsets["CTRL"]), 0)
+            self.assertEqual(revision.read_register(offsets["ERROR"]), 0)
+            self.assertEqual(revision.read_register(0x020), 0)
+            drained = revision.write_register(offsets["CTRL"], 0x3)
+            self.assertEqual(len(drained), 1)
+            self.assertEqual(revision.read_register(offsets["ROWS_OUT"]), 1)
+            self.assertEqual(revision.read_register(offsets["ROWS_IN"]), 0)
+
+
+# =============================================================================
 # Committed vector files
 # =============================================================================
 
