@@ -173,6 +173,12 @@ if {"func" in $modes} {
     set_input_delay  {*}$core_outside -min 0            $scan_inputs
     set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
     set_output_delay {*}$core_outside -min 0            $scan_outputs
+
+    # The tester samples scan_out only in shift (interface specification,
+    # section 1), and in func the port has no reader, so setup to it is not
+    # checked in func. A slice chain's last flop and the wire to the die edge
+    # cannot both fit in half a core period when the slice already takes half.
+    set_false_path -setup -from [get_clocks {core_clk axi_clk}] -to $scan_outputs
 }
 
 # In shift the tester drives and samples the chains at the scan clock, and it

@@ -20,7 +20,7 @@ Port               Dir   Width  Side  Description
 ``axil_rst_n``     in    1      N     AXI4-Lite reset, asynchronous, active low
 ``scan_en``        in    1      S     scan shift enable, 0 in functional use
 ``scan_in``        in    40     S     scan chain inputs
-``scan_out``       out   40     S     scan chain outputs
+``scan_out``       out   40     S     scan chain outputs, valid in shift only
 ``in_valid``       in    1      W     ingress beat valid
 ``in_ready``       out   1      W     ingress beat accepted, register output
 ``in_last``        in    1      W     1 on beat 3 of a row

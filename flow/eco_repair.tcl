@@ -3,7 +3,25 @@
 # Timing repair on a routed database
 # =============================================================================
 
+# Called as a make stage, with every variable below required:
+#
+#     LEVEL     slice or top
+#     IN_DB     routed database to repair
+#     OUT_DB    repaired and routed database
+#     STAGE     name of the stage's reports and SPEF files in OUT_DIR
+#     CORNERS   slow, typical or fast, several in one session at the slice
+#     STEPS     any of design setup hold hold_patch, run in that order
+#     MODE      modes that the SDC times at once (func, shift, or "func shift")
+#     ROUTE     all: every signal wire is destroyed and the level routed again
+#               touched: only the nets of new, resized or moved cells
+#     OUT_DIR, SDC_FILE, FLOW_DIR, SRAM_LIB, THREADS, and SLICE_VIEWS at the top
+
 source $::env(FLOW_DIR)/platform.tcl
+foreach name {LEVEL IN_DB OUT_DB STAGE CORNERS STEPS MODE ROUTE} {
+    if {![info exists ::env($name)]} {
+        error "ECO: $name is not set"
+    }
+}
 set level $::env(LEVEL)
 source $::env(FLOW_DIR)/${level}_settings.tcl
 set out_dir $::env(OUT_DIR)
@@ -11,6 +29,10 @@ set reports $out_dir/reports
 set stage   $::env(STAGE)
 set corners $::env(CORNERS)
 set steps   $::env(STEPS)
+set route   $::env(ROUTE)
+if {$route ni {all touched}} {
+    error "ECO: ROUTE must be all or touched, not $route"
+}
 
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
@@ -22,28 +44,9 @@ set_thread_count $::env(THREADS)
 
 # The top loads one corner a session, because with two its axi_clk takes the
 # source latency of the other.
-set kit_corners {slow SS typical TT fast FF}
-suppress_message STA 1212
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib [kit_libs [dict get $kit_corners $corner]] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $sram_lib
-    if {$level eq "top"} {
-        read_liberty -corner $corner $::env(SLICE_VIEWS)/sae_slice_$corner.lib
-    }
-}
-
-set ::env(MODE) func
-set ::env(SDC_SCAN_FREE) 1
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-
-set_kit_rc
-set_dont_use $dont_use_cells
+read_corners $corners [expr {$level eq "top" ? $::env(SLICE_VIEWS) : ""}]
 set top_layer [expr {$level eq "top" ? $max_signal_layer_top : $max_signal_layer}]
-set_routing_layers -signal $min_signal_layer-$top_layer -clock $min_clock_layer-$top_layer
+set_flow_layers $top_layer
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -51,6 +54,11 @@ write_spef $out_dir/${stage}_before.spef
 foreach corner $corners {
     read_spef -corner $corner $out_dir/${stage}_before.spef
 }
+
+# Read after the SPEF, so that the port budgets take the reference register
+# that sign-off takes on the same extraction.
+set ::clock_tree_built 1
+read_flow_constraints
 
 proc slack_lines {label} {
     global corners
@@ -78,17 +86,17 @@ foreach inst [$block getInsts] {
 }
 
 # At the top, hold misses left after routing are mended by delay buffers in
-# front of each endpoint (step hold_patch). repair_timing -hold on the extracted top (run top-r2)
-# inserted 42 buffers and then took them all back: every net that it split
-# lost its extracted parasitics, the estimate read -22.1 ps in place of
-# -8.0 ps, and it ended with RSZ-0064 and no change.
+# front of each endpoint (step hold_patch). repair_timing -hold on the
+# extracted top (run top-r2) inserted 42 buffers and then took them all back:
+# every net that it split lost its extracted parasitics, the estimate read
+# -22.1 ps in place of -8.0 ps, and it ended with RSZ-0064 and no change.
 set patch_buffer  BUFx2_ASAP7_75t_R
 set patch_margin  6.0
 set patch_step    10.0
 set patch_limit   400
 
 proc hold_patch {} {
-    global block corners patch_buffer patch_margin patch_step patch_limit
+    global corners patch_buffer patch_margin patch_step patch_limit
     set corner [lindex $corners end]
     set ends {}
     foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count $patch_limit \
@@ -109,10 +117,7 @@ proc hold_patch {} {
         set count [expr {int(ceil(($patch_margin - $slack) / $patch_step))}]
         set pin [get_pins $name]
         set inst [[sta::sta_to_db_pin $pin] getInst]
-        set box [$inst getBBox]
-        set dbu [$block getDbUnitsPerMicron]
-        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set location [box_center [$inst getBBox]]
         for {set index 0} {$index < $count} {incr index} {
             set net [get_full_name [get_nets -of_objects $pin]]
             insert_buffer -buffer_cell $patch_buffer -net $net -load_pins $pin -location $location \
@@ -167,31 +172,81 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO: [dict size $touched] nets touched"
+
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+if {$route eq "touched"} {
+    destroy_wires [dict values $touched]
+}
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 global_connect
 
-# With only the touched nets unrouted, the detailed router met guides that
-# no longer matched untouched nets (ev_data[53], "pin not visited") and
-# stopped after a million markers. Every signal wire is therefore removed
-# and the whole level routed again on the new guides.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
+# With only the touched nets unrouted, the detailed router of the base flow
+# met guides that no longer matched untouched nets (ev_data[53], "pin not
+# visited") and stopped after a million markers. There every signal wire is
+# removed and the whole level routed again on the new guides.
+if {$route eq "all"} {
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+            lappend signal_nets $net
+        }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+    destroy_wires $signal_nets
 }
 
-detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
-
-set markers 0
-if {[file exists $reports/${stage}_drc.rpt]} {
-    set handle [open $reports/${stage}_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $handle]]
-    close $handle
+# A pin left without an access point stops the router with DRT-1231, also on
+# nets that were not touched. Those nets lose their wires too and the router
+# runs again.
+proc nets_named_in {lines} {
+    global block
+    set nets {}
+    foreach line $lines {
+        foreach word [regexp -all -inline {\S+} $line] {
+            set name [string map {\\ ""} [string trim $word "().,:;'\""]]
+            set net [$block findNet $name]
+            if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+                set inst [$block findInst $inst_name]
+                if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+                    set net [[$inst findITerm $pin_name] getNet]
+                }
+            }
+            if {$net ne "NULL" && $net ne "" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return [dict values $nets]
 }
+
+set route_rounds 3
+for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set access_lines [regexp -all -inline -line {^.*DRT-1231.*$} "$route_log\n$message"]
+    if {$route ne "touched" || $round >= $route_rounds || ![llength $access_lines]} {
+        error "ECO: detailed_route failed in round $round: $message"
+    }
+    set blocked [nets_named_in $access_lines]
+    if {![llength $blocked]} {
+        error "ECO: DRT-1231 names no net of the design: [lindex $access_lines 0]"
+    }
+    puts "ECO: DRT-1231 on [llength $blocked] nets in round $round, their wires destroyed"
+    destroy_wires $blocked
+}
+
+set markers [router_markers $reports/${stage}_drc.rpt]
 puts "ECO: $markers router markers"
 write_db $::env(OUT_DB)
 
@@ -204,6 +259,7 @@ write_spef $out_dir/${stage}.spef
 foreach corner $corners {
     read_spef -corner $corner $out_dir/${stage}.spef
 }
+read_flow_constraints
 set after [slack_lines after]
 
 set summary [open $reports/$stage.txt w]
@@ -211,6 +267,7 @@ puts $summary [join $before \n]
 puts $summary [join $after \n]
 puts $summary [format "%-8s %d" touched_nets [dict size $touched]]
 puts $summary [format "%-8s %d" router_markers $markers]
+puts $summary [format "%-8s %s" route $route]
 foreach line $patch_lines {
     puts $summary "hold_patch $line"
 }

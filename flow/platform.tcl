@@ -1,6 +1,6 @@
 # =============================================================================
 # platform.tcl
-# ASAP7 views, layers and common flow procedures
+# ASAP7 views, layers and grid pattern
 # =============================================================================
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -140,28 +140,21 @@ proc set_kit_rc {} {
 }
 
 # -----------------------------------------------------------------------------
-# Constraints
+# Power grid pattern
 # -----------------------------------------------------------------------------
 
-# OpenSTA only warns about a name that matches nothing, so any STA warning
-# while the SDC is read stops the stage.
-proc read_constraints {sdc_file} {
-    utl::teeStringBegin
-    read_sdc $sdc_file
-    set messages [utl::teeStringEnd]
-    set warnings [regexp -all -inline -line {^\[WARNING STA-.*$} $messages]
-    if {[llength $warnings]} {
-        error "SDC $sdc_file: [llength $warnings] warnings, first: [lindex $warnings 0]"
-    }
-}
+# Rails and the M5 and M6 straps, the same in the slice and in the top's spine.
+set rail_width         0.018
+set strap_pitch        5.4
+set m5_strap_width     0.12
+set m5_strap_spacing   0.072
+set m5_strap_offset    0.300
+set m6_strap_width     0.288
+set m6_strap_spacing   0.096
+set m6_strap_offset    0.513
+set sram_strap_pitch   2.16
 
-# Every check_setup finding stops the stage: unclocked registers, missing
-# port delays, unconstrained endpoints, loops.
-proc check_constraints {} {
-    utl::teeStringBegin
-    check_setup -verbose
-    set findings [string trim [utl::teeStringEnd]]
-    if {$findings ne ""} {
-        error "check_setup: [lindex [split $findings \n] 0]"
-    }
-}
+# V5 arrays at the kit's cut spacing of 78 nm.
+set cut_pitch_v5       {0.078 0.078}
+
+source [file join [file dirname [info script]] procedures.tcl]

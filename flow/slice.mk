@@ -9,10 +9,8 @@ SLICE_DIR        ?= $(BUILD)/sae_slice
 SLICE_THREADS    ?= $(THREADS)
 LANES            ?= 4
 SLICE_SDC        := constraints/sae_slice.sdc
-SLICE_SCRIPTS    := flow/platform.tcl flow/slice_settings.tcl
+SLICE_SCRIPTS    := flow/platform.tcl flow/procedures.tcl flow/slice_settings.tcl
 SLICE_PICTURE    ?= runs/sae_slice_place.png
-KIT_LEF_DIR      := $(FLOW_HOME)/platforms/asap7/lef
-KLAYOUT_PYTHON   ?= $(PYTHON_EXE)
 
 SLICE_RTL := \
     rtl/sae_clock_gate.sv \
@@ -50,11 +48,9 @@ slice-place:     $(SLICE_DIR)/3_place.odb $(SLICE_PICTURE)
 # Make variables that change the netlist are kept in a file of their own, so
 # that a new value reruns synthesis like a changed source.
 $(SLICE_DIR)/stamps/synth_variables: content-stamp
-	@mkdir -p $(@D)
-	@echo "LANES=$(LANES)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call variable_stamp,LANES=$(LANES))
 
-$(SLICE_DIR)/stamps/synth: $(SLICE_RTL) flow/slice_synth.tcl flow/platform.tcl $(SRAM_VIEW) \
+$(SLICE_DIR)/stamps/synth: $(SLICE_RTL) flow/slice_synth.tcl flow/platform.tcl flow/procedures.tcl $(SRAM_VIEW) \
         $(SLICE_DIR)/stamps/synth_variables content-stamp
 	$(content_stamp)
 
@@ -70,13 +66,13 @@ $(SLICE_DIR)/stamps/floorplan: $(SLICE_DIR)/synth.v flow/slice_floorplan.tcl $(S
 	$(content_stamp)
 
 $(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_DIR)/stamps/floorplan
-	$(call run_stage,2_1_floorplan,$(SLICE_DIR),env $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice_floorplan.tcl)
+	$(call run_stage,2_1_floorplan,$(SLICE_DIR),env $(SLICE_ENV) MODE=func $(SLICE_OPENROAD) flow/slice_floorplan.tcl)
 
-$(SLICE_DIR)/stamps/scan: $(SLICE_DIR)/2_1_floorplan.odb flow/slice_scan.tcl $(SLICE_SCRIPTS) content-stamp
+$(SLICE_DIR)/stamps/scan: $(SLICE_DIR)/2_1_floorplan.odb flow/scan.tcl $(SLICE_SCRIPTS) content-stamp
 	$(content_stamp)
 
 $(SLICE_DIR)/2_2_scan.odb: $(SLICE_DIR)/stamps/scan
-	$(call run_stage,2_2_scan,$(SLICE_DIR),env $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice_scan.tcl)
+	$(call run_stage,2_2_scan,$(SLICE_DIR),env $(SLICE_ENV) LEVEL=slice $(SLICE_OPENROAD) flow/scan.tcl)
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -87,25 +83,18 @@ $(SLICE_DIR)/stamps/gpl: $(SLICE_DIR)/2_2_scan.odb flow/slice_global_place.tcl $
 	$(content_stamp)
 
 $(SLICE_DIR)/3_gpl.odb: $(SLICE_DIR)/stamps/gpl
-	$(call run_stage,3_1_gpl,$(SLICE_DIR),env $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice_global_place.tcl)
+	$(call run_stage,3_1_gpl,$(SLICE_DIR),env $(SLICE_ENV) MODE=func $(SLICE_OPENROAD) flow/slice_global_place.tcl)
 
 $(SLICE_DIR)/stamps/place: $(SLICE_DIR)/3_gpl.odb flow/slice_place.tcl $(SLICE_SCRIPTS) \
         $(SLICE_SDC) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/stamps/place
-	$(call run_stage,3_place,$(SLICE_DIR),env $(SLICE_ENV) $(SLICE_OPENROAD) flow/slice_place.tcl)
+	$(call run_stage,3_place,$(SLICE_DIR),env $(SLICE_ENV) MODE=func $(SLICE_OPENROAD) flow/slice_place.tcl)
 
 # The picture shows the placed cells, the SRAMs, the pins and M4 to M6.
 $(SLICE_PICTURE): $(SLICE_DIR)/3_place.odb flow/layout_image.py
-	@mkdir -p $(@D)
-	$(KLAYOUT_PYTHON) flow/layout_image.py $(SLICE_DIR)/3_place.def $(SLICE_DIR)/reports/place.png \
-	    --lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
-	    --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
-	    --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
-	    --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
-	    --lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef
-	cp $(SLICE_DIR)/reports/place.png $@
+	$(call layout_picture,$(SLICE_DIR)/3_place.def,$(SLICE_DIR)/reports/place.png,$@)
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets

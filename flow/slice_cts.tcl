@@ -16,22 +16,9 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 
 # Setup is repaired at the slow corner and hold at both, in one session.
-suppress_message STA 1212
-define_corners slow fast
-foreach {corner code} {slow SS fast FF} {
-    foreach lib [kit_libs $code] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $sram_lib
-}
-
-set ::env(SDC_SCAN_FREE) 1
-read_constraints $::env(SDC_FILE)
-
-set_kit_rc
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_signal_layer-$max_signal_layer \
-    -clock $min_clock_layer-$max_signal_layer
+read_corners {slow fast}
+read_flow_constraints
+set_flow_layers $max_signal_layer
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -113,11 +100,11 @@ puts "CTS: [llength $strap_drivers] SRAM clock drivers moved under M5 straps"
 # -----------------------------------------------------------------------------
 
 # Port budgets count from the built tree's mean arrival, so the SDC is read
-# again once the tree exists.
+# again once the tree and its parasitics exist.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
 estimate_parasitics -placement
+read_flow_constraints
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

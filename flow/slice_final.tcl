@@ -11,62 +11,15 @@ set reports $out_dir/reports
 read_db $out_dir/5_eco.odb
 set block [ord::get_db_block]
 
-suppress_message STA 1212
-define_corners slow typical fast
-foreach {corner code} {slow SS typical TT fast FF} {
-    foreach lib [kit_libs $code] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $sram_lib
-}
-
-set ::env(SDC_SCAN_FREE) 1
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_corners {slow typical fast}
 
 # -----------------------------------------------------------------------------
-# Fill
+# Fill, checks and views
 # -----------------------------------------------------------------------------
 
-# Plain fillers only: decap cells placed after routing can break spacing to
-# the routed M1 and M2 wires.
-set fill_cells {}
-foreach vt {L R SL} {
-    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fill_cells
-global_connect
-
-# -----------------------------------------------------------------------------
-# Checks
-# -----------------------------------------------------------------------------
-
-check_placement -verbose
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
-check_antennas -report_file $reports/final_antenna.txt
-
-set unconnected 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr unconnected
-        }
-    }
-}
-if {$unconnected} {
-    error "Final: $unconnected supply pins unconnected"
-}
-
-# -----------------------------------------------------------------------------
-# Database, DEF and netlist
-# -----------------------------------------------------------------------------
-
-# Extraction drops the router's patches, so the views are written first.
-write_db $out_dir/6_final.odb
-write_def $out_dir/6_final.def
-write_verilog $out_dir/6_final.v
+set fill_cells [place_fill]
+final_checks $reports
+write_final_views $out_dir
 
 # -----------------------------------------------------------------------------
 # Parasitics
@@ -83,6 +36,11 @@ foreach corner {typical fast} {
 foreach corner {slow typical fast} {
     read_spef -corner $corner $out_dir/6_final_$corner.spef
 }
+
+# The port budgets' reference register is chosen on the extracted clock tree,
+# as sign-off chooses it.
+set ::clock_tree_built 1
+read_flow_constraints
 
 # -----------------------------------------------------------------------------
 # Final timing

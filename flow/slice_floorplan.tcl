@@ -17,33 +17,14 @@ read_verilog $out_dir/synth.v
 link_design $design
 set block [ord::get_db_block]
 
-set ::env(SDC_SCAN_FREE) 1
-read_constraints $::env(SDC_FILE)
+read_flow_constraints
 
 # -----------------------------------------------------------------------------
 # Size check
 # -----------------------------------------------------------------------------
 
 # Utilization counts every flop as the scan flop that replaces it.
-array set scan_twin $scan_swap
-set cell_area 0.0
-set macro_area 0.0
-set flop_count 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        continue
-    }
-    set base [regsub {_ASAP7_75t_\w+$} [$master getName] ""]
-    if {[info exists scan_twin($base)]} {
-        set twin [[ord::get_db] findMaster [regsub $base [$master getName] $scan_twin($base)]]
-        set area [expr {[$twin getWidth] * [$twin getHeight] / 1e6}]
-        incr flop_count
-    }
-    set cell_area [expr {$cell_area + $area}]
-}
+lassign [scan_cell_area] cell_area macro_area flop_count
 set needed_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set needed_height [expr {sqrt($needed_area / $aspect_ratio)}]
 set needed_width [expr {$needed_height * $aspect_ratio}]
@@ -77,20 +58,7 @@ puts [format "Floorplan: core %.3f x %.3f um, utilization %.1f%%, %.1f x %.1f um
 # SRAM row
 # -----------------------------------------------------------------------------
 
-set srams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} {
-        continue
-    }
-    if {![regexp "^$sram_name_pattern\$" [string map {\\ ""} [$inst getName]] -> index]} {
-        error "Floorplan: SRAM [$inst getName] does not match $sram_name_pattern"
-    }
-    lappend srams [list $index $inst]
-}
-set srams [lsort -integer -index 0 $srams]
-if {[llength $srams] != $sram_count} {
-    error "Floorplan: found [llength $srams] SRAMs of $sram_master, expected $sram_count"
-}
+set srams [srams_by_index $sram_name_pattern $sram_count]
 
 set sram_master_db [[lindex $srams 0 1] getMaster]
 set sram_width  [expr {[$sram_master_db getWidth] / 1000.0}]
@@ -150,25 +118,6 @@ proc clear_of_straps {x} {
     return [expr {$phase > $span}]
 }
 
-# Bus bits follow their index, so each bus stays in order along the edge.
-proc ports_in_order {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        set matched {}
-        foreach bterm [[ord::get_db_block] getBTerms] {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend matched [$bterm getName]
-            }
-        }
-        foreach name [lsort -dictionary $matched] {
-            if {$name ni $names} {
-                lappend names $name
-            }
-        }
-    }
-    return $names
-}
-
 set pin_track_offset 0.012
 set pin_track_pitch  0.048
 set pin_size [list 0.024 [expr {$core_margin - 0.1}]]
@@ -192,43 +141,15 @@ foreach {group patterns} $pin_groups {
 if {$pin_x - $pin_group_gap > $pin_end} {
     error "Floorplan: pins run to x = $pin_x um, past $pin_end um"
 }
-set unplaced {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getName] ni $placed_pins && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
-        lappend unplaced [$bterm getName]
-    }
-}
-if {[llength $unplaced]} {
-    error "Floorplan: ports in no pin group: $unplaced"
-}
+check_pins_placed $placed_pins
 
 # -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
 
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-define_pdn_grid -name core -voltage_domains CORE -pins M6
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-    -pitch $strap_pitch -offset $m5_strap_offset
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-    -pitch $strap_pitch -offset $m6_strap_offset
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.078 0.078}
-
-# M5 straps cross each SRAM at a finer pitch and join its M4 supply stripes.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
-    -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
-add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-    -pitch $sram_strap_pitch -offset 0.5
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch {0.078 0.078}
+connect_supplies
+define_core_grid M6
+define_sram_grid $sram_halo_x $sram_halo_y
 
 pdngen
 

@@ -11,42 +11,15 @@ read_db $out_dir/2_2_scan.odb
 read_kit_libs SS
 set block [ord::get_db_block]
 
-set ::env(SDC_SCAN_FREE) 1
-read_constraints $::env(SDC_FILE)
-
-set_kit_rc
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_signal_layer-$max_signal_layer \
-    -clock $min_clock_layer-$max_signal_layer
+read_flow_constraints
+set_flow_layers $max_signal_layer
 
 # -----------------------------------------------------------------------------
 # Macro legality
 # -----------------------------------------------------------------------------
 
-set core [$block getCoreArea]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        error "Macro $name is not fixed ([$inst getPlacementStatus])"
-    }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        error "Macro $name lies outside the core"
-    }
-    foreach {other other_box} $macro_boxes {
-        if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
-            [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
-            error "Macro $name overlaps $other"
-        }
-    }
-    lappend macro_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-puts "Global place: [expr {[llength $macro_boxes] / 2}] macros fixed inside the core, no overlap"
+set macro_count [check_macro_placement]
+puts "Global place: $macro_count macros fixed inside the core, no overlap"
 
 # -----------------------------------------------------------------------------
 # Global placement
@@ -85,12 +58,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set up   [lsort -real -increasing -index 2 [lrange $strip 0 [expr {$middle - 1}]]]
     set down [lsort -real -decreasing -index 2 [lrange $strip $middle end]]
     set order [lmap entry [concat $up $down] {lindex $entry 0}]
-
-    # A chain must not end on a synchronizer's first stage.
-    if {[string match $sync_first_stage_pattern [[lindex $order end] getName]]} {
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-    }
-    lappend chains $order
+    lappend chains [chain_end_off_synchronizer $order $sync_first_stage_pattern]
 }
 
 set tie_nets {}
@@ -100,19 +68,7 @@ foreach order $chains {
     if {$scan_in_net eq "NULL"} {
         error "Scan: no net for $scan_in_port\[$chain\]"
     }
-    set previous $scan_in_net
-    foreach inst $order {
-        set serial_in [$inst findITerm SI]
-        if {[$serial_in getNet] ne "NULL"} {
-            $serial_in disconnect
-        }
-        $serial_in connect $previous
-        set previous [[$inst findITerm QN] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
-            [$inst findITerm QN] connect $previous
-        }
-    }
+    set previous [stitch_chain $scan_in_net $order scan_chain_$chain]
 
     # The port is driven by a buffer from the tie cell until the chain takes it over.
     set port_net [[$block findBTerm "$scan_out_port\[$chain\]"] getNet]

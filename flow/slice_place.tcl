@@ -12,13 +12,8 @@ read_db $out_dir/3_gpl.odb
 read_kit_libs SS
 set block [ord::get_db_block]
 
-set ::env(SDC_SCAN_FREE) 1
-read_constraints $::env(SDC_FILE)
-
-set_kit_rc
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_signal_layer-$max_signal_layer \
-    -clock $min_clock_layer-$max_signal_layer
+read_flow_constraints
+set_flow_layers $max_signal_layer
 
 # -----------------------------------------------------------------------------
 # Electrical repair

@@ -44,22 +44,26 @@ puts -nonewline $handle $text
 close $handle
 
 # Scan paths stay in the model, so that the top can time its chains into and
-# out of the slice.
+# out of the slice. The model is written in func.
 set ::env(SDC_MODE) func
 set ::env(SDC_SCAN_FREE) 1
 set ::clock_tree_built [expr {$::env(CLOCK_TREE_BUILT) eq "1"}]
-read_constraints $view_sdc
 
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
 
 # ASAP7 has one RC set, so the slow and fast corners differ only in their
-# cells. A routed database brings its own SPEF for the corner.
+# cells. A routed database brings its own SPEF for the corner, and the SDC
+# follows it, so that the port budgets take their reference register from
+# the extracted tree. A placed database has ideal clocks, whose budgets need
+# no parasitics, and the estimate needs the clocks first.
 set spef [file rootname $::env(SLICE_DB)]_$corner.spef
 if {[file exists $spef]} {
     read_spef $spef
+    read_constraints $view_sdc
 } else {
+    read_constraints $view_sdc
     set_kit_rc
     estimate_parasitics -placement
 }

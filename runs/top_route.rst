@@ -255,3 +255,46 @@ markers). It mended ``scan_out[16]`` (-12.9 ps) but left ``scan_out[17]`` at
 -37.3 ps and ``scan_out[9]`` at -15.0 ps, worse than before, so it was taken
 out again and the final stage reads the database of the hold patch at FF.
 The misses stand in ``signoff/pending``.
+
+Shift-mode hold at the AXI4-Lite inputs
+=======================================
+
+Sign-off of run top-r4 failed hold in shift mode only, on 28 endpoints fed by
+AXI4-Lite inputs (-10.9 ps at FF, -6.4 ps at TT, -5.1 ps at SS). The worst
+path, from sign-off's ``timing/shift/FF/hold.rpt``:
+
+.. code-block:: text
+
+   Startpoint: axil_bready (input port clocked by scan_clk)
+   Endpoint: u_axil_slave.bvalid_q$_SDFFE_PP0P_
+   0.2580   u_router.gen_stage[0].data_q[115]$_DFF_P_/CLK   (reference pin)
+   0.2882   u_axil_slave.bvalid_q$_SDFFE_PP0P_/D            data arrival
+   0.2872   u_axil_slave.bvalid_q$_SDFFE_PP0P_/CLK          capture clock
+   0.2992   data required time (uncertainty 8 ps, library hold 4 ps)
+   -0.0109  slack (VIOLATED)
+
+The cause is the reference of the input delay. In func, the AXI4-Lite inputs
+are budgeted against ``axi_clk``, whose mean arrival is taken over the AXI
+registers themselves, so the input path needs only the hold margin. In shift,
+every functional input is held by the tester against ``scan_clk``, whose mean
+arrival is taken over all of the top's registers (258 ps at FF, a router
+register). The AXI registers sit behind the AXI gate and its balancing
+buffers and are clocked 29 ps after that mean (287 ps for ``bvalid_q``), while
+the path from the pin through its input buffer and two gates takes 30 ps.
+Every repair of the flow loaded func only, so no stage ever saw these paths.
+
+The fix is in the flow: both SDCs can now load func and shift in one session
+(``MODE="func shift"`` with ``SDC_SCAN_FREE``), with the functional clocks and
+``scan_clk`` as logically exclusive groups on ``clk`` and, at the top, a copy
+of ``scan_clk`` generated on the AXI gate so that the AXI registers stay in
+shift. Read so on top-r4's routed database at FF, the worst hold is -10.9 ps
+on the same path, as in sign-off, where func alone reads +6.2 ps. Every
+repair stage after the tree and after routing then repairs both modes.
+
+The flow's reports also read the constraints before the parasitics in some
+sessions. ``at_mean_arrival`` chooses its reference register when the SDC is
+read, so the top's final report took ``u_core_sync.sync_q`` (1557.7 ps) where
+sign-off took ``u_ingress.gen_entry[1].index_q[0]`` (1589.6 ps) and showed
+``scan_out[16]`` at -30.0 ps against sign-off's +1.9 ps. That is the whole of
+the func-mode ``scan_out`` difference above; every session now reads the
+constraints after its parasitics.

@@ -41,7 +41,9 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# scan ports in func carry the chains at half the core period
+# scan ports in func carry the chains at half the core period; the SDC does
+# not check setup to scan_out in func, because the tester samples it only in
+# shift and in func the port has no reader
 [[timing.port]]
 name      = ["scan_*"]
 modes     = ["func"]
