@@ -15,7 +15,11 @@ set block [ord::get_db_block]
 # Corners
 # -----------------------------------------------------------------------------
 
-# Setup is repaired at the slow corner and hold at both, in one session.
+# Setup is repaired at the slow corner and hold at both, in one session. The
+# tree builder refuses two clocks on one port (CTS-0114), so the tree is built
+# in func and the repair reads the caller's modes.
+set repair_modes $::env(MODE)
+set ::env(MODE) func
 read_corners {slow fast}
 read_flow_constraints
 set_flow_layers $max_signal_layer
@@ -103,6 +107,7 @@ puts "CTS: [llength $strap_drivers] SRAM clock drivers moved under M5 straps"
 # again once the tree and its parasitics exist.
 set ::clock_tree_built 1
 estimate_parasitics -placement
+set ::env(MODE) $repair_modes
 read_flow_constraints
 
 report_worst_slack -max -digits 3
