@@ -204,7 +204,77 @@ one on the first RTL. They are listed in the following table.
        The loop is 5 to 6 cycles and the buffer stays at four beats.
      - ``+test=workload`` (4.000, was 4.164), ``make model``
 
-3 Checked and Found Sound
+3 Review of the Changes
+=======================
+
+The changes made to the plan during the first two design passes were reviewed
+again in the same way: ``axil_phase``, AW and W taken together, the eviction
+count published at read launch, the longer core reset, four lanes and the ECO
+rules. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C6
+     - The AXI reset cleared the readies and the rest of the slave at the same
+       ``axi_clk`` edge. With the valids raised before it, a ready set at edge
+       P (or P+1 in the other divider phase) completed the handshake at P+2
+       (or P+3), where the pending and response registers took the reset. The
+       write gave no strobe and no B response, and a read gave no R
+       response. A read taken at P or P+1 also lost its R response.
+     - medium
+     - The readies are cleared from the synchronizer output, two core cycles
+       ahead of the slave's other registers, as for the core reset. A read
+       response loads in preference to the first reset edge and is cleared
+       at the next. Every handshake then gives one strobe for a write and
+       presents its response.
+     - ``+test=resets``, whose scan of six alignments also runs alone as
+       ``+test=axi_reset_edge`` (on the RTL before the fix, 12 failed checks:
+       writes taken at P+2 and P+3 without effect or response, reads taken
+       at P to P+3 without response)
+   * - C7
+     - The interface specification gave edge P+2 as the last AXI handshake
+       before a core reset. When P+3 is an ``axi_clk`` edge, a ready set at
+       P+1 is still 1 in cycle P+2 and AW and W are taken at P+3, which a
+       testbench written from the interface would report as an error.
+     - low
+     - None needed in the RTL. The interface specification gives P+2 or
+       P+3, whichever is an ``axi_clk`` edge. The write is cleared with the
+       core state and answered.
+     - ``+test=resets``, whose scan also runs alone as
+       ``+test=core_reset_edge`` (last handshake at P+2 and at P+3 in the two
+       phases, each answered, no drain after the reset)
+   * - C8
+     - The interface specification stated that ``HITS`` plus ``MISSES``
+       equals ``ROWS_IN``. A ``COUNT_CLEAR`` that lands between a row's beat
+       3 and its lookup leaves ``MISSES`` at 1 and ``ROWS_IN`` at 0, and a
+       clear in a row paused after beat 0 leaves the opposite.
+     - low
+     - None needed in the RTL. The rule holds for the counts since the core
+       reset or since a clear that reached the counters while the engine was
+       idle, and the split of a row in flight by a clear is specified.
+     - ``+test=registers``, whose scan also runs alone as
+       ``+test=count_clear``, with each counter checked at every clear edge
+       from A3 to A3+7 and around A0+7 of a paused row (the sums differ
+       after 7 of 25 clears in mid-row, as specified)
+   * - C9
+     - The specification gave 48 cycles as the longest time for a slice root
+       gate to close after the last beat. With 11 beats queued for one slice
+       (skid buffer, bus stage and 8 credits) the bound is 52 cycles, inside
+       the 64-cycle rule but above the quoted figure.
+     - low
+     - None needed in the RTL. The specification derives the 52 cycles.
+     - gate-idle testbench ``tests/gate_idle_tb.sv``, one slice with its
+       queue full and the last beat taken in each phase of the slice's beat
+       rate (at most 48 cycles, against 52 and the rule's 64)
+
+4 Checked and Found Sound
 =========================
 
 The review also worked through the following and found no fault: the data

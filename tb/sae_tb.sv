@@ -797,9 +797,11 @@ module sae_tb;
     return n >= core_fall && (core_pin_low || n <= core_rise + 4);
   endfunction
 
-  // The AXI slave leaves reset two core cycles after the synchronizer
-  function automatic bit axi_reset_window(input longint n);
-    return n >= axi_fall + 7 && (axi_pin_low || n <= axi_rise + 4);
+  // With P = axi_fall + 1, the readies are held from cycle P+3 at the latest
+  // and the responses from P+7, after a read taken at the last edge. Both are
+  // free again from cycle Q+4.
+  function automatic bit axi_reset_window(input longint n, input int held_from);
+    return n >= axi_fall + 1 + held_from && (axi_pin_low || n <= axi_rise + 4);
   endfunction
 
   function automatic bit axi_reset_near(input longint n);
@@ -1031,10 +1033,10 @@ module sae_tb;
     if (!core_pin_low && cycle > core_rise + 4 && $isunknown(in_ready))
       m.fail("in_ready unknown");
 
-    if (axi_reset_window(cycle))
-      if ({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid,
-           axil_rdata, axil_bresp, axil_rresp} !== '0)
-        m.fail("AXI outputs not zero during AXI reset");
+    if (axi_reset_window(cycle, 3) && {axil_awready, axil_wready, axil_arready} !== '0)
+      m.fail("AXI ready high during AXI reset");
+    if (axi_reset_window(cycle, 7) && {axil_bvalid, axil_rvalid, axil_rdata, axil_bresp, axil_rresp} !== '0)
+      m.fail("AXI outputs not zero during AXI reset");
 
     exempt = joint_reset_window(cycle, hold);
     if (hold && axil_phase !== 1'b1)
@@ -2410,6 +2412,436 @@ module sae_tb;
   endtask
 
   // ===========================================================================
+  // AXI handshakes against a reset
+  // ===========================================================================
+
+  // Handshakes at AXI edges, dated by the edge that takes them
+  bit          watch_on = 1'b0;
+  int          writes_taken = 0;
+  int          reads_taken = 0;
+  int          b_taken = 0;
+  int          r_taken = 0;
+  longint      write_taken_at = 0;
+  longint      read_taken_at = 0;
+  logic [31:0] r_taken_data;
+
+  always @(negedge clk) begin
+    if (watch_on && axil_phase === 1'b1) begin
+      if (axil_awvalid && axil_wvalid && axil_awready === 1'b1 && axil_wready === 1'b1) begin
+        writes_taken++;
+        writes_open++;
+        write_taken_at = cycle + 1;
+      end
+      if (axil_arvalid && axil_arready === 1'b1) begin
+        reads_taken++;
+        reads_open++;
+        read_taken_at = cycle + 1;
+      end
+      if (axil_bready && axil_bvalid === 1'b1)
+        b_taken++;
+      if (axil_rready && axil_rvalid === 1'b1) begin
+        r_taken++;
+        r_taken_data = axil_rdata;
+      end
+    end
+  end
+
+  function automatic string edge_name(input string base, input longint offset);
+    if (offset < 0)
+      return $sformatf("%s-%0d", base, -offset);
+    return $sformatf("%s+%0d", base, offset);
+  endfunction
+
+  function automatic string phase_name(input bit on_axi_edge);
+    if (on_axi_edge)
+      return "on an AXI edge";
+    return "between AXI edges";
+  endfunction
+
+  task automatic watch_start();
+    writes_taken = 0;
+    reads_taken = 0;
+    b_taken = 0;
+    r_taken = 0;
+    axil_bready = 1'b1;
+    axil_rready = 1'b1;
+    watch_on = 1'b1;
+  endtask
+
+  // No transfer of the master is open when a watched trial ends
+  task automatic watch_stop();
+    watch_on = 1'b0;
+    drop_axi_valids();
+    writes_open = 0;
+    reads_open = 0;
+  endtask
+
+  // The master drops each valid once its handshake has been seen
+  task automatic step_watched();
+    step();
+    if (writes_taken != 0) begin
+      axil_awvalid = 1'b0;
+      axil_wvalid = 1'b0;
+    end
+    if (reads_taken != 0)
+      axil_arvalid = 1'b0;
+  endtask
+
+  // C6: the valids rise after AXI edge E, and the AXI synchronizer first
+  // samples axil_rst_n low at edge P = E + lead. The readies rise at E+2, so
+  // a lead of 1 or 2 puts the handshake at P+3 or P+2, after the synchronizer
+  // has seen the reset. The master gives up in mid-reset, so nothing can be
+  // taken after it.
+  task automatic axi_reset_trial(input int kind, input int lead);
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [11:0] addr;
+    logic [31:0] data;
+    longint      sampled;
+    longint      at;
+    bit          ok;
+    bit          on_axi_edge;
+    bit          ready_late;
+    int          taken;
+    int          responses;
+    int          taken_edge;
+    string       what;
+    string       outcome;
+
+    // State for the write to change
+    case (kind)
+      0: begin
+        send_framed(m.miss_index(lead % 4, 6), 4'b1001);
+        settle();
+        expect_framing(1'b1);
+        addr = ADDR_ERROR;
+        data = 32'h1;
+        what = "ERROR write";
+      end
+      1: begin
+        send_random(lead % 4, 50);
+        settle();
+        addr = ADDR_CTRL;
+        data = 32'h2;
+        what = "COUNT_CLEAR";
+      end
+      default: begin
+        addr = ADDR_ROWS_IN;
+        data = 32'h0;
+        what = "ROWS_IN read";
+      end
+    endcase
+    axi_read(ADDR_ROWS_IN, previous, ok, at);
+
+    watch_start();
+    axi_edge();
+    ready_late = 1'b0;
+    for (int t = 0; t <= lead + 30; t++) begin
+      if (t == 2 && kind == 2) begin
+        axil_arvalid = 1'b1;
+        axil_araddr = addr;
+      end else if (t == 2) begin
+        axil_awvalid = 1'b1;
+        axil_wvalid = 1'b1;
+        axil_awaddr = addr;
+        axil_wdata = data;
+        axil_wstrb = 4'hF;
+      end
+      if (t == lead + 1) begin
+        on_axi_edge = axil_phase === 1'b1;
+        set_axi_reset(1'b1);
+        sampled = cycle + 1;
+      end
+      if (t == lead + 3)
+        ready_late = (kind == 2) ? axil_arready === 1'b1 : axil_awready === 1'b1;
+      if (t == lead + 9) begin
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axil_arvalid = 1'b0;
+      end
+      if (t == lead + 17)
+        set_axi_reset(1'b0);
+      step_watched();
+    end
+    watch_stop();
+
+    taken = (kind == 2) ? reads_taken : writes_taken;
+    responses = (kind == 2) ? r_taken : b_taken;
+    taken_edge = int'(((kind == 2) ? read_taken_at : write_taken_at) - sampled);
+    if (taken != 0 && kind != 2)
+      m.write_effect(addr, data, 4'hF, write_taken_at);
+    if (taken > 1)
+      m.fail($sformatf("AXI reset at E+%0d: %s taken %0d times", lead, what, taken));
+    if (taken != responses)
+      m.fail($sformatf("AXI reset at E+%0d: %s taken at edge %s, %0d responses", lead, what,
+                       edge_name("P", taken_edge), responses));
+
+    // The write acts exactly when it was taken
+    if (taken != 0)
+      outcome = $sformatf("taken at edge %s", edge_name("P", taken_edge));
+    else
+      outcome = "not taken";
+    steps(4);
+    case (kind)
+      0: begin
+        axi_read(ADDR_ERROR, value, ok, at);
+        if (value[0] !== (taken == 0))
+          m.fail($sformatf("AXI reset at E+%0d: %s %s, FRAMING reads %b", lead, what, outcome, value[0]));
+        if (taken == 0)
+          axi_write(ADDR_ERROR, 32'h1);
+      end
+      1: begin
+        axi_read(ADDR_ROWS_IN, value, ok, at);
+        if (value !== ((taken != 0) ? 32'd0 : previous))
+          m.fail($sformatf("AXI reset at E+%0d: %s %s, ROWS_IN reads %0d, was %0d", lead, what, outcome, value,
+                           previous));
+      end
+      default:
+        if (r_taken != 0 && r_taken_data !== previous)
+          m.fail($sformatf("AXI reset at E+%0d: ROWS_IN read gives %0d, expected %0d", lead, r_taken_data,
+                           previous));
+    endcase
+    if (!ok)
+      m.fail("register read after the AXI reset failed");
+
+    $display("AXI reset at P = E+%0d (P %s): %s %s, ready high in cycle P+1 %0d, responses %0d", lead,
+             phase_name(on_axi_edge), what, outcome, ready_late, responses);
+  endtask
+
+  task automatic test_axi_reset_edge();
+    for (int lead = 0; lead < 6; lead++)
+      for (int kind = 0; kind < 3; kind++)
+        axi_reset_trial(kind, lead);
+    final_check();
+  endtask
+
+  // C7: AW and W carry DRAIN_START and are held from AXI edge E until taken,
+  // and the core synchronizer first samples rst_n low at edge P = E + lead.
+  // A write taken before the reset is cleared with the core state, so no
+  // drain may follow the reset, and it still gets its response.
+  task automatic core_reset_trial(input int lead, output int taken_edge, output bit on_axi_edge);
+    longint      sampled;
+    longint      released;
+    longint      at;
+    logic [31:0] value;
+    bit          ok;
+    int          waited;
+
+    wait_idle(20);
+    watch_start();
+    axi_edge();
+    for (int t = 0; t <= lead + 17; t++) begin
+      if (t == 2) begin
+        axil_awvalid = 1'b1;
+        axil_wvalid = 1'b1;
+        axil_awaddr = ADDR_CTRL;
+        axil_wdata = 32'h1;
+        axil_wstrb = 4'hF;
+      end
+      if (t == lead + 1) begin
+        on_axi_edge = axil_phase === 1'b1;
+        set_core_reset(1'b1);
+        sampled = cycle + 1;
+      end
+      if (t == lead + 17) begin
+        set_core_reset(1'b0);
+        released = cycle + 1;
+      end
+      step_watched();
+    end
+
+    waited = 0;
+    while ((writes_taken == 0 || b_taken < writes_taken) && waited < 40) begin
+      step_watched();
+      waited++;
+    end
+    watch_stop();
+
+    taken_edge = int'(write_taken_at - sampled);
+    if (writes_taken != 1)
+      m.fail($sformatf("core reset at E+%0d: write taken %0d times", lead, writes_taken));
+    if (b_taken != writes_taken)
+      m.fail($sformatf("core reset at E+%0d: write taken at edge %s without its response", lead,
+                       edge_name("P", taken_edge)));
+
+    if (write_taken_at < released) begin
+      if (taken_edge > (on_axi_edge ? 2 : 3))
+        m.fail($sformatf("core reset at E+%0d: write taken at edge %s, last allowed P+%0d", lead,
+                         edge_name("P", taken_edge), on_axi_edge ? 2 : 3));
+      wait (in_ready === 1'b1);
+      repeat (30) begin
+        @(negedge clk);
+        if (in_ready !== 1'b1)
+          m.fail($sformatf("core reset at E+%0d: DRAIN_START taken at edge %s acted after the reset", lead,
+                           edge_name("P", taken_edge)));
+      end
+      step();
+      axi_read(ADDR_STATUS, value, ok, at);
+      if (value !== (32'(WB_ROWS) << 8))
+        m.fail($sformatf("core reset at E+%0d: STATUS reads %h after the reset", lead, value));
+      $display("core reset at P = E+%0d (P %s): write taken at edge %s, answered and cleared", lead,
+               phase_name(on_axi_edge), edge_name("P", taken_edge));
+    end else begin
+      if (write_taken_at < released + 5)
+        m.fail($sformatf("core reset at E+%0d: write taken at edge %s", lead,
+                         edge_name("Q", write_taken_at - released)));
+      m.write_effect(ADDR_CTRL, 32'h1, 4'hF, write_taken_at);
+      wait_drain_done();
+      $display("core reset at P = E+%0d (P %s): write taken at edge %s after the reset", lead,
+               phase_name(on_axi_edge), edge_name("Q", write_taken_at - released));
+      taken_edge = -1;
+    end
+  endtask
+
+  task automatic test_core_reset_edge();
+    int taken_edge;
+    bit on_axi_edge;
+    int last_edge [2] = '{-1, -1};
+
+    for (int n = 0; n < 8; n++)
+      send_random(n % 4, 50);
+    for (int lead = 0; lead < 6; lead++) begin
+      core_reset_trial(lead, taken_edge, on_axi_edge);
+      if (taken_edge > last_edge[on_axi_edge])
+        last_edge[on_axi_edge] = taken_edge;
+    end
+    $display("last write before a core reset: edge P+%0d with P on an AXI edge, P+%0d with P between AXI edges",
+             last_edge[1], last_edge[0]);
+    if (last_edge[1] != 2 || last_edge[0] != 3)
+      m.fail("core reset scan did not reach the last handshake edge in both divider phases");
+    final_check();
+  endtask
+
+  // ===========================================================================
+  // Counter clears against one row
+  // ===========================================================================
+
+  // C8: COUNT_CLEAR, taken at AXI edge E, reaches the counters at C = E+2.
+  // With the engine idle, beat 3 taken at A3 reaches ROWS_IN at A3+1 and the
+  // lookup of beat 0 taken at A0 reaches HITS or MISSES at A0+7, and each
+  // counter must hold exactly its events at or after C.
+  task automatic clear_against_row(input bit hit_row, input int row_delay, input int write_delay, input int pause,
+                                   output int clear_after_beat3, output int clear_after_beat0,
+                                   output bit sums_differ);
+    logic [23:0] index;
+    logic [31:0] rows_in;
+    logic [31:0] hits;
+    logic [31:0] misses;
+    logic [31:0] want_rows_in;
+    logic [31:0] want_lookup;
+    longint      written;
+    longint      clear_edge;
+    longint      beat0;
+    longint      beat3;
+    longint      at;
+    bit          accepted;
+    bit          ok;
+    bit          hit;
+    int          slice;
+    string       kind;
+
+    wait_idle(40);
+    slice = row_delay % 4;
+    index = hit_row ? m.hit_index(slice) : m.rotating_miss(slice);
+    axi_edge();
+    fork
+      begin
+        steps(row_delay);
+        send_paused(index, 0, pause, 0, 0);
+        wait_rows();
+      end
+      begin
+        steps(write_delay);
+        axi_write_full(ADDR_CTRL, 32'h2, 4'hF, 0, accepted, written);
+      end
+    join
+    beat0 = row_first_beat[row_first_beat.size() - 1];
+    beat3 = row_last_beat[row_last_beat.size() - 1];
+    hit = m.log_in_hit[m.log_in_hit.size() - 1];
+    kind = hit ? "hitting" : "missing";
+    clear_edge = written + 2;
+    clear_after_beat3 = int'(clear_edge - beat3);
+    clear_after_beat0 = int'(clear_edge - beat0);
+
+    wait_idle(30);
+    axi_read(ADDR_ROWS_IN, rows_in, ok, at);
+    axi_read(ADDR_HITS, hits, ok, at);
+    axi_read(ADDR_MISSES, misses, ok, at);
+    want_rows_in = (beat3 + 1 >= clear_edge) ? 32'd1 : 32'd0;
+    want_lookup = (beat0 + 7 >= clear_edge) ? 32'd1 : 32'd0;
+    if (!accepted || !ok)
+      m.fail("COUNT_CLEAR or counter read failed");
+    if (rows_in !== want_rows_in || (hit ? hits : misses) !== want_lookup || (hit ? misses : hits) !== 32'd0)
+      m.fail($sformatf("clear at edge %s, %s of a %s row: ROWS_IN %0d HITS %0d MISSES %0d, expected %0d and %0d",
+                       edge_name("A3", clear_after_beat3), edge_name("A0", clear_after_beat0), kind, rows_in, hits,
+                       misses, want_rows_in, want_lookup));
+    sums_differ = hits + misses !== rows_in;
+    $display("clear at edge %s, %s of a %s row paused %0d: ROWS_IN %0d, HITS %0d, MISSES %0d",
+             edge_name("A3", clear_after_beat3), edge_name("A0", clear_after_beat0), kind, pause, rows_in, hits,
+             misses);
+  endtask
+
+  task automatic test_count_clear();
+    int clear_after_beat3;
+    int clear_after_beat0;
+    bit sums_differ;
+    int differ = 0;
+    int trials = 0;
+    bit seen_beat3 [16];
+    bit seen_beat0 [16];
+    logic [31:0] rows_in;
+    logic [31:0] hits;
+    logic [31:0] misses;
+
+    // Misses first, so that every slice has rows to hit
+    for (int n = 0; n < 8; n++)
+      send_kind(ROW_MISS, n % 4);
+
+    // Back-to-back beats, clear from before beat 3 to after the lookup
+    for (int delay = 0; delay <= 12; delay++) begin
+      clear_against_row(delay % 2, delay, 4, 0, clear_after_beat3, clear_after_beat0, sums_differ);
+      if (clear_after_beat3 >= 0 && clear_after_beat3 < 16)
+        seen_beat3[clear_after_beat3] = 1'b1;
+      differ += sums_differ;
+      trials++;
+    end
+
+    // Beat 1 held back 30 cycles, clear around the lookup and in the pause
+    for (int delay = 0; delay <= 10; delay++) begin
+      clear_against_row(delay % 2, delay, 4, 30, clear_after_beat3, clear_after_beat0, sums_differ);
+      if (clear_after_beat0 >= 0 && clear_after_beat0 < 16)
+        seen_beat0[clear_after_beat0] = 1'b1;
+      differ += sums_differ;
+      trials++;
+    end
+    clear_against_row(1'b0, 0, 20, 30, clear_after_beat3, clear_after_beat0, sums_differ);
+    differ += sums_differ;
+    trials++;
+    $display("HITS plus MISSES differs from ROWS_IN after %0d of %0d clears written in mid-row", differ, trials);
+
+    // Same edge as each event, and one edge either side
+    for (int k = 0; k <= 3; k++)
+      if (!seen_beat3[k])
+        m.fail($sformatf("clear scan missed edge A3+%0d", k));
+    for (int k = 6; k <= 8; k++)
+      if (!seen_beat0[k])
+        m.fail($sformatf("clear scan missed edge A0+%0d", k));
+
+    // Counts since a clear written while idle
+    wait_idle(40);
+    axi_write(ADDR_CTRL, 32'h2);
+    for (int n = 0; n < 24; n++)
+      send_random(-1, 50);
+    wait_quiet();
+    read_check(ADDR_ROWS_IN, rows_in);
+    read_check(ADDR_HITS, hits);
+    read_check(ADDR_MISSES, misses);
+    if (rows_in !== 32'd24 || hits + misses !== rows_in)
+      m.fail($sformatf("since an idle clear: ROWS_IN %0d, HITS %0d plus MISSES %0d", rows_in, hits, misses));
+    final_check();
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -2432,18 +2864,29 @@ module sae_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload":      test_workload();
-      "random_spread": test_random_spread();
-      "random":        test_random();
-      "same_index":    test_same_index();
-      "evict_storm":   test_evict_storm();
-      "drain":         test_drain();
-      "numerics":      test_numerics();
-      "framing":       test_framing();
-      "resets":        test_resets();
-      "registers":     test_registers();
-      "gate_idle":     test_gate_idle();
-      default:         m.fail($sformatf("unknown test %s", test_name));
+      "workload":        test_workload();
+      "random_spread":   test_random_spread();
+      "random":          test_random();
+      "same_index":      test_same_index();
+      "evict_storm":     test_evict_storm();
+      "drain":           test_drain();
+      "numerics":        test_numerics();
+      "framing":         test_framing();
+      // The edge scans ride on these runs to keep the bench at twelve runs
+      "resets": begin
+        test_resets();
+        test_axi_reset_edge();
+        test_core_reset_edge();
+      end
+      "registers": begin
+        test_registers();
+        test_count_clear();
+      end
+      "gate_idle":       test_gate_idle();
+      "axi_reset_edge":  test_axi_reset_edge();
+      "core_reset_edge": test_core_reset_edge();
+      "count_clear":     test_count_clear();
+      default:           m.fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("%0d rows sent, %0d rows drained, %0d drains, %0d cycles", rows_sent, m.out_row_count,

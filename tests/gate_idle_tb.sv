@@ -49,6 +49,7 @@ module gate_idle_tb;
     import gate_idle_probes::*;
 
     localparam int CLOSE_BOUND   = 64;
+    localparam int QUEUE_CLOSE   = 52;
     localparam int RESTART_EDGES = 3;
     localparam int IDLE_CYCLES   = 100;
     localparam int RESET_CYCLES  = 16;
@@ -171,6 +172,7 @@ module gate_idle_tb;
     longint last_slice_edge [4] = '{0, 0, 0, 0};
     longint restart_due [4] = '{-1, -1, -1, -1};
     int     longest_close = 0;
+    int     ready_waits = 0;
 
     // Port values before each edge, so that every transfer is dated by the
     // edge that takes it.
@@ -246,10 +248,14 @@ module gate_idle_tb;
 
     // A slice whose clock has been stopped for a while must restart for the
     // edge that captures beat 0, which is three edges after the port takes it.
-    task automatic send_row(input logic [23:0] index);
+    task automatic send_row(input logic [23:0] index, input int last_pause = 0);
         int slice = int'(index[1:0]);
         row_sums_t sums = staged.exists(index) ? staged[index] : '0;
         for (int beat = 0; beat < 4; beat++) begin
+            if (beat == 3 && last_pause > 0) begin
+                in_valid = 1'b0;
+                cycles(last_pause);
+            end
             in_valid = 1'b1;
             in_last  = beat == 3;
             in_index = index;
@@ -259,6 +265,7 @@ module gate_idle_tb;
                 sums[16 * beat + j] = sums[16 * beat + j] + 24'(element);
             end
             while (in_ready !== 1'b1) begin
+                ready_waits++;
                 @(negedge clk);
             end
             if (beat == 0
@@ -310,6 +317,9 @@ module gate_idle_tb;
     // -------------------------------------------------------------------------
     initial begin
         longint edges_before [4];
+        longint last_beat;
+        int     queue_close;
+        int     worst_close;
         void'($value$plusargs("seed=%d", seed));
 
         // joint reset from power-up
@@ -384,6 +394,46 @@ module gate_idle_tb;
             send_row(make_index(s, 6, 1));
         end
         cycles(IDLE_CYCLES);
+        drain();
+        cycles(IDLE_CYCLES);
+
+        // Slice 3 alone with its queue kept full, every row hitting so that no
+        // eviction follows. The last beat is held back 0 to 3 cycles, so that
+        // it is taken in every phase of the slice's four-cycle beat rate. With
+        // 11 beats queued the gate may stay open up to QUEUE_CLOSE cycles.
+        for (int tag = 1; tag <= 4; tag++) begin
+            send_row(make_index(3, 7, tag));
+        end
+        cycles(IDLE_CYCLES);
+        worst_close = 0;
+        for (int pause = 0; pause < 4; pause++) begin
+            for (int r = 0; r < 15; r++) begin
+                send_row(make_index(3, 7, 1 + r % 4));
+            end
+            ready_waits = 0;
+            send_row(make_index(3, 7, 4), pause);
+            last_beat = last_activity;
+            cycles(IDLE_CYCLES);
+            if (ready_waits == 0) begin
+                fail($sformatf("the sender never waited on the last row (pause %0d), so slice 3's queue was not full",
+                               pause));
+            end
+            if (last_activity != last_beat) begin
+                fail($sformatf("port activity at edge %0d after the last beat at edge %0d", last_activity, last_beat));
+            end
+            queue_close = int'(last_slice_edge[3] - last_beat);
+            $display("gate_idle: slice 3 queue full, last beat held %0d cycles: last slice edge %0d cycles after it",
+                     pause, queue_close);
+            if (queue_close > worst_close) begin
+                worst_close = queue_close;
+            end
+        end
+        $display("gate_idle: slice 3 queue full, worst closing time %0d cycles, %0d with 11 beats queued, bound %0d",
+                 worst_close, QUEUE_CLOSE, CLOSE_BOUND);
+        if (worst_close > QUEUE_CLOSE) begin
+            fail($sformatf("slice 3 clock ran %0d cycles after the last beat, more than the %0d of 11 queued beats",
+                           worst_close, QUEUE_CLOSE));
+        end
         drain();
         cycles(IDLE_CYCLES);
 
