@@ -38,6 +38,9 @@ model:
 -include flow/slice_backend.mk
 -include flow/top.mk
 -include flow/top_backend.mk
+-include eco/eco.mk
+-include flow/eco.mk
+-include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -45,7 +48,7 @@ clean:
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-.PHONY: scan-shift flat-timing layout-figures idle-power ir-split
+.PHONY: scan-shift flat-timing layout-figures idle-power ir-split eco-room
 
 # Both levels to GDS, then the sign-off command and the project's own checks.
 signoff:
@@ -69,6 +72,13 @@ idle-power:
 
 ir-split:
 	$(PYTHON) scripts/ir_split.py
+
+# Setup slack and placement density around the two ECO cones
+eco-room:
+	env FLOW_DIR=flow SRAM_LIB=$(SRAM_VIEW) ECO_LEVEL=slice ECO_DB=$(BUILD)/sae_slice/6_final.odb \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/eco_room.tcl
+	env FLOW_DIR=flow SRAM_LIB=$(SRAM_VIEW) ECO_LEVEL=top ECO_DB=$(BUILD)/sae_top/6_final.odb \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/eco_room.tcl
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -21,6 +21,7 @@ set levels        [concat top $slices]
 set failures      {}
 set summary       {}
 set opened_gates  {}
+set warned_gates  {}
 
 proc fail {text} {
     lappend ::failures $text
@@ -64,6 +65,7 @@ proc quiet_step {label script} {
     foreach line [split $output \n] {
         if {![regexp {^(Warning|Error):? ?([0-9]*)} $line -> kind id]} continue
         if {$id eq "1212"} continue
+        if {$id eq "1521" && [opened_gate_warning $line]} continue
         if {$id eq "198" && [regexp {module (FILLER|TAPCELL|DECAP)\S* not found} $line]} continue
         dict incr counts "$kind $id"
         if {![dict exists $first "$kind $id"]} {
@@ -77,6 +79,16 @@ proc quiet_step {label script} {
         error "$label: $result"
     }
     return $result
+}
+
+# Each opened gate warns that its SE value differs from the propagated one,
+# at every update of the constants, which is expected.
+proc opened_gate_warning {line} {
+    if {[regexp {^Warning 1521: .* on pin (\S+)\.$} $line -> pin] && [dict exists $::opened_gates $pin]} {
+        dict set ::warned_gates $pin 1
+        return 1
+    }
+    return 0
 }
 
 proc require_file {label path} {
@@ -157,13 +169,6 @@ proc run_session {} {
     # Constraints
     # -------------------------------------------------------------------------
 
-    # Parasitics come first because the SDC measures the mean clock arrival.
-    set ::MODE $mode
-    set ::clock_tree_built 1
-    quiet_step "SDC $sdc_file" {
-        uplevel #0 [list source $sdc_file]
-    }
-
     # OpenSTA passes no rising edge through an ICG whose SE is held at 1,
     # which would leave every gated register untimed in shift. The gates' SE
     # pins are set to 0 instead, so the clock passes as it does under a
@@ -174,13 +179,52 @@ proc run_session {} {
         if {![llength $gate_enables]} {
             error "no clock gate SE pin found"
         }
-        quiet_step "clock gates opened" {
-            set_case_analysis 0 $gate_enables
-        }
         foreach pin $gate_enables {
             dict set ::opened_gates [get_full_name $pin] 1
         }
+        quiet_step "clock gates opened" {
+            set_case_analysis 0 $gate_enables
+        }
         note [format "%-32s %8d" "Clock gates opened for shift" [llength $gate_enables]]
+    }
+
+    # at_mean_arrival fixes each port's reference register while the SDC is
+    # read, from the clock arrivals of that moment. The top's sign-off takes
+    # the mean over the top's own registers, with parasitics read and every
+    # gate passing the clock. Here the gates are opened first and the clock
+    # is held off the slices and the top's SRAMs until the SDC is read, so
+    # the ports refer to the same register.
+    set held {}
+    foreach slice $slices {
+        set entries [get_pins -quiet -of_objects [get_nets $slice/clk] -filter "direction == input"]
+        if {![llength $entries]} {
+            error "no clock entry found in $slice"
+        }
+        lappend held {*}$entries
+    }
+    set srams [get_cells -quiet -filter "ref_name == $::sram_master" *]
+    set sram_clocks [get_pins -quiet -of_objects $srams -filter "is_clock == 1"]
+    if {![llength $sram_clocks]} {
+        error "no clock pin found on the top's SRAMs"
+    }
+    lappend held {*}$sram_clocks
+    quiet_step "clock held off the slices" {
+        set_case_analysis 0 $held
+    }
+
+    set ::MODE $mode
+    set ::clock_tree_built 1
+    quiet_step "SDC $sdc_file" {
+        uplevel #0 [list source $sdc_file]
+    }
+
+    quiet_step "clock released" {
+        unset_case_analysis $held
+    }
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        lassign [split $key ,] clock pin
+        note [format "%-32s %s (%s ps early)" "Port reference of $clock" $pin \
+                  [ps [get_property $::clock_arrival::chosen($key) arrival_min_rise]]]
     }
 
     progress "read"
@@ -303,13 +347,10 @@ proc report_constraints {} {
     puts -nonewline $handle $output
     close $handle
 
-    # The gates opened for shift each give one warning that their SE value
-    # differs from the propagated one, which is expected.
     set findings {}
-    set opened 0
     foreach line [split $output \n] {
-        if {[regexp {^Warning 1521: .* on pin (\S+)\.$} $line -> pin] && [dict exists $opened_gates $pin]} {
-            incr opened
+        if {[opened_gate_warning $line]} {
+            continue
         } elseif {[regexp {^Warning: (.*)$} $line -> text]} {
             lappend findings $text
         } elseif {[regexp {^  \S} $line]} {
@@ -318,8 +359,8 @@ proc report_constraints {} {
             lappend findings "unparsed line '$line'"
         }
     }
-    if {$opened != [dict size $opened_gates]} {
-        lappend findings "$opened of [dict size $opened_gates] opened gates reported"
+    if {[dict size $::warned_gates] != [dict size $opened_gates]} {
+        lappend findings "[dict size $::warned_gates] of [dict size $opened_gates] opened gates reported"
     }
     foreach text $findings {
         fail "check_setup: $text"

@@ -17,9 +17,10 @@ level=${1:-}
 if [ "$level" = faults ]; then
     wrong=0
     total=0
+    faults_out=${LAYOUT_FAULTS_OUT:-build/layout_figures/faults}
     while read -r name target variable fixture parts message; do
-        run_out=build/layout_figures/faults/$name
-        env -u LAYOUT_DB "$variable=tests/fixtures/$fixture" LAYOUT_OUT="$run_out" LAYOUT_PARTS="$parts" \
+        run_out=$faults_out/$name
+        env -u LAYOUT_DB "$variable=tests/$fixture" LAYOUT_OUT="$run_out" LAYOUT_PARTS="$parts" \
             LAYOUT_CORNERS=slow LAYOUT_MODES=func "$0" "$target" >/dev/null 2>&1
         code=$?
         total=$((total + 1))
@@ -30,14 +31,14 @@ if [ "$level" = faults ]; then
             wrong=$((wrong + 1))
         fi
     done <<'FAULTS'
-slice_slvt        slice LAYOUT_FAULT       layout_slvt_swap.tcl       geometry slice SLVT share
-slice_utilization slice LAYOUT_FAULT       layout_extra_cells.tcl     geometry slice utilization
-slice_aspect      slice LAYOUT_FAULT       layout_square_core.tcl     geometry slice core aspect
-top_aspect        top   LAYOUT_FAULT       layout_flat_die.tcl        geometry top die aspect
-top_channel       top   LAYOUT_FAULT       layout_wide_channel.tcl    geometry channel u_slice_0 / u_slice_1
-top_whole_slvt    top   LAYOUT_SLICE_FAULT layout_slvt_swap.tcl       geometry whole-design SLVT share
-slice_unclocked   slice LAYOUT_FAULT       layout_open_clock_pin.tcl  clock    register clock pins have no clock
-slice_parasitics  slice LAYOUT_FAULT       layout_bare_clock_net.tcl  clock    clock drivers lack parasitics
+slice_slvt        slice LAYOUT_FAULT        fixtures/layout_slvt_swap.tcl       geometry slice SLVT share
+slice_utilization slice LAYOUT_PLACED_FAULT faults/layout_grown_core.tcl        geometry slice utilization after global placement
+slice_aspect      slice LAYOUT_FAULT        fixtures/layout_square_core.tcl     geometry slice core aspect
+top_aspect        top   LAYOUT_FAULT        fixtures/layout_flat_die.tcl        geometry top die aspect
+top_channel       top   LAYOUT_FAULT        fixtures/layout_wide_channel.tcl    geometry channel u_slice_0 / u_slice_1
+top_whole_slvt    top   LAYOUT_SLICE_FAULT  fixtures/layout_slvt_swap.tcl       geometry whole-design SLVT share
+slice_unclocked   slice LAYOUT_FAULT        fixtures/layout_open_clock_pin.tcl  clock    register clock pins have no clock
+slice_parasitics  slice LAYOUT_FAULT        fixtures/layout_bare_clock_net.tcl  clock    clock drivers lack parasitics
 FAULTS
     echo "layout_figures faults: $((total - wrong)) of $total as expected"
     [ "$wrong" -eq 0 ]
@@ -48,6 +49,7 @@ case "$level" in
     slice)
         design=sae_slice
         database=${LAYOUT_DB:-${LAYOUT_SLICE_DB:-build/sae_slice/6_final.odb}}
+        placed_database=${LAYOUT_PLACED_DB:-build/sae_slice/3_gpl.odb}
         ;;
     top)
         design=sae_top
@@ -76,6 +78,7 @@ failures=()
 export FLOW_DIR=flow
 export FIGURES_LEVEL=$level
 export FIGURES_DB=$database
+export FIGURES_PLACED_DB=${placed_database:-}
 export FIGURES_SDC=constraints/$design.sdc
 export FIGURES_WORK=$out/liberty
 export FIGURES_SLICE_MASTER=sae_slice
@@ -93,16 +96,21 @@ export SRAM_LIB=${SRAM_LIB:-build/views/fakeregfile_128x64.lib}
     echo
     echo "Inputs"
     printf "  %-16s %s\n" database "$database" SDC "$FIGURES_SDC" "SRAM Liberty" "$SRAM_LIB"
+    if [ "$level" = slice ]; then
+        printf "  %-16s %s\n" "placed database" "$placed_database"
+    fi
     if [ "$level" = top ]; then
         printf "  %-16s %s\n" "slice database" "$FIGURES_SLICE_DB" "slice views" "$FIGURES_SLICE_VIEWS"
     fi
     [ -n "${LAYOUT_FAULT:-}" ] && printf "  %-16s %s\n" "planted fault" "$LAYOUT_FAULT"
     [ -n "${LAYOUT_SLICE_FAULT:-}" ] && printf "  %-16s %s\n" "slice fault" "$LAYOUT_SLICE_FAULT"
+    [ -n "${LAYOUT_PLACED_FAULT:-}" ] && printf "  %-16s %s\n" "placed fault" "$LAYOUT_PLACED_FAULT"
     echo
 } >"$report"
 
 needed=("$database" "$FIGURES_SDC" "$SRAM_LIB")
 [ "$level" = top ] && needed+=("$FIGURES_SLICE_DB")
+[ "$level" = slice ] && needed+=("$placed_database")
 for file in "${needed[@]}"; do
     if [ ! -f "$file" ]; then
         echo "MISS: input $file does not exist" >>"$report"

@@ -117,21 +117,50 @@ if {$part eq "geometry"} {
     line [format "  %-38s %10.1f" "standard cells (um2)" $cell_area]
     line [format "  %-38s %10.1f" "macros (um2)" $macro_area]
     line [format "  %-38s %10.1f" "core (um2)" $core_area]
-    set what [expr {$level eq "top" ? "utilization, slices as macros" : "utilization"}]
+    set what [expr {$level eq "top" ? "utilization, slices as macros" : "utilization routed, record only"}]
     line [format "  %-38s %10.2f %%" $what $utilization]
     line [format "  %-38s %10d" "fill cells, not counted" $fill]
 
     if {$level eq "slice"} {
-        # The slice is sized for 45% at about 1.4:1 with no stated tolerance,
-        # so 40% to 50% and 1.3 to 1.5 are taken.
+        # The slice is drawn at about 1.4:1 with no stated tolerance, so 1.3
+        # to 1.5 is taken.
         set aspect [expr {$core_width / $core_height}]
         line [format "  %-38s %10.3f" "core aspect (width / height)" $aspect]
-        line "  bounds: utilization 40% to 50%, aspect 1.3 to 1.5 (the specification states no tolerance)"
-        if {$utilization < 40.0 || $utilization > 50.0} {
-            miss [format "slice utilization %.2f%% is outside 40%% to 50%%" $utilization]
-        }
+        line "  bound: aspect 1.3 to 1.5"
         if {$aspect < 1.3 || $aspect > 1.5} {
             miss [format "slice core aspect %.3f is outside 1.3 to 1.5" $aspect]
+        }
+
+        set placed_db [odb::dbDatabase_create]
+        odb::read_db $placed_db $::env(FIGURES_PLACED_DB)
+        set placed_block [[$placed_db getChip] getBlock]
+        if {[info exists ::env(LAYOUT_PLACED_FAULT)] && $::env(LAYOUT_PLACED_FAULT) ne ""} {
+            line "Planted fault in the placed database: $::env(LAYOUT_PLACED_FAULT)"
+            set fault_block $placed_block
+            source $::env(LAYOUT_PLACED_FAULT)
+        }
+        lassign [census $placed_block] - - placed_cell_area placed_macro_area
+        set placed_core [$placed_block getCoreArea]
+        set placed_core_area [expr {[um [$placed_core dx]] * [um [$placed_core dy]]}]
+        set placed_utilization [share [expr {$placed_cell_area + $placed_macro_area}] $placed_core_area]
+        set utilization_target    45.0
+        set utilization_tolerance 1.5
+        set utilization_low  [expr {$utilization_target - $utilization_tolerance}]
+        set utilization_high [expr {$utilization_target + $utilization_tolerance}]
+
+        line ""
+        line "Utilization after global placement"
+        line "  standard-cell and SRAM area over the core area after global placement,"
+        line "  with scan flops and well taps counted and no fill"
+        line [format "  %-38s %10.1f" "standard cells (um2)" $placed_cell_area]
+        line [format "  %-38s %10.1f" "macros (um2)" $placed_macro_area]
+        line [format "  %-38s %10.1f" "core (um2)" $placed_core_area]
+        line [format "  %-38s %10.2f %%" "utilization" $placed_utilization]
+        line [format "  bound: %.0f%% within %.1f points (%.1f%% to %.1f%%)" \
+            $utilization_target $utilization_tolerance $utilization_low $utilization_high]
+        if {abs($placed_utilization - $utilization_target) > $utilization_tolerance} {
+            miss [format "slice utilization after global placement %.2f%% is outside %.1f%% to %.1f%%" \
+                $placed_utilization $utilization_low $utilization_high]
         }
     } else {
         set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
