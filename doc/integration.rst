@@ -5,128 +5,302 @@ Sparse-Gradient Scatter-Add Engine: Integration Notes
 1 Block
 =======
 
-``sae_top`` is a hard macro that contains four hardened ``sae_slice``
-partitions and 36 SRAMs. Placed with the views of the 8-lane slice, its die is
-310.18 x 278.91 um. With the 4-lane slice of the design as built, the same
-floorplan rules give 302.18 x 273.51 um, which the top's next run will confirm
-(specification, section 11.2). Its signals use M1 to M7, and M8 and M9 carry
-only power. The ingress and drain pins are on M4, the AXI4-Lite, clock, reset
-and scan pins on M3. The chip holds eight engines, one per memory channel group,
-and each engine is placed with its ingress pins on the west edge facing the
-fabric router, its drain pins on the east edge facing the DMA, the AXI4-Lite
-pins on the north edge and clock, reset and scan on the south edge
-(specification, section 11.2). The ports and registers are specified in the
-interface specification.
+``sae_top`` is a hard macro in ASAP7 that contains four hardened
+``sae_slice`` partitions and 36 SRAMs. The chip holds eight of them, one per
+memory channel group. The routed block (run top-r4, ``build/sae_top/6_final.odb``)
+measures 302.292 x 273.51 um. Its signals use M1 to M7, and M8 and M9 carry
+only power. The abstract obstructs M1 to M9 over the whole die, so the chip
+routes no signal across the block.
 
-2 Clock and Reset
-=================
+The block is instantiated with every port connected by name. There are no
+parameters, and the netlist of each revision is self-contained apart from the
+kit's standard cells and the SRAM macro ``fakeregfile_128x64``. The ports and
+registers are specified in the interface specification, and the function in
+the specification.
 
-The block takes one clock, ``clk``, at 900 MHz in functional use and 100 MHz
-for scan shift. The AXI4-Lite clock is divided from it inside the block, so
-the chip supplies no second clock. The clock tree of the block is balanced
-from the south channel to its centre, and its insertion delay is given in the
-block's timing views.
+.. code-block:: verilog
 
-``rst_n`` and ``axil_rst_n`` are asynchronous and active low, and each is
-synchronized inside the block. Each must be held for at least 16 cycles of
-``clk`` with ``clk`` running, because every register behind the synchronizers
-resets synchronously. After power-up both resets must be asserted together
-at least once, because the AXI clock divider has no reset of its own and is
-set only by a joint reset. After that the two resets may be asserted and
-released in any order.
+   sae_top u_sae_0 (
+       .clk          (sae_clk),
+       .rst_n        (sae_rst_n),
+       .axil_rst_n   (sae_axil_rst_n),
+       .scan_en      (scan_en),
+       .scan_in      (scan_in[39:0]),
+       .scan_out     (scan_out[39:0]),
+       .in_valid     (fabric_valid),   .in_ready  (fabric_ready),
+       .in_last      (fabric_last),    .in_index  (fabric_index),
+       .in_data      (fabric_data),
+       .out_valid    (dma_valid),      .out_ready (dma_ready),
+       .out_last     (dma_last),       .out_index (dma_index),
+       .out_data     (dma_data),
+       .axil_awvalid (awvalid), .axil_awready (awready), .axil_awaddr (awaddr[11:0]),
+       .axil_wvalid  (wvalid),  .axil_wready  (wready),  .axil_wdata  (wdata),
+       .axil_wstrb   (wstrb),
+       .axil_bvalid  (bvalid),  .axil_bready  (bready),  .axil_bresp  (bresp),
+       .axil_arvalid (arvalid), .axil_arready (arready), .axil_araddr (araddr[11:0]),
+       .axil_rvalid  (rvalid),  .axil_rready  (rready),  .axil_rdata  (rdata),
+       .axil_rresp   (rresp),
+       .axil_phase   (axil_phase)
+   );
 
-A core reset clears all staged sums and the writeback buffer, so it must
-follow a completed drain in normal operation. A register write accepted in the
-last cycles before a core reset is cleared with the rest of the core state,
-although its response is given, so software should not rely on a write made
-just before the reset.
+2 Pins
+======
 
-``scan_en`` must be 0 in functional use. In shift mode it opens every clock
-gate of the block.
+Each engine is placed with its ingress edge towards the fabric router, its
+drain edge towards the DMA and its AXI4-Lite edge towards the register
+master. Pins take every second track and are centred on their edge. The pin
+groups of the routed block, read from its abstract, are given in the
+following table. Positions are along the edge from the die's lower left
+corner.
 
-3 AXI4-Lite Master
+=====  =====  ====  =========================================  ====================
+Edge   Layer  Pins  Ports                                      Span (um)
+=====  =====  ====  =========================================  ====================
+West   M4     283   ``in_valid``, ``in_ready``, ``in_last``,   y 123.180 to 150.252
+                    ``in_index[23:0]``, ``in_data[255:0]``
+East   M4     283   ``out_valid``, ``out_ready``,              y 123.180 to 150.252
+                    ``out_last``, ``out_index[23:0]``,
+                    ``out_data[255:0]``
+North  M3     108   every ``axil_*`` port, with                x 147.249 to 154.953
+                    ``axil_rst_n`` and ``axil_phase``
+South  M3     83    ``clk``, ``rst_n``, ``scan_en``,           x 148.149 to 154.053
+                    ``scan_in[39:0]``, ``scan_out[39:0]``
+=====  =====  ====  =========================================  ====================
+
+The ingress and drain pins lie within the spine, between the north and south
+slices. The north and south pins lie in the 11.664 um channel between two
+slices, so the chip's wires to them must enter from that edge.
+
+3 Clocks
+========
+
+The block takes one clock, ``clk``. It runs at 900 MHz (1.111 ns) in
+functional use and at 100 MHz in scan shift. The AXI4-Lite clock ``axi_clk``
+(450 MHz) is divided from it inside the block, so the chip supplies no second
+clock and the block has no asynchronous crossing. The tree enters at the south
+pins and is balanced from the spine's centre to the four slices and the top's
+registers.
+
+The port budgets outside the block are given in the following table. They are
+counted from the mean clock arrival at the block's port registers, with
+minimum delays of 0. The chip must meet them with its own clock skew to the
+engine included.
+
+======================================  ==========  =============  ==========
+Ports                                   Clock       Outside delay  Direction
+======================================  ==========  =============  ==========
+``in_*``                                core_clk    555 ps         in and out
+``out_*``                               core_clk    500 ps         in and out
+``axil_*`` except ``axil_phase``        axi_clk     890 ps         in and out
+``axil_phase``                          core_clk    890 ps         out
+======================================  ==========  =============  ==========
+
+The AXI4-Lite master is clocked by ``clk`` and must act only at the core
+edges marked by ``axil_phase``. ``axil_phase`` is 1 in every core cycle that
+ends with an ``axi_clk`` edge. At a core edge that ends a cycle with
+``axil_phase`` at 1, the master samples the slave's outputs and updates its
+own. At every other edge it holds its outputs. The slave takes a write only
+with ``axil_awvalid`` and ``axil_wvalid`` both at 1, so the master must raise
+both without waiting for either ready. The slave holds one write and one read
+outstanding and always responds OKAY.
+
+4 Resets
+========
+
+``rst_n`` (core) and ``axil_rst_n`` (AXI4-Lite) are asynchronous, active low
+and synchronized inside the block. Their rules are the following:
+
+* Each pin must be held low for at least 16 cycles of ``clk``, with ``clk``
+  running.
+* After power-up both pins must be low together at least once, because the
+  AXI clock divider takes a known phase only in a joint reset. After that the
+  two resets may be asserted and released in any order.
+* A core reset clears every staged sum and the writeback buffer, so in normal
+  operation it follows a completed drain.
+* The AXI4-Lite master should be reset with ``axil_rst_n``, because a response
+  in flight is lost when the slave alone is reset.
+
+No port accepts a transfer during the core reset. The first ingress beat can
+be taken at the fifth edge after the synchronizer samples the release. A row
+cut by the core reset at the ingress is abandoned and must be sent again from
+beat 0, and a drained row that ends without ``out_last`` must be discarded by
+the DMA. The cycle-exact port states are specified in the interface
+specification, section 6.
+
+5 Scan
+======
+
+The block has 40 scan chains, all shifted on ``clk`` at 100 MHz with
+``scan_en`` at 1. ``scan_en`` must be 0 in functional use. In shift it
+selects the chains and opens every clock gate of the block through the gates'
+SE pins. Capture uses the functional clock with ``scan_en`` at 0. The chains
+measured on the final netlists by the scan shift simulation (runs slice-r4
+and top-r4, 29,055 flops) are given in the following table. A chain marked
+inverting delivers the complement of the shifted bit at its ``scan_out``.
+
+===================  ====================  ===========  ====================
+Ports                Chains                Flops        Inverting chains
+===================  ====================  ===========  ====================
+``scan_in[7:0]``     the top's own         638 to 639   ``[0]`` to ``[6]``
+``scan_in[15:8]``    ``u_slice_0``         748 to 749   ``[11]``, ``[15]``
+``scan_in[23:16]``   ``u_slice_1``         748 to 749   ``[19]``, ``[23]``
+``scan_in[31:24]``   ``u_slice_2``         748 to 749   ``[27]``, ``[31]``
+``scan_in[39:32]``   ``u_slice_3``         748 to 749   ``[35]``, ``[39]``
+===================  ====================  ===========  ====================
+
+Chain 7 of the top holds 638 flops and its other chains 639. In each slice,
+chains 3 and 7 hold 749 flops and the others 748. ``scan_out[n]`` is the end
+of the chain that starts at ``scan_in[n]``. The longest chain shifts in
+7.49 us at 100 MHz. In shift the tester drives and samples every port at half
+the scan period, as the ``shift`` SDC states.
+
+6 Power Connection
 ==================
 
-The master is clocked by ``clk`` and must act only at the core edges marked by
-``axil_phase``. At a core edge that ends a cycle with ``axil_phase`` at 1, the
-master samples the slave's outputs and updates its own. At all other edges it
-holds its outputs. ``axil_phase`` is timed against ``clk`` with the AXI4-Lite
-output budget of 890 ps, and the other AXI4-Lite ports against ``axi_clk``
-with 890 ps each way.
+The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its
+mesh is on M8 (horizontal) and M9 (vertical), with stripes 1.6 um wide at a
+pitch of 21.6 um, and it is joined by via stacks to the slices' M6 supply pins
+and to the spine's own grid. The supply pins are the M9 stripes, 14 for each
+net, each running the full height of the die. The chip must connect every M9
+stripe to its bumps or to its own grid above. The stripes lie inside the
+abstract's M9 obstruction, so the chip's tools must connect to the pin shapes
+themselves.
 
-The slave takes a write only with ``axil_awvalid`` and ``axil_wvalid`` both
-raised, so the master must present both without waiting for either ready. The
-slave holds at most one write and one read outstanding and always responds
-OKAY. The master
-should be reset with ``axil_rst_n``, because a response in flight is lost when
-the slave alone is reset.
+The static IR drop is signed off with ideal supplies on all 28 M9 stripes at
+the typical corner, so the chip's own drop to the stripes comes on top of the
+figures below. The limit of 3% a rail is split into 2.0% for the top and 1.0%
+for each slice, because their drops add. The measured drops are given in the
+following table.
 
-4 Ingress Sender
+======  ==================  ==================  ============  =========
+Rail    Top (run top-r4)    Slice (slice-r4)    Sum           Limit
+======  ==================  ==================  ============  =========
+VDD     1.909% (13.4 mV)    0.363% (2.54 mV)    2.27%         3.0%
+VSS     1.870% (13.1 mV)    0.403% (2.82 mV)    2.27%         3.0%
+======  ==================  ==================  ============  =========
+
+The power of the engine at the sustained rate and at idle with the clock
+running is given in the following table, from the base revision's power
+reports of ``make handoff`` on the same runs
+(``build/handoff/sae_top_base/reports/power_SS.txt`` and ``power_TT.txt``).
+Standard-cell power is measured on the final netlists with extracted
+parasitics and the activity of the testbench's gate-level simulation. Each
+SRAM is counted at 2.5 mW in both windows, because its view has no power.
+
+========  ==========  ======================  =============  ================
+Corner    Window      Standard cells (mW)     SRAMs (mW)     Engine (mW)
+========  ==========  ======================  =============  ================
+SS        sustained   40.5                    90.0           130.5
+SS        idle        3.38                    90.0           93.4
+TT        sustained   47.8                    90.0           137.8
+TT        idle        1.59                    90.0           91.6
+========  ==========  ======================  =============  ================
+
+Idle standard-cell power is 8.33% of the sustained figure at SS and 3.33% at
+TT, against the specification's limit of 15%.
+
+7 SRAM Model
+============
+
+The SRAM macro ``fakeregfile_128x64`` has a typical view only, without layout
+or power. Every figure that rests on it is an estimate, which each report of
+the hand-off states in its header. Timing reads the typical view at every
+corner with a 10% derate on the macro's own delays. Power and IR drop count
+each macro at 2.5 mW. The GDS holds an empty cell for the macro, which the
+chip's assembly must replace with the real layout. When the foundry views
+arrive, timing, power and IR drop must be run again on them.
+
+8 ECO Revision
+==============
+
+The ECO revision adds two changes to the base design. ECO 1 makes an
+overflowing FP32 sum in a slice saturate to the largest finite value of its
+sign (0x7F7FFFFF or 0xFF7FFFFF) instead of going to infinity. ECO 2 adds the
+field ``WB_THRESHOLD.THRESHOLD`` at offset ``0x00C``, given in the following
+table. The pins, outline, power connection and scan ports are those of the
+base revision. The flops that the ECOs add join existing chains of the top,
+so a chain of the ECO revision can be longer than section 5 gives, and the
+scan shift simulation of that revision gives its lengths.
+
+================  ======  =====  =====  ======================================
+Register          Offset  Bits   Reset  Function
+================  ======  =====  =====  ======================================
+``WB_THRESHOLD``  0x00C   4:0    0      ``in_ready`` is held at 0 at a row
+                                        boundary while ``STATUS.WB_FREE_ROWS``
+                                        is below the field
+================  ======  =====  =====  ======================================
+
+Software must keep to the following rules:
+
+* A field of 0 disables the rule and gives the base behaviour and the
+  sustained rate. It is the value after every core reset, so a threshold must
+  be written again after each one. An AXI reset alone keeps the field.
+* A field of 1 to 16 holds the ingress only at row boundaries, so a row that
+  has started is always completed.
+* A field of 17 to 31 stops the ingress until the field is lowered, because
+  the free-row count never exceeds 16. A batch-end drain still starts and
+  completes.
+* A value written at ``axi_clk`` edge E acts on ``in_ready`` from core cycle
+  E+3. A write in mid-row takes effect at the next row boundary.
+* In the base revision the register reads 0 and ignores writes, so software
+  can tell the revisions apart by writing a nonzero value and reading it back.
+
+9 Hand-off Files
 ================
 
-The fabric router sends rows of four beats with ``in_last`` on beat 3 and must
-complete every row it starts. ``in_ready`` can fall between beats of a row.
-Both directions are budgeted at 555 ps outside the block. After a core reset,
-a row cut by the reset is abandoned and sent again from beat 0. A framing
-mistake sets ``ERROR.FRAMING``, which software should check at the end of a
-batch.
+``make handoff`` writes the views and reports of both levels and both
+revisions under ``build/handoff/``, in the folders ``sae_slice_base``,
+``sae_top_base``, ``sae_slice_eco`` and ``sae_top_eco``. ``make handoff-base``
+and ``make handoff-eco`` build one revision, and ``make
+handoff-sae_top-base`` and the like one folder. The base revision is read from
+``build/sae_slice`` and ``build/sae_top``, and the ECO revision from
+``build/eco/sae_slice`` and ``build/eco/sae_top``. Every file is rebuilt when
+the content of its inputs changes, and none is committed. The files of each
+folder are given in the following table, with ``L`` the level's name.
 
-5 DMA
-=====
+=====================================  ========================================
+File                                   Content
+=====================================  ========================================
+``L.gds``                              layout, with the slices' GDS merged at
+                                       the top and empty SRAM cells
+``L.lef``                              abstract with pins, supply pins and
+                                       obstructions
+``L.v``                                final netlist with scan and fill
+``L_slow.lib``, ``L_typical.lib``,     timing model at SS, TT and FF, written
+``L_fast.lib``                         in ``func`` from the extracted layout
+``L_slow.spef``, ``L_typical.spef``,   extracted parasitics (ASAP7 has one RC
+``L_fast.spef``                        set, so the three hold one extraction)
+``L_func.sdc``, ``L_shift.sdc``        the committed SDC read in each mode and
+                                       written out by ``write_sdc``, with the
+                                       port delays referred to the clock pin
+                                       of a port register
+``reports/timing_MODE_CORNER.txt``     setup and hold summary and the worst
+                                       paths of each path group, for each mode
+                                       at SS, TT and FF
+``reports/power_SS.txt``,              sustained and idle power (the engine
+``reports/power_TT.txt``               at the top, each slice instance at the
+                                       slice)
+``reports/ir.txt``,                    worst static drop on each rail, with
+``reports/ir_VDD.png`` and ``.csv``,   its map as a picture and as a table of
+``reports/ir_VSS.png`` and ``.csv``    tiles
+``MANIFEST.txt``                       size and SHA-256 of every file, written
+                                       only when every file above is present
+=====================================  ========================================
 
-The DMA receives rows of eight FP32 beats and must add every drained row into
-the host table. An index can appear more than once in a batch, once for each
-eviction and once for the drain, and each occurrence holds a partial sum that
-must be added. Rows of one index arrive in eviction order. The DMA can hold
-``out_ready`` at 0 for any time, and the block then stops taking ingress beats
-once its buffers are full. Both directions are budgeted at 500 ps outside the
-block. A row that ends without ``out_last`` because of a core reset must be
-discarded.
+The slice's abstract and Liberty are those that the top is built with. The
+top's Liberty models leave out the driving cell of the block's own SDC, so
+the chip's drivers are counted once. Because ``axi_clk`` is generated inside
+the block, the models refer the AXI4-Lite arcs to the rising edge of ``clk``.
+The chip's constraints must give those ports two core periods, from one
+``axil_phase`` edge to the next, as the block's SDC does with ``axi_clk``.
+The IR report is taken from the sign-off run of the same database
+(``build/signoff/NAME/``, written by ``make signoff``) and is refused when
+that run judged another one. The power reports take their activity from the
+idle power check's simulation of the same netlists, which ``make handoff``
+runs again when a netlist or its parasitics change.
 
-6 Batch Sequence
-================
+10 Open Items
+=============
 
-Software runs a batch as follows:
-
-1. Write ``CTRL.COUNT_CLEAR`` and write 1 to ``ERROR.FRAMING`` before the
-   batch.
-2. Let the fabric send the batch's rows.
-3. Write ``CTRL.DRAIN_START`` at the end of the batch.
-4. Poll ``STATUS.DRAIN_BUSY`` until it reads 0. The ingress is closed while
-   it reads 1.
-5. Check that ``ERROR`` reads 0 and that ``HITS`` plus ``MISSES`` equals
-   ``ROWS_IN``. Every row counted in ``ROWS_OUT`` has then left the block, and
-   the batch is complete once the DMA has added them.
-
-7 Power
-=======
-
-With no traffic, the root gate of each slice closes and only the valid and
-control registers of the block are clocked. Idle standard-cell power is held
-at or below 15% of the power at the sustained rate. The static IR-drop limit of
-3% per rail is split as 2.0% in the top and 1.0% in each slice, measured with
-the block fed on M9 at the bump pads. Each SRAM is taken at 2.5 mW. Power and
-IR figures rest on the SRAM's typical view and are estimates. The measured
-figures are kept in ``runs/``.
-
-8 Hand-off Views
-================
-
-The Makefile builds the slice views that the top reads, listed in the
-following table. They are written from the latest slice database, and they
-carry the slice's clock insertion delay once its clock tree has been built.
-
-=================================================  ===================================
-File                                               Content
-=================================================  ===================================
-``build/sae_slice/views/sae_slice.lef``            abstract with pins and blockages
-``build/sae_slice/views/sae_slice_slow.lib``       timing at the slow corner
-``build/sae_slice/views/sae_slice_typical.lib``    timing at the typical corner
-``build/sae_slice/views/sae_slice_fast.lib``       timing at the fast corner
-=================================================  ===================================
-
-The constraints for the ``func`` and ``shift`` modes are the committed SDC
-files of each level. The GDS, the final netlists with scan and the SPEF of both
-levels, for the base revision and for the revision with both ECOs, come with
-the back end of the flow and have not yet been built. The SRAMs have only a typical view,
-so timing and power figures that depend on them are estimates.
+The items that are not signed off at the release are listed in the README
+and in ``signoff/pending``.
