@@ -259,7 +259,10 @@ write_spef $out_dir/${stage}.spef
 foreach corner $corners {
     read_spef -corner $corner $out_dir/${stage}.spef
 }
-read_flow_constraints
+
+# The constraints are not read a second time: with both modes loaded, a second
+# reading crashes OpenSTA (signal 11 in enqueueRefPinInputDelays), so the
+# reports keep the reference registers chosen before the repair.
 set after [slack_lines after]
 
 set summary [open $reports/$stage.txt w]
