@@ -413,11 +413,10 @@ because the ASAP7 scan flops have no asynchronous reset.
 The synchronized core reset passes two more ``core_clk`` registers and then
 becomes the core reset, which every core register uses. Each slice receives
 it from a top register (``slice_rst_n_q``) at its pins and registers it once
-more inside. The synchronized AXI reset also passes two more registers. The
-AXI-domain registers reset at ``axi_clk`` edges while the synchronized reset
-or either delayed copy is asserted, so they enter reset with the synchronizer
-and leave it two core cycles after it. The divider's joint-reset hold uses the
-two synchronized resets directly.
+more inside. The synchronized AXI reset also passes two more registers and
+then becomes the AXI reset of the slave's registers, which take it at
+``axi_clk`` edges. The divider's joint-reset hold uses the two synchronized
+resets directly.
 
 The five port registers ``in_ready``, ``out_valid``, ``axil_awready``,
 ``axil_wready`` and ``axil_arready`` drive their pins with no gate after the
@@ -425,7 +424,13 @@ flop. They are cleared from earlier taps of the core reset chain, the
 ``core_clk`` registers one stage ahead of the core reset and the ``axi_clk``
 registers two stages ahead, because the latter update only at every second
 core edge. They are therefore 0 in every cycle of the core reset and rise no
-earlier than the cycle after it.
+earlier than the cycle after it. The AXI readies are cleared in the same way
+from the synchronizer output of the AXI reset, two stages ahead of the AXI
+reset. A handshake taken at the last ``axi_clk`` edge before either reset thus
+meets no register in reset, and its write strobe and response are given. The
+slave's read response takes two ``axi_clk`` edges after the handshake, so
+``rvalid`` and the read data load at the first AXI reset edge in preference
+to the reset and are cleared at the next (interface specification, section 6).
 
 All state that the core uses (control, status, counters, sticky flags and the
 ECO 2 field) is held on ``core_clk`` and reset by the core reset. The AXI
@@ -449,7 +454,8 @@ Top core registers take the reset          edges P+4 to Q+3
 Slice ``rst_n`` low                        cycles P+4 to Q+3
 Slice registers take the reset             edges P+6 to Q+5
 Slice root gates held open                 cycles P+3 to Q+6
-AXI-domain reset asserted                  cycles P+1 to Q+2
+AXI ready clear asserted                   cycles P+1 to Q+2
+AXI-domain reset asserted                  cycles P+3 to Q+2
 Divider toggle held at 1 (joint reset)     cycles P+2 to Q+1
 =========================================  ===============================
 
@@ -462,7 +468,9 @@ minimum length follows from what each reset must still cover:
   have known enables only after its first reset edge. The root gates stay open
   for four cycles after the core reset, which covers both.
 * In an AXI reset alone the AXI registers are clocked at half rate, so the
-  AXI-domain reset of n+2 cycles holds (n+2)/2 ``axi_clk`` edges.
+  AXI-domain reset of n cycles holds n/2 ``axi_clk`` edges. It needs two, the
+  first to clear the slave and the second to clear a read response loaded at
+  the first.
 * At power-up the divider toggle, which has no reset of its own, takes a known
   value only while both synchronized resets are asserted together. ``axi_clk``
   then rises at every core edge, and the AXI registers take their reset.
@@ -470,9 +478,10 @@ minimum length follows from what each reset must still cover:
 Each reset pin must be held asserted for at least 16 ``core_clk`` cycles, with
 ``clk`` running. The pin is then sampled on at least 15 edges. The core reset
 lasts at least 15 cycles and the slice takes at least 15 reset edges, against
-the 2 that it needs. The AXI-domain reset lasts at least 17 cycles, which hold
-at least 8 ``axi_clk`` edges in an AXI reset alone, against the 1 that it
-needs. After power-up both pins must be asserted together at least once.
+the 2 that it needs. The AXI-domain reset lasts at least 15 cycles, which hold
+at least 7 ``axi_clk`` edges in an AXI reset alone, against the 2 that it
+needs, and the AXI readies are cleared for at least 17 cycles. After power-up
+both pins must be asserted together at least once.
 
 8.3 Behaviour
 -------------
@@ -492,7 +501,9 @@ Core reset alone       All core state is cleared. Staged sums, rows in the
                        state.
 AXI reset alone        The AXI slave returns to idle and its outputs are 0.
                        The core, its registers and both streams keep running.
-                       No write strobe reaches the core.
+                       A write taken before the readies fell gives its one
+                       write strobe, and no later write strobe reaches the
+                       core.
 Both resets            ``axi_clk`` runs at the core rate so that the AXI
                        registers take their reset. The release of either
                        reset first, or of both in one cycle, is allowed.
@@ -547,10 +558,28 @@ slice root gate is closed and the slice clocks give no further edge. The gate
 of a slice opens again for the edge that captures its next command. Every
 victim row ends on the drain stream, so after the last cycle with
 ``out_valid`` at 1 no slice waits for a grant. What remains are the beats
-already in the ingress stage, the router and the slice queue, then the write
-at R+8 and the ``busy`` and hold cycles. The longest case in simulation, a
-slice queue kept full by back-to-back rows, closes 48 cycles after the last
-beat is taken, which leaves a margin of 16 cycles.
+already queued for a slice when the last beat is taken at edge A, then the
+write at R+8 of the last of them. At most 11 beats can be queued for one
+slice, as the following table shows.
+
+=====================================================================  =====
+Place                                                                  Beats
+=====================================================================  =====
+Ingress skid buffer                                                    2
+Ingress bus stage                                                      1
+Router output register, slice input register and queue (8 credits)     8
+Total                                                                  11
+=====================================================================  =====
+
+The slice takes one beat from its queue every 4 cycles (``LANES`` = 4), so the
+first of the 11 leaves at edge A+4 at the latest and the last at A+44. That
+edge is its R, and its last write at R+8 = A+52 is the last edge that the
+slice clock must give. ``busy`` and the hold counter keep the root gate open
+up to that edge and let it close after it, so the gate closes 52 cycles after
+the last beat, inside the 64-cycle rule with a margin of 12 cycles. With rows
+sent back to back the ingress takes its last beat at the edge at which the
+slice takes a beat from its queue, so only 10 beats remain and the gate
+closes after 48 cycles, which is the longest case in the testbench.
 
 Inside each level, register banks have their own gates enabled by their valid
 bits. These are the slice input queue, lane stages, eviction buffer and SRAM
@@ -589,9 +618,12 @@ existing chains.
 11.1 Slice
 ----------
 
-The slice outline follows from its cell and macro area at 45% utilization,
-counted as standard-cell plus macro area over core area on the placed design.
-The placed slice with ``LANES`` = 4 gives::
+The slice outline follows from its cell and macro area at 45% utilization.
+Utilization is the standard-cell and SRAM area over the core area after global
+placement, with scan flops and well taps counted and no fill. It is measured
+on the frozen netlist and must lie within 1.5 points of 45% (43.5% to 46.5%).
+The routed figure also holds the clock tree and the buffers of repair, so it
+is recorded only. The placed slice with ``LANES`` = 4 gives::
 
     standard cells, 29,059 placed        = 4,141 um2
     8 macros x 8.36 x 33.6 um            = 2,247 um2
@@ -659,6 +691,52 @@ top's clock enters through the south channel, and a balanced tree from the
 spine's centre feeds the four slice root gates and the top's register banks.
 It is balanced against each slice's insertion delay from the slice's timing
 views. Inside each slice the SRAM clock pins hang on the register tree.
+
+The top's tree is balanced on ``core_clk`` at the slow corner, where an
+arrival is the midpoint of its early and late values. A slice's insertion
+delay is the midpoint of the clock tree path values in its slow timing view,
+and a slice is balanced when its ``clk`` pin leads the mean arrival at the
+top's registers by that delay. The tree is built in the steps of the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Step
+     - Action
+   * - 1
+     - The slice root gates are held out of the clock. The tree builder
+       builds the tree of the top's registers, gates and SRAMs from BUFx4,
+       BUFx8 and BUFx12, with ``axi_clk`` removed so that the AXI gate is
+       balanced on ``core_clk``.
+   * - 2
+     - A BUFx16f at the ``clk`` pin drives the trunk, and a BUFx12 beside
+       each slice's ``clk`` pin drives it from its root gate.
+   * - 3
+     - The builder's own delay buffers are removed. A register on a net that
+       also feeds tree buffers, or more than 60 um from its net's driver, gets
+       a BUFx4 leaf buffer beside it.
+   * - 4
+     - Each branch (the registers of one gate, or a subtree of ungated
+       registers) is padded with BUFx4 delay buffers to the latest branch,
+       within 8 ps. Outer gates are padded before the gates that they feed.
+   * - 5
+     - The root gates are joined to the port's net. While a slice is still
+       late there, delay buffers are added between the port and the top's
+       tree. Each root gate then moves to the latest buffered net within
+       60 um that keeps its slice no more than 8 ps late, and is padded with
+       delay buffers to within 8 ps.
+   * - 6
+     - Every register one logic cone from a data port is brought within
+       25 ps of the mean arrival. A late one moves to the leaf net within
+       40 um whose registers arrive nearest the mean, in the domain of its
+       own gate, or else to an earlier net of that domain within 120 um
+       behind a delay buffer of its own, and is padded. An early one is
+       padded.
+   * - 7
+     - After legalization, tree buffers left without a load are removed,
+       until none remains.
 
 The pins of the top are placed as listed in the following table. Pins take
 every second track and are centred on their span.

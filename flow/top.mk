@@ -9,9 +9,7 @@ TOP_DIR          ?= $(BUILD)/sae_top
 TOP_THREADS      ?= 8
 TOP_RTL          ?= $(sort $(wildcard rtl/*.sv))
 TOP_SDC          := constraints/sae_top.sdc
-TOP_SCRIPTS      := flow/platform.tcl flow/top_settings.tcl
-KIT_LEF_DIR      := $(FLOW_HOME)/platforms/asap7/lef
-KLAYOUT_PYTHON   ?= $(PYTHON_EXE)
+TOP_SCRIPTS      := flow/platform.tcl flow/procedures.tcl flow/top_settings.tcl
 TOP_PICTURE      ?= runs/sae_top_place.png
 
 SLICE_VIEW_DB    ?= $(BUILD)/sae_slice/6_final.odb
@@ -36,7 +34,8 @@ TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 # Synthesis
 # -----------------------------------------------------------------------------
 
-$(TOP_DIR)/stamps/synth: $(TOP_RTL) flow/top_synth.tcl flow/platform.tcl $(SRAM_VIEW) content-stamp
+$(TOP_DIR)/stamps/synth: $(TOP_RTL) flow/top_synth.tcl flow/platform.tcl flow/procedures.tcl $(SRAM_VIEW) \
+        content-stamp
 	$(content_stamp)
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth
@@ -51,13 +50,13 @@ $(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/1_synth.v flow/top_floorplan.tcl $(TOP_S
 	$(content_stamp)
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/stamps/floorplan
-	$(call run_stage,2_1_floorplan,$(TOP_DIR),env $(TOP_ENV) $(TOP_OPENROAD) flow/top_floorplan.tcl)
+	$(call run_stage,2_1_floorplan,$(TOP_DIR),env $(TOP_ENV) MODE=func $(TOP_OPENROAD) flow/top_floorplan.tcl)
 
-$(TOP_DIR)/stamps/scan: $(TOP_DIR)/2_1_floorplan.odb flow/top_scan.tcl $(TOP_SCRIPTS) content-stamp
+$(TOP_DIR)/stamps/scan: $(TOP_DIR)/2_1_floorplan.odb flow/scan.tcl $(TOP_SCRIPTS) content-stamp
 	$(content_stamp)
 
 $(TOP_DIR)/2_2_scan.odb: $(TOP_DIR)/stamps/scan
-	$(call run_stage,2_2_scan,$(TOP_DIR),env $(TOP_ENV) $(TOP_OPENROAD) flow/top_scan.tcl)
+	$(call run_stage,2_2_scan,$(TOP_DIR),env $(TOP_ENV) LEVEL=top $(TOP_OPENROAD) flow/scan.tcl)
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -68,19 +67,11 @@ $(TOP_DIR)/stamps/place: $(TOP_DIR)/2_2_scan.odb flow/top_place.tcl $(TOP_SCRIPT
 	$(content_stamp)
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place
-	$(call run_stage,3_place,$(TOP_DIR),env $(TOP_ENV) $(TOP_OPENROAD) flow/top_place.tcl)
+	$(call run_stage,3_place,$(TOP_DIR),env $(TOP_ENV) MODE=func $(TOP_OPENROAD) flow/top_place.tcl)
 
 # The picture shows the placed cells, the slices, the SRAMs and M4 to M6.
 $(TOP_PICTURE): $(TOP_DIR)/3_place.odb flow/layout_image.py
-	@mkdir -p $(@D)
-	$(KLAYOUT_PYTHON) flow/layout_image.py $(TOP_DIR)/3_place.def $(TOP_DIR)/reports/place.png \
-	    --lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
-	    --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
-	    --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
-	    --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
-	    --lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef \
-	    --lef $(TOP_SLICE_VIEWS)/sae_slice.lef
-	cp $(TOP_DIR)/reports/place.png $@
+	$(call layout_picture,$(TOP_DIR)/3_place.def,$(TOP_DIR)/reports/place.png,$@,,$(TOP_SLICE_VIEWS)/sae_slice.lef)
 
 # -----------------------------------------------------------------------------
 # Slice views for the top
@@ -93,7 +84,7 @@ SLICE_VIEW_ENV   := FLOW_DIR=flow VIEW_DIR=$(SLICE_VIEWS) SLICE_DB=$(SLICE_VIEW_
                     SLICE_SDC=constraints/sae_slice.sdc SRAM_LIB=$(SRAM_VIEW) \
                     CLOCK_TREE_BUILT=$(SLICE_TREE_BUILT)
 
-$(SLICE_VIEWS)/stamps/views: $(SLICE_VIEW_DB) flow/slice_views.tcl flow/platform.tcl \
+$(SLICE_VIEWS)/stamps/views: $(SLICE_VIEW_DB) flow/slice_views.tcl flow/platform.tcl flow/procedures.tcl \
         constraints/sae_slice.sdc $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 

@@ -15,72 +15,24 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set_thread_count $::env(THREADS)
 
-# -----------------------------------------------------------------------------
-# Corners
-# -----------------------------------------------------------------------------
-
 # Setup is repaired at the slow corner and hold at both, in one session.
-suppress_message STA 1212
-define_corners slow fast
-foreach {corner code} {slow SS fast FF} {
-    foreach lib [kit_libs $code] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $sram_lib
-    read_liberty -corner $corner $slice_views/sae_slice_$corner.lib
-}
+read_corners {slow fast} $slice_views
+read_flow_constraints
+set_flow_layers $max_signal_layer_top
 
-set ::env(MODE) func
-set ::env(SDC_SCAN_FREE) 1
-read_constraints $::env(SDC_FILE)
+set slice_clock_pin clk
+set root_buffer     BUFx12_ASAP7_75t_$primary_vt
+set delay_buffer    BUFx4_ASAP7_75t_$primary_vt
+set tree_buffers    [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt \
+                         BUFx12_ASAP7_75t_$primary_vt]
 
-set_kit_rc
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_signal_layer-$max_signal_layer_top \
-    -clock $min_clock_layer-$max_signal_layer_top
+# =============================================================================
+# Tree helpers
+# =============================================================================
 
 # -----------------------------------------------------------------------------
-# Slice insertion delay
+# Netlist
 # -----------------------------------------------------------------------------
-
-# The slice's view carries its own tree as clock tree path groups on its
-# clock pin, and the midpoint of their rising values stands for the slice's
-# registers. A view written before the slice's tree has none and carries the
-# whole unbuffered clock net as pin load, which the builder then balances
-# with hundreds of delay buffers, so such a view stops the stage.
-set clock_tree_pattern {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"\)}
-set slice_insertion {}
-foreach corner {slow fast} {
-    set handle [open $slice_views/sae_slice_$corner.lib]
-    set text [read $handle]
-    close $handle
-    set values {}
-    foreach {match side value} [regexp -all -inline $clock_tree_pattern $text] {
-        lappend values $value
-    }
-    if {![llength $values]} {
-        error "CTS: sae_slice_$corner.lib has no clock tree path, write the views from the slice's tree"
-    }
-    set insertion [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
-    dict set slice_insertion $corner $insertion
-    puts [format "CTS: slice insertion at %s %.1f ps (%d clock tree path groups)" \
-        $corner $insertion [llength $values]]
-}
-
-# -----------------------------------------------------------------------------
-# Slice root gates
-# -----------------------------------------------------------------------------
-
-# Each slice's clock pin is driven by its root gate. The gates are held out
-# of the tree and joined to it once the top's registers have their arrival.
-proc clock_input {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            return $iterm
-        }
-    }
-    error "CTS: [$inst getName] has no clock input"
-}
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -91,301 +43,40 @@ proc net_driver {net} {
     return ""
 }
 
-set slice_clock_pin clk
-set slice_gates {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $slice_master} {
-        continue
-    }
-    set gate [[net_driver [[$inst findITerm $slice_clock_pin] getNet]] getInst]
-    dict set slice_gates [$inst getName] [list $gate]
-    [clock_input $gate] disconnect
-}
-set root_net [[$block findBTerm clk] getNet]
-
-# -----------------------------------------------------------------------------
-# Clock tree
-# -----------------------------------------------------------------------------
-
-set root_buffer  BUFx12_ASAP7_75t_$primary_vt
-set delay_buffer BUFx4_ASAP7_75t_$primary_vt
-set tree_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt \
-                      BUFx12_ASAP7_75t_$primary_vt]
-
-# The builder balances gated branches by the arrival of core_clk at their
-# registers. It finds none behind the AXI gate while axi_clk is defined
-# there (CTS-0179) and then delays that gate by some 400 ps, so generated
-# clocks are removed for the build and come back with the SDC.
-foreach clock [all_clocks] {
-    if {[$clock is_generated]} {
-        delete_generated_clock $clock
-    }
-}
-
-repair_clock_inverters
-clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-
-# -----------------------------------------------------------------------------
-# Port buffer and slice pin drivers
-# -----------------------------------------------------------------------------
-
-# The port's own driver reached the tree's root and the slice gates at the
-# die's centre over a bare wire (95 ps, 129 ps slew at SS). A strong buffer
-# at the port drives that wire instead.
-proc iterm_pin {iterm} {
-    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
-proc iterm_location {iterm} {
-    global dbu
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-set port_buffer BUFx16f_ASAP7_75t_$primary_vt
-set port_loads [$root_net getITerms]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-insert_buffer -buffer_cell $port_buffer -net [$root_net getName] \
-    -load_pins [lmap iterm $port_loads {iterm_pin $iterm}] \
-    -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
-                    [expr {[$port_box yMax] / double($dbu) + 1.0}]] \
-    -buffer_name clock_port_buffer -net_name clock_port_net
-set root_net [[lindex $port_loads 0] getNet]
-puts "CTS: port buffer drives [$root_net getName]"
-
-# An ICGx1 drove each slice's clock pin over its channel with 269 ps of slew
-# at SS. A buffer at the pin drives the last stretch.
-set slice_driver BUFx12_ASAP7_75t_$primary_vt
-foreach {slice entry} $slice_gates {
-    set pin_iterm [[$block findInst $slice] findITerm $slice_clock_pin]
-    insert_buffer -buffer_cell $slice_driver -net [[$pin_iterm getNet] getName] \
-        -load_pins [list [iterm_pin $pin_iterm]] -location [iterm_location $pin_iterm] \
-        -buffer_name [regsub -all {\W} $slice _]_clock_driver \
-        -net_name [regsub -all {\W} $slice _]_clock_net
-}
-
-
-set ::clock_tree_built 1
-estimate_parasitics -placement
-
-# =============================================================================
-# Slice balance
-# =============================================================================
-
-# A slice's registers should see the clock when the top's registers do, so
-# its clock pin must lead the top's mean arrival by the slice's insertion
-# delay. Each gate hangs on the latest free tree net that allows this, and
-# delay buffers make up the rest. Balanced at the slow corner, where setup
-# is judged.
-set balance_corner    slow
-set balance_tolerance 8.0
-set tap_radius        60.0
-
-proc pin_arrival {pin_name corner} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [[get_pins $pin_name] vertices] 0]
-    set times [::clock_arrival::at_vertex $vertex rise]
-    if {![dict exists $times core_clk $corner]} {
-        error "CTS: no core_clk arrival at $pin_name ($times)"
-    }
-    return [sta::time_sta_ui [dict get $times core_clk $corner]]
-}
-
-proc slice_offset {slice corner {top_mean ""}} {
-    global slice_insertion slice_clock_pin
-    if {$top_mean eq ""} {
-        set top_mean [mean_clock_arrival core_clk $corner]
-    }
-    set arrival [pin_arrival $slice/$slice_clock_pin $corner]
-    return [expr {$arrival + [dict get $slice_insertion $corner] - $top_mean}]
-}
-
-proc inst_location {inst} {
-    global dbu
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# Delay buffers go in front of the given loads, one at a time, so that the
-# newest sits next to them.
-proc insert_delay {loads count name} {
-    global delay_buffer delay_count
-    set location [inst_location [[lindex $loads 0] getInst]]
-    set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    for {set index 0} {$index < $count} {incr index} {
-        set net [[lindex $loads 0] getNet]
-        insert_buffer -buffer_cell $delay_buffer -net [$net getName] -load_pins $pins \
-            -location $location -buffer_name ${name}_$delay_count -net_name ${name}_${delay_count}_net
-        incr delay_count
-    }
-    estimate_parasitics -placement
-}
-
-# Adds delay in front of the loads while the offset lies beyond the
-# tolerance on the given side, sizing each round from the last step.
-proc pad_delay {loads name side offset_command} {
-    global balance_tolerance
-    set added 0
-    set offset [{*}$offset_command]
-    set step 0.0
-    while {$side * $offset > $balance_tolerance} {
-        if {$step > 0} {
-            set count [expr {max(1, int(abs($offset) / $step))}]
-        } else {
-            set count 1
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return $iterm
         }
-        insert_delay $loads $count $name
-        incr added $count
-        set next [{*}$offset_command]
-        set step [expr {abs($next - $offset) / $count}]
-        set offset $next
     }
-
-    # One buffer is 25 to 50 ps, so the last one can overshoot further than
-    # the offset that it mended. It is taken out again then.
-    if {$added && abs($offset) > $balance_tolerance && abs($offset + $side * $step) < abs($offset)} {
-        remove_delay [net_driver [[lindex $loads 0] getNet]]
-        incr added -1
-    }
-    return $added
+    error "CTS: [$inst getName] has no clock input"
 }
 
-proc remove_delay {driver} {
-    set inst  [$driver getInst]
-    set input [[$inst findITerm A] getNet]
-    set net   [$driver getNet]
+proc input_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             lappend loads $iterm
         }
     }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    estimate_parasitics -placement
+    return $loads
 }
 
-set delay_count 0
-
-# -----------------------------------------------------------------------------
-# Register branches
-# -----------------------------------------------------------------------------
-
-# The builder balanced its branches coarsely with delay buffers of its own:
-# the ungated registers, the axil_phase register on a port path among them,
-# came out 88 ps after the mean at SS. Those buffers are removed, and every
-# branch (each gate's registers, and each subtree of ungated registers) is
-# padded to the latest one. Gates are padded behind their output, parents
-# before the gates that they feed.
-set builder_delays [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] delaybuf_*]
-foreach name $builder_delays {
-    set inst   [$block findInst $name]
-    set input  [[$inst findITerm A] getNet]
-    set output [$inst findITerm Y]
-    set net    [$output getNet]
-    set loads  {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# A register on a tree net that also feeds tree buffers hangs on that net's
-# long wire, and so does one placed far from its leaf net's driver:
-# u_regs.misses_q[28] (on a level-2 net, 119 um from its driver) read
-# 252.5 ps and u_core_sync.meta_q (137 um from its driver) 103.7 ps of clock
-# pin slew at TT against 60 ps (run top-r2), where no other register lay
-# more than 42 um from its driver. Each such register gets a leaf buffer of
-# its own beside it; the branch padding below counts it like any tree buffer.
-set leaf_distance 60.0
-
-proc bare_registers {root} {
-    global leaf_distance
-    set found {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        set buffers 0
-        set registers {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock]} {
-                continue
-            }
-            if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
-                if {[string match BUF* [$master getName]]} {
-                    incr buffers
-                }
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                lappend registers $iterm
-            }
-        }
-        if {$buffers} {
-            lappend found {*}$registers
-            continue
-        }
-        # On a leaf net, a register far from the net's driver hangs on a long
-        # wire of its own.
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            continue
-        }
-        lassign [inst_location [$driver getInst]] driver_x driver_y
-        foreach iterm $registers {
-            lassign [inst_location [$iterm getInst]] x y
-            if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_distance} {
-                lappend found $iterm
-            }
-        }
-    }
-    return $found
+proc inst_location {inst} {
+    return [box_center [$inst getBBox]]
 }
 
-estimate_parasitics -placement
-set leaf_count 0
-foreach iterm [bare_registers [[$block findBTerm clk] getNet]] {
-    set name [[$iterm getInst] getName]
-    insert_buffer -buffer_cell $delay_buffer -net [[$iterm getNet] getName] \
-        -load_pins [list [iterm_pin $iterm]] -location [inst_location [$iterm getInst]] \
-        -buffer_name clock_leaf_$leaf_count -net_name clock_leaf_${leaf_count}_net
-    puts "CTS: leaf buffer clock_leaf_$leaf_count for $name"
-    incr leaf_count
-}
-estimate_parasitics -placement
-puts "CTS: [llength $builder_delays] builder delay buffers removed, $leaf_count leaf buffers added"
-
+# Register clock pins below a gate, through buffers and nested gates.
 proc gate_registers {gate} {
     set sinks {}
     set pending [list [[$gate findITerm GCLK] getNet]]
     while {[llength $pending]} {
         set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
+        foreach iterm [input_loads $net] {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             if {[$master isBlock]} {
@@ -413,10 +104,7 @@ proc ungated_branches {net} {
     set gated    0
     set direct   {}
     set children {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
+    foreach iterm [input_loads $net] {
         set inst   [$iterm getInst]
         set master [$inst getMaster]
         if {[$master isBlock] || [string match ICG* [$master getName]]} {
@@ -448,164 +136,18 @@ proc ungated_branches {net} {
     return [list $sinks $gated]
 }
 
-proc branch_offset {pins corner target} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [pin_arrival $pin $corner]}]
-    }
-    return [expr {$total / [llength $pins] - $target}]
-}
-
-proc gate_loads {gate} {
-    set loads {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
+# The net at the head of a buffer chain: the gate's or the port's output.
+proc clock_domain {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $net
         }
-    }
-    return $loads
-}
-
-# Gates in the order of their depth below the port.
-set gate_depth {}
-set pending [list [list $root_net 0]]
-while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry net depth
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-            dict set gate_depth $inst $depth
-            lappend pending [list [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]]
-        } elseif {[string match BUF* $master]} {
-            lappend pending [list [[$inst findITerm Y] getNet] $depth]
-        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
 }
 
-set ungated {}
-ungated_branches $root_net
-set branches {}
-set index 0
-foreach entry $ungated {
-    lassign $entry loads pins
-    lappend branches [list ungated_$index 0 $loads $pins]
-    incr index
-}
-foreach {gate depth} [lsort -stride 2 -index 1 -integer $gate_depth] {
-    set pins [gate_registers $gate]
-    if {[llength $pins]} {
-        lappend branches [list [$gate getName] $depth [gate_loads $gate] $pins]
-    }
-}
-
-set target [tcl::mathfunc::max {*}[lmap branch $branches {
-    branch_offset [lindex $branch 3] $balance_corner 0.0}]]
-puts [format "CTS: %d branches, the latest at %.1f ps" [llength $branches] $target]
-
-set branch_report {}
-foreach branch $branches {
-    lassign $branch name depth loads pins
-    set before [branch_offset $pins $balance_corner $target]
-    set count [pad_delay $loads [regsub -all {\W} $name _]_delay -1 \
-        [list branch_offset $pins $balance_corner $target]]
-    set after [branch_offset $pins $balance_corner $target]
-    lappend branch_report [list $name $depth [llength $pins] $before $after $count]
-    puts [format "CTS: branch %s depth %d, %d registers, offset %.1f ps, %d delay buffers, now %.1f ps" \
-        $name $depth [llength $pins] $before $count $after]
-}
-
-proc latest_offset {} {
-    global slice_gates balance_corner
-    return [tcl::mathfunc::max {*}[lmap slice [dict keys $slice_gates] {
-        slice_offset $slice $balance_corner}]]
-}
-
-set balance_report {}
-set top_tree_loads {}
-foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend top_tree_loads $iterm
-    }
-}
-foreach {slice entry} $slice_gates {
-    [clock_input [lindex $entry 0]] connect $root_net
-}
-estimate_parasitics -placement
-
-# With the gates on the port net, a slice whose insertion exceeds the top's
-# own tree is still late, so the top's tree is delayed behind the port.
-set root_delays [pad_delay $top_tree_loads clock_root_delay 1 latest_offset]
-set top_mean [mean_clock_arrival core_clk $balance_corner]
-puts [format "CTS: top mean arrival %.1f ps, %d root delay buffers" $top_mean $root_delays]
-
-# Free tree nets, from the port through buffers only, with the arrival at
-# each driver's output.
-set tree_nets [list [list $root_net 0.0 ""]]
-set pending [list $root_net]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                set arrival [pin_arrival [$inst getName]/[[$output getMTerm] getName] $balance_corner]
-                lappend tree_nets [list [$output getNet] $arrival $inst]
-                lappend pending [$output getNet]
-            }
-        }
-    }
-}
-
-foreach {slice entry} $slice_gates {
-    set gate       [lindex $entry 0]
-    set gate_clock [clock_input $gate]
-    set offset     [slice_offset $slice $balance_corner $top_mean]
-    lassign [inst_location $gate] gate_x gate_y
-
-    # The latest tap near the gate that keeps the slice early enough.
-    set tap $root_net
-    set tap_arrival 0.0
-    foreach candidate $tree_nets {
-        lassign $candidate net arrival driver
-        if {$driver eq "" || $arrival + $offset > $balance_tolerance || $arrival <= $tap_arrival} {
-            continue
-        }
-        lassign [inst_location $driver] x y
-        if {abs($x - $gate_x) + abs($y - $gate_y) <= $tap_radius} {
-            set tap $net
-            set tap_arrival $arrival
-        }
-    }
-    $gate_clock connect $tap
-    estimate_parasitics -placement
-
-    set count [pad_delay [list $gate_clock] [regsub -all {\W} $slice _]_clock_delay -1 \
-        [list slice_offset $slice $balance_corner $top_mean]]
-    lappend balance_report [list $slice [$gate getName] [$tap getName] $count]
-    puts [format "CTS: %s on %s with %d delay buffers, offset %.1f ps" $slice [$tap getName] \
-        $count [slice_offset $slice $balance_corner $top_mean]]
-}
-
-# -----------------------------------------------------------------------------
-# Port registers
-# -----------------------------------------------------------------------------
-
-# Sign-off holds every register on a port path within 30 ps of its clock's
-# mean arrival, which the builder's leaves miss by up to 80 ps (axil_phase).
-# A late register moves to the leaf net nearby whose registers arrive nearest
-# the mean, in the same gate's domain. An early one gets delay buffers.
-set port_window 25.0
-set port_radius 40.0
-set top_mean [mean_clock_arrival core_clk $balance_corner]
-
+# Every net of a domain with the arrival at its driver's output.
 proc domain_nets {root corner} {
     set nets {}
     set pending [list $root]
@@ -617,8 +159,8 @@ proc domain_nets {root corner} {
             lappend nets [list $net [pin_arrival [$inst getName]/[[$driver getMTerm] getName] $corner] \
                 [inst_location $inst]]
         }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        foreach iterm [input_loads $net] {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
                 lappend pending [[[$iterm getInst] findITerm Y] getNet]
             }
         }
@@ -626,30 +168,14 @@ proc domain_nets {root corner} {
     return $nets
 }
 
-proc register_offset {pin corner mean} {
-    return [expr {[pin_arrival $pin $corner] - $mean}]
-}
-
-proc clock_domain {net} {
-    while {1} {
-        set driver [net_driver $net]
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            return $net
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
-
+# The domain's leaf nets with the mean arrival of their registers.
 proc domain_leaves {root corner} {
     set leaves {}
     set pending [list $root]
     while {[llength $pending]} {
         set pending [lassign $pending net]
         set registers {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
+        foreach iterm [input_loads $net] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match BUF* $master]} {
@@ -716,6 +242,460 @@ proc port_cone {ports direction} {
     return $found
 }
 
+# -----------------------------------------------------------------------------
+# Arrivals
+# -----------------------------------------------------------------------------
+
+# The rising core_clk arrival at a pin, midway between early and late.
+proc pin_arrival {pin_name corner} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $times core_clk $corner]} {
+        error "CTS: no core_clk arrival at $pin_name ($times)"
+    }
+    return [sta::time_sta_ui [dict get $times core_clk $corner]]
+}
+
+proc mean_pin_arrival {pins clock corner} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    foreach pin $pins {
+        set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+        set total [expr {$total + [sta::time_sta_ui [dict get $times $clock $corner]]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc branch_offset {pins corner target} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [pin_arrival $pin $corner]}]
+    }
+    return [expr {$total / [llength $pins] - $target}]
+}
+
+proc register_offset {pin corner mean} {
+    return [expr {[pin_arrival $pin $corner] - $mean}]
+}
+
+# A slice's registers should see the clock when the top's registers do, so
+# its clock pin must lead the top's mean arrival by the slice's insertion
+# delay.
+proc slice_offset {slice corner {top_mean ""}} {
+    global slice_insertion slice_clock_pin
+    if {$top_mean eq ""} {
+        set top_mean [mean_clock_arrival core_clk $corner]
+    }
+    set arrival [pin_arrival $slice/$slice_clock_pin $corner]
+    return [expr {$arrival + [dict get $slice_insertion $corner] - $top_mean}]
+}
+
+proc latest_offset {} {
+    global slice_gates balance_corner
+    return [tcl::mathfunc::max {*}[lmap slice [dict keys $slice_gates] {
+        slice_offset $slice $balance_corner}]]
+}
+
+# -----------------------------------------------------------------------------
+# Delay buffers
+# -----------------------------------------------------------------------------
+
+# Delay buffers go in front of the given loads, one at a time, so that the
+# newest sits next to them.
+proc insert_delay {loads count name} {
+    global delay_buffer delay_count
+    set location [inst_location [[lindex $loads 0] getInst]]
+    set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    for {set index 0} {$index < $count} {incr index} {
+        set net [[lindex $loads 0] getNet]
+        insert_buffer -buffer_cell $delay_buffer -net [$net getName] -load_pins $pins \
+            -location $location -buffer_name ${name}_$delay_count -net_name ${name}_${delay_count}_net
+        incr delay_count
+    }
+    estimate_parasitics -placement
+}
+
+# The buffer's loads move to its input net, and the buffer and its output
+# net go.
+proc bypass_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set net   [[$inst findITerm Y] getNet]
+    foreach iterm [input_loads $net] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+proc remove_delay {driver} {
+    bypass_buffer [$driver getInst]
+    estimate_parasitics -placement
+}
+
+# Adds delay in front of the loads while the offset lies beyond the
+# tolerance on the given side, sizing each round from the last step.
+proc pad_delay {loads name side offset_command} {
+    global balance_tolerance
+    set added 0
+    set offset [{*}$offset_command]
+    set step 0.0
+    while {$side * $offset > $balance_tolerance} {
+        if {$step > 0} {
+            set count [expr {max(1, int(abs($offset) / $step))}]
+        } else {
+            set count 1
+        }
+        insert_delay $loads $count $name
+        incr added $count
+        set next [{*}$offset_command]
+        set step [expr {abs($next - $offset) / $count}]
+        set offset $next
+    }
+
+    # One buffer is 25 to 50 ps, so the last one can overshoot further than
+    # the offset that it mended. It is taken out again then.
+    if {$added && abs($offset) > $balance_tolerance && abs($offset + $side * $step) < abs($offset)} {
+        remove_delay [net_driver [[lindex $loads 0] getNet]]
+        incr added -1
+    }
+    return $added
+}
+
+# =============================================================================
+# Slice insertion delay
+# =============================================================================
+
+# The slice's view carries its own tree as clock tree path groups on its
+# clock pin, and the midpoint of their rising values stands for the slice's
+# registers. A view written before the slice's tree has none and carries the
+# whole unbuffered clock net as pin load, which the builder then balances
+# with hundreds of delay buffers, so such a view stops the stage.
+set clock_tree_pattern {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"\)}
+set slice_insertion {}
+foreach corner {slow fast} {
+    set handle [open $slice_views/sae_slice_$corner.lib]
+    set text [read $handle]
+    close $handle
+    set values {}
+    foreach {match side value} [regexp -all -inline $clock_tree_pattern $text] {
+        lappend values $value
+    }
+    if {![llength $values]} {
+        error "CTS: sae_slice_$corner.lib has no clock tree path, write the views from the slice's tree"
+    }
+    set insertion [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+    dict set slice_insertion $corner $insertion
+    puts [format "CTS: slice insertion at %s %.1f ps (%d clock tree path groups)" \
+        $corner $insertion [llength $values]]
+}
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Slice root gates held out
+# -----------------------------------------------------------------------------
+
+# Each slice's clock pin is driven by its root gate. The gates are held out
+# of the tree and joined to it once the top's registers have their arrival.
+set slice_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} {
+        continue
+    }
+    set gate [[net_driver [[$inst findITerm $slice_clock_pin] getNet]] getInst]
+    dict set slice_gates [$inst getName] [list $gate]
+    [clock_input $gate] disconnect
+}
+set root_net [[$block findBTerm clk] getNet]
+
+# -----------------------------------------------------------------------------
+# Tree of the top's registers
+# -----------------------------------------------------------------------------
+
+# The builder balances gated branches by the arrival of core_clk at their
+# registers. It finds none behind the AXI gate while axi_clk is defined
+# there (CTS-0179) and then delays that gate by some 400 ps, so generated
+# clocks are removed for the build and come back with the SDC.
+foreach clock [all_clocks] {
+    if {[$clock is_generated]} {
+        delete_generated_clock $clock
+    }
+}
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# -----------------------------------------------------------------------------
+# Port buffer and slice pin drivers
+# -----------------------------------------------------------------------------
+
+# The port's own driver reached the tree's root and the slice gates at the
+# die's centre over a bare wire (95 ps, 129 ps slew at SS). A strong buffer
+# at the port drives that wire instead.
+set port_buffer BUFx16f_ASAP7_75t_$primary_vt
+set port_loads [$root_net getITerms]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+insert_buffer -buffer_cell $port_buffer -net [$root_net getName] \
+    -load_pins [lmap iterm $port_loads {iterm_pin $iterm}] \
+    -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+                    [expr {[$port_box yMax] / double($dbu) + 1.0}]] \
+    -buffer_name clock_port_buffer -net_name clock_port_net
+set root_net [[lindex $port_loads 0] getNet]
+puts "CTS: port buffer drives [$root_net getName]"
+
+# An ICGx1 drove each slice's clock pin over its channel with 269 ps of slew
+# at SS. A buffer at the pin drives the last stretch.
+set slice_driver BUFx12_ASAP7_75t_$primary_vt
+foreach {slice entry} $slice_gates {
+    set pin_iterm [[$block findInst $slice] findITerm $slice_clock_pin]
+    insert_buffer -buffer_cell $slice_driver -net [[$pin_iterm getNet] getName] \
+        -load_pins [list [iterm_pin $pin_iterm]] -location [box_center [$pin_iterm getBBox]] \
+        -buffer_name [regsub -all {\W} $slice _]_clock_driver \
+        -net_name [regsub -all {\W} $slice _]_clock_net
+}
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# =============================================================================
+# Register branches
+# =============================================================================
+
+# Balanced at the slow corner, where setup is judged.
+set balance_corner    slow
+set balance_tolerance 8.0
+set delay_count       0
+
+# -----------------------------------------------------------------------------
+# Builder delay buffers
+# -----------------------------------------------------------------------------
+
+# The builder balanced its branches coarsely with delay buffers of its own:
+# the ungated registers, the axil_phase register on a port path among them,
+# came out 88 ps after the mean at SS. Those buffers are removed, and every
+# branch (each gate's registers, and each subtree of ungated registers) is
+# padded to the latest one below.
+set builder_delays [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] delaybuf_*]
+foreach name $builder_delays {
+    bypass_buffer [$block findInst $name]
+}
+
+# -----------------------------------------------------------------------------
+# Leaf buffers
+# -----------------------------------------------------------------------------
+
+# A register on a tree net that also feeds tree buffers hangs on that net's
+# long wire, and so does one placed far from its leaf net's driver:
+# u_regs.misses_q[28] (on a level-2 net, 119 um from its driver) read
+# 252.5 ps and u_core_sync.meta_q (137 um from its driver) 103.7 ps of clock
+# pin slew at TT against 60 ps (run top-r2), where no other register lay
+# more than 42 um from its driver. Each such register gets a leaf buffer of
+# its own beside it, which the branch padding counts like any tree buffer.
+set leaf_distance 60.0
+
+estimate_parasitics -placement
+set bare_registers {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set buffers 0
+    set registers {}
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+            if {[string match BUF* [$master getName]]} {
+                incr buffers
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        }
+    }
+    if {$buffers} {
+        lappend bare_registers {*}$registers
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [inst_location [$driver getInst]] driver_x driver_y
+    foreach iterm $registers {
+        lassign [inst_location [$iterm getInst]] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_distance} {
+            lappend bare_registers $iterm
+        }
+    }
+}
+
+set leaf_count 0
+foreach iterm $bare_registers {
+    set name [[$iterm getInst] getName]
+    insert_buffer -buffer_cell $delay_buffer -net [[$iterm getNet] getName] \
+        -load_pins [list [iterm_pin $iterm]] -location [inst_location [$iterm getInst]] \
+        -buffer_name clock_leaf_$leaf_count -net_name clock_leaf_${leaf_count}_net
+    puts "CTS: leaf buffer clock_leaf_$leaf_count for $name"
+    incr leaf_count
+}
+estimate_parasitics -placement
+puts "CTS: [llength $builder_delays] builder delay buffers removed, $leaf_count leaf buffers added"
+
+# -----------------------------------------------------------------------------
+# Branches padded to the latest
+# -----------------------------------------------------------------------------
+
+# Gates in the order of their depth below the port, so that parents are
+# padded before the gates that they feed. Gates are padded behind their
+# output.
+set gate_depth {}
+set pending [list [list $root_net 0]]
+while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net depth
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            dict set gate_depth $inst $depth
+            lappend pending [list [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]]
+        } elseif {[string match BUF* $master]} {
+            lappend pending [list [[$inst findITerm Y] getNet] $depth]
+        }
+    }
+}
+
+set ungated {}
+ungated_branches $root_net
+set branches {}
+set index 0
+foreach entry $ungated {
+    lassign $entry loads pins
+    lappend branches [list ungated_$index 0 $loads $pins]
+    incr index
+}
+foreach {gate depth} [lsort -stride 2 -index 1 -integer $gate_depth] {
+    set pins [gate_registers $gate]
+    if {[llength $pins]} {
+        lappend branches [list [$gate getName] $depth [input_loads [[$gate findITerm GCLK] getNet]] $pins]
+    }
+}
+
+set target [tcl::mathfunc::max {*}[lmap branch $branches {
+    branch_offset [lindex $branch 3] $balance_corner 0.0}]]
+puts [format "CTS: %d branches, the latest at %.1f ps" [llength $branches] $target]
+
+set branch_report {}
+foreach branch $branches {
+    lassign $branch name depth loads pins
+    set before [branch_offset $pins $balance_corner $target]
+    set count [pad_delay $loads [regsub -all {\W} $name _]_delay -1 \
+        [list branch_offset $pins $balance_corner $target]]
+    set after [branch_offset $pins $balance_corner $target]
+    lappend branch_report [list $name $depth [llength $pins] $before $after $count]
+    puts [format "CTS: branch %s depth %d, %d registers, offset %.1f ps, %d delay buffers, now %.1f ps" \
+        $name $depth [llength $pins] $before $count $after]
+}
+
+# =============================================================================
+# Slice balance
+# =============================================================================
+
+# Each gate hangs on the latest free tree net that lets its slice's
+# registers see the clock with the top's, and delay buffers make up the rest.
+set tap_radius 60.0
+
+set top_tree_loads [input_loads $root_net]
+foreach {slice entry} $slice_gates {
+    [clock_input [lindex $entry 0]] connect $root_net
+}
+estimate_parasitics -placement
+
+# With the gates on the port net, a slice whose insertion exceeds the top's
+# own tree is still late, so the top's tree is delayed behind the port.
+set root_delays [pad_delay $top_tree_loads clock_root_delay 1 latest_offset]
+set top_mean [mean_clock_arrival core_clk $balance_corner]
+puts [format "CTS: top mean arrival %.1f ps, %d root delay buffers" $top_mean $root_delays]
+
+# Free tree nets, from the port through buffers only, with the arrival at
+# each driver's output.
+set tree_nets [list [list $root_net 0.0 ""]]
+set pending [list $root_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set arrival [pin_arrival [$inst getName]/[[$output getMTerm] getName] $balance_corner]
+                lappend tree_nets [list [$output getNet] $arrival $inst]
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+
+set balance_report {}
+foreach {slice entry} $slice_gates {
+    set gate       [lindex $entry 0]
+    set gate_clock [clock_input $gate]
+    set offset     [slice_offset $slice $balance_corner $top_mean]
+    lassign [inst_location $gate] gate_x gate_y
+
+    # The latest tap near the gate that keeps the slice early enough.
+    set tap $root_net
+    set tap_arrival 0.0
+    foreach candidate $tree_nets {
+        lassign $candidate net arrival driver
+        if {$driver eq "" || $arrival + $offset > $balance_tolerance || $arrival <= $tap_arrival} {
+            continue
+        }
+        lassign [inst_location $driver] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) <= $tap_radius} {
+            set tap $net
+            set tap_arrival $arrival
+        }
+    }
+    $gate_clock connect $tap
+    estimate_parasitics -placement
+
+    set count [pad_delay [list $gate_clock] [regsub -all {\W} $slice _]_clock_delay -1 \
+        [list slice_offset $slice $balance_corner $top_mean]]
+    lappend balance_report [list $slice [$gate getName] [$tap getName] $count]
+    puts [format "CTS: %s on %s with %d delay buffers, offset %.1f ps" $slice [$tap getName] \
+        $count [slice_offset $slice $balance_corner $top_mean]]
+}
+
+# =============================================================================
+# Port registers
+# =============================================================================
+
+# Sign-off holds every register on a port path within 30 ps of its clock's
+# mean arrival, which the builder's leaves miss by up to 80 ps (axil_phase).
+# A late register moves to the leaf net nearby whose registers arrive nearest
+# the mean, in the same gate's domain. An early one gets delay buffers.
+set port_window 25.0
+set port_radius 40.0
+set top_mean [mean_clock_arrival core_clk $balance_corner]
+
 set data_inputs {}
 set data_outputs {}
 foreach bterm [$block getBTerms] {
@@ -743,6 +723,8 @@ dict for {name inst} $port_registers {
             dict set domains $root [domain_leaves $root $balance_corner]
         }
         lassign [inst_location $inst] x y
+
+        # Nearest leaf net of the domain
         set best ""
         set best_offset $before
         foreach leaf [dict get $domains $root] {
@@ -768,6 +750,9 @@ dict for {name inst} $port_registers {
                 estimate_parasitics -placement
             }
         }
+
+        # Earlier net with a delay buffer of its own
+        #
         # With no leaf near enough, the register hangs on an earlier net of
         # its domain, behind a delay buffer of its own beside it, and is
         # padded up to the mean. The tap can lie far off: axil_phase_q on a
@@ -832,9 +817,9 @@ dict for {name inst} $port_registers {
 }
 puts "CTS: [dict size $port_registers] port registers"
 
-# -----------------------------------------------------------------------------
+# =============================================================================
 # Writeback SRAM clock pins
-# -----------------------------------------------------------------------------
+# =============================================================================
 
 # The SRAM clocks come from their own gates on the register tree. A pin whose
 # driver is neither such a gate nor a tree buffer would mean a separate macro
@@ -864,15 +849,6 @@ foreach inst [$block getInsts] {
 # as this two-corner session mixes axi_clk's source latency, which is why
 # repair runs one corner a session (top_repair.tcl).
 set axi_registers [gate_registers [$block findInst u_clocking.u_axi_gate.u_icg]]
-proc mean_pin_arrival {pins clock corner} {
-    sta::worst_slack_cmd max
-    set total 0.0
-    foreach pin $pins {
-        set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-        set total [expr {$total + [sta::time_sta_ui [dict get $times $clock $corner]]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
 set axi_latency {}
 foreach corner {slow fast} {
     dict set axi_latency $corner [list [mean_pin_arrival $axi_registers core_clk $corner]]
@@ -886,9 +862,9 @@ foreach corner {slow fast} {
         {*}[dict get $axi_latency $corner]]
 }
 
-# -----------------------------------------------------------------------------
+# =============================================================================
 # Legalization
-# -----------------------------------------------------------------------------
+# =============================================================================
 
 detailed_placement
 optimize_mirroring
@@ -898,6 +874,56 @@ global_connect
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
+
+# =============================================================================
+# Loadless tree buffers
+# =============================================================================
+
+# A register that moves to another tap can leave the buffer that fed it
+# driving nothing (clock_leaf_14008 after u_core_sync.meta_q moved, run
+# top-r4). Such buffers are removed, from the port down, until none is
+# left, since a removed buffer can leave its own driver without a load.
+# They go after legalization, so that their gaps move no other cell.
+set loadless_buffers {}
+while {1} {
+    set found {}
+    set pending [list [[$block findBTerm clk] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [input_loads $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match BUF* $master] && ![string match ICG* $master]} {
+                continue
+            }
+            set output [expr {[string match BUF* $master] ? "Y" : "GCLK"}]
+            set output_net [[$inst findITerm $output] getNet]
+            if {$output_net ne "NULL" && ([llength [input_loads $output_net]]
+                                          || [llength [$output_net getBTerms]])} {
+                lappend pending $output_net
+            } elseif {[string match BUF* $master]} {
+                lappend found $inst
+            }
+        }
+    }
+    if {![llength $found]} {
+        break
+    }
+    foreach inst $found {
+        set output_net [[$inst findITerm Y] getNet]
+        lappend loadless_buffers [$inst getName]
+        puts "CTS: loadless tree buffer [$inst getName] ([[$inst getMaster] getName]) removed"
+        odb::dbInst_destroy $inst
+        if {$output_net ne "NULL"} {
+            odb::dbNet_destroy $output_net
+        }
+    }
+}
+puts "CTS: [llength $loadless_buffers] loadless tree buffers removed"
+
+# =============================================================================
+# Database
+# =============================================================================
 
 write_db $out_dir/4_1_tree.odb
 estimate_parasitics -placement
@@ -942,5 +968,9 @@ foreach entry $balance_report {
 foreach entry $sram_clock_report {
     lassign $entry pin driver master
     puts $summary [format "sram_clock  %-44s %-40s %s" $pin $driver $master]
+}
+puts $summary [format "%-28s %d" loadless_buffers_removed [llength $loadless_buffers]]
+foreach name $loadless_buffers {
+    puts $summary [format "loadless_buffer  %s" $name]
 }
 close $summary

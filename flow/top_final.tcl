@@ -14,48 +14,12 @@ set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 
 # -----------------------------------------------------------------------------
-# Fill
+# Fill, checks and views
 # -----------------------------------------------------------------------------
 
-# Plain fillers only: decap cells placed after routing can break spacing to
-# the routed M1 and M2 wires.
-set fill_cells {}
-foreach vt {L R SL} {
-    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fill_cells
-global_connect
-
-# -----------------------------------------------------------------------------
-# Checks
-# -----------------------------------------------------------------------------
-
-check_placement -verbose
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
-check_antennas -report_file $reports/final_antenna.txt
-
-set unconnected 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr unconnected
-        }
-    }
-}
-if {$unconnected} {
-    error "Final: $unconnected supply pins unconnected"
-}
-
-# -----------------------------------------------------------------------------
-# Database, DEF and netlist
-# -----------------------------------------------------------------------------
-
-# Extraction drops the router's patches, so the views are written first.
-write_db $out_dir/6_final.odb
-write_def $out_dir/6_final.def
-write_verilog $out_dir/6_final.v
+place_fill
+final_checks $reports
+write_final_views $out_dir
 
 # =============================================================================
 # Final timing
@@ -65,12 +29,7 @@ write_verilog $out_dir/6_final.v
 # axi_clk takes its latency up to the AXI gate from the wrong corner. The
 # fast corner is left to sign-off, which times one corner a session.
 set corner slow
-read_kit_libs SS
-read_liberty $slice_views/sae_slice_$corner.lib
-
-set ::env(MODE) func
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_corner SS $slice_views/sae_slice_$corner.lib
 
 # ASAP7 has one RC set, so every corner reads the same extraction.
 define_process_corner -ext_model_index 0 X
@@ -80,6 +39,11 @@ foreach copy {slow typical fast} {
     file copy -force $out_dir/6_final.spef $out_dir/6_final_$copy.spef
 }
 read_spef $out_dir/6_final.spef
+
+# The port budgets' reference register is chosen on the extracted clock tree,
+# as sign-off chooses it.
+set ::clock_tree_built 1
+read_flow_constraints
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap input_pin fanout} -digits 3 > $reports/final_${corner}_setup.txt

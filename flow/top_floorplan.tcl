@@ -24,9 +24,7 @@ set block [ord::get_db_block]
 set tech  [$db getTech]
 set dbu   [$block getDbUnitsPerMicron]
 
-set ::env(MODE) func
-set ::env(SDC_SCAN_FREE) 1
-read_constraints $::env(SDC_FILE)
+read_flow_constraints
 check_constraints
 
 proc snap {value step} {
@@ -126,20 +124,7 @@ foreach {name row column orientation} $slice_places {
 # Writeback SRAMs
 # -----------------------------------------------------------------------------
 
-set srams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} {
-        continue
-    }
-    if {![regexp "^$wb_sram_pattern\$" [string map {\\ ""} [$inst getName]] -> index]} {
-        error "Floorplan: SRAM [$inst getName] does not match $wb_sram_pattern"
-    }
-    lappend srams [list $index $inst]
-}
-set srams [lsort -integer -index 0 $srams]
-if {[llength $srams] != $wb_sram_count} {
-    error "Floorplan: found [llength $srams] SRAMs of $sram_master, expected $wb_sram_count"
-}
+set srams [srams_by_index $wb_sram_pattern $wb_sram_count]
 
 set sram_db     [[lindex $srams 0 1] getMaster]
 set sram_width  [expr {double([$sram_db getWidth]) / $dbu}]
@@ -177,26 +162,7 @@ foreach entry $srams {
 # Macro legality
 # -----------------------------------------------------------------------------
 
-set core_box [$block getCoreArea]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set name [$inst getName]
-    if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
-        [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
-        error "Floorplan: $name lies outside the core"
-    }
-    foreach {other other_box} $macro_boxes {
-        if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
-            [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
-            error "Floorplan: $name overlaps $other"
-        }
-    }
-    lappend macro_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
+check_macro_placement
 
 # -----------------------------------------------------------------------------
 # Rows and taps
@@ -211,25 +177,6 @@ tapcell -distance $tap_distance \
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-
-# Bus bits follow their index, so each bus stays in order along the edge.
-proc ports_in_order {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        set matched {}
-        foreach bterm [[ord::get_db_block] getBTerms] {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend matched [$bterm getName]
-            }
-        }
-        foreach name [lsort -dictionary $matched] {
-            if {$name ni $names} {
-                lappend names $name
-            }
-        }
-    }
-    return $names
-}
 
 # Track coordinates of a layer across the edge that its pins run along.
 proc layer_tracks {layer_name} {
@@ -288,45 +235,25 @@ foreach {interface side span patterns} $pin_interfaces {
         [llength $names] [lindex $tracks $first] [lindex $tracks [expr {$index - $pin_tracks}]]]
 }
 
-set unplaced {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getName] ni $placed_pins && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
-        lappend unplaced [$bterm getName]
-    }
-}
-if {[llength $unplaced]} {
-    error "Floorplan: ports in no interface: [lrange $unplaced 0 19]"
-}
+check_pins_placed $placed_pins
 
 # =============================================================================
 # Power grid
 # =============================================================================
 
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+connect_supplies
 
 # -----------------------------------------------------------------------------
 # Spine rails and straps, die mesh
 # -----------------------------------------------------------------------------
 
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-    -pitch $strap_pitch -offset $m5_strap_offset
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-    -pitch $strap_pitch -offset $m6_strap_offset
+define_core_grid M9
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
     -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6} -cut_pitch $cut_pitch_v5
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_v6
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_v7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_v8
@@ -344,13 +271,7 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $cut_pitch_v6
 # Writeback SRAMs
 # -----------------------------------------------------------------------------
 
-# M5 straps cross each SRAM at a finer pitch and join its M4 supply stripes.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
-    -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
-add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-    -pitch $sram_strap_pitch -offset 0.5
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch $cut_pitch_v5
+define_sram_grid $macro_halo_x $macro_halo_y
 
 pdngen
 
@@ -363,23 +284,7 @@ foreach net {VDD VSS} {
 # -----------------------------------------------------------------------------
 
 # Utilization counts every flop as the scan flop that replaces it.
-array set scan_twin $scan_swap
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        continue
-    }
-    set base [regsub {_ASAP7_75t_\w+$} [$master getName] ""]
-    if {[info exists scan_twin($base)]} {
-        set twin [$db findMaster [regsub $base [$master getName] $scan_twin($base)]]
-        set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
-    }
-    set cell_area [expr {$cell_area + $area}]
-}
+lassign [scan_cell_area] cell_area macro_area
 set row_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]

@@ -13,21 +13,14 @@ set slice_views $::env(SLICE_VIEWS)
 # -----------------------------------------------------------------------------
 
 read_db $out_dir/2_2_scan.odb
-read_kit_libs SS
-read_liberty $slice_views/sae_slice_slow.lib
+read_corner SS $slice_views/sae_slice_slow.lib
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set_thread_count $::env(THREADS)
 
-set ::env(MODE) func
-set ::env(SDC_SCAN_FREE) 1
-read_constraints $::env(SDC_FILE)
-
-set_kit_rc
-set_routing_layers -signal $min_signal_layer-$max_signal_layer_top \
-    -clock $min_clock_layer-$max_signal_layer_top
-set_dont_use $dont_use_cells
+read_flow_constraints
+set_flow_layers $max_signal_layer_top
 
 # -----------------------------------------------------------------------------
 # Global placement
@@ -40,19 +33,11 @@ global_placement -timing_driven -density $place_density
 # =============================================================================
 
 # Flops are cut into vertical bands along the spine, one chain a band, and
-# each band is walked in rows of alternating direction. Chains invert at every
-# flop, because the scan flop has only QN.
-proc inst_center {inst} {
-    global dbu
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
+# each band is walked in rows of alternating direction.
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lassign [inst_center $inst] x y
+        lassign [box_center [$inst getBBox]] x y
         lappend flops [list $x $y $inst]
     }
 }
@@ -80,14 +65,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
         set forward [expr {!$forward}]
     }
-
-    # A chain must not end on the first stage of a synchronizer, whose output
-    # would then reach a port.
-    set last [lindex $order end]
-    if {[string match $sync_first_stage_pattern [$last getName]]} {
-        set order [lreplace $order end-1 end $last [lindex $order end-1]]
-    }
-    lappend chains $order
+    lappend chains [chain_end_off_synchronizer $order $sync_first_stage_pattern]
 }
 
 set buffer_master [$db findMaster $buffer_cell]
@@ -97,11 +75,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set in_net  [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
     set out_net [[$block findBTerm "$scan_out_port\[$chain\]"] getNet]
 
-    set previous $in_net
-    foreach inst $order {
-        [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
-    }
+    set previous [stitch_chain $in_net $order scan_chain_$chain]
 
     # The RTL ties the chain output low. That driver is cut loose and a buffer
     # from the last flop takes its place.
@@ -123,7 +97,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
-    lassign [inst_center [lindex $order end]] x y
+    lassign [box_center [[lindex $order end] getBBox]] x y
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
 

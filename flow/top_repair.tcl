@@ -26,18 +26,19 @@ set_thread_count $::env(THREADS)
 # against the same pins under core_clk. Every repair and report of the top
 # therefore loads one corner.
 set kit_corners {slow SS typical TT fast FF}
-read_kit_libs [dict get $kit_corners $corner]
-read_liberty $slice_views/sae_slice_$corner.lib
+read_corner [dict get $kit_corners $corner] $slice_views/sae_slice_$corner.lib
 
-set ::env(MODE) func
-set ::env(SDC_SCAN_FREE) 1
+# The estimate needs the clocks, so the constraints are read once, ahead of
+# estimated parasitics, and after a SPEF. With both modes loaded, a second
+# reading crashes OpenSTA (signal 11 in enqueueRefPinInputDelays). Before
+# routing, the port budgets therefore take their reference registers from
+# the unloaded tree, and the repairs after routing, which read the SDC after
+# extraction, correct what that moves.
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-
-set_kit_rc
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_signal_layer-$max_signal_layer_top \
-    -clock $min_clock_layer-$max_signal_layer_top
+if {$parasitics ne "spef"} {
+    read_flow_constraints
+}
+set_flow_layers $max_signal_layer_top
 
 # -----------------------------------------------------------------------------
 # Parasitics
@@ -53,13 +54,12 @@ proc estimate {} {
 }
 
 if {$parasitics eq "global_route"} {
-    set_global_routing_layer_adjustment M2 0.45
-    set_global_routing_layer_adjustment M3 0.30
-    set_global_routing_layer_adjustment M4-M7 0.20
+    set_route_adjustments $max_signal_layer_top
     global_route -congestion_iterations 50 \
         -congestion_report_file $reports/${stage}_congestion.rpt
 } elseif {$parasitics eq "spef"} {
     read_spef $::env(SPEF)
+    read_flow_constraints
 } elseif {$parasitics ne "placement"} {
     error "Repair: unknown parasitics $parasitics"
 }
@@ -119,8 +119,11 @@ if {[llength $steps]} {
 # Reports
 # -----------------------------------------------------------------------------
 
-# Scan enable is held at 0 for the reports, as sign-off does in func.
-set_case_analysis 0 [get_ports $scan_enable_port]
+# Scan enable is held at 0 for the reports in func alone, as sign-off does.
+# With shift among the modes it stays free, so that the shift paths show.
+if {$::env(MODE) eq "func"} {
+    set_case_analysis 0 [get_ports $scan_enable_port]
+}
 
 set prefix $reports/${stage}_$corner
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

@@ -14,51 +14,21 @@ set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 
 # One corner: with two, axi_clk takes its source latency from the other one.
-read_kit_libs SS
-read_liberty $slice_views/sae_slice_slow.lib
+read_corner SS $slice_views/sae_slice_slow.lib
 
-set ::env(MODE) func
-set ::env(SDC_SCAN_FREE) 1
+# The router needs the clocks for their layers. The SDC is read again after
+# each new set of parasitics, which moves the port budgets' reference register.
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_flow_constraints
 
 # M8 and M9 carry only the supply mesh.
-set_kit_rc
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_signal_layer-$max_signal_layer_top \
-    -clock $min_clock_layer-$max_signal_layer_top
-
-# -----------------------------------------------------------------------------
-# Slack report
-# -----------------------------------------------------------------------------
-
-proc route_reports {stage} {
-    global reports
-    set summary [open $reports/${stage}_summary.txt w]
-    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-        -fields {slew cap input_pin fanout} -digits 3 > $reports/${stage}_slow_setup.txt
-    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-        -fields {slew cap input_pin fanout} -digits 3 > $reports/${stage}_slow_hold.txt
-    foreach {name value} [list \
-            wns_ns      [sta::worst_slack -max] \
-            tns_ns      [sta::total_negative_slack -max] \
-            hold_ns     [sta::worst_slack -min] \
-            hold_tns_ns [sta::total_negative_slack -min]] {
-        set line [format "%-22s %.3f" slow_$name [expr {$value / 1000.0}]]
-        puts $summary $line
-        puts "$stage: $line"
-    }
-    close $summary
-}
+set_flow_layers $max_signal_layer_top
 
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 
-# M2 carries the rails' neighbours and most pin access, so it is derated most.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+set_route_adjustments $max_signal_layer_top
 
 # The repaired netlist is routed globally again for the detailed router's
 # guides. Without -allow_congestion the stage stops here on any overflow.
@@ -66,7 +36,10 @@ global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/route_congestion.rpt
 
 estimate_parasitics -global_routing
-route_reports global_route
+read_flow_constraints
+# The session's one corner has no name.
+set route_scenes {slow ""}
+route_reports $reports global_route $route_scenes
 
 # -----------------------------------------------------------------------------
 # Detailed route
@@ -74,12 +47,7 @@ route_reports global_route
 
 detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
 
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-    set handle [open $reports/route_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-}
+set markers [router_markers $reports/route_drc.rpt]
 puts "Route: $markers router markers"
 
 # Extraction drops the router's patches, so the database is written first.
@@ -94,7 +62,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/5_route.spef
 read_spef $out_dir/5_route.spef
-route_reports route
+read_flow_constraints
+route_reports $reports route $route_scenes
 
 set report [open $reports/route_summary.txt a]
 puts $report [format "%-22s %d" router_markers $markers]

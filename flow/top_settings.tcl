@@ -78,16 +78,8 @@ set pin_interfaces {
 # Power grid
 # -----------------------------------------------------------------------------
 
-# Spine straps repeat the slice's M5 and M6 pattern. M7 straps cross every
+# Spine rails and straps follow the platform's pattern. M7 straps cross every
 # slice's M6 supply pins, and the M8 and M9 mesh spans the die and is fed on M9.
-set rail_width         0.018
-set strap_pitch        5.4
-set m5_strap_width     0.12
-set m5_strap_spacing   0.072
-set m5_strap_offset    0.300
-set m6_strap_width     0.288
-set m6_strap_spacing   0.096
-set m6_strap_offset    0.513
 set m7_strap_width     0.544
 set m7_strap_spacing   0.128
 set m7_strap_pitch     10.8
@@ -96,10 +88,8 @@ set mesh_width         1.6
 set mesh_spacing       0.8
 set mesh_pitch         21.6
 set mesh_offset        4.0
-set sram_strap_pitch   2.16
 
 # Via arrays at the kit's cut spacing: V6 and V7 need 78 nm, V8 114 nm.
-set cut_pitch_v5       {0.078 0.078}
 set cut_pitch_v6       {0.078 0.078}
 set cut_pitch_v7       {0.078 0.078}
 set cut_pitch_v8       {0.114 0.114}

@@ -14,11 +14,7 @@ set period_ps  1111
 # Libraries as black boxes
 # -----------------------------------------------------------------------------
 
-set slow_libs [kit_libs SS]
-foreach lib $slow_libs {
-    read_liberty -lib -overwrite $lib
-}
-read_liberty -lib -overwrite $sram_lib
+synth_read_views
 
 # -----------------------------------------------------------------------------
 # RTL
@@ -36,11 +32,7 @@ hierarchy -check -top $design
 # Generic synthesis
 # -----------------------------------------------------------------------------
 
-set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -flatten -top $design -noabc -extra-map $adder_map -run :fine
-synth -top $design -noabc -extra-map $adder_map -run fine:
-chformal -remove
-delete t:\$print
+synth_generic $design
 
 # Flops take the name of the register that they hold.
 splitnets
@@ -48,39 +40,10 @@ yosys rename -wire t:*DFF*
 opt -purge
 
 # -----------------------------------------------------------------------------
-# Flops
+# Flops and logic mapping
 # -----------------------------------------------------------------------------
 
-set dont_use_args {}
-foreach pattern $dont_use_cells {
-    lappend dont_use_args -dont_use $pattern
-}
-dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
-opt
-setundef -zero
-
-# -----------------------------------------------------------------------------
-# Logic mapping
-# -----------------------------------------------------------------------------
-
-set constraints $out_dir/abc.constr
-set handle [open $constraints w]
-puts $handle "set_driving_cell $buffer_cell"
-puts $handle "set_load 3.898"
-close $handle
-
-set liberty_args {}
-foreach lib $slow_libs {
-    lappend liberty_args -liberty $lib
-}
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script \
-    {*}$liberty_args {*}$dont_use_args \
-    -constr $constraints -D $period_ps
-
-splitnets
-opt_clean -purge
-hilomap -singleton -hicell $tie_hi_cell H -locell $tie_lo_cell L
-insbuf -buf $buffer_cell A Y
+synth_map_cells $out_dir $period_ps
 
 # -----------------------------------------------------------------------------
 # Checks, reports and netlist
@@ -100,8 +63,7 @@ foreach name [lsort -unique $slice_parameters] {
     setparam -unset $name t:sae_slice
 }
 
-tee -o $out_dir/reports/synth_check.txt check -assert -mapped
-tee -o $out_dir/reports/synth_stat.txt stat {*}$liberty_args -liberty $sram_lib
+synth_checks $out_dir
 
 # The top's own logic excludes the slices and the writeback SRAMs.
 proc count_cells {selection} {
