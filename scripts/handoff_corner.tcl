@@ -54,6 +54,21 @@ read_spef $spef
 # Constraints
 # -----------------------------------------------------------------------------
 
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+# would leave every gated register untimed in shift. The gates' SE pins are
+# held at 0 instead, so the clock passes as it does with scan_en at 1, and
+# the SDC's mean arrival covers the same registers as sign-off's. Each such
+# gate then warns (STA-1521) that its SE differs from the propagated value.
+if {$mode eq "shift"} {
+    set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] \
+                          -filter "name == SE"]
+    if {![llength $gate_enables]} {
+        error "handoff: no clock gate SE pin found"
+    }
+    suppress_message STA 1521
+    set_case_analysis 0 $gate_enables
+}
+
 # The top's SDC takes its mode from ::MODE, the slice's from SDC_MODE.
 set ::MODE $mode
 set ::env(SDC_MODE) $mode
