@@ -811,9 +811,12 @@ Ports                   Clock       Period    External     Uncertainty  Inside
 ``axil_phase``          core_clk    1,111 ps  890 ps       33 ps        188 ps
 ======================  ==========  ========  ===========  ===========  ========
 
-``axil_phase`` is sampled by the AXI4-Lite master at every core edge, so it is
-timed against ``core_clk``, and its register sits at the north pins to fit the
-188 ps. Scan ports are budgeted against ``scan_clk`` in ``shift``.
+``axil_phase`` is sampled by the AXI4-Lite master at every core edge, so it
+must be valid one core period after each launch, and its register sits at the
+north pins to fit the 188 ps. The SDC refers it to ``axi_clk`` like the other
+AXI4-Lite outputs, and since its ``core_clk`` register launches at every core
+edge, the tightest pair of launch and ``axi_clk`` capture edges is one core
+period apart, which gives the budget of the table. Scan ports are budgeted against ``scan_clk`` in ``shift``.
 
 Inside the engine, each slice boundary gives half the period (555 ps) to each
 side. Every boundary signal is registered on both sides, and flat timing across
