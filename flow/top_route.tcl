@@ -16,8 +16,11 @@ set_thread_count $::env(THREADS)
 # One corner: with two, axi_clk takes its source latency from the other one.
 read_corner SS $slice_views/sae_slice_slow.lib
 
-# The router needs the clocks for their layers. The SDC is read again after
-# each new set of parasitics, which moves the port budgets' reference register.
+# The router needs the clocks for their layers. The SDC is read once: a
+# reading that replaces port delays with a reference register can crash
+# OpenSTA (signal 11 in enqueueRefPinInputDelays), so this stage's reports
+# keep the reference registers of the unrouted tree. The repair after routing
+# reads the SDC after its own extraction.
 set ::clock_tree_built 1
 read_flow_constraints
 
@@ -36,7 +39,6 @@ global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/route_congestion.rpt
 
 estimate_parasitics -global_routing
-read_flow_constraints
 # The session's one corner has no name.
 set route_scenes {slow ""}
 route_reports $reports global_route $route_scenes
@@ -62,7 +64,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/5_route.spef
 read_spef $out_dir/5_route.spef
-read_flow_constraints
 route_reports $reports route $route_scenes
 
 set report [open $reports/route_summary.txt a]
