@@ -159,3 +159,53 @@ run does not separate the share of the cells changed from that of the new
 routing. No overflow at global route (21.8% of the resources used). The
 final stage gave +0.197 ns setup and +0.013 ns hold at TT; the slice has
 33,094 cells with 4,655.1 um2 of standard-cell area.
+
+Run slice-r5: the shared procedures and both modes
+==================================================
+
+Run slice-r5 (commit 537ffb5, ``make slice-final slice-views`` on 8 threads
+in a clean clone with an empty build folder) rebuilt the slice with the flow
+scripts moved onto ``flow/procedures.tcl``, every repair after the tree and
+after routing timing func and shift in one session (``MODE="func shift"``),
+and each session reading its constraints after its parasitics. Through
+detailed placement it repeats run slice-r4 exactly: ``synth.v`` and the
+databases after floorplan, scan, global and detailed placement are
+byte-identical to slice-r4's.
+
+The following table compares the two runs from the clock tree on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - slice-r4, setup at SS / hold at FF (ns)
+     - slice-r5, setup at SS / hold at FF (ns)
+   * - After the tree and repair
+     - +0.019 / +0.008
+     - +0.019 / +0.008
+   * - Global route, after repair
+     - -0.055 / +0.007
+     - -0.055 / +0.007
+   * - Detailed route, extracted
+     - -0.049 / +0.003
+     - -0.059 / +0.003
+   * - Repair after routing, routed again
+     - +0.006 / +0.007
+     - +0.005 / +0.008
+   * - Final stage (SS / TT / FF setup)
+     - +0.006 / +0.197 / +0.281
+     - +0.005 / +0.202 / +0.285
+   * - Cells, standard-cell area
+     - 33,094, 4,655.1 um2
+     - 33,096, 4,655.3 um2
+
+The tree stage found the same 3,813 hold endpoints, inserted the same 5,131
+hold buffers, ended with the same 35,109 cells (4,706.5 um2) and the same
+slack. The slice's shift mode has the same tree and the same port budgets as
+func, so it adds no hold miss of its own. The two tree databases are not
+byte-identical, and the difference was not traced. Detailed routing then read 10 ps less setup at SS
+(-59 ps, 18.2 ns of TNS), and the repair after routing touched 48 nets
+against 36; the level routed again on new guides ended at +4.8 ps at SS and
++8.1 ps at FF, with 0 router markers. The fast corner reads about 4 ps more
+setup than before, because the final stage now reads the constraints after
+the SPEF.

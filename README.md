@@ -64,7 +64,11 @@ Figures of paths that touch an SRAM rest on its typical-only view and are estima
 ### RTL freeze
 
 The RTL was frozen at commit 165e385. From there on an RTL change needs a reason from a report, a review or a failing
-test. One change has been made since: commit 1b34e4e makes the evict buffer's three assertions wait for a reset of at
+test. Two changes have been made since. Commit c8e33bf clears the AXI4-Lite slave's readies from the first stage of
+the AXI reset synchronizer, two core cycles ahead of the slave's other registers, and lets a read taken at the last
+edge be answered. Its reason is design review row C6: a handshake completed at the first `axi_clk` edge after the
+reset was accepted and dropped, with no strobe and no response (the directed scan in `resets` failed 12 ways on the
+old RTL). The first change is commit 1b34e4e, which makes the evict buffer's three assertions wait for a reset of at
 least 8 cycles and keeps them out of synthesis (`ifndef SYNTHESIS`, with both synthesis scripts defining `SYNTHESIS`).
 Its reason is the top's gate-level simulation from random state, which stopped at 3 ns on `a_granted_beat_present`
 (run top-r2). The synthesized logic is unchanged, but ABC maps the new netlist differently: 26,051 cells against
