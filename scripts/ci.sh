@@ -61,6 +61,17 @@ step "four-state reset simulation" bash scripts/reset_xcheck.sh build/ci/xcheck
 step "four-state reset simulation fails on a bad input" expect_failure tests/faults/xcheck_skid_count_without_reset.patch \
     "reset_xcheck: FAILED" bash scripts/reset_xcheck.sh
 step "top function" verdict build/ci/top_function.log signoff/sae_top.toml --only lock,design,bench,mutants,coverage
+
+# ECO revision bench on the patched copy. The ECO configuration includes the
+# frozen check's exceptions that the ECO stage writes beside its database,
+# which CI does not build, so the bench runs on a copy without that include.
+eco_bench() {
+    make eco-rtl || return 1
+    sed 's|, *"build/eco/sae_top/eco2_frozen.toml"||' signoff/sae_top_eco2.toml >build/ci/sae_top_eco2_rtl.toml
+    grep -q eco2_frozen build/ci/sae_top_eco2_rtl.toml && return 1
+    verdict build/ci/eco_bench.log build/ci/sae_top_eco2_rtl.toml --only design,bench
+}
+step "ECO revision bench" eco_bench
 step "slice function" verdict build/ci/slice_function.log signoff/sae_slice.toml --only lock,design,coverage
 step "slice global placement" make slice-gpl THREADS="$THREADS"
 step "slice floorplan targets" make slice-check-floorplan THREADS="$THREADS"

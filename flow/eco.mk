@@ -1,0 +1,208 @@
+# =============================================================================
+# eco.mk
+# ECO stages on the routed base databases
+# =============================================================================
+
+# Each ECO starts from its level's routed and repaired base database, before
+# fill, and ends with fill, GDS and, for the slice, the views that the ECO top
+# reads. The ECO netlists come from eco1-synth and eco2-synth.
+ECO1_DIR      ?= $(BUILD)/eco/sae_slice
+ECO2_DIR      ?= $(BUILD)/eco/sae_top
+ECO1_NETLIST  ?= $(ECO1_DIR)/1_synth.v
+ECO2_NETLIST  ?= $(ECO2_DIR)/1_synth.v
+ECO1_BASE_DB  ?= $(SLICE_DIR)/5_eco.odb
+ECO2_BASE_DB  ?= $(TOP_DIR)/5_eco.odb
+ECO1_VIEWS    := $(ECO1_DIR)/views
+ECO_THREADS   ?= 4
+
+# The specification's ceiling: 1% of each level's placed cells.
+ECO1_CEILING  := 290
+ECO2_CEILING  := 165
+
+ECO_OPENROAD  := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+ECO_SCRIPTS   := flow/platform.tcl flow/procedures.tcl
+
+.PHONY: eco1-patch eco1-final eco1-count-fault eco2-patch eco2-final eco2-count-fault
+
+eco1-patch: $(ECO1_DIR)/5_1_patch.odb
+eco1-final: $(ECO1_DIR)/6_final.gds $(ECO1_DIR)/reports/eco1_count.txt \
+            $(ECO1_VIEWS)/sae_slice.lef $(ECO1_VIEWS)/sae_slice_slow.lib \
+            $(ECO1_VIEWS)/sae_slice_typical.lib $(ECO1_VIEWS)/sae_slice_fast.lib
+
+# =============================================================================
+# ECO 1: slice
+# =============================================================================
+
+ECO1_ENV := env $(SLICE_ENV) OUT_DIR=$(ECO1_DIR) LEVEL=slice THREADS=$(ECO_THREADS)
+
+# -----------------------------------------------------------------------------
+# Netlist and patch
+# -----------------------------------------------------------------------------
+
+$(ECO1_DIR)/stamps/cells: $(ECO1_NETLIST) flow/eco_netlist.tcl $(ECO_SCRIPTS) $(SRAM_VIEW) content-stamp
+	$(content_stamp)
+
+$(ECO1_DIR)/eco_cells.txt: $(ECO1_DIR)/stamps/cells
+	$(call run_stage,5_0_cells,$(ECO1_DIR),$(ECO1_ENV) ECO_NETLIST=$(ECO1_NETLIST) ECO_CELLS=$@ \
+	    $(ECO_OPENROAD) flow/eco_netlist.tcl)
+
+$(ECO1_DIR)/stamps/patch: $(ECO1_BASE_DB) $(ECO1_DIR)/eco_cells.txt flow/eco_patch.tcl \
+        $(SLICE_SCRIPTS) $(SRAM_VIEW) content-stamp
+	$(content_stamp)
+
+$(ECO1_DIR)/5_1_patch.odb: $(ECO1_DIR)/stamps/patch
+	$(call run_stage,5_1_patch,$(ECO1_DIR),$(ECO1_ENV) ECO_NAME=eco1 IN_DB=$(ECO1_BASE_DB) OUT_DB=$@ \
+	    ECO_CELLS=$(ECO1_DIR)/eco_cells.txt $(ECO_OPENROAD) flow/eco_patch.tcl)
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# The base slice's repair call, with only the touched nets routed again.
+$(ECO1_DIR)/stamps/repair: $(ECO1_DIR)/5_1_patch.odb flow/eco_repair.tcl $(SLICE_SCRIPTS) \
+        $(SLICE_SDC) $(SRAM_VIEW) content-stamp
+	$(content_stamp)
+
+$(ECO1_DIR)/5_eco.odb: $(ECO1_DIR)/stamps/repair
+	$(call run_stage,5_2_repair,$(ECO1_DIR),$(ECO1_ENV) STAGE=5_2_repair \
+	    IN_DB=$(ECO1_DIR)/5_1_patch.odb OUT_DB=$@ CORNERS="slow fast" STEPS="setup hold" \
+	    MODE="$(REPAIR_MODES)" ROUTE=touched $(ECO_OPENROAD) flow/eco_repair.tcl)
+
+# -----------------------------------------------------------------------------
+# Fill, GDS, count and views
+# -----------------------------------------------------------------------------
+
+$(ECO1_DIR)/stamps/final: $(ECO1_DIR)/5_eco.odb flow/slice_final.tcl $(SLICE_SCRIPTS) \
+        $(SLICE_SDC) $(SRAM_VIEW) content-stamp
+	$(content_stamp)
+
+$(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.def $(ECO1_DIR)/6_final.v &: $(ECO1_DIR)/stamps/final
+	$(call run_stage,6_final,$(ECO1_DIR),$(ECO1_ENV) MODE=func $(ECO_OPENROAD) flow/slice_final.tcl)
+
+$(ECO1_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	$(call klayout_tech,$(ECO1_DIR))
+
+$(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/6_final.def $(ECO1_DIR)/klayout.lyt
+	$(call stream_gds,sae_slice,$(ECO1_DIR),$(ECO1_DIR)/klayout.lyt)
+
+# The count also writes the frozen check's exceptions, eco1_frozen.toml,
+# which the sign-off configuration includes.
+$(ECO1_DIR)/reports/eco1_count.txt: $(ECO1_DIR)/6_final.odb flow/eco_count.tcl
+	$(call run_stage,6_count,$(ECO1_DIR),env OUT_DIR=$(ECO1_DIR) ECO_NAME=eco1 \
+	    FINAL_DB=$(ECO1_DIR)/6_final.odb BASE_CELLS=$(ECO1_DIR)/base_cells.txt \
+	    CEILING=$(ECO1_CEILING) $(ECO_OPENROAD) flow/eco_count.tcl)
+
+# The count must fail on the ECO database with 300 more cells moved.
+eco1-count-fault: $(ECO1_DIR)/6_final.odb
+	@mkdir -p $(ECO1_DIR)/fault
+	@if env OUT_DIR=$(ECO1_DIR)/fault ECO_NAME=eco1 FINAL_DB=$(ECO1_DIR)/6_final.odb \
+	        BASE_CELLS=$(ECO1_DIR)/base_cells.txt CEILING=$(ECO1_CEILING) \
+	        COUNT_FAULT=tests/faults/eco_moved_cells.tcl \
+	        $(ECO_OPENROAD) flow/eco_count.tcl > $(ECO1_DIR)/fault/count.log 2>&1; then \
+	    echo "eco1-count-fault: the count passed 300 moved cells"; exit 1; \
+	fi
+	@grep "over the ceiling" $(ECO1_DIR)/fault/count.log
+
+ECO1_VIEW_ENV := env $(SLICE_VIEW_ENV) VIEW_DIR=$(ECO1_VIEWS) SLICE_DB=$(ECO1_DIR)/6_final.odb \
+                 CLOCK_TREE_BUILT=1
+
+$(ECO1_VIEWS)/stamps/views: $(ECO1_DIR)/6_final.odb flow/slice_views.tcl $(ECO_SCRIPTS) \
+        $(SLICE_SDC) $(SRAM_VIEW) content-stamp
+	$(content_stamp)
+
+$(ECO1_VIEWS)/sae_slice.lef $(ECO1_VIEWS)/sae_slice_slow.lib &: $(ECO1_VIEWS)/stamps/views
+	$(call run_stage,views_slow,$(ECO1_VIEWS),$(ECO1_VIEW_ENV) CORNER=slow $(ECO_OPENROAD) flow/slice_views.tcl)
+
+$(ECO1_VIEWS)/sae_slice_typical.lib: $(ECO1_VIEWS)/stamps/views
+	$(call run_stage,views_typical,$(ECO1_VIEWS),$(ECO1_VIEW_ENV) CORNER=typical $(ECO_OPENROAD) flow/slice_views.tcl)
+
+$(ECO1_VIEWS)/sae_slice_fast.lib: $(ECO1_VIEWS)/stamps/views
+	$(call run_stage,views_fast,$(ECO1_VIEWS),$(ECO1_VIEW_ENV) CORNER=fast $(ECO_OPENROAD) flow/slice_views.tcl)
+
+# =============================================================================
+# ECO 2: top, on the ECO 1 slice views
+# =============================================================================
+
+eco2-patch: $(ECO2_DIR)/5_1_patch.odb
+eco2-final: $(ECO2_DIR)/6_final.gds $(ECO2_DIR)/reports/eco2_count.txt
+
+ECO2_ENV := env $(TOP_ENV) OUT_DIR=$(ECO2_DIR) SLICE_VIEWS=$(ECO1_VIEWS) LEVEL=top \
+            THREADS=$(ECO_THREADS)
+ECO2_SLICE_VIEWS := $(ECO1_VIEWS)/sae_slice.lef $(ECO1_VIEWS)/sae_slice_slow.lib \
+                    $(ECO1_VIEWS)/sae_slice_typical.lib $(ECO1_VIEWS)/sae_slice_fast.lib
+
+# -----------------------------------------------------------------------------
+# Netlist and patch
+# -----------------------------------------------------------------------------
+
+$(ECO2_DIR)/stamps/cells: $(ECO2_NETLIST) flow/eco_netlist.tcl $(ECO_SCRIPTS) $(SRAM_VIEW) \
+        $(ECO2_SLICE_VIEWS) content-stamp
+	$(content_stamp)
+
+$(ECO2_DIR)/eco_cells.txt: $(ECO2_DIR)/stamps/cells
+	$(call run_stage,5_0_cells,$(ECO2_DIR),$(ECO2_ENV) ECO_NETLIST=$(ECO2_NETLIST) ECO_CELLS=$@ \
+	    $(ECO_OPENROAD) flow/eco_netlist.tcl)
+
+$(ECO2_DIR)/stamps/patch: $(ECO2_BASE_DB) $(ECO2_DIR)/eco_cells.txt flow/eco_patch.tcl \
+        $(TOP_SCRIPTS) $(SRAM_VIEW) content-stamp
+	$(content_stamp)
+
+$(ECO2_DIR)/5_1_patch.odb: $(ECO2_DIR)/stamps/patch
+	$(call run_stage,5_1_patch,$(ECO2_DIR),$(ECO2_ENV) ECO_NAME=eco2 IN_DB=$(ECO2_BASE_DB) OUT_DB=$@ \
+	    ECO_CELLS=$(ECO2_DIR)/eco_cells.txt $(ECO_OPENROAD) flow/eco_patch.tcl)
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# The base top's two repair calls, one corner a session, with only the
+# touched nets routed again.
+$(ECO2_DIR)/stamps/repair: $(ECO2_DIR)/5_1_patch.odb flow/eco_repair.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
+        $(ECO2_SLICE_VIEWS) $(SRAM_VIEW) content-stamp
+	$(content_stamp)
+
+$(ECO2_DIR)/5_2_repair_slow.odb: $(ECO2_DIR)/stamps/repair
+	$(call run_stage,5_2_repair_slow,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_2_repair_slow \
+	    IN_DB=$(ECO2_DIR)/5_1_patch.odb OUT_DB=$@ CORNERS=slow STEPS="design setup hold_patch" \
+	    MODE="$(REPAIR_MODES)" ROUTE=touched $(ECO_OPENROAD) flow/eco_repair.tcl)
+
+$(ECO2_DIR)/5_eco.odb: $(ECO2_DIR)/5_2_repair_slow.odb
+	$(call run_stage,5_3_repair_fast,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_3_repair_fast \
+	    IN_DB=$< OUT_DB=$@ CORNERS=fast STEPS=hold_patch \
+	    MODE="$(REPAIR_MODES)" ROUTE=touched $(ECO_OPENROAD) flow/eco_repair.tcl)
+
+# -----------------------------------------------------------------------------
+# Fill, GDS and count
+# -----------------------------------------------------------------------------
+
+$(ECO2_DIR)/stamps/final: $(ECO2_DIR)/5_eco.odb flow/top_final.tcl flow/top_repair.tcl $(TOP_SCRIPTS) \
+        $(TOP_SDC) $(ECO2_SLICE_VIEWS) $(SRAM_VIEW) content-stamp
+	$(content_stamp)
+
+$(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.def $(ECO2_DIR)/6_final.v &: $(ECO2_DIR)/stamps/final
+	$(call run_stage,6_final,$(ECO2_DIR),$(ECO2_ENV) MODE=func $(ECO_OPENROAD) flow/top_final.tcl)
+	$(call run_stage,6_report_fast,$(ECO2_DIR),$(ECO2_ENV) STAGE=6_report_fast \
+	    IN_DB=$(ECO2_DIR)/6_final.odb OUT_DB= CORNER=fast STEPS= PARASITICS=spef \
+	    SPEF=$(ECO2_DIR)/6_final.spef MODE="$(REPAIR_MODES)" $(ECO_OPENROAD) flow/top_repair.tcl)
+
+$(ECO2_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt $(ECO1_VIEWS)/sae_slice.lef
+	$(call klayout_tech,$(ECO2_DIR),$(ECO1_VIEWS)/sae_slice.lef)
+
+# The ECO 1 slice's own GDS is merged into the stream.
+$(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/6_final.def $(ECO2_DIR)/klayout.lyt $(ECO1_DIR)/6_final.gds
+	$(call stream_gds,sae_top,$(ECO2_DIR),$(ECO2_DIR)/klayout.lyt,$(ECO1_DIR)/6_final.gds)
+
+$(ECO2_DIR)/reports/eco2_count.txt: $(ECO2_DIR)/6_final.odb flow/eco_count.tcl
+	$(call run_stage,6_count,$(ECO2_DIR),env OUT_DIR=$(ECO2_DIR) ECO_NAME=eco2 \
+	    FINAL_DB=$(ECO2_DIR)/6_final.odb BASE_CELLS=$(ECO2_DIR)/base_cells.txt \
+	    CEILING=$(ECO2_CEILING) $(ECO_OPENROAD) flow/eco_count.tcl)
+
+eco2-count-fault: $(ECO2_DIR)/6_final.odb
+	@mkdir -p $(ECO2_DIR)/fault
+	@if env OUT_DIR=$(ECO2_DIR)/fault ECO_NAME=eco2 FINAL_DB=$(ECO2_DIR)/6_final.odb \
+	        BASE_CELLS=$(ECO2_DIR)/base_cells.txt CEILING=$(ECO2_CEILING) \
+	        COUNT_FAULT=tests/faults/eco_moved_cells.tcl \
+	        $(ECO_OPENROAD) flow/eco_count.tcl > $(ECO2_DIR)/fault/count.log 2>&1; then \
+	    echo "eco2-count-fault: the count passed 300 moved cells"; exit 1; \
+	fi
+	@grep "over the ceiling" $(ECO2_DIR)/fault/count.log
