@@ -110,6 +110,17 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/stamps/eco_fast
 	    IN_DB=$(TOP_DIR)/5_3_eco_slow.odb OUT_DB=$@ CORNERS=fast STEPS=hold_patch \
 	    $(TOP_OPENROAD) flow/eco_repair.tcl)
 
+# The hold patch at the fast corner can cost the slow corner a few
+# picoseconds on port paths. Cells on setup paths within 3 ps at SS take
+# their SLVT twin, which needs no routing.
+$(TOP_DIR)/stamps/vt_swap: $(TOP_DIR)/5_eco.odb flow/top_vt_swap.tcl $(TOP_STAGE_IN) \
+        $(TOP_DIR)/stamps/repair_variables content-stamp
+	$(content_stamp)
+
+$(TOP_DIR)/5_5_vt_swap.odb: $(TOP_DIR)/stamps/vt_swap
+	$(call run_stage,5_5_vt_swap,$(TOP_DIR),env $(TOP_ENV) MODE="$(REPAIR_MODES)" STAGE=5_5_vt_swap \
+	    IN_DB=$(TOP_DIR)/5_eco.odb OUT_DB=$@ $(TOP_OPENROAD) flow/top_vt_swap.tcl)
+
 # -----------------------------------------------------------------------------
 # Fill, final views and GDS
 # -----------------------------------------------------------------------------
@@ -119,7 +130,7 @@ $(TOP_LYT): $(KIT_DIR)/KLayout/asap7.lyt $(TOP_SLICE_VIEWS)/sae_slice.lef
 
 # The final views are written in func, and the last report times every mode
 # of REPAIR_MODES on the final SPEF.
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/5_eco.odb flow/top_final.tcl $(TOP_REPAIR) \
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/5_5_vt_swap.odb flow/top_final.tcl $(TOP_REPAIR) \
         $(TOP_SLICE_VIEWS)/sae_slice_typical.lib content-stamp
 	$(content_stamp)
 
