@@ -119,7 +119,8 @@ $(TOP_DIR)/stamps/vt_swap: $(TOP_DIR)/5_eco.odb flow/top_vt_swap.tcl $(TOP_STAGE
 
 $(TOP_DIR)/5_5_vt_swap.odb: $(TOP_DIR)/stamps/vt_swap
 	$(call run_stage,5_5_vt_swap,$(TOP_DIR),env $(TOP_ENV) MODE="$(REPAIR_MODES)" STAGE=5_5_vt_swap \
-	    IN_DB=$(TOP_DIR)/5_eco.odb OUT_DB=$@ $(TOP_OPENROAD) flow/top_vt_swap.tcl)
+	    IN_DB=$(TOP_DIR)/5_eco.odb SPEF=$(TOP_DIR)/5_4_eco_fast.spef OUT_DB=$@ \
+	    $(TOP_OPENROAD) flow/top_vt_swap.tcl)
 
 # -----------------------------------------------------------------------------
 # Fill, final views and GDS

@@ -17,13 +17,13 @@ set_thread_count $::env(THREADS)
 # Slow corner, extracted
 # -----------------------------------------------------------------------------
 
+# Extraction drops the router's patches from the database, which left 14,465
+# M2 minimum-area errors and three unstreamed wires in a first run of this
+# stage. The SPEF that the repair stage extracted from the same routing is
+# read instead, and nothing is extracted here.
 read_corner SS $::env(SLICE_VIEWS)/sae_slice_slow.lib
 set_flow_layers $max_signal_layer_top
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/${stage}.spef
-read_spef $out_dir/${stage}.spef
+read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
 read_flow_constraints
