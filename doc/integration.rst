@@ -302,5 +302,12 @@ runs again when a netlist or its parasitics change.
 10 Open Items
 =============
 
-The items that are not signed off at the release are listed in the README
-and in ``signoff/pending``.
+The base revision of both levels is closed in runs slice-r5 and top-r5
+(README, Status). The ECO revision is not closed. The ECO stages are written
+and were run on copies of earlier base databases only: ECO 1's repair after
+routing did not complete, and ECO 2 does not yet pass the equivalence check.
+Neither ECO database is signed off. ``make handoff-base`` builds the base
+revision's views and reports, and ``make handoff`` stops at the ECO
+revision until its databases exist (``runs/eco1.rst``, ``runs/eco2.rst``). ECO 2 needs eight new flops where the specification
+estimates five, because the write data bits 4 to 2 that the register field
+takes were removed by synthesis in the base design.

@@ -174,6 +174,26 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - 0
      - 0 markers, DRC passed
      - 3,275
+   * - slice-r5
+     - 537ffb5
+     - sae_slice, LANES 4
+     - GDS, SIGNOFF PASS
+     - +0.0048 (sign-off)
+     - 0
+     - +0.0081 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 4,655
+   * - top-r5
+     - e680713
+     - sae_top, slice-r5 views
+     - GDS, sign-off below
+     - +0.0142 (flow, SS)
+     - 0
+     - +0.0052 (flow, FF)
+     - 0
+     - 0 markers
+     - TOP_AREA
 
 The records of these runs and of the bench's decisions follow.
 
@@ -186,5 +206,8 @@ The records of these runs and of the bench's decisions follow.
 - ``top_cts.rst``: the two trials of the top's clock tree.
 - ``top_route.rst``: the top's routed runs and their sign-off.
 - ``slice_signoff.rst``: the first whole sign-off run of the slice.
+- ``flat_timing.rst``: the reference register of flat timing's port budgets.
+- ``eco1.rst``, ``eco2.rst``: development runs of the two ECO stages.
+- ``eco_room.rst``: setup slack and placement density around the ECO cones.
 
 The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``.

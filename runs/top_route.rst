@@ -247,7 +247,9 @@ die's bottom edge; on ``scan_out[9]`` the stretch behind a BUFx3 took
 82.8 ps with 255 ps of slew. ``repair_timing`` could not mend them
 (RSZ-0062). The global route's estimate read +94 to +130 ps on the same
 ports, so the routed wires fall far short of what the global router planned
-for them; why was not found.
+for them; why was not found in this run. The section on shift-mode hold
+below gives the cause: the flow's report took another reference register
+than sign-off.
 
 A stage that put BUFx12f repeaters along each such net, every 60 um, and
 routed the level again was tried on this run's database (5 repeaters, 0
@@ -298,3 +300,61 @@ sign-off took ``u_ingress.gen_entry[1].index_q[0]`` (1589.6 ps) and showed
 ``scan_out[16]`` at -30.0 ps against sign-off's +1.9 ps. That is the whole of
 the func-mode ``scan_out`` difference above; every session now reads the
 constraints after its parasitics.
+
+Run top-r5
+==========
+
+Run top-r5 (commits b2be02c to 25f387c, slice-r5's views, ``make signoff`` on
+8 threads in the same clean clone as slice-r5) rebuilt the top from
+synthesis, with the AXI reset change of design review row C6, the shared
+flow procedures, and every repair after the tree and after routing timing
+func and shift together. Figures, one corner a session, both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, top-r5
+     - Setup at SS (ps)
+     - Hold (ps)
+   * - After the repairs at placement (1,326 and 1,979 hold buffers)
+     - +11.8
+     - +7.9 (SS), +9.7 (FF)
+   * - Global route, repaired
+     - -0.3 (+3 in the stage's func summary)
+     - +17.8 (SS), +9.9 (FF)
+   * - Detailed route (func, references of the unrouted tree)
+     - -5
+     - -23 (SS, ``scan_in[5]``)
+   * - Repair at SS (slew, setup, hold patch), routed again
+     - -4.5 before, +2.8 after
+     - -12.4 before, +8.1 after (SS)
+   * - Hold patch at FF, routed again
+     - -0.4 (``axil_phase``, final report)
+     - -4.7 before, +5.2 after (FF)
+   * - Threshold swap at SS (one cell)
+     - +14.2
+     - not changed by the stage
+
+Global route used 15.9% of the resources with no overflow, and each of the
+three detailed routings ended with 0 markers. The tree step left no loadless
+buffer this time, and reported so (``loadless_buffers_removed 0``).
+
+The hold patch at SS mended ``scan_in[5]`` and ``scan_in[2]`` into two SI
+pins. At FF it found 56 endpoints under 6 ps, 45 of them the writeback
+buffer's ``write_data_q`` SI pins. Each endpoint was listed once for each
+clock that reaches it (``core_clk`` and ``scan_clk``), so it received its
+buffers twice: 114 buffers where 57 would have served. The extra delay cost
+no setup miss, but the patch should take each pin once.
+
+After the patch at FF and its routing, the final report read
+``axil_phase`` at -0.4 ps at SS. Its register sits at the end of the
+ungated branch's delay chain, so the output's 188 ps inside the block start
+late. A stage after the repair (``flow/top_vt_swap.tcl``) gives every cell
+on a setup path within 3 ps at SS its SLVT twin, which has the same
+footprint and pins, so the routing stands. It swapped ``axil_phase_q`` alone
+(SDFHx1 LVT to SLVT), and the worst setup at SS went to +14.2 ps.
+
+Stage times on 8 threads: tree 7.6 minutes, each repair before routing
+under 2 minutes, detailed route 26 minutes, each repair after routing with
+its routing 22 to 24 minutes, final stage under 2 minutes, 89 minutes from
+synthesis to GDS.
