@@ -187,13 +187,13 @@ estimate, and area is standard-cell area without SRAMs or slices.
    * - top-r5
      - e680713
      - sae_top, slice-r5 views
-     - GDS, sign-off below
-     - +0.0142 (flow, SS)
+     - GDS, SIGNOFF PASS
+     - +0.0142 (sign-off)
      - 0
-     - +0.0052 (flow, FF)
+     - +0.0052 (FF, both modes)
      - 0
-     - 0 markers
-     - TOP_AREA
+     - 0 markers, DRC passed
+     - 3,215
 
 The records of these runs and of the bench's decisions follow.
 
@@ -209,5 +209,6 @@ The records of these runs and of the bench's decisions follow.
 - ``flat_timing.rst``: the reference register of flat timing's port budgets.
 - ``eco1.rst``, ``eco2.rst``: development runs of the two ECO stages.
 - ``eco_room.rst``: setup slack and placement density around the ECO cones.
+- ``signoff_paths.rst``: the worst paths of the signed-off runs slice-r5 and top-r5.
 
 The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``.

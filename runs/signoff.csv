@@ -1,30 +1,30 @@
 name,figure,value
 sae_slice,bench_cycles_per_row,4
 sae_slice,bench_cycles_per_row_random,6.159
-sae_slice,cell_area_um2,4655.12
+sae_slice,cell_area_um2,4655.29
 sae_slice,core_area_um2,14417.9
 sae_slice,die_area_um2,14948.6
 sae_slice,excepted_endpoints,0
 sae_slice,exceptions,1
-sae_slice,hold_slack_ns,0.007189
+sae_slice,hold_slack_ns,0.008134
 sae_slice,period_ns,1.111
-sae_slice,power_mw,27.7329
-sae_slice,setup_slack_ns,0.005615
+sae_slice,power_mw,27.736
+sae_slice,setup_slack_ns,0.004825
 sae_slice,synth_cells,26051
 sae_slice,timed_endpoints,26900
-sae_slice,wire_length_um,203442
+sae_slice,wire_length_um,203409
 sae_top,bench_cycles_per_row,4
 sae_top,bench_cycles_per_row_random,6.159
-sae_top,cell_area_um2,3274.68
+sae_top,cell_area_um2,3215.28
 sae_top,core_area_um2,81440.8
 sae_top,die_area_um2,82679.9
-sae_top,excepted_endpoints,8
-sae_top,exceptions,3
-sae_top,hold_slack_ns,-0.010923
+sae_top,excepted_endpoints,48
+sae_top,exceptions,4
+sae_top,hold_slack_ns,0.005174
 sae_top,max_delays_ns,1.111
 sae_top,period_ns,1.111
-sae_top,power_mw,129.595
-sae_top,setup_slack_ns,0.001939
-sae_top,synth_cells,14785
-sae_top,timed_endpoints,24192
-sae_top,wire_length_um,283127
+sae_top,power_mw,129.619
+sae_top,setup_slack_ns,0.014233
+sae_top,synth_cells,14812
+sae_top,timed_endpoints,24152
+sae_top,wire_length_um,280578
