@@ -11,7 +11,7 @@ ECO2_DIR      ?= $(BUILD)/eco/sae_top
 ECO1_NETLIST  ?= $(ECO1_DIR)/1_synth.v
 ECO2_NETLIST  ?= $(ECO2_DIR)/1_synth.v
 ECO1_BASE_DB  ?= $(SLICE_DIR)/5_eco.odb
-ECO2_BASE_DB  ?= $(TOP_DIR)/5_eco.odb
+ECO2_BASE_DB  ?= $(TOP_DIR)/5_5_vt_swap.odb
 ECO1_VIEWS    := $(ECO1_DIR)/views
 ECO_THREADS   ?= 4
 
@@ -21,6 +21,9 @@ ECO2_CEILING  := 165
 
 ECO_OPENROAD  := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_SCRIPTS   := flow/platform.tcl flow/procedures.tcl
+
+# Stage commands live in this file, so each stage's stamp reads it too.
+ECO_RECIPES   := flow/eco.mk
 
 .PHONY: eco1-patch eco1-final eco1-count-fault eco2-patch eco2-final eco2-count-fault
 
@@ -39,14 +42,14 @@ ECO1_ENV := env $(SLICE_ENV) OUT_DIR=$(ECO1_DIR) LEVEL=slice THREADS=$(ECO_THREA
 # Netlist and patch
 # -----------------------------------------------------------------------------
 
-$(ECO1_DIR)/stamps/cells: $(ECO1_NETLIST) flow/eco_netlist.tcl $(ECO_SCRIPTS) $(SRAM_VIEW) content-stamp
+$(ECO1_DIR)/stamps/cells: $(ECO_RECIPES) $(ECO1_NETLIST) flow/eco_netlist.tcl $(ECO_SCRIPTS) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 
 $(ECO1_DIR)/eco_cells.txt: $(ECO1_DIR)/stamps/cells
 	$(call run_stage,5_0_cells,$(ECO1_DIR),$(ECO1_ENV) ECO_NETLIST=$(ECO1_NETLIST) ECO_CELLS=$@ \
 	    $(ECO_OPENROAD) flow/eco_netlist.tcl)
 
-$(ECO1_DIR)/stamps/patch: $(ECO1_BASE_DB) $(ECO1_DIR)/eco_cells.txt flow/eco_patch.tcl \
+$(ECO1_DIR)/stamps/patch: $(ECO_RECIPES) $(ECO1_BASE_DB) $(ECO1_DIR)/eco_cells.txt flow/eco_patch.tcl \
         $(SLICE_SCRIPTS) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 
@@ -55,24 +58,35 @@ $(ECO1_DIR)/5_1_patch.odb: $(ECO1_DIR)/stamps/patch
 	    ECO_CELLS=$(ECO1_DIR)/eco_cells.txt $(ECO_OPENROAD) flow/eco_patch.tcl)
 
 # -----------------------------------------------------------------------------
-# Repair
+# Repair and routing
 # -----------------------------------------------------------------------------
 
-# The base slice's repair call, with only the touched nets routed again.
-$(ECO1_DIR)/stamps/repair: $(ECO1_DIR)/5_1_patch.odb flow/eco_repair.tcl $(SLICE_SCRIPTS) \
+# The base slice's repair steps, in both modes at SS and FF, on placement
+# estimates while the touched nets have no wires; then the touched nets are
+# routed in detail and the result extracted.
+$(ECO1_DIR)/stamps/repair: $(ECO_RECIPES) $(ECO1_DIR)/5_1_patch.odb flow/eco_repair.tcl $(SLICE_SCRIPTS) \
         $(SLICE_SDC) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 
-$(ECO1_DIR)/5_eco.odb: $(ECO1_DIR)/stamps/repair
+$(ECO1_DIR)/5_2_repair.odb: $(ECO1_DIR)/stamps/repair
 	$(call run_stage,5_2_repair,$(ECO1_DIR),$(ECO1_ENV) STAGE=5_2_repair \
-	    IN_DB=$(ECO1_DIR)/5_1_patch.odb OUT_DB=$@ CORNERS="slow fast" STEPS="setup hold" \
-	    MODE="$(REPAIR_MODES)" ROUTE=touched $(ECO_OPENROAD) flow/eco_repair.tcl)
+	    IN_DB=$(ECO1_DIR)/5_1_patch.odb OUT_DB=$@ CORNERS="slow fast" STEPS="design setup hold" \
+	    MODE="$(REPAIR_MODES)" ROUTE=none PARASITICS=placement $(ECO_OPENROAD) flow/eco_repair.tcl)
+
+$(ECO1_DIR)/stamps/route: $(ECO_RECIPES) $(ECO1_DIR)/5_2_repair.odb flow/eco_route.tcl $(SLICE_SCRIPTS) \
+        $(SLICE_SDC) $(SRAM_VIEW) content-stamp
+	$(content_stamp)
+
+$(ECO1_DIR)/5_eco.odb: $(ECO1_DIR)/stamps/route
+	$(call run_stage,5_3_route,$(ECO1_DIR),$(ECO1_ENV) STAGE=5_3_route \
+	    IN_DB=$(ECO1_DIR)/5_2_repair.odb OUT_DB=$@ CORNERS="slow fast" \
+	    MODE="$(REPAIR_MODES)" $(ECO_OPENROAD) flow/eco_route.tcl)
 
 # -----------------------------------------------------------------------------
 # Fill, GDS, count and views
 # -----------------------------------------------------------------------------
 
-$(ECO1_DIR)/stamps/final: $(ECO1_DIR)/5_eco.odb flow/slice_final.tcl $(SLICE_SCRIPTS) \
+$(ECO1_DIR)/stamps/final: $(ECO_RECIPES) $(ECO1_DIR)/5_eco.odb flow/slice_final.tcl $(SLICE_SCRIPTS) \
         $(SLICE_SDC) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 
@@ -106,7 +120,7 @@ eco1-count-fault: $(ECO1_DIR)/6_final.odb
 ECO1_VIEW_ENV := env $(SLICE_VIEW_ENV) VIEW_DIR=$(ECO1_VIEWS) SLICE_DB=$(ECO1_DIR)/6_final.odb \
                  CLOCK_TREE_BUILT=1
 
-$(ECO1_VIEWS)/stamps/views: $(ECO1_DIR)/6_final.odb flow/slice_views.tcl $(ECO_SCRIPTS) \
+$(ECO1_VIEWS)/stamps/views: $(ECO_RECIPES) $(ECO1_DIR)/6_final.odb flow/slice_views.tcl $(ECO_SCRIPTS) \
         $(SLICE_SDC) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 
@@ -135,7 +149,7 @@ ECO2_SLICE_VIEWS := $(ECO1_VIEWS)/sae_slice.lef $(ECO1_VIEWS)/sae_slice_slow.lib
 # Netlist and patch
 # -----------------------------------------------------------------------------
 
-$(ECO2_DIR)/stamps/cells: $(ECO2_NETLIST) flow/eco_netlist.tcl $(ECO_SCRIPTS) $(SRAM_VIEW) \
+$(ECO2_DIR)/stamps/cells: $(ECO_RECIPES) $(ECO2_NETLIST) flow/eco_netlist.tcl $(ECO_SCRIPTS) $(SRAM_VIEW) \
         $(ECO2_SLICE_VIEWS) content-stamp
 	$(content_stamp)
 
@@ -143,7 +157,7 @@ $(ECO2_DIR)/eco_cells.txt: $(ECO2_DIR)/stamps/cells
 	$(call run_stage,5_0_cells,$(ECO2_DIR),$(ECO2_ENV) ECO_NETLIST=$(ECO2_NETLIST) ECO_CELLS=$@ \
 	    $(ECO_OPENROAD) flow/eco_netlist.tcl)
 
-$(ECO2_DIR)/stamps/patch: $(ECO2_BASE_DB) $(ECO2_DIR)/eco_cells.txt flow/eco_patch.tcl \
+$(ECO2_DIR)/stamps/patch: $(ECO_RECIPES) $(ECO2_BASE_DB) $(ECO2_DIR)/eco_cells.txt flow/eco_patch.tcl \
         $(TOP_SCRIPTS) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 
@@ -152,30 +166,52 @@ $(ECO2_DIR)/5_1_patch.odb: $(ECO2_DIR)/stamps/patch
 	    ECO_CELLS=$(ECO2_DIR)/eco_cells.txt $(ECO_OPENROAD) flow/eco_patch.tcl)
 
 # -----------------------------------------------------------------------------
-# Repair
+# Repair and routing
 # -----------------------------------------------------------------------------
 
-# The base top's two repair calls, one corner a session, with only the
-# touched nets routed again.
-$(ECO2_DIR)/stamps/repair: $(ECO2_DIR)/5_1_patch.odb flow/eco_repair.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
-        $(ECO2_SLICE_VIEWS) $(SRAM_VIEW) content-stamp
+# The base top's repair steps, one corner a session, on placement estimates
+# while the touched nets have no wires: slew, setup and hold at SS, then hold
+# at FF. The hold step is the slice's resizer repair: the base top's hold
+# patch lists an endpoint once for each clock of the merged modes and so
+# buffers it twice, which took the patch of run top-r5 over the ceiling with
+# 119 buffers on 14 pins of the new flops. The touched nets are then routed in detail, and the base's
+# threshold swap mends setup paths within 3 ps at SS without routing.
+ECO2_REPAIR_IN := flow/eco_repair.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(ECO2_SLICE_VIEWS) $(SRAM_VIEW)
+
+$(ECO2_DIR)/stamps/repair: $(ECO_RECIPES) $(ECO2_DIR)/5_1_patch.odb $(ECO2_REPAIR_IN) content-stamp
 	$(content_stamp)
 
 $(ECO2_DIR)/5_2_repair_slow.odb: $(ECO2_DIR)/stamps/repair
 	$(call run_stage,5_2_repair_slow,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_2_repair_slow \
-	    IN_DB=$(ECO2_DIR)/5_1_patch.odb OUT_DB=$@ CORNERS=slow STEPS="design setup hold_patch" \
-	    MODE="$(REPAIR_MODES)" ROUTE=touched $(ECO_OPENROAD) flow/eco_repair.tcl)
+	    IN_DB=$(ECO2_DIR)/5_1_patch.odb OUT_DB=$@ CORNERS=slow STEPS="design setup hold" \
+	    MODE="$(REPAIR_MODES)" ROUTE=none PARASITICS=placement $(ECO_OPENROAD) flow/eco_repair.tcl)
 
-$(ECO2_DIR)/5_eco.odb: $(ECO2_DIR)/5_2_repair_slow.odb
-	$(call run_stage,5_3_repair_fast,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_3_repair_fast \
-	    IN_DB=$< OUT_DB=$@ CORNERS=fast STEPS=hold_patch \
-	    MODE="$(REPAIR_MODES)" ROUTE=touched $(ECO_OPENROAD) flow/eco_repair.tcl)
+$(ECO2_DIR)/5_2_repair_fast.odb: $(ECO2_DIR)/5_2_repair_slow.odb
+	$(call run_stage,5_2_repair_fast,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_2_repair_fast \
+	    IN_DB=$< OUT_DB=$@ CORNERS=fast STEPS=hold \
+	    MODE="$(REPAIR_MODES)" ROUTE=none PARASITICS=placement $(ECO_OPENROAD) flow/eco_repair.tcl)
+
+$(ECO2_DIR)/stamps/route: $(ECO_RECIPES) $(ECO2_DIR)/5_2_repair_fast.odb flow/eco_route.tcl $(ECO2_REPAIR_IN) content-stamp
+	$(content_stamp)
+
+$(ECO2_DIR)/5_3_route.odb: $(ECO2_DIR)/stamps/route
+	$(call run_stage,5_3_route,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_3_route \
+	    IN_DB=$(ECO2_DIR)/5_2_repair_fast.odb OUT_DB=$@ CORNERS=slow \
+	    MODE="$(REPAIR_MODES)" $(ECO_OPENROAD) flow/eco_route.tcl)
+
+$(ECO2_DIR)/stamps/vt_swap: $(ECO_RECIPES) $(ECO2_DIR)/5_3_route.odb flow/top_vt_swap.tcl $(ECO2_REPAIR_IN) content-stamp
+	$(content_stamp)
+
+$(ECO2_DIR)/5_5_vt_swap.odb: $(ECO2_DIR)/stamps/vt_swap
+	$(call run_stage,5_5_vt_swap,$(ECO2_DIR),$(ECO2_ENV) MODE="$(REPAIR_MODES)" STAGE=5_5_vt_swap \
+	    IN_DB=$(ECO2_DIR)/5_3_route.odb SPEF=$(ECO2_DIR)/5_3_route.spef OUT_DB=$@ \
+	    $(ECO_OPENROAD) flow/top_vt_swap.tcl)
 
 # -----------------------------------------------------------------------------
 # Fill, GDS and count
 # -----------------------------------------------------------------------------
 
-$(ECO2_DIR)/stamps/final: $(ECO2_DIR)/5_eco.odb flow/top_final.tcl flow/top_repair.tcl $(TOP_SCRIPTS) \
+$(ECO2_DIR)/stamps/final: $(ECO_RECIPES) $(ECO2_DIR)/5_5_vt_swap.odb flow/top_final.tcl flow/top_repair.tcl $(TOP_SCRIPTS) \
         $(TOP_SDC) $(ECO2_SLICE_VIEWS) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 

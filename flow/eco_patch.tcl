@@ -1044,9 +1044,12 @@ foreach inst $new_flops {
 }
 
 # =============================================================================
-# Routing of the touched nets
+# Guides of the touched nets
 # =============================================================================
 
+# The touched nets lose their wires and take new global routes; untouched
+# nets keep theirs. The repair stage adds its own changes, and
+# flow/eco_route.tcl routes every net without wires in detail.
 proc destroy_wires {nets} {
     foreach net $nets {
         set wire [$net getWire]
@@ -1066,75 +1069,6 @@ destroy_wires $touched_nets
 global_route -end_incremental -congestion_report_file $reports/${prefix}_patch_congestion.rpt
 global_connect
 puts "ECO: [llength $touched_nets] nets touched"
-
-# A pin without an access point stops the router with DRT-1231, also on nets
-# that were not touched. Their wires go too, and the router runs again.
-proc nets_named_in {lines} {
-    global block
-    set nets [dict create]
-    foreach line $lines {
-        foreach word [regexp -all -inline {\S+} $line] {
-            set word [string trim $word "().,:;'\""]
-            set net [$block findNet $word]
-            if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-                set inst [$block findInst $inst_name]
-                if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-                    set net [[$inst findITerm $pin_name] getNet]
-                }
-            }
-            if {$net ne "NULL" && $net ne "" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    return [dict values $nets]
-}
-
-set drc_report $reports/${prefix}_patch_drc.rpt
-for {set round 1} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -save_guide_updates -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set access_lines [regexp -all -inline -line {^.*DRT-1231.*$} "$route_log\n$message"]
-    set blocked [nets_named_in $access_lines]
-    if {$round >= 3 || ![llength $blocked]} {
-        error "ECO: detailed_route failed in round $round: $message"
-    }
-    puts "ECO: DRT-1231 on [llength $blocked] nets in round $round, their wires destroyed"
-    destroy_wires $blocked
-}
-proc router_report {path} {
-    if {![file exists $path]} {
-        return ""
-    }
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    return $text
-}
-
-# Markers that stay name nets whose old wires no longer fit the new cells'
-# pin access: on the slice, 304 markers stayed on gated clock nets beside the
-# rails after 64 iterations. Those nets lose their wires and are routed
-# again, once, which cleared them.
-set markers [regexp -all -line {^violation type} [router_report $drc_report]]
-if {$markers} {
-    set marked [dict create]
-    foreach name [regexp -all -inline {net:\S+} [router_report $drc_report]] {
-        set net [$block findNet [string range $name 4 end]]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set marked [$net getName] $net
-        }
-    }
-    puts "ECO: $markers router markers on [dict size $marked] nets, which are routed again"
-    destroy_wires [dict values $marked]
-    detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
-    set markers [regexp -all -line {^violation type} [router_report $drc_report]]
-}
-puts "ECO: $markers router markers"
 write_db $::env(OUT_DB)
 
 # -----------------------------------------------------------------------------
@@ -1148,7 +1082,6 @@ puts $summary [format "%-22s %d" cells_added [llength $new_cells]]
 puts $summary [format "%-22s %d" cells_removed [llength $removed]]
 puts $summary [format "%-22s %d" nets_reused $reused]
 puts $summary [format "%-22s %d" nets_touched [llength $touched_nets]]
-puts $summary [format "%-22s %d" router_markers $markers]
 puts $summary "\nPatched inputs"
 puts $summary [join $patched_report \n]
 puts $summary "\nRemoved cells"

@@ -14,7 +14,16 @@
 #     MODE      modes that the SDC times at once (func, shift, or "func shift")
 #     ROUTE     all: every signal wire is destroyed and the level routed again
 #               touched: only the nets of new, resized or moved cells
+#               none: the nets of new, resized or moved cells lose their
+#               wires and take new guides; flow/eco_route.tcl routes them
 #     OUT_DIR, SDC_FILE, FLOW_DIR, SRAM_LIB, THREADS, and SLICE_VIEWS at the top
+#
+# Optional:
+#
+#     PARASITICS  extract (the default): the routed wires are extracted
+#                 placement: every net is estimated from placement, for a
+#                 database whose edited nets have no wires yet (the ECO
+#                 stages); only with ROUTE=none
 
 source $::env(FLOW_DIR)/platform.tcl
 foreach name {LEVEL IN_DB OUT_DB STAGE CORNERS STEPS MODE ROUTE} {
@@ -30,8 +39,12 @@ set stage   $::env(STAGE)
 set corners $::env(CORNERS)
 set steps   $::env(STEPS)
 set route   $::env(ROUTE)
-if {$route ni {all touched}} {
-    error "ECO: ROUTE must be all or touched, not $route"
+if {$route ni {all touched none}} {
+    error "ECO: ROUTE must be all, touched or none, not $route"
+}
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extract"}]
+if {$parasitics ni {extract placement} || ($parasitics eq "placement" && $route ne "none")} {
+    error "ECO: PARASITICS must be extract, or placement with ROUTE=none, not $parasitics"
 }
 
 read_db $::env(IN_DB)
@@ -48,11 +61,17 @@ read_corners $corners [expr {$level eq "top" ? $::env(SLICE_VIEWS) : ""}]
 set top_layer [expr {$level eq "top" ? $max_signal_layer_top : $max_signal_layer}]
 set_flow_layers $top_layer
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/${stage}_before.spef
-foreach corner $corners {
-    read_spef -corner $corner $out_dir/${stage}_before.spef
+if {$parasitics eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/${stage}_before.spef
+    foreach corner $corners {
+        read_spef -corner $corner $out_dir/${stage}_before.spef
+    }
+} else {
+    # Steiner estimates on the kit's layer RC. The repair re-estimates each
+    # net that it changes, so no buffer tree is built from global routes.
+    estimate_parasitics -placement
 }
 
 # Read after the SPEF, so that the port budgets take the reference register
@@ -153,7 +172,23 @@ foreach step $steps {
         }
     }
 }
+# Without routing (ROUTE=none) only new and resized cells may move: every
+# cell that the session left as it found it is locked while legalizing.
+set locked {}
+if {$route eq "none"} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $locations $name] && [$inst getPlacementStatus] eq "PLACED" &&
+            [dict get $locations $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets of moved, resized or new cells lose their wiring and are routed again.
@@ -182,11 +217,31 @@ proc destroy_wires {nets} {
     }
 }
 
-if {$route eq "touched"} {
+if {$route in {touched none}} {
     destroy_wires [dict values $touched]
 }
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 global_connect
+
+# Without routing, the database keeps the new guides for the route stage, and
+# the figures after repair are the placement estimates.
+if {$route eq "none"} {
+    write_db $::env(OUT_DB)
+    estimate_parasitics -placement
+    set after [slack_lines after]
+    set summary [open $reports/$stage.txt w]
+    puts $summary [join $before \n]
+    puts $summary [join $after \n]
+    puts $summary [format "%-8s %d" touched_nets [dict size $touched]]
+    puts $summary [format "%-8s %s" route $route]
+    puts $summary [format "%-8s %s" parasitics $parasitics]
+    foreach line $patch_lines {
+        puts $summary "hold_patch $line"
+    }
+    close $summary
+    puts [join $after \n]
+    exit 0
+}
 
 # With only the touched nets unrouted, the detailed router of the base flow
 # met guides that no longer matched untouched nets (ev_data[53], "pin not
