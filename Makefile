@@ -54,6 +54,8 @@ clean:
 signoff:
 	$(MAKE) slice-final slice-views
 	$(MAKE) top-final
+	$(MAKE) eco1-synth eco2-synth
+	$(MAKE) eco1-final eco2-final
 	THREADS=$(THREADS) bash scripts/signoff.sh
 
 scan-shift:

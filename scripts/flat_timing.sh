@@ -20,7 +20,16 @@ main() {
 # Options
 # -----------------------------------------------------------------------------
 
-local out=build/flat_timing
+# The ECO revision reads the ECO top with the ECO slice and reports to a
+# folder of its own.
+local top_dir=build/sae_top slice_dir=build/sae_slice out=build/flat_timing
+case ${REVISION:-base} in
+    base) ;;
+    eco)  top_dir=${ECO2_DIR:-build/eco/sae_top}
+          slice_dir=${ECO1_DIR:-build/eco/sae_slice}
+          out=build/flat_timing/eco ;;
+    *)    echo "flat_timing: REVISION must be base or eco"; return 1 ;;
+esac
 local modes="" corners="" fault="" expected=""
 local development=${FLAT_TIMING_DEV:-0}
 while [ $# -gt 0 ]; do
@@ -48,10 +57,10 @@ corners=${corners:-slow fast typical}
 # -----------------------------------------------------------------------------
 
 # {corner} in a SPEF path stands for slow, fast or typical.
-TOP_NETLIST=${TOP_NETLIST:-build/sae_top/6_final.v}
-SLICE_NETLIST=${SLICE_NETLIST:-build/sae_slice/6_final.v}
-[ -n "${TOP_SPEF:-}" ] || TOP_SPEF='build/sae_top/6_final_{corner}.spef'
-[ -n "${SLICE_SPEF:-}" ] || SLICE_SPEF='build/sae_slice/6_final_{corner}.spef'
+TOP_NETLIST=${TOP_NETLIST:-$top_dir/6_final.v}
+SLICE_NETLIST=${SLICE_NETLIST:-$slice_dir/6_final.v}
+[ -n "${TOP_SPEF:-}" ] || TOP_SPEF="$top_dir/6_final_{corner}.spef"
+[ -n "${SLICE_SPEF:-}" ] || SLICE_SPEF="$slice_dir/6_final_{corner}.spef"
 SDC_FILE=${SDC_FILE:-constraints/sae_top.sdc}
 SRAM_LIB=${SRAM_LIB:-build/views/fakeregfile_128x64.lib}
 SESSION_TIMEOUT=${SESSION_TIMEOUT:-2400}

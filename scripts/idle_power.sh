@@ -25,6 +25,18 @@ while [ $# -gt 0 ]; do
     shift
 done
 
+# The ECO revision runs its own testbench from the patched copy on the ECO
+# stages' netlists.
+revision=${REVISION:-base}
+bench=""
+case $revision in
+    base) ;;
+    eco)  bench=${ECO_SRC:-build/eco/src}/
+          [ "$out" = build/idle_power ] && out=build/idle_power/eco
+          [ "$inputs" = final ] || { echo "idle_power: --dev reads the base revision only"; exit 2; } ;;
+    *)    echo "idle_power: REVISION must be base or eco"; exit 2 ;;
+esac
+
 # The specification's idle limit, in percent of sustained standard-cell power
 limit_pct=15
 
@@ -32,6 +44,10 @@ if [ "$inputs" = dev ]; then
     top_netlist=${TOP_NETLIST:-build/dev_inputs/top_synth.v}
     slice_netlist=${SLICE_NETLIST:-build/dev_inputs/slice_synth.v}
     with_spef=0
+elif [ "$revision" = eco ]; then
+    top_netlist=${TOP_NETLIST:-${ECO2_DIR:-build/eco/sae_top}/6_final.v}
+    slice_netlist=${SLICE_NETLIST:-${ECO1_DIR:-build/eco/sae_slice}/6_final.v}
+    with_spef=1
 else
     top_netlist=${TOP_NETLIST:-build/sae_top/6_final.v}
     slice_netlist=${SLICE_NETLIST:-build/sae_slice/6_final.v}
@@ -80,10 +96,13 @@ done
 
 kit=$FLOW_HOME/platforms/asap7
 lib_dir=$kit/lib/NLDM
-for file in "$top_netlist" "$slice_netlist" tb/sae_tb.sv sim/fakeregfile_128x64.sv \
+for file in "$top_netlist" "$slice_netlist" "${bench}tb/sae_tb.sv" "${bench}sim/fakeregfile_128x64.sv" \
             constraints/sae_top.sdc tests/power/sae_power_probe.sv tests/power/sae_power_main.cpp; do
     [ -f "$file" ] || give_up "missing input $file"
 done
+if [ "$revision" = eco ] && [ ! -f "${bench}.patched" ]; then
+    give_up "no patched ECO sources in $bench (make eco-rtl)"
+fi
 
 corners="SS TT"
 declare -A spef_name=([SS]=slow [TT]=typical)
@@ -107,6 +126,9 @@ done
 # One model serves every run on the same netlists, faults included, and is
 # built again only when one of its sources changes.
 model=build/idle_power/model_$inputs
+if [ "$revision" = eco ]; then
+    model=build/idle_power/model_eco
+fi
 if [ -n "${TOP_NETLIST:-}${SLICE_NETLIST:-}" ]; then
     model=build/idle_power/model_custom
 fi
@@ -172,7 +194,7 @@ done
 # -----------------------------------------------------------------------------
 
 sources=(tests/power/sae_power_probe.sv "$model/icg_cells.v" "$model/cells.v"
-         sim/fakeregfile_128x64.sv "$slice_netlist" "$top_netlist" tb/sae_tb.sv)
+         "${bench}sim/fakeregfile_128x64.sv" "$slice_netlist" "$top_netlist" "${bench}tb/sae_tb.sv")
 if [ "$(wc -l <"$model/physical_cells.v")" -gt 1 ]; then
     sources+=("$model/physical_cells.v")
 fi
@@ -180,7 +202,12 @@ verilator_options=(--timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
                    -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-ZERODLY
                    --trace-saif --trace-underscore --cc --exe --prefix Vpower --top-module sae_tb
                    -o power_bench --output-split 20000 --output-split-cfuncs 2000)
-stamp=$( (cat "${sources[@]}" tests/power/sae_power_main.cpp; echo "${verilator_options[*]}") | md5sum | cut -d' ' -f1)
+included=()
+if [ "$revision" = eco ]; then
+    verilator_options+=("-I${bench}tb")
+    included=("${bench}"tb/*.svh)
+fi
+stamp=$( (cat "${sources[@]}" "${included[@]}" tests/power/sae_power_main.cpp; echo "${verilator_options[*]}") | md5sum | cut -d' ' -f1)
 
 # Cell names that start with an underscore are traced only on request, and
 # every cell pin must reach the SAIF.

@@ -8,6 +8,20 @@ cd "$(dirname "$0")/.."
 
 level=${1:-}
 
+# The ECO revision reads the ECO stages' databases and the ECO slice's views.
+# Its placement is the frozen base placement, so utilization after global
+# placement is read from the base slice.
+case ${REVISION:-base} in
+    base) slice_dir=build/sae_slice
+          top_dir=build/sae_top
+          out_root=build/layout_figures ;;
+    eco)  slice_dir=${ECO1_DIR:-build/eco/sae_slice}
+          top_dir=${ECO2_DIR:-build/eco/sae_top}
+          out_root=build/layout_figures/eco ;;
+    *)    echo "layout_figures: REVISION must be base or eco" >&2
+          exit 2 ;;
+esac
+
 # -----------------------------------------------------------------------------
 # Planted faults
 # -----------------------------------------------------------------------------
@@ -17,7 +31,7 @@ level=${1:-}
 if [ "$level" = faults ]; then
     wrong=0
     total=0
-    faults_out=${LAYOUT_FAULTS_OUT:-build/layout_figures/faults}
+    faults_out=${LAYOUT_FAULTS_OUT:-$out_root/faults}
     while read -r name target variable fixture parts message; do
         run_out=$faults_out/$name
         env -u LAYOUT_DB "$variable=tests/$fixture" LAYOUT_OUT="$run_out" LAYOUT_PARTS="$parts" \
@@ -48,12 +62,12 @@ fi
 case "$level" in
     slice)
         design=sae_slice
-        database=${LAYOUT_DB:-${LAYOUT_SLICE_DB:-build/sae_slice/6_final.odb}}
+        database=${LAYOUT_DB:-${LAYOUT_SLICE_DB:-$slice_dir/6_final.odb}}
         placed_database=${LAYOUT_PLACED_DB:-build/sae_slice/3_gpl.odb}
         ;;
     top)
         design=sae_top
-        database=${LAYOUT_DB:-${LAYOUT_TOP_DB:-build/sae_top/6_final.odb}}
+        database=${LAYOUT_DB:-${LAYOUT_TOP_DB:-$top_dir/6_final.odb}}
         ;;
     *)
         echo "usage: $0 slice|top|faults" >&2
@@ -61,7 +75,7 @@ case "$level" in
         ;;
 esac
 
-out=${LAYOUT_OUT:-build/layout_figures/$level}
+out=${LAYOUT_OUT:-$out_root/$level}
 corners=${LAYOUT_CORNERS:-slow typical fast}
 modes=${LAYOUT_MODES:-func shift}
 parts=${LAYOUT_PARTS:-geometry clock}
@@ -82,8 +96,8 @@ export FIGURES_PLACED_DB=${placed_database:-}
 export FIGURES_SDC=constraints/$design.sdc
 export FIGURES_WORK=$out/liberty
 export FIGURES_SLICE_MASTER=sae_slice
-export FIGURES_SLICE_DB=${LAYOUT_SLICE_DB:-build/sae_slice/6_final.odb}
-export FIGURES_SLICE_VIEWS=${LAYOUT_SLICE_VIEWS:-build/sae_slice/views}
+export FIGURES_SLICE_DB=${LAYOUT_SLICE_DB:-$slice_dir/6_final.odb}
+export FIGURES_SLICE_VIEWS=${LAYOUT_SLICE_VIEWS:-$slice_dir/views}
 export SRAM_LIB=${SRAM_LIB:-build/views/fakeregfile_128x64.lib}
 
 # -----------------------------------------------------------------------------

@@ -6,7 +6,15 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=${1:-build/xcheck}
+# The ECO revision runs on the patched copy that make eco-rtl writes.
+case ${REVISION:-base} in
+    base) sources=""
+          out=${1:-build/xcheck} ;;
+    eco)  sources=${ECO_SRC:-build/eco/src}/
+          out=${1:-build/xcheck/eco}
+          [ -f "${sources}.patched" ] || { echo "reset_xcheck: FAILED, no patched ECO sources in $sources (make eco-rtl)"; exit 1; } ;;
+    *)    echo "reset_xcheck: REVISION must be base or eco"; exit 2 ;;
+esac
 mkdir -p "$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
@@ -14,7 +22,7 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 # clock gate comes from the kit's cell model, whose latch primitive lives in
 # the INVBUF file.
 iverilog -g2012 -o "$out/xcheck.vvp" -s sae_reset_xcheck_tb \
-    tests/xcheck/sae_reset_xcheck_tb.sv sim/fakeregfile_128x64.sv rtl/*.sv \
+    "${sources}tests/xcheck/sae_reset_xcheck_tb.sv" "${sources}sim/fakeregfile_128x64.sv" "${sources}"rtl/*.sv \
     "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
     >"$out/build.log" 2>&1 || { cat "$out/build.log"; echo "reset_xcheck: build failed"; exit 1; }
 

@@ -29,11 +29,22 @@ case $fault in
     *)           echo "$usage"; exit 2 ;;
 esac
 
-slice_netlist=${SCAN_SLICE_NETLIST:-build/sae_slice/6_final.v}
-top_netlist=${SCAN_TOP_NETLIST:-build/sae_top/6_final.v}
-out=build/scan_shift/$level
+# The ECO revision reads the ECO stages' netlists and reports to a folder of its own.
+case ${REVISION:-base} in
+    base) slice_netlist=${SCAN_SLICE_NETLIST:-build/sae_slice/6_final.v}
+          top_netlist=${SCAN_TOP_NETLIST:-build/sae_top/6_final.v}
+          out_root=build/scan_shift ;;
+    eco)  slice_netlist=${SCAN_SLICE_NETLIST:-${ECO1_DIR:-build/eco/sae_slice}/6_final.v}
+          top_netlist=${SCAN_TOP_NETLIST:-${ECO2_DIR:-build/eco/sae_top}/6_final.v}
+          out_root=build/scan_shift/eco ;;
+    *)    echo "scan_shift: REVISION must be base or eco"; exit 2 ;;
+esac
+out=${SCAN_OUT:-$out_root/$level}
 if [[ -n $fault ]]; then
-    out=build/scan_shift/${level}_$fault
+    out=${SCAN_OUT:-$out_root/${level}_$fault}
+fi
+if [[ $out != build/?* ]]; then
+    echo "scan_shift: SCAN_OUT must lie under build/, not $out"; exit 2
 fi
 
 fail() {

@@ -46,6 +46,22 @@ planted_flat_timing() {
     [ "$code" -eq 1 ] && grep -q "planted fault $1 caught" "$log"
 }
 
+# The ECO reset simulation must fail on a copy of the patched sources whose
+# new threshold field has no reset.
+planted_eco_xcheck() {
+    local copy=build/signoff_checks/xcheck_eco_fault
+    rm -rf "$copy"
+    mkdir -p "$copy"
+    cp -a "${ECO_SRC:-build/eco/src}" "$copy/src" || return 1
+    patch -s -p1 -d "$copy/src" <tests/faults/xcheck_eco_threshold_without_reset.patch || return 1
+    if env REVISION=eco ECO_SRC="$copy/src" bash scripts/reset_xcheck.sh "$copy/run" >"$copy/check.log" 2>&1; then
+        echo "reset_xcheck passed on the planted fault (see $copy/check.log)"
+        return 1
+    fi
+    tail -n 3 "$copy/check.log"
+    grep -q "^XCHECK FAIL .*: in_ready=x " "$copy/check.log"
+}
+
 # -----------------------------------------------------------------------------
 # Sign-off command
 # -----------------------------------------------------------------------------
@@ -67,15 +83,35 @@ step "idle power" bash scripts/idle_power.sh
 step "IR split" python3 scripts/ir_split.py
 
 # -----------------------------------------------------------------------------
+# ECO revision
+# -----------------------------------------------------------------------------
+
+step "sae_slice_eco1 sign-off" signoff_pass sae_slice_eco1
+step "sae_top_eco2 sign-off" signoff_pass sae_top_eco2
+
+step "four-state reset simulation, ECO" env REVISION=eco bash scripts/reset_xcheck.sh build/signoff_checks/xcheck_eco
+step "scan shift, ECO slice" env REVISION=eco bash scripts/scan_shift.sh slice
+step "scan shift, ECO top" env REVISION=eco bash scripts/scan_shift.sh top
+step "flat timing, ECO" env REVISION=eco bash scripts/flat_timing.sh
+step "layout figures, ECO slice" env REVISION=eco bash scripts/layout_figures.sh slice
+step "layout figures, ECO top" env REVISION=eco bash scripts/layout_figures.sh top
+step "idle power, ECO" env REVISION=eco bash scripts/idle_power.sh
+step "IR split, ECO" env REVISION=eco python3 scripts/ir_split.py
+
+# -----------------------------------------------------------------------------
 # Own checks on bad inputs
 # -----------------------------------------------------------------------------
 
 # Each must fail on its planted fault, and the script returns 0 when it does.
+# The ECO revision's checks run the same code on other files, so their faults
+# are those of the base revision, except for the reset simulation below and
+# the IR split's ECO report pairs.
 step "scan shift fails on a broken chain" bash scripts/scan_shift.sh slice --fault chain_break
 step "flat timing fails on bad inputs" planted_flat_timing tight-sdc
 step "layout figures fail on bad inputs" bash scripts/layout_figures.sh faults
 step "idle power fails on bad inputs" bash tests/power/run_faults.sh
 step "IR split fails on bad inputs" python3 scripts/ir_split.py --fixtures
+step "four-state reset simulation, ECO, fails on a bad input" planted_eco_xcheck
 
 echo
 for name in "${failures[@]}"; do

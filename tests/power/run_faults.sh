@@ -13,6 +13,9 @@ status=0
 expect_failure() {
     local fault=$1 message=$2
     local out=build/idle_power/fault_$fault
+    if [ "${REVISION:-base}" = eco ]; then
+        out=build/idle_power/eco/fault_$fault
+    fi
     mkdir -p "$out"
     if bash scripts/idle_power.sh "${options[@]}" --fault "$fault" --out "$out" >"$out/run.log" 2>&1; then
         echo "fault $fault: the check passed, so it is blind to this fault"
