@@ -73,14 +73,28 @@ $(ECO1_DIR)/5_2_repair.odb: $(ECO1_DIR)/stamps/repair
 	    IN_DB=$(ECO1_DIR)/5_1_patch.odb OUT_DB=$@ CORNERS="slow fast" STEPS="design setup hold" \
 	    MODE="$(REPAIR_MODES)" ROUTE=none PARASITICS=placement $(ECO_OPENROAD) flow/eco_repair.tcl)
 
-$(ECO1_DIR)/stamps/route: $(ECO_RECIPES) $(ECO1_DIR)/5_2_repair.odb flow/eco_route.tcl $(SLICE_SCRIPTS) \
+$(ECO1_DIR)/stamps/route: $(ECO_RECIPES) $(ECO1_DIR)/5_2_repair.odb flow/eco_route.tcl flow/eco_route_report.tcl $(SLICE_SCRIPTS) \
         $(SLICE_SDC) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 
-$(ECO1_DIR)/5_eco.odb: $(ECO1_DIR)/stamps/route
+$(ECO1_DIR)/5_3_route.odb: $(ECO1_DIR)/stamps/route
 	$(call run_stage,5_3_route,$(ECO1_DIR),$(ECO1_ENV) STAGE=5_3_route \
 	    IN_DB=$(ECO1_DIR)/5_2_repair.odb OUT_DB=$@ CORNERS="slow fast" \
 	    MODE="$(REPAIR_MODES)" $(ECO_OPENROAD) flow/eco_route.tcl)
+	$(call run_stage,5_3_route_report,$(ECO1_DIR),$(ECO1_ENV) STAGE=5_3_route \
+	    IN_DB=$@ CORNERS="slow fast" MODE="$(REPAIR_MODES)" $(ECO_OPENROAD) flow/eco_route_report.tcl)
+
+# The routed slice read -15.0 ps at SS where the placement estimates of the
+# repair read +5.6 ps. The base top's threshold swap mends it on the routed
+# database without new wires.
+$(ECO1_DIR)/stamps/vt_swap: $(ECO_RECIPES) $(ECO1_DIR)/5_3_route.odb flow/top_vt_swap.tcl $(SLICE_SCRIPTS) \
+        $(SLICE_SDC) $(SRAM_VIEW) content-stamp
+	$(content_stamp)
+
+$(ECO1_DIR)/5_eco.odb: $(ECO1_DIR)/stamps/vt_swap
+	$(call run_stage,5_4_vt_swap,$(ECO1_DIR),$(ECO1_ENV) MODE="$(REPAIR_MODES)" STAGE=5_4_vt_swap \
+	    IN_DB=$(ECO1_DIR)/5_3_route.odb SPEF=$(ECO1_DIR)/5_3_route.spef OUT_DB=$@ \
+	    $(ECO_OPENROAD) flow/top_vt_swap.tcl)
 
 # -----------------------------------------------------------------------------
 # Fill, GDS, count and views
@@ -191,13 +205,16 @@ $(ECO2_DIR)/5_2_repair_fast.odb: $(ECO2_DIR)/5_2_repair_slow.odb
 	    IN_DB=$< OUT_DB=$@ CORNERS=fast STEPS=hold \
 	    MODE="$(REPAIR_MODES)" ROUTE=none PARASITICS=placement $(ECO_OPENROAD) flow/eco_repair.tcl)
 
-$(ECO2_DIR)/stamps/route: $(ECO_RECIPES) $(ECO2_DIR)/5_2_repair_fast.odb flow/eco_route.tcl $(ECO2_REPAIR_IN) content-stamp
+$(ECO2_DIR)/stamps/route: $(ECO_RECIPES) $(ECO2_DIR)/5_2_repair_fast.odb flow/eco_route.tcl flow/eco_route_report.tcl \
+        $(ECO2_REPAIR_IN) content-stamp
 	$(content_stamp)
 
 $(ECO2_DIR)/5_3_route.odb: $(ECO2_DIR)/stamps/route
 	$(call run_stage,5_3_route,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_3_route \
 	    IN_DB=$(ECO2_DIR)/5_2_repair_fast.odb OUT_DB=$@ CORNERS=slow \
 	    MODE="$(REPAIR_MODES)" $(ECO_OPENROAD) flow/eco_route.tcl)
+	$(call run_stage,5_3_route_report,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_3_route \
+	    IN_DB=$@ CORNERS=slow MODE="$(REPAIR_MODES)" $(ECO_OPENROAD) flow/eco_route_report.tcl)
 
 $(ECO2_DIR)/stamps/vt_swap: $(ECO_RECIPES) $(ECO2_DIR)/5_3_route.odb flow/top_vt_swap.tcl $(ECO2_REPAIR_IN) content-stamp
 	$(content_stamp)

@@ -10,7 +10,7 @@
 #               (flow/eco_patch.tcl, then flow/eco_repair.tcl with ROUTE=none)
 #     OUT_DB    routed database
 #     STAGE     name of the stage's reports and SPEF file in OUT_DIR
-#     CORNERS   corners of the reports after routing (one at the top)
+#     CORNERS   corners of the libraries (one at the top)
 #     MODE      modes that the SDC times at once
 #     OUT_DIR, SDC_FILE, FLOW_DIR, SRAM_LIB, THREADS, and SLICE_VIEWS at the top
 #
@@ -34,12 +34,28 @@ file mkdir $reports
 
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
+
+# The clock roots lose their non-default rule (double spacing) for this
+# route. With it, the router met the rails at 206 pins of those nets, which
+# the base route had passed, and stayed at 303 markers from its fourth
+# iteration to its last, also after their wires were routed again. Without
+# it the same route ended with no marker. Kept wires keep their spacing.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "ECO: non-default rule taken off $ndr_nets nets"
 set_thread_count $::env(THREADS)
 set top_layer [expr {$level eq "top" ? $max_signal_layer_top : $max_signal_layer}]
 
 # The corners' libraries come first: the layer settings name the kit's
 # excluded cells.
 read_corners $corners [expr {$level eq "top" ? $::env(SLICE_VIEWS) : ""}]
+set ::clock_tree_built 1
+read_flow_constraints
 set_flow_layers $top_layer
 
 proc destroy_wires {nets} {
@@ -59,6 +75,16 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO: $unrouted nets without wires"
+
+# -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+
+# The router takes its guides from a global route of this session, as in the
+# base route stages, with the clocks on their own layers.
+set_route_adjustments $top_layer
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
 # -----------------------------------------------------------------------------
 # Detailed routing
@@ -130,38 +156,17 @@ if {$markers} {
 }
 puts "ECO: $markers router markers"
 
-# The database is written before extraction, which would drop the router's
-# patches from it.
+# Extraction and slack run in a session of their own
+# (flow/eco_route_report.tcl): in this one, timing after extraction stopped
+# on ORD-2018.
 write_db $::env(OUT_DB)
 
-# -----------------------------------------------------------------------------
-# Reports
-# -----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/${stage}.spef
-foreach corner $corners {
-    read_spef -corner $corner $out_dir/${stage}.spef
-}
-set ::clock_tree_built 1
-read_flow_constraints
-
-set summary [open $reports/$stage.txt w]
-foreach corner $corners {
-    puts $summary [format "%-8s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps  hold tns %10.1f ps" \
-        $corner [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-        [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-    report_checks -scenes $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
-        -fields {slew cap input_pin fanout} -digits 3 > $reports/${stage}_${corner}_setup.txt
-    report_checks -scenes $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
-        -fields {slew cap input_pin fanout} -digits 3 > $reports/${stage}_${corner}_hold.txt
-}
+set summary [open $reports/${stage}_route.txt w]
 puts $summary [format "%-22s %d" nets_without_wires $unrouted]
+puts $summary [format "%-22s %d" ndr_nets_released $ndr_nets]
 puts $summary [format "%-22s %d" first_router_markers $first_markers]
 puts $summary [format "%-22s %d" router_markers $markers]
 close $summary
-puts [read [open $reports/$stage.txt]]
 if {$markers} {
     error "ECO: $markers router markers remain, see $drc_report"
 }

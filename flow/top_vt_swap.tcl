@@ -4,7 +4,10 @@
 # =============================================================================
 
 source $::env(FLOW_DIR)/platform.tcl
-source $::env(FLOW_DIR)/top_settings.tcl
+
+# The base top runs this stage; ECO 1 runs it on the slice with LEVEL=slice.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "top"}]
+source $::env(FLOW_DIR)/${level}_settings.tcl
 set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
 set stage   $::env(STAGE)
@@ -21,8 +24,13 @@ set_thread_count $::env(THREADS)
 # M2 minimum-area errors and three unstreamed wires in a first run of this
 # stage. The SPEF that the repair stage extracted from the same routing is
 # read instead, and nothing is extracted here.
-read_corner SS $::env(SLICE_VIEWS)/sae_slice_slow.lib
-set_flow_layers $max_signal_layer_top
+if {$level eq "top"} {
+    read_corner SS $::env(SLICE_VIEWS)/sae_slice_slow.lib
+    set_flow_layers $max_signal_layer_top
+} else {
+    read_corner SS
+    set_flow_layers $max_signal_layer
+}
 read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
