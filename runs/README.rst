@@ -194,6 +194,36 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - 0
      - 0 markers, DRC passed
      - 3,215
+   * - slice-r6
+     - 4eee5fc
+     - sae_slice, LANES 4
+     - GDS, SIGNOFF PASS
+     - +0.0048 (sign-off)
+     - 0
+     - +0.0081 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 4,655
+   * - top-r6
+     - 4eee5fc
+     - sae_top, slice-r6 views
+     - GDS, SIGNOFF PASS
+     - +0.0142 (sign-off)
+     - 0
+     - +0.0052 (FF, both modes)
+     - 0
+     - 0 markers, DRC passed
+     - 3,215
+   * - slice-eco1-r1
+     - aec104c
+     - sae_slice with ECO 1, on slice-r6
+     - GDS, SIGNOFF PASS
+     - +0.0042 (sign-off)
+     - 0
+     - +0.0065 (FF, both modes)
+     - not run (incremental)
+     - 0 markers, DRC passed
+     - 4,680
 
 The records of these runs and of the bench's decisions follow.
 
@@ -207,7 +237,8 @@ The records of these runs and of the bench's decisions follow.
 - ``top_route.rst``: the top's routed runs and their sign-off.
 - ``slice_signoff.rst``: the first whole sign-off run of the slice.
 - ``flat_timing.rst``: the reference register of flat timing's port budgets.
-- ``eco1.rst``, ``eco2.rst``: development runs of the two ECO stages.
+- ``eco1.rst``: run slice-eco1-r1, ECO 1 on the slice of run slice-r6.
+- ``eco2.rst``: run top-eco2-r1, ECO 2 on the top of run top-r6.
 - ``eco_room.rst``: setup slack and placement density around the ECO cones.
 - ``signoff_paths.rst``: the worst paths of the signed-off runs slice-r5 and top-r5.
 

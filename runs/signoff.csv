@@ -13,6 +13,20 @@ sae_slice,setup_slack_ns,0.004825
 sae_slice,synth_cells,26051
 sae_slice,timed_endpoints,26900
 sae_slice,wire_length_um,203409
+sae_slice_eco1,bench_cycles_per_row,4
+sae_slice_eco1,cell_area_um2,4680.37
+sae_slice_eco1,core_area_um2,14417.9
+sae_slice_eco1,die_area_um2,14948.6
+sae_slice_eco1,eco_cells_added_moved,264
+sae_slice_eco1,excepted_endpoints,0
+sae_slice_eco1,exceptions,1
+sae_slice_eco1,hold_slack_ns,0.006546
+sae_slice_eco1,period_ns,1.111
+sae_slice_eco1,power_mw,27.7832
+sae_slice_eco1,setup_slack_ns,0.004165
+sae_slice_eco1,synth_cells,26277
+sae_slice_eco1,timed_endpoints,26900
+sae_slice_eco1,wire_length_um,204707
 sae_top,bench_cycles_per_row,4
 sae_top,bench_cycles_per_row_random,6.159
 sae_top,cell_area_um2,3215.28
