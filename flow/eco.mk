@@ -219,21 +219,50 @@ $(ECO2_DIR)/5_3_route.odb: $(ECO2_DIR)/stamps/route
 $(ECO2_DIR)/stamps/vt_swap: $(ECO_RECIPES) $(ECO2_DIR)/5_3_route.odb flow/top_vt_swap.tcl $(ECO2_REPAIR_IN) content-stamp
 	$(content_stamp)
 
-$(ECO2_DIR)/5_5_vt_swap.odb: $(ECO2_DIR)/stamps/vt_swap
-	$(call run_stage,5_5_vt_swap,$(ECO2_DIR),$(ECO2_ENV) MODE="$(REPAIR_MODES)" STAGE=5_5_vt_swap \
+$(ECO2_DIR)/5_4_vt_swap.odb: $(ECO2_DIR)/stamps/vt_swap
+	$(call run_stage,5_4_vt_swap,$(ECO2_DIR),$(ECO2_ENV) MODE="$(REPAIR_MODES)" STAGE=5_4_vt_swap \
 	    IN_DB=$(ECO2_DIR)/5_3_route.odb SPEF=$(ECO2_DIR)/5_3_route.spef OUT_DB=$@ \
 	    $(ECO_OPENROAD) flow/top_vt_swap.tcl)
+
+# At FF the placement estimate read hold 11.7 ps better than the routed
+# extraction on the new flops' scan inputs (+8.6 ps estimated, -3.1 ps
+# routed in a first run). A global margin of 20 ps on the estimate would
+# have buffered 4,826 endpoints of the base, so the routed database is
+# repaired once more at FF on its route stage's SPEF, to 4 ps, below the
+# base's own worst hold of +5.2 ps, and the new nets are routed. The swap
+# before it changes no wire, so that SPEF still holds.
+$(ECO2_DIR)/stamps/hold_fast: $(ECO_RECIPES) $(ECO2_DIR)/5_4_vt_swap.odb $(ECO2_DIR)/5_3_route.odb $(ECO2_REPAIR_IN) \
+        content-stamp
+	$(content_stamp)
+
+$(ECO2_DIR)/5_5_hold_fast.odb: $(ECO2_DIR)/stamps/hold_fast
+	$(call run_stage,5_5_hold_fast,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_5_hold_fast \
+	    IN_DB=$(ECO2_DIR)/5_4_vt_swap.odb OUT_DB=$@ CORNERS=fast STEPS=hold HOLD_MARGIN=4 \
+	    MODE="$(REPAIR_MODES)" ROUTE=none PARASITICS=spef SPEF=$(ECO2_DIR)/5_3_route.spef \
+	    $(ECO_OPENROAD) flow/eco_repair.tcl)
+
+$(ECO2_DIR)/stamps/route_fast: $(ECO_RECIPES) $(ECO2_DIR)/5_5_hold_fast.odb flow/eco_route.tcl flow/eco_route_report.tcl \
+        $(ECO2_REPAIR_IN) content-stamp
+	$(content_stamp)
+
+$(ECO2_DIR)/5_6_route.odb: $(ECO2_DIR)/stamps/route_fast
+	$(call run_stage,5_6_route,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_6_route \
+	    IN_DB=$(ECO2_DIR)/5_5_hold_fast.odb OUT_DB=$@ CORNERS=fast \
+	    MODE="$(REPAIR_MODES)" $(ECO_OPENROAD) flow/eco_route.tcl)
+	$(call run_stage,5_6_route_report,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_6_route \
+	    IN_DB=$@ CORNERS=fast MODE="$(REPAIR_MODES)" $(ECO_OPENROAD) flow/eco_route_report.tcl)
 
 # -----------------------------------------------------------------------------
 # Fill, GDS and count
 # -----------------------------------------------------------------------------
 
-$(ECO2_DIR)/stamps/final: $(ECO_RECIPES) $(ECO2_DIR)/5_5_vt_swap.odb flow/top_final.tcl flow/top_repair.tcl $(TOP_SCRIPTS) \
+$(ECO2_DIR)/stamps/final: $(ECO_RECIPES) $(ECO2_DIR)/5_6_route.odb flow/top_final.tcl flow/top_repair.tcl $(TOP_SCRIPTS) \
         $(TOP_SDC) $(ECO2_SLICE_VIEWS) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 
 $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.def $(ECO2_DIR)/6_final.v &: $(ECO2_DIR)/stamps/final
-	$(call run_stage,6_final,$(ECO2_DIR),$(ECO2_ENV) MODE=func $(ECO_OPENROAD) flow/top_final.tcl)
+	$(call run_stage,6_final,$(ECO2_DIR),$(ECO2_ENV) MODE=func IN_DB=$(ECO2_DIR)/5_6_route.odb \
+	    $(ECO_OPENROAD) flow/top_final.tcl)
 	$(call run_stage,6_report_fast,$(ECO2_DIR),$(ECO2_ENV) STAGE=6_report_fast \
 	    IN_DB=$(ECO2_DIR)/6_final.odb OUT_DB= CORNER=fast STEPS= PARASITICS=spef \
 	    SPEF=$(ECO2_DIR)/6_final.spef MODE="$(REPAIR_MODES)" $(ECO_OPENROAD) flow/top_repair.tcl)

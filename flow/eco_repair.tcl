@@ -24,6 +24,8 @@
 #                 placement: every net is estimated from placement, for a
 #                 database whose edited nets have no wires yet (the ECO
 #                 stages); only with ROUTE=none
+#                 spef: the file SPEF is read, for a routed database; only
+#                 with ROUTE=none
 
 source $::env(FLOW_DIR)/platform.tcl
 foreach name {LEVEL IN_DB OUT_DB STAGE CORNERS STEPS MODE ROUTE} {
@@ -43,8 +45,8 @@ if {$route ni {all touched none}} {
     error "ECO: ROUTE must be all, touched or none, not $route"
 }
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extract"}]
-if {$parasitics ni {extract placement} || ($parasitics eq "placement" && $route ne "none")} {
-    error "ECO: PARASITICS must be extract, or placement with ROUTE=none, not $parasitics"
+if {$parasitics ni {extract placement spef} || ($parasitics ne "extract" && $route ne "none")} {
+    error "ECO: PARASITICS must be extract, or placement or spef with ROUTE=none, not $parasitics"
 }
 
 read_db $::env(IN_DB)
@@ -67,6 +69,13 @@ if {$parasitics eq "extract"} {
     write_spef $out_dir/${stage}_before.spef
     foreach corner $corners {
         read_spef -corner $corner $out_dir/${stage}_before.spef
+    }
+} elseif {$parasitics eq "spef"} {
+    # Extraction drops the router's patches from the database, which then
+    # broke the connectivity of 647 nets in the next route: a routed
+    # database without new wires reads the SPEF of its route stage instead.
+    foreach corner $corners {
+        read_spef -corner $corner $::env(SPEF)
     }
 } else {
     # Steiner estimates on the kit's layer RC. The repair re-estimates each
@@ -149,6 +158,9 @@ proc hold_patch {} {
     return $lines
 }
 
+# HOLD_MARGIN (ps) raises the hold step's target where the estimate is
+# known to read better than the routed figure.
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 8}]
 set patch_lines {}
 global_route -start_incremental
 foreach step $steps {
@@ -162,7 +174,7 @@ foreach step $steps {
             repair_timing -setup -setup_margin 5 -repair_tns 100
         }
         hold {
-            repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+            repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
         }
         hold_patch {
             set patch_lines [hold_patch]

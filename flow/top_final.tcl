@@ -9,7 +9,7 @@ set out_dir     $::env(OUT_DIR)
 set slice_views $::env(SLICE_VIEWS)
 set reports     $out_dir/reports
 
-read_db $out_dir/5_5_vt_swap.odb
+read_db [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "$out_dir/5_5_vt_swap.odb"}]
 set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 
