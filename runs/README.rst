@@ -122,8 +122,8 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - -0.126
      - -0.040 (SS)
      - 0
-     - 0 markers
-     - not read
+     - 0 markers, DRC passed
+     - 3,229
    * - top-r1
      - c12bdc2
      - sae_top, slice-r3 views
@@ -162,8 +162,8 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - -0.042
      - -0.023 (SS)
      - 0
-     - 0 markers
-     - not read
+     - 0 markers, DRC passed
+     - 3,229
    * - top-r4
      - 7a72a11
      - sae_top, slice-r4 views
@@ -224,6 +224,26 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - not run (incremental)
      - 0 markers, DRC passed
      - 4,680
+   * - top-eco2-r1
+     - aec104c
+     - sae_top with ECO 2, on top-r6, slice-eco1-r1 views
+     - GDS, sign-off FAIL (slack, clocks)
+     - +0.0186 (flow)
+     - 0
+     - -0.0031 (FF, both modes)
+     - not run (incremental)
+     - 0 markers, DRC passed
+     - 3,229
+   * - top-eco2-r2
+     - 5d8dbd3
+     - sae_top with ECO 2, from top-eco2-r1 after its threshold swap
+     - GDS, sign-off FAIL (clocks)
+     - +0.019 (flow)
+     - 0
+     - +0.0050 (FF, both modes, flow)
+     - not run (incremental)
+     - 0 markers, DRC passed
+     - 3,230
 
 The records of these runs and of the bench's decisions follow.
 
@@ -238,7 +258,8 @@ The records of these runs and of the bench's decisions follow.
 - ``slice_signoff.rst``: the first whole sign-off run of the slice.
 - ``flat_timing.rst``: the reference register of flat timing's port budgets.
 - ``eco1.rst``: run slice-eco1-r1, ECO 1 on the slice of run slice-r6.
-- ``eco2.rst``: run top-eco2-r1, ECO 2 on the top of run top-r6.
+- ``eco2.rst``: runs top-eco2-r1 and top-eco2-r2, ECO 2 on the top of run top-r6.
+- ``closure_r6.rst``: runs slice-r6 and top-r6, the base rebuilt from an empty build folder.
 - ``eco_room.rst``: setup slack and placement density around the ECO cones.
 - ``signoff_paths.rst``: the worst paths of the signed-off runs slice-r5 and top-r5.
 

@@ -6,7 +6,11 @@ ECO 1 makes an overflowing lane sum saturate to the largest finite FP32
 value. Run slice-eco1-r1 applied it by the stages of ``flow/eco.mk`` to the
 routed base slice of run slice-r6 (``5_eco.odb``, the database before fill),
 with the ECO netlist synthesized from the patched RTL by the base synthesis
-script. Every stage ran on 4 threads.
+script. Every stage ran on 4 threads. The threshold swap stage was added to
+the recipe file after the route had run. The stages before it were not run
+again: their commands were unchanged, as a comparison of make's dry-run
+commands showed, and their content stamps were renewed by hand. A clean
+build runs them all.
 
 1 Patch
 =======

@@ -3,63 +3,142 @@ ECO 2 on the top
 =================
 
 ECO 2 adds the ``WB_THRESHOLD`` field and lets ``in_ready`` fall at a row
-boundary while the free-row count is below it. The patch stage was run on a
-copy of the routed base top (run top-r4, ``5_eco.odb``) with the ECO
-netlist synthesized from the committed RTL and both ECO patches. The new
-cells were placed but not routed, and the base slice views stood in for the
-ECO 1 views. Nothing of this run is signed off.
+boundary while the free-row count is below it. Run top-eco2-r1 applied it by
+the stages of ``flow/eco.mk`` to the routed base top of run top-r6
+(``5_5_vt_swap.odb``, the database before fill), reading the views of the
+ECO 1 slice of run slice-eco1-r1. The ECO netlist was synthesized from the
+patched RTL by the base synthesis script. Every stage ran on 4 threads. Run
+top-eco2-r2 took the first pass's database after the threshold swap and ran
+the two stages added for its hold miss (section 2), fill and GDS. The stages
+before them were not run again: the recipe file had changed only in lines of
+later stages, as a comparison of make's dry-run commands showed, and their
+content stamps were renewed by hand. A clean build runs them all.
 
 1 New flops
 ===========
 
-Synthesis of the ECO netlist adds eight flops, not five: the field
-``u_regs.threshold_q[4:0]`` on ``core_clk`` and ``u_axil_slave.write_data_q[4:2]``,
-which the base synthesis had removed as unread. Each was swapped for its scan
-twin and hangs on the existing leaf that serves most registers of its module
-on the same clock, so no tree buffer was added. Each was then stitched into
-the chain of its nearest scan flop, which grows that chain by one.
+Synthesis of the ECO netlist adds eight flops, not the five that the
+specification estimates: the field ``u_regs.threshold_q[4:0]`` and
+``u_axil_slave.write_data_q[4:2]``, which the base synthesis had removed as
+unread. Each was swapped for its scan twin and hangs on the existing leaf that
+serves most registers of its module on the same clock, so no tree buffer was
+added. Each was stitched into the chain of its nearest scan flop, which grows
+that chain by one (``eco2_patch.txt``, section "Scan insertion").
 
-The following table lists the leaves taken.
+2 Patch and repair
+==================
 
-==============================  ==============================================  =================
-Flops                           Clock leaf                                      Sinks before
-==============================  ==============================================  =================
-``threshold_q[4:0]``            ``clknet_leaf_13_clk_regs``                     11
-``write_data_q[4:2]``           ``clknet_1_1__leaf_u_axil_slave.u_write_gate``  7
-==============================  ==============================================  =================
+Six state inputs changed: ``rdata_q[4:0]`` of the AXI4-Lite slave and
+``in_ready_q``. The patch added 63 cells, 8 of them flops, and removed none.
 
-2 Patch
+The repair is the base top's repair code, one corner a session, on placement
+estimates while the touched nets have no wires. Its hold step is the
+resizer's repair: the base top's hold patch lists an endpoint once for each
+clock of the merged func and shift modes, and so buffered 14 pins of the new
+flops twice, 119 buffers in all in an earlier trial, over the ceiling. The
+following table gives the slack of each stage, worst of func and shift.
+
+=============================  ===========  ==========  ==========
+Stage                          Setup, SS    Hold, SS    Hold, FF
+=============================  ===========  ==========  ==========
+Base top (top-r6)              +14.2 ps     not read    +5.2 ps
+Patched, placement estimate    +29.6 ps     -115.4 ps   -20.1 ps
+Repaired at SS                 +29.6 ps     +11.7 ps    not read
+Repaired at FF                 not read     not read    +8.6 ps
+Routed, extracted              +18.6 ps     +13.2 ps    -3.1 ps
+Repaired at FF on the SPEF     not read     not read    +2.0 ps (new nets estimated)
+Second route, extracted        not read     not read    +5.0 ps
+Final                          +19 ps       +13 ps      +5.0 ps
+=============================  ===========  ==========  ==========
+
+The repair at SS added 26 hold buffers and the repair at FF 23. The touched
+nets (187 without wires) were routed with the clock roots' non-default rule
+taken off 141 nets, as for ECO 1, and the route ended with no marker. The
+threshold swap found no setup path within 3 ps and changed nothing.
+
+In the first pass the final database read -3.1 ps of hold at FF, in both
+modes, on four scan inputs of the new flops (``data_q[3]`` of the first
+writeback capture to ``threshold_q[1]/SI``), and sign-off failed ``slack``
+on the same four endpoints with the same figure::
+
+    fail hold/func/FF: -0.003063 ns (at least 0), u_writeback.gen_capture[0].data_q[3]$_DFF_P_/QN
+         to u_regs.threshold_q[1]$_SDFFE_PP0P_/SI; 4 of 11749 endpoints miss, by 0.008031 ns in all
+
+The placement estimate of the fast repair had read those paths 11.7 ps
+better than the extraction. A margin of 20 ps on the estimate was tried and
+stopped on RSZ-0060 with 513 buffers, because 4,826 endpoints of the base
+top sit below 20 ps at FF. The stage after the threshold swap now reads
+the route stage's SPEF and repairs hold at FF to 4 ps, below the base's own
+worst figure of +5.2 ps, so that only the ECO's endpoints are touched (10
+endpoints, 8 buffers), and routes the new nets again.
+
+3 Count
 =======
 
-Six state inputs changed: ``rdata_q[4:0]`` of the AXI4-Lite slave and the
-ingress stop. The counts are given below against the specification's
-ceiling of 165 cells.
+The following table gives the count of the first pass's final database
+against the base (``eco2_count.txt``).
 
 =============================  ==========
 Item                           Count
 =============================  ==========
-Cells added (8 flops)          72
-Cells removed                  7
+Cells added (8 flops)          124
 Cells moved                    0
-Added or moved, ceiling 165    72
+Cells removed                  0
+Added or moved, ceiling 165    124
 =============================  ==========
 
-Sign-off's frozen check passed with the generated exceptions (8 flops added
-to the clock tree, 7 cells removed). Equivalence failed on two registers::
+The hold repair after routing adds 8 buffers, which makes 132.
 
-    FAIL  equiv   fail registers: 2 of 5125 registers' next states differ
-                  from the synthesised netlist: u_axil_slave.rdata_q[3], u_axil_slave.rdata_q[4]
+4 Sign-off
+==========
 
-The rebuilt inputs of ``rdata_q[3]`` read the multiplexer cone of bit 1
-(``threshold_q[1]``, ``misses_q[1]``), which the patch's simulation took as
-equal to bit 3. The cause was not found in the time of this run. Bits 0 to 2
-are correct.
+Sign-off ran on the first pass's final database
+(``signoff run signoff/sae_top_eco2.toml -j 6 --record``) and ended::
 
-Before routing, setup at SS in func is +25 ps and hold at SS is -84 ps, on
-the new scan links that no repair has seen yet.
+    SIGNOFF FAIL sae_top_eco2 (not signed off): 28 passed; failed: slack, clocks; not applicable: antenna, rebuilt, faults, record
 
-3 Not run
-=========
+Equivalence (5,125 of 5,125 registers, 325 of 325 outputs), the frozen
+check, DRC (258 rules), LVS, static IR drop (1.91% VDD, 1.87% VSS against
+2.0%), the count goal (124 of 165), mutants (26 of 30, control 18 of 20) and
+coverage (99.7% of lines) passed. The two failures are ``slack``, on the
+hold miss above, and ``clocks``::
 
-Routing, repair, fill, GDS, the final count, the scan shift simulation of the
-longer chains and every other sign-off check were not reached.
+    fail slew/func/TT: 156.31 ps (at most 60), u_regs.threshold_q[0]$_SDFFE_PP0P_/CLK; 7 of 5119 pins over
+
+The seven pins are clock pins of new flops. The patch hangs each new flop on
+the leaf net of its module and domain, as the specification asks, but places
+it beside the logic it serves: ``threshold_q[0]`` stands at (100.0, 152.8) um
+and its leaf buffer ``clkbuf_leaf_3_clk_regs`` at (149.1, 229.0) um, so the
+leaf's wire runs about 125 um. Placing each new flop beside its leaf buffer,
+and letting the router carry its data instead, is the fix. It was not built
+in this run, and ECO 2 is not signed off.
+
+The second pass (hold repair at FF on the routed SPEF, stage
+``5_5_hold_fast``) inserted 8 buffers on 10 endpoints. Its first attempt
+extracted the database before the repair; extraction drops the router's
+patches, and the following route stopped on broken connectivity in 647
+nets (``checkConnectivity break``), so the stage now reads the route
+stage's SPEF. The second route of the 16 new nets ended with no marker, and
+the final database reads hold +5.0 ps at FF in both modes, +13 ps at SS and
+setup +19 ps at SS, with 132 cells added against the ceiling of 165.
+
+Sign-off of run top-eco2-r2 (``--out`` of its own, without ``--record``)
+ended::
+
+    SIGNOFF FAIL sae_top_eco2 (not signed off): 28 passed; failed: slack, record; open: clocks; not applicable: antenna, rebuilt, faults
+
+Hold passed at +5.0 ps at FF in both modes; ``slack`` failed only because the
+pending row of the first pass's hold miss had become stale, and the row was
+removed. ``record`` compared the count with run top-eco2-r1's figure in
+``runs/signoff.csv`` (132 against 124). ``clocks`` stays open on the slew of
+the new flops' clock pins (156.5 ps at TT). Equivalence, the frozen check,
+DRC, LVS, IR drop, mutants and coverage passed with the figures above.
+
+The gate-level scan shift of the first pass's netlist passed: 29,063 flops
+in 40 chains, the 8 new flops among them, each chain flushed at its traced
+length. On run top-eco2-r2, with the ECO 1 slice, the other own checks of
+the ECO revision passed: flat timing (func setup +4.2 ps at SS, hold +4.3 ps
+at FF in both modes), layout figures of the top, idle power (8.40% at SS,
+3.29% at TT), the IR split (2.28% per rail) and the four-state reset
+simulation of the patched RTL. Their planted faults were run on the base
+revision only.

@@ -14,31 +14,37 @@ top's logic and wiring, and the four writeback SRAMs in its eastern part. The ro
 
 ## Status
 
-Both levels of the base design are **signed off**: `signoff run --record` ended `SIGNOFF PASS sae_slice: 27 passed`
-on run slice-r5 and `SIGNOFF PASS sae_top: 29 passed` on run top-r5, at commit e680713. The two ECOs are **not**
-closed: their RTL patches, testbench and stages are written, but neither ECO database has been routed, repaired and
-signed off (section "ECO revision" below).
+Both levels of the base design are **signed off**, and ECO 1 is **signed off** on the slice. ECO 2 on the top is
+**not** signed off, and release 1.0 is **not** declared (section "ECO revision" below).
 
-The closing run was made in a clean clone whose `build/` began empty, on 8 threads. `make slice-final slice-views`
-built the slice (commit 537ffb5), and `make signoff` then built the top and ran sign-off and the own checks. That
-`make signoff` was stopped and started again three times, each time after a fix for what it had shown: a threshold
-swap stage for `axil_phase` at -0.4 ps (commit 25f387c), a stale row in `signoff/pending` (commit e45bef8), and the
-swap stage's loss of the router's patches (commit e680713). The last invocation, at commit e680713, rebuilt the top
-from the swap stage on and ran every step of `scripts/signoff.sh`, which ended `15 passed, 0 failed`: both sign-off
-runs, every own check and every own check's planted-fault run.
+The base design was rebuilt from an empty `build/` in a clean clone at commit 4eee5fc by one `make signoff` on 8
+threads (runs slice-r6 and top-r6). `signoff run --record` ended `SIGNOFF PASS sae_slice: 27 passed` and
+`SIGNOFF PASS sae_top: 29 passed`, and the figures it recorded are those of runs slice-r5 and top-r5 to the last
+digit, so `runs/signoff.csv` and the table below hold for both pairs of runs. That `make signoff` was stopped once,
+at the top's stage `5_4_eco_fast`, by the kernel's out-of-memory kill, which four large checks started beside it had
+caused. It was started again in the same folder, where the stages before it were kept by their content stamps and
+the stage ran again whole. `scripts/signoff.sh` then ended `15 passed, 0 failed`: both sign-off runs, every own check
+and every own check's planted-fault run (`runs/closure_r6.rst`).
 
-- `sae_slice` (run slice-r5): setup +4.8 ps at SS, hold +8.1 ps at FF in both modes, static drop 0.40% against its
-  1.0% share, 0 router markers, DRC and LVS passed (`runs/slice_route.rst`). Through detailed placement the rebuilt
-  slice is byte-identical to run slice-r4 (`runs/slice_route.rst`).
-- `sae_top` (run top-r5): setup +14.2 ps at SS, hold +5.2 ps at FF in func and in shift, static drop 1.91% against
-  2.0%, 0 router markers, DRC and LVS passed, mutants 26 of 30, coverage 99.7% of lines (`runs/top_route.rst`). The
-  shift-mode hold misses of run top-r4 are repaired in the flow, which now times func and shift in every repair.
-- Own checks (same run): the four-state reset simulation, the scan shift through all 40 chains (29,055 flops), flat
-  timing (func setup +8.4 ps at SS, hold +5.2 ps at FF in both modes, slice means 6.5 to 37.9 ps from the top's),
-  both levels' layout figures, idle power (8.23% at SS, 3.23% at TT) and the IR split (2.27% per rail) pass, and each
-  fails on its planted faults.
-- `signoff/pending` is empty. Both levels' figures are in `runs/signoff.csv`, written by this run, and every run
-  behind a figure is in `runs/README.rst`.
+- `sae_slice` (runs slice-r5 and slice-r6): setup +4.8 ps at SS, hold +8.1 ps at FF in both modes, static drop 0.40%
+  against its 1.0% share, 0 router markers, DRC and LVS passed (`runs/slice_route.rst`).
+- `sae_top` (runs top-r5 and top-r6): setup +14.2 ps at SS, hold +5.2 ps at FF in func and in shift, static drop
+  1.91% against 2.0%, 0 router markers, DRC and LVS passed, mutants 26 of 30, coverage 99.7% of lines
+  (`runs/top_route.rst`).
+- Own checks (run r6): the four-state reset simulation, the scan shift through all 40 chains (29,055 flops), flat
+  timing in 6 sessions, both levels' layout figures, idle power (8.23% at SS, 3.23% at TT) and the IR split (2.27%
+  per rail) pass, and each fails on its planted faults. The flat-timing report of the passing run was overwritten by
+  its planted-fault run; its figures on the same databases in run r5 were func setup +8.4 ps at SS, hold +5.2 ps at FF
+  in both modes and slice means 6.5 to 37.9 ps from the top's.
+- ECO 1 (run slice-eco1-r1, commit aec104c): `SIGNOFF PASS sae_slice_eco1: 29 passed`, setup +4.2 ps at SS, hold
+  +6.5 ps at FF, 264 cells added or moved against the ceiling of 290, equivalence on all 5,988 registers, frozen
+  check clean, static drop 0.40% (`runs/eco1.rst`).
+- ECO 2 (runs top-eco2-r1 and top-eco2-r2): not signed off. The first pass missed hold by 3.1 ps at FF on four scan
+  inputs of the new flops; the flow's new hold repair on the routed SPEF closed it (+5.0 ps at FF, 132 cells against
+  165). Sign-off still fails `clocks`: the slew at 7 clock pins of the new flops is 156 ps against 60 ps at TT,
+  because the patch placed them up to 125 um from their leaf buffer. Equivalence, the frozen check, DRC, LVS and
+  IR drop (1.91%) pass (`runs/eco2.rst`). The miss stands in `signoff/pending`.
+- `runs/README.rst` lists every run behind a figure.
 
 The table below gives each target of the requirements against the figures of runs slice-r5 and top-r5.
 
@@ -70,12 +76,43 @@ requirements' estimates (slice 26,051 against about 27,000 at synthesis is close
 ECO 1 (slice: overflow saturates) and ECO 2 (top: `WB_THRESHOLD` stops ingress) are RTL patches in `eco/`, applied by
 `make eco-rtl` to a copy under `build/eco/src/`, with the reference model's options, the ECO revision's testbench
 (`eco/eco_tests.patch`, whose runs pass on the ECO RTL and fail on the base RTL, and the reverse) and sign-off
-configurations `signoff/sae_slice_eco1.toml` and `signoff/sae_top_eco2.toml`. CI runs the ECO revision's bench. The
-physical stages (`flow/eco.mk`, `flow/eco_patch.tcl`, `flow/eco_count.tcl`) were run on copies of runs slice-r4 and
-top-r4 only: ECO 1 adds 257 cells against the ceiling of 290 and passed sign-off's equivalence and frozen checks
-before routing, but its repair after routing stopped on RSZ-0074; ECO 2 adds 72 cells (8 flops, where the
-specification estimates 5) against 165 and fails equivalence on `rdata_q[3]` and `rdata_q[4]` (`runs/eco1.rst`,
-`runs/eco2.rst`). Neither is signed off, and release 1.0 is not declared.
+configurations `signoff/sae_slice_eco1.toml` and `signoff/sae_top_eco2.toml`. CI runs the ECO revision's bench.
+
+The ECO stages (`flow/eco.mk`) start from the routed base database before fill. The patch copies the changed
+registers' input cones from the ECO netlist into the database and gives the touched nets new global routes. The base
+repair code then runs in both modes at SS and FF on placement estimates, with every unchanged cell locked, and one
+detailed route connects the nets without wires (`flow/eco_route.tcl`). Fill, GDS and the count against the 1%
+ceiling follow, and for ECO 1 the slice views that ECO 2 reads. No level is synthesized, placed or routed again as a
+whole. The route takes the clock roots' double-spacing rule off for its session: with it the router stayed at 303
+markers against the rails, which the base route had passed (`runs/eco1.rst`).
+
+The following table gives the ECO revision's figures.
+
+| Item | Target | ECO 1, slice (slice-eco1-r1) | ECO 2, top (top-eco2-r2) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | FAIL, 28 checks passed; `clocks` open (pending row), `record` against run r1's count, `slack` only on its stale pending row |
+| Setup at SS | >= 0 | +4.2 ps | +18.6 ps |
+| Hold at FF | >= 0 | +6.5 ps | +5.0 ps (-3.1 ps in top-eco2-r1) |
+| Cells added or moved | 1% (290 slice, 165 top) | 264 | 132 (8 flops) |
+| Equivalence to the ECO netlist | proved | 5,988 registers, 289 outputs | 5,125 registers, 325 outputs |
+| Frozen layout | unchanged but the listed cells | passed | passed |
+| Static IR drop | slice 1.0%, top 2.0% | 0.36% VDD, 0.40% VSS | 1.91% VDD, 1.87% VSS |
+| DRC and LVS | passed | passed | passed |
+| Mutants, coverage of lines | sign-off's bars | 29 of 30, 99.3% | 26 of 30, 99.7% |
+
+ECO 2's first pass (top-eco2-r1) missed hold at FF by 3.1 ps on four scan inputs of the new flops; a hold repair at
+FF on the routed database's SPEF and a second route of the new nets closed it in run top-eco2-r2. Its clock slew miss
+needs the patch to place each new flop beside its leaf buffer; that change is not built, and ECO 2 is not signed
+off.
+
+On the ECO revision the own checks pass: the four-state reset simulation of the patched RTL, the scan shift of both
+levels (the top's on the first pass's netlist: 29,063 flops in 40 chains, the 8 new flops among them), both levels'
+layout figures, flat timing (func setup +4.2 ps at SS, hold +4.3 ps at FF in both modes), idle power (8.40% at SS,
+3.29% at TT) and the IR split (2.28% per rail). The top's checks read run top-eco2-r2, which is not signed off, and
+the planted faults were run on the base revision only.
+
+Release 1.0 is not declared: ECO 2 is open, and the release run (`--release` on all four configurations from one
+clean `make signoff`) has not been made.
 
 ### RTL freeze
 
@@ -136,11 +173,11 @@ Other targets:
 | `make slice-place`, `make top-place` | each level through detailed placement |
 | `make slice-final`, `make top-final` | each level's clock tree, routing, repair after routing, fill and GDS (about 1.5 hours each on 8 threads) |
 | `make slice-views` | the slice's abstract and one Liberty view a corner for the top |
-| `make signoff` | both levels to GDS, then `signoff run` on both and the project's own checks (`scripts/signoff.sh`) |
+| `make signoff` | both levels and both ECOs to GDS, then `signoff run` on the four configurations and the project's own checks on both revisions (`scripts/signoff.sh`) |
 | `make scan-shift`, `flat-timing`, `layout-figures`, `idle-power`, `ir-split` | each own check alone |
 | `make eco-room` | setup slack and placement density around the two ECO cones of the final databases |
 | `make eco-rtl` | the ECO revision's sources under `build/eco/src/`, with every patch in `eco/` applied |
-| `make eco1-final`, `make eco2-final` | the ECO stages on the routed base databases (not yet closed) |
+| `make eco1-final`, `make eco2-final` | the ECO stages on the routed base databases (ECO 1 closed, ECO 2 open) |
 | `make handoff-base`, `make handoff` | the hand-off views and reports of each level, base revision or both revisions, in `build/handoff/LEVEL_REVISION/` (integration notes, section 9) |
 
 The own checks cover what the sign-off command does not measure: a gate-level shift through every scan chain of both
