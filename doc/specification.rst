@@ -398,6 +398,46 @@ Two modes are timed. In ``func``, ``scan_en`` is 0 by case analysis. In
 ``shift``, ``scan_en`` is 1, every clock gate is open through its SE pin, and
 all flops shift on ``clk`` at 100 MHz. Capture uses the ``func`` timing.
 
+The top's clock tree is built on ``core_clk`` in ``func``. A buffer at the
+``clk`` pin drives the trunk to the spine's centre, where one buffered tree
+feeds the top's registers, clock gates and writeback SRAMs. Every branch of
+that tree (the registers of one gate, or a subtree of ungated registers) is
+padded with delay buffers up to the latest branch. Each slice brings its own
+tree, and its insertion delay is read from the slice's timing view as the
+midpoint of the clock tree path values at its ``clk`` pin. The slice root
+gates are held out of the top's tree until its branches are balanced. Each
+gate then taps the latest tree net that lets its slice's ``clk`` pin lead the
+mean arrival at the top's registers by the insertion delay, and delay buffers
+in front of the gate make up the rest. The registers of both levels are then
+clocked together. A slice that is still late with its gate on the port
+buffer's net delays the top's tree behind the port buffer instead. The steps
+and their limits are given in section 11.2.
+
+The clock tree stage writes the following figures to its summary report
+(``cts.txt``). A slice's offset is its ``clk`` arrival plus its insertion
+delay, less the mean arrival at the top's registers, so a negative offset
+means that the slice's registers are clocked early. The offsets are measured
+at the end of the stage, after the port registers have been adjusted and the
+SDC has been read again.
+
+=====================================  ============  ============
+Figure                                 SS            FF
+=====================================  ============  ============
+Mean arrival at the top's registers    479.3 ps      306.1 ps
+Slice insertion delay                  262.7 ps      167.7 ps
+Offset of ``u_slice_0``                -7.8 ps       0.9 ps
+Offset of ``u_slice_1``                -13.7 ps      -1.1 ps
+Offset of ``u_slice_2``                8.4 ps        7.9 ps
+Offset of ``u_slice_3``                0.9 ps        4.9 ps
+=====================================  ============  ============
+
+No delay buffer was needed between the port buffer and the top's tree. All
+four root gates tap the port buffer's own net, with one delay buffer in front
+of the gates of ``u_slice_0`` and ``u_slice_1`` and two in front of those of
+``u_slice_2`` and ``u_slice_3``. A last delay buffer that overshoots further
+than the offset it mended is taken out again, so an offset can stay beyond
+the tolerance of section 11.2, as that of ``u_slice_1`` does.
+
 8 Resets
 ========
 
@@ -726,7 +766,9 @@ following table.
        late there, delay buffers are added between the port and the top's
        tree. Each root gate then moves to the latest buffered net within
        60 um that keeps its slice no more than 8 ps late, and is padded with
-       delay buffers to within 8 ps.
+       delay buffers towards 8 ps. A last delay buffer that overshoots
+       further than the offset it mended is taken out again, so a slice can
+       stay up to about one buffer's delay early (section 7).
    * - 6
      - Every register one logic cone from a data port is brought within
        25 ps of the mean arrival. A late one moves to the leaf net within

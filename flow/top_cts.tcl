@@ -5,34 +5,10 @@
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/top_settings.tcl
-set out_dir     $::env(OUT_DIR)
-set slice_views $::env(SLICE_VIEWS)
-set reports     $out_dir/reports
-
-read_db $out_dir/3_place.odb
-set db    [ord::get_db]
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set_thread_count $::env(THREADS)
-
-# Setup is repaired at the slow corner and hold at both, in one session.
-read_corners {slow fast} $slice_views
-read_flow_constraints
-set_flow_layers $max_signal_layer_top
-
-set slice_clock_pin clk
-set root_buffer     BUFx12_ASAP7_75t_$primary_vt
-set delay_buffer    BUFx4_ASAP7_75t_$primary_vt
-set tree_buffers    [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt \
-                         BUFx12_ASAP7_75t_$primary_vt]
 
 # =============================================================================
-# Tree helpers
+# Procedures
 # =============================================================================
-
-# -----------------------------------------------------------------------------
-# Netlist
-# -----------------------------------------------------------------------------
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -41,15 +17,6 @@ proc net_driver {net} {
         }
     }
     return ""
-}
-
-proc clock_input {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            return $iterm
-        }
-    }
-    error "CTS: [$inst getName] has no clock input"
 }
 
 proc input_loads {net} {
@@ -62,15 +29,20 @@ proc input_loads {net} {
     return $loads
 }
 
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return $iterm
+        }
+    }
+    error "CTS: [$inst getName] has no clock input"
+}
+
 proc iterm_pin {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-proc inst_location {inst} {
-    return [box_center [$inst getBBox]]
-}
-
-# Register clock pins below a gate, through buffers and nested gates.
+# Register clock pins below a gate, through buffers and nested gates
 proc gate_registers {gate} {
     set sinks {}
     set pending [list [[$gate findITerm GCLK] getNet]]
@@ -94,106 +66,6 @@ proc gate_registers {gate} {
         }
     }
     return $sinks
-}
-
-# Returns the register pins below the net and whether a gate or macro lies
-# below it. The largest subtrees without either are kept as branches.
-proc ungated_branches {net} {
-    global ungated
-    set sinks    {}
-    set gated    0
-    set direct   {}
-    set children {}
-    foreach iterm [input_loads $net] {
-        set inst   [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match ICG* [$master getName]]} {
-            set gated 1
-        } elseif {[string match BUF* [$master getName]]} {
-            lassign [ungated_branches [[$inst findITerm Y] getNet]] below below_gated
-            lappend children [list $iterm $below $below_gated]
-            lappend sinks {*}$below
-            set gated [expr {$gated || $below_gated}]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend direct $iterm
-            lappend sinks [$inst getName]/CLK
-        } else {
-            set gated 1
-        }
-    }
-    if {$gated} {
-        foreach child $children {
-            lassign $child iterm below below_gated
-            if {!$below_gated && [llength $below]} {
-                lappend ungated [list [list $iterm] $below]
-            }
-        }
-        if {[llength $direct]} {
-            lappend ungated [list $direct [lmap iterm $direct {
-                string cat [[$iterm getInst] getName] /CLK}]]
-        }
-    }
-    return [list $sinks $gated]
-}
-
-# The net at the head of a buffer chain: the gate's or the port's output.
-proc clock_domain {net} {
-    while {1} {
-        set driver [net_driver $net]
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            return $net
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
-
-# Every net of a domain with the arrival at its driver's output.
-proc domain_nets {root corner} {
-    set nets {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        set driver [net_driver $net]
-        if {$driver ne ""} {
-            set inst [$driver getInst]
-            lappend nets [list $net [pin_arrival [$inst getName]/[[$driver getMTerm] getName] $corner] \
-                [inst_location $inst]]
-        }
-        foreach iterm [input_loads $net] {
-            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                lappend pending [[[$iterm getInst] findITerm Y] getNet]
-            }
-        }
-    }
-    return $nets
-}
-
-# The domain's leaf nets with the mean arrival of their registers.
-proc domain_leaves {root corner} {
-    set leaves {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        set registers {}
-        foreach iterm [input_loads $net] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } elseif {![[$inst getMaster] isBlock] && ![string match ICG* $master]
-                      && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend registers [$inst getName]/CLK
-            }
-        }
-        if {[llength $registers]} {
-            set driver [net_driver $net]
-            if {$driver ne ""} {
-                lappend leaves [list $net [branch_offset $registers $corner 0.0] \
-                    [inst_location [$driver getInst]]]
-            }
-        }
-    }
-    return $leaves
 }
 
 # Registers one combinational cone away from a data port, found on the
@@ -242,11 +114,7 @@ proc port_cone {ports direction} {
     return $found
 }
 
-# -----------------------------------------------------------------------------
-# Arrivals
-# -----------------------------------------------------------------------------
-
-# The rising core_clk arrival at a pin, midway between early and late.
+# The rising core_clk arrival at a pin, midway between early and late
 proc pin_arrival {pin_name corner} {
     sta::worst_slack_cmd max
     set vertex [lindex [[get_pins $pin_name] vertices] 0]
@@ -267,16 +135,13 @@ proc mean_pin_arrival {pins clock corner} {
     return [expr {$total / [llength $pins]}]
 }
 
-proc branch_offset {pins corner target} {
+# Mean core_clk arrival at the pins, less the target
+proc arrival_offset {pins corner target} {
     set total 0.0
     foreach pin $pins {
         set total [expr {$total + [pin_arrival $pin $corner]}]
     }
     return [expr {$total / [llength $pins] - $target}]
-}
-
-proc register_offset {pin corner mean} {
-    return [expr {[pin_arrival $pin $corner] - $mean}]
 }
 
 # A slice's registers should see the clock when the top's registers do, so
@@ -291,22 +156,12 @@ proc slice_offset {slice corner {top_mean ""}} {
     return [expr {$arrival + [dict get $slice_insertion $corner] - $top_mean}]
 }
 
-proc latest_offset {} {
-    global slice_gates balance_corner
-    return [tcl::mathfunc::max {*}[lmap slice [dict keys $slice_gates] {
-        slice_offset $slice $balance_corner}]]
-}
-
-# -----------------------------------------------------------------------------
-# Delay buffers
-# -----------------------------------------------------------------------------
-
 # Delay buffers go in front of the given loads, one at a time, so that the
 # newest sits next to them.
 proc insert_delay {loads count name} {
     global delay_buffer delay_count
-    set location [inst_location [[lindex $loads 0] getInst]]
-    set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set location [box_center [[[lindex $loads 0] getInst] getBBox]]
+    set pins [lmap iterm $loads {iterm_pin $iterm}]
     for {set index 0} {$index < $count} {incr index} {
         set net [[lindex $loads 0] getNet]
         insert_buffer -buffer_cell $delay_buffer -net [$net getName] -load_pins $pins \
@@ -329,13 +184,8 @@ proc bypass_buffer {inst} {
     odb::dbNet_destroy $net
 }
 
-proc remove_delay {driver} {
-    bypass_buffer [$driver getInst]
-    estimate_parasitics -placement
-}
-
-# Adds delay in front of the loads while the offset lies beyond the
-# tolerance on the given side, sizing each round from the last step.
+# Adds delay in front of the loads while the offset command returns more
+# than the tolerance on the given side, sizing each round from the last.
 proc pad_delay {loads name side offset_command} {
     global balance_tolerance
     set added 0
@@ -357,11 +207,27 @@ proc pad_delay {loads name side offset_command} {
     # One buffer is 25 to 50 ps, so the last one can overshoot further than
     # the offset that it mended. It is taken out again then.
     if {$added && abs($offset) > $balance_tolerance && abs($offset + $side * $step) < abs($offset)} {
-        remove_delay [net_driver [[lindex $loads 0] getNet]]
+        bypass_buffer [[net_driver [[lindex $loads 0] getNet]] getInst]
+        estimate_parasitics -placement
         incr added -1
     }
     return $added
 }
+
+# =============================================================================
+# Design and corners
+# =============================================================================
+
+set out_dir $::env(OUT_DIR)
+read_db $out_dir/3_place.odb
+set block [ord::get_db_block]
+set_thread_count $::env(THREADS)
+
+# The tree is balanced at the slow corner and reported at both.
+set slice_views $::env(SLICE_VIEWS)
+read_corners {slow fast} $slice_views
+read_flow_constraints
+set_flow_layers $max_signal_layer_top
 
 # =============================================================================
 # Slice insertion delay
@@ -392,15 +258,12 @@ foreach corner {slow fast} {
 }
 
 # =============================================================================
-# Clock tree
-# =============================================================================
-
-# -----------------------------------------------------------------------------
 # Slice root gates held out
-# -----------------------------------------------------------------------------
+# =============================================================================
 
 # Each slice's clock pin is driven by its root gate. The gates are held out
 # of the tree and joined to it once the top's registers have their arrival.
+set slice_clock_pin clk
 set slice_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $slice_master} {
@@ -412,9 +275,9 @@ foreach inst [$block getInsts] {
 }
 set root_net [[$block findBTerm clk] getNet]
 
-# -----------------------------------------------------------------------------
-# Tree of the top's registers
-# -----------------------------------------------------------------------------
+# =============================================================================
+# Register tree
+# =============================================================================
 
 # The builder balances gated branches by the arrival of core_clk at their
 # registers. It finds none behind the AXI gate while axi_clk is defined
@@ -426,20 +289,24 @@ foreach clock [all_clocks] {
     }
 }
 
+set root_buffer  BUFx12_ASAP7_75t_$primary_vt
+set tree_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt \
+                      BUFx12_ASAP7_75t_$primary_vt]
 repair_clock_inverters
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# -----------------------------------------------------------------------------
+# =============================================================================
 # Port buffer and slice pin drivers
-# -----------------------------------------------------------------------------
+# =============================================================================
 
 # The port's own driver reached the tree's root and the slice gates at the
 # die's centre over a bare wire (95 ps, 129 ps slew at SS). A strong buffer
 # at the port drives that wire instead.
 set port_buffer BUFx16f_ASAP7_75t_$primary_vt
-set port_loads [$root_net getITerms]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set dbu         [$block getDbUnitsPerMicron]
+set port_loads  [$root_net getITerms]
+set port_box    [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 insert_buffer -buffer_cell $port_buffer -net [$root_net getName] \
     -load_pins [lmap iterm $port_loads {iterm_pin $iterm}] \
     -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
@@ -463,17 +330,8 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 
 # =============================================================================
-# Register branches
+# Builder delay buffers removed
 # =============================================================================
-
-# Balanced at the slow corner, where setup is judged.
-set balance_corner    slow
-set balance_tolerance 8.0
-set delay_count       0
-
-# -----------------------------------------------------------------------------
-# Builder delay buffers
-# -----------------------------------------------------------------------------
 
 # The builder balanced its branches coarsely with delay buffers of its own:
 # the ungated registers, the axil_phase register on a port path among them,
@@ -485,9 +343,9 @@ foreach name $builder_delays {
     bypass_buffer [$block findInst $name]
 }
 
-# -----------------------------------------------------------------------------
+# =============================================================================
 # Leaf buffers
-# -----------------------------------------------------------------------------
+# =============================================================================
 
 # A register on a tree net that also feeds tree buffers hangs on that net's
 # long wire, and so does one placed far from its leaf net's driver:
@@ -532,20 +390,21 @@ while {[llength $pending]} {
     if {$driver eq ""} {
         continue
     }
-    lassign [inst_location [$driver getInst]] driver_x driver_y
+    lassign [box_center [[$driver getInst] getBBox]] driver_x driver_y
     foreach iterm $registers {
-        lassign [inst_location [$iterm getInst]] x y
+        lassign [box_center [[$iterm getInst] getBBox]] x y
         if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_distance} {
             lappend bare_registers $iterm
         }
     }
 }
 
-set leaf_count 0
+set delay_buffer BUFx4_ASAP7_75t_$primary_vt
+set leaf_count   0
 foreach iterm $bare_registers {
     set name [[$iterm getInst] getName]
     insert_buffer -buffer_cell $delay_buffer -net [[$iterm getNet] getName] \
-        -load_pins [list [iterm_pin $iterm]] -location [inst_location [$iterm getInst]] \
+        -load_pins [list [iterm_pin $iterm]] -location [box_center [[$iterm getInst] getBBox]] \
         -buffer_name clock_leaf_$leaf_count -net_name clock_leaf_${leaf_count}_net
     puts "CTS: leaf buffer clock_leaf_$leaf_count for $name"
     incr leaf_count
@@ -553,9 +412,9 @@ foreach iterm $bare_registers {
 estimate_parasitics -placement
 puts "CTS: [llength $builder_delays] builder delay buffers removed, $leaf_count leaf buffers added"
 
-# -----------------------------------------------------------------------------
+# =============================================================================
 # Branches padded to the latest
-# -----------------------------------------------------------------------------
+# =============================================================================
 
 # Gates in the order of their depth below the port, so that parents are
 # padded before the gates that they feed. Gates are padded behind their
@@ -580,8 +439,61 @@ while {[llength $pending]} {
     }
 }
 
+# A subtree of ungated registers is a branch of its own where a gate or a
+# macro sits beside it. The nets are walked children first and in load
+# order, so that the branches keep one order from run to run.
+set order {}
+set pending [list $root_net]
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    lappend order $net
+    foreach iterm [input_loads $net] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend pending [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+}
+
+set subtrees {}
 set ungated {}
-ungated_branches $root_net
+foreach net [lreverse $order] {
+    set sinks    {}
+    set gated    0
+    set direct   {}
+    set children {}
+    foreach iterm [input_loads $net] {
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            set gated 1
+        } elseif {[string match BUF* [$master getName]]} {
+            lassign [dict get $subtrees [[$inst findITerm Y] getNet]] below below_gated
+            lappend children [list $iterm $below $below_gated]
+            lappend sinks {*}$below
+            set gated [expr {$gated || $below_gated}]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend direct $iterm
+            lappend sinks [$inst getName]/CLK
+        } else {
+            set gated 1
+        }
+    }
+    if {$gated} {
+        foreach child $children {
+            lassign $child iterm below below_gated
+            if {!$below_gated && [llength $below]} {
+                lappend ungated [list [list $iterm] $below]
+            }
+        }
+        if {[llength $direct]} {
+            lappend ungated [list $direct [lmap iterm $direct {
+                string cat [[$iterm getInst] getName] /CLK}]]
+        }
+    }
+    dict set subtrees $net [list $sinks $gated]
+}
+
 set branches {}
 set index 0
 foreach entry $ungated {
@@ -596,17 +508,22 @@ foreach {gate depth} [lsort -stride 2 -index 1 -integer $gate_depth] {
     }
 }
 
+# Balanced at the slow corner, where setup is judged.
+set balance_corner    slow
+set balance_tolerance 8.0
+set delay_count       0
+
 set target [tcl::mathfunc::max {*}[lmap branch $branches {
-    branch_offset [lindex $branch 3] $balance_corner 0.0}]]
+    arrival_offset [lindex $branch 3] $balance_corner 0.0}]]
 puts [format "CTS: %d branches, the latest at %.1f ps" [llength $branches] $target]
 
 set branch_report {}
 foreach branch $branches {
     lassign $branch name depth loads pins
-    set before [branch_offset $pins $balance_corner $target]
+    set before [arrival_offset $pins $balance_corner $target]
     set count [pad_delay $loads [regsub -all {\W} $name _]_delay -1 \
-        [list branch_offset $pins $balance_corner $target]]
-    set after [branch_offset $pins $balance_corner $target]
+        [list arrival_offset $pins $balance_corner $target]]
+    set after [arrival_offset $pins $balance_corner $target]
     lappend branch_report [list $name $depth [llength $pins] $before $after $count]
     puts [format "CTS: branch %s depth %d, %d registers, offset %.1f ps, %d delay buffers, now %.1f ps" \
         $name $depth [llength $pins] $before $count $after]
@@ -616,10 +533,6 @@ foreach branch $branches {
 # Slice balance
 # =============================================================================
 
-# Each gate hangs on the latest free tree net that lets its slice's
-# registers see the clock with the top's, and delay buffers make up the rest.
-set tap_radius 60.0
-
 set top_tree_loads [input_loads $root_net]
 foreach {slice entry} $slice_gates {
     [clock_input [lindex $entry 0]] connect $root_net
@@ -627,13 +540,17 @@ foreach {slice entry} $slice_gates {
 estimate_parasitics -placement
 
 # With the gates on the port net, a slice whose insertion exceeds the top's
-# own tree is still late, so the top's tree is delayed behind the port.
-set root_delays [pad_delay $top_tree_loads clock_root_delay 1 latest_offset]
+# own tree is still late, so the top's tree is delayed behind the port until
+# the latest slice is on time.
+set latest_slice [list apply {{slices corner} {
+    tcl::mathfunc::max {*}[lmap slice $slices {slice_offset $slice $corner}]
+}} [dict keys $slice_gates] $balance_corner]
+set root_delays [pad_delay $top_tree_loads clock_root_delay 1 $latest_slice]
 set top_mean [mean_clock_arrival core_clk $balance_corner]
 puts [format "CTS: top mean arrival %.1f ps, %d root delay buffers" $top_mean $root_delays]
 
 # Free tree nets, from the port through buffers only, with the arrival at
-# each driver's output.
+# each driver's output
 set tree_nets [list [list $root_net 0.0 ""]]
 set pending [list $root_net]
 while {[llength $pending]} {
@@ -653,14 +570,16 @@ while {[llength $pending]} {
     }
 }
 
+# Each gate hangs on the latest tree net within reach that lets its slice's
+# registers see the clock with the top's, and delay buffers make up the rest.
+set tap_radius 60.0
 set balance_report {}
 foreach {slice entry} $slice_gates {
     set gate       [lindex $entry 0]
     set gate_clock [clock_input $gate]
     set offset     [slice_offset $slice $balance_corner $top_mean]
-    lassign [inst_location $gate] gate_x gate_y
+    lassign [box_center [$gate getBBox]] gate_x gate_y
 
-    # The latest tap near the gate that keeps the slice early enough.
     set tap $root_net
     set tap_arrival 0.0
     foreach candidate $tree_nets {
@@ -668,7 +587,7 @@ foreach {slice entry} $slice_gates {
         if {$driver eq "" || $arrival + $offset > $balance_tolerance || $arrival <= $tap_arrival} {
             continue
         }
-        lassign [inst_location $driver] x y
+        lassign [box_center [$driver getBBox]] x y
         if {abs($x - $gate_x) + abs($y - $gate_y) <= $tap_radius} {
             set tap $net
             set tap_arrival $arrival
@@ -715,14 +634,48 @@ set port_report {}
 set domains {}
 dict for {name inst} $port_registers {
     set clock_iterm [$inst findITerm CLK]
-    set before [expr {[pin_arrival $name/CLK $balance_corner] - $top_mean}]
+    set before [arrival_offset [list $name/CLK] $balance_corner $top_mean]
     set action none
     if {$before > $port_window} {
-        set root [clock_domain [$clock_iterm getNet]]
-        if {![dict exists $domains $root]} {
-            dict set domains $root [domain_leaves $root $balance_corner]
+
+        # Domain root, the gate's or the port's net above the buffers
+        set root [$clock_iterm getNet]
+        while {1} {
+            set driver [net_driver $root]
+            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set root [[[$driver getInst] findITerm A] getNet]
         }
-        lassign [inst_location $inst] x y
+
+        # Leaf nets of the domain, with their registers' mean arrival
+        if {![dict exists $domains $root]} {
+            set leaves {}
+            set pending [list $root]
+            while {[llength $pending]} {
+                set pending [lassign $pending net]
+                set registers {}
+                foreach load [input_loads $net] {
+                    set cell   [$load getInst]
+                    set master [[$cell getMaster] getName]
+                    if {[string match BUF* $master]} {
+                        lappend pending [[$cell findITerm Y] getNet]
+                    } elseif {![[$cell getMaster] isBlock] && ![string match ICG* $master]
+                              && [[$load getMTerm] getName] eq "CLK"} {
+                        lappend registers [$cell getName]/CLK
+                    }
+                }
+                if {[llength $registers]} {
+                    set driver [net_driver $net]
+                    if {$driver ne ""} {
+                        lappend leaves [list $net [arrival_offset $registers $balance_corner 0.0] \
+                            [box_center [[$driver getInst] getBBox]]]
+                    }
+                }
+            }
+            dict set domains $root $leaves
+        }
+        lassign [box_center [$inst getBBox]] x y
 
         # Nearest leaf net of the domain
         set best ""
@@ -741,7 +694,7 @@ dict for {name inst} $port_registers {
             $clock_iterm disconnect
             $clock_iterm connect $best
             estimate_parasitics -placement
-            set moved [expr {[pin_arrival $name/CLK $balance_corner] - $top_mean}]
+            set moved [arrival_offset [list $name/CLK] $balance_corner $top_mean]
             if {abs($moved) < abs($before)} {
                 set action "moved to [$best getName]"
             } else {
@@ -763,18 +716,30 @@ dict for {name inst} $port_registers {
         # candidates are tried from the latest down, each with its buffer in
         # place, and the first that leaves the register no later than half
         # the window is taken and padded up to the mean.
-        set late [register_offset $name/CLK $balance_corner $top_mean]
+        set late [arrival_offset [list $name/CLK] $balance_corner $top_mean]
         if {$late > $port_window} {
             set candidates {}
-            foreach entry [domain_nets $root $balance_corner] {
-                lassign $entry net arrival location
-                lassign $location net_x net_y
-                if {$arrival < $top_mean - $port_window
-                    && abs($net_x - $x) + abs($net_y - $y) <= 3 * $port_radius} {
-                    lappend candidates [list $arrival $net]
+            set pending [list $root]
+            while {[llength $pending]} {
+                set pending [lassign $pending net]
+                set driver [net_driver $net]
+                if {$driver ne ""} {
+                    set cell [$driver getInst]
+                    set arrival [pin_arrival [$cell getName]/[[$driver getMTerm] getName] $balance_corner]
+                    lassign [box_center [$cell getBBox]] net_x net_y
+                    if {$arrival < $top_mean - $port_window
+                        && abs($net_x - $x) + abs($net_y - $y) <= 3 * $port_radius} {
+                        lappend candidates [list $arrival $net]
+                    }
+                }
+                foreach load [input_loads $net] {
+                    if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+                        lappend pending [[[$load getInst] findITerm Y] getNet]
+                    }
                 }
             }
             set candidates [lsort -real -decreasing -index 0 $candidates]
+
             set delay_name [regsub -all {\W} $name _]_clock_delay
             set old_net [$clock_iterm getNet]
             set tap ""
@@ -784,8 +749,9 @@ dict for {name inst} $port_registers {
                 $clock_iterm connect $net
                 estimate_parasitics -placement
                 insert_delay [list $clock_iterm] 1 $delay_name
-                set offset [register_offset $name/CLK $balance_corner $top_mean]
-                remove_delay [net_driver [$clock_iterm getNet]]
+                set offset [arrival_offset [list $name/CLK] $balance_corner $top_mean]
+                bypass_buffer [[net_driver [$clock_iterm getNet]] getInst]
+                estimate_parasitics -placement
                 if {$offset <= $port_window / 2} {
                     set tap $net
                     break
@@ -797,7 +763,7 @@ dict for {name inst} $port_registers {
                 estimate_parasitics -placement
                 insert_delay [list $clock_iterm] 1 $delay_name
                 set count [expr {1 + [pad_delay [list $clock_iterm] $delay_name -1 \
-                    [list register_offset $name/CLK $balance_corner $top_mean]]}]
+                    [list arrival_offset [list $name/CLK] $balance_corner $top_mean]]}]
                 set action "tapped [$tap getName] with $count delay buffers"
             } else {
                 $clock_iterm connect $old_net
@@ -806,10 +772,10 @@ dict for {name inst} $port_registers {
         }
     } elseif {$before < -$port_window} {
         set count [pad_delay [list $clock_iterm] [regsub -all {\W} $name _]_clock_delay -1 \
-            [list register_offset $name/CLK $balance_corner $top_mean]]
+            [list arrival_offset [list $name/CLK] $balance_corner $top_mean]]
         set action "$count delay buffers"
     }
-    set after [expr {[pin_arrival $name/CLK $balance_corner] - $top_mean}]
+    set after [arrival_offset [list $name/CLK] $balance_corner $top_mean]
     if {$action ne "none" || abs($after) > $port_window} {
         lappend port_report [list $name $before $after $action]
         puts [format "CTS: port register %s offset %.1f ps, %s, now %.1f ps" $name $before $action $after]
@@ -935,6 +901,7 @@ estimate_parasitics -placement
 # Scan enable is held at 0 for the reports, as sign-off does in func.
 set_case_analysis 0 [get_ports $scan_enable_port]
 
+set reports $out_dir/reports
 set summary [open $reports/cts.txt w]
 foreach corner {slow fast} {
     report_clock_latency -scenes $corner -clock core_clk -digits 3 > $reports/cts_${corner}_latency.txt

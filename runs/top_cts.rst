@@ -183,3 +183,28 @@ leaf net's driver. Trial 4 (``build/top_dev2``, the same inputs) found four
 
 with no slew, capacitance or fanout violation reported at SS after global
 route, where trial 3 had reported eleven clock leaf inputs over 320 ps.
+
+Script rewrite
+==============
+
+The tree stage's script was rewritten as a sequence of tool commands in one
+section per step, with procedures kept only where the same work is done more
+than once (21 procedures before, 14 after). The commands, their arguments and
+their order are unchanged. To check that, the stage was run twice in a
+scratch folder on 8 threads from the ``3_place.odb`` of run top-r6, once with
+the script before the rewrite and once with the rewrite, and each result was
+compared with the ``4_1_tree.odb`` of run top-r6.
+
+=========================  ========  ===========================  ==========================
+Script                     Time      ``4_1_tree.odb``             DEF, reports and log
+=========================  ========  ===========================  ==========================
+Before the rewrite         383 s     byte-identical to top-r6     identical
+Rewrite                    366 s     byte-identical to top-r6     identical
+=========================  ========  ===========================  ==========================
+
+The reports compared were ``cts.txt``, ``cts_slow_latency.txt`` and
+``cts_fast_latency.txt``. Because the tree stage's database is unchanged, the
+later top stages are unchanged too. The offsets that the report gives for
+each slice are quoted in the specification's clocking section; ``u_slice_1``
+ends 13.7 ps early at SS, outside the 8 ps tolerance of the tree's steps,
+because a last delay buffer that overshoots is taken out again.
