@@ -6,7 +6,7 @@
 ECO_SRC         ?= $(BUILD)/eco/src
 ECO_PATCHES     ?= $(sort $(wildcard eco/*.patch))
 ECO_SOURCES     ?= rtl tb tests sim model constraints design.json
-ECO_THREADS     ?= 2
+ECO_THREADS     ?= 4
 ECO1_SYNTH_DIR  ?= $(BUILD)/eco/sae_slice
 ECO2_SYNTH_DIR  ?= $(BUILD)/eco/sae_top
 ECO_SRAM_VIEW   ?= $(BUILD)/eco/views/fakeregfile_128x64.lib

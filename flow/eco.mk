@@ -13,7 +13,6 @@ ECO2_NETLIST  ?= $(ECO2_DIR)/1_synth.v
 ECO1_BASE_DB  ?= $(SLICE_DIR)/5_eco.odb
 ECO2_BASE_DB  ?= $(TOP_DIR)/5_5_vt_swap.odb
 ECO1_VIEWS    := $(ECO1_DIR)/views
-ECO_THREADS   ?= 4
 
 # The specification's ceiling: 1% of each level's placed cells.
 ECO1_CEILING  := 290

@@ -505,6 +505,101 @@ proc copy_cone {eco_net near} {
 }
 
 # -----------------------------------------------------------------------------
+# Free sites
+# -----------------------------------------------------------------------------
+
+# The legal site nearest to a point, in database units, for a new cell: a row
+# gap between placed cells, macros with their halos and hard blockages, on the
+# row's site grid and in the row's orientation. The search widens in steps of
+# 10 um up to 60 um. Returns x, y, orientation and the Manhattan distance of
+# the cell's center from the point.
+proc free_site_near {point inst} {
+    global block dbu
+    lassign $point px py
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    for {set radius [expr {10 * $dbu}]} {$radius <= 60 * $dbu} {incr radius [expr {10 * $dbu}]} {
+        set x_lo [expr {$px - $radius}]
+        set x_hi [expr {$px + $radius}]
+        set y_lo [expr {$py - $radius}]
+        set y_hi [expr {$py + $radius}]
+        set taken {}
+        foreach other [$block getInsts] {
+            if {$other eq $inst || ![$other isPlaced]} {
+                continue
+            }
+            set box [$other getBBox]
+            set box_x_lo [$box xMin]
+            set box_y_lo [$box yMin]
+            set box_x_hi [$box xMax]
+            set box_y_hi [$box yMax]
+            if {[$other isBlock]} {
+                set halo [$other getHalo]
+                if {$halo ne "NULL"} {
+                    set box_x_lo [expr {$box_x_lo - [$halo xMin]}]
+                    set box_y_lo [expr {$box_y_lo - [$halo yMin]}]
+                    set box_x_hi [expr {$box_x_hi + [$halo xMax]}]
+                    set box_y_hi [expr {$box_y_hi + [$halo yMax]}]
+                }
+            }
+            if {$box_x_hi > $x_lo && $box_x_lo < $x_hi && $box_y_hi > $y_lo && $box_y_lo < $y_hi} {
+                lappend taken [list $box_x_lo $box_y_lo $box_x_hi $box_y_hi]
+            }
+        }
+        foreach blockage [$block getBlockages] {
+            if {[$blockage isSoft]} {
+                continue
+            }
+            set box [$blockage getBBox]
+            lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set best ""
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            set row_y [$row_box yMin]
+            if {[$row_box yMax] - $row_y != $height || $row_y + $height <= $y_lo || $row_y >= $y_hi} {
+                continue
+            }
+            set origin_x [lindex [$row getOrigin] 0]
+            set site_width [$row getSpacing]
+            # Cells outside the window are not listed, so gaps end at its edges.
+            set row_x_hi [expr {min([$row_box xMax], $x_hi)}]
+            # Occupied spans of this row, sorted, then the gaps between them.
+            set spans {}
+            foreach box $taken {
+                lassign $box box_x_lo box_y_lo box_x_hi box_y_hi
+                if {$box_y_hi > $row_y && $box_y_lo < $row_y + $height} {
+                    lappend spans [list $box_x_lo $box_x_hi]
+                }
+            }
+            set gap_lo [expr {max([$row_box xMin], $x_lo)}]
+            foreach span [concat [lsort -integer -index 0 $spans] [list [list $row_x_hi $row_x_hi]]] {
+                lassign $span span_lo span_hi
+                set gap_hi [expr {min($span_lo, $row_x_hi)}]
+                # Sites in [gap_lo, gap_hi - width], on the grid, nearest the point.
+                set first [expr {$origin_x + (($gap_lo - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+                set last  [expr {$origin_x + (($gap_hi - $width - $origin_x) / $site_width) * $site_width}]
+                if {$last >= $first && $gap_hi - $width >= $origin_x} {
+                    set want [expr {$px - $width / 2}]
+                    set x [expr {$origin_x + (($want - $origin_x) / $site_width) * $site_width}]
+                    set x [expr {max($first, min($last, $x))}]
+                    set distance [expr {abs($x + $width / 2 - $px) + abs($row_y + $height / 2 - $py)}]
+                    if {$best eq "" || $distance < [lindex $best 3]} {
+                        set best [list $x $row_y [$row getOrient] $distance]
+                    }
+                }
+                set gap_lo [expr {max($gap_lo, $span_hi)}]
+            }
+        }
+        if {$best ne "" && [lindex $best 3] <= $radius} {
+            return $best
+        }
+    }
+    error "ECO: no free site within 60 um of ([expr {double($px) / $dbu}], [expr {double($py) / $dbu}])\
+        for [$inst getName]"
+}
+
+# -----------------------------------------------------------------------------
 # New state cells
 # -----------------------------------------------------------------------------
 
@@ -513,6 +608,7 @@ proc copy_cone {eco_net near} {
 # chain after placement.
 array set scan_twin $scan_swap
 set new_flops {}
+set flop_report {}
 foreach eco_name $new_state {
     set master $eco_master($eco_name)
     set base [regsub {_ASAP7_75t_\w+$} $master ""]
@@ -545,20 +641,24 @@ foreach eco_name $new_state {
     lappend new_flops $inst
     dict set touched $leaf_name $leaf
 
-    # The leaf's sinks give the flop its first place.
-    set x 0
-    set y 0
-    set sinks 0
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [center [$iterm getInst]] sink_x sink_y
-            set x [expr {$x + $sink_x}]
-            set y [expr {$y + $sink_y}]
-            incr sinks
-        }
+    # The flop takes the free site nearest to its leaf's driver, so that the
+    # leaf's wire grows by little and its slew stays as the tree built it.
+    # It is placed now, ahead of the cone cells, so that they don't take the
+    # site first.
+    set driver [net_driver $leaf]
+    if {$driver eq ""} {
+        error "ECO: clock leaf $leaf_name has no driver"
     }
-    set flop_place($eco_name) [list [expr {$x / $sinks}] [expr {$y / $sinks}]]
-    puts "ECO: new flop $eco_name ([$twin getName]) on clock leaf $leaf_name with [expr {$sinks - 1}] other sinks"
+    lassign [free_site_near [center [$driver getInst]] $inst] x y orient distance
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lassign [center $inst] center_x center_y
+    set flop_place($eco_name) [list $center_x $center_y]
+    lappend flop_report [format "%-50s on %-55s %6.2f um from %s" $eco_name $leaf_name \
+        [expr {double($distance) / $dbu}] [[$driver getInst] getName]]
+    puts "ECO: new flop $eco_name ([$twin getName]) on clock leaf $leaf_name with\
+        [expr {[llength [$leaf getITerms]] - 2}] other sinks, [format %.2f [expr {double($distance) / $dbu}]] um from its driver"
 }
 foreach eco_name $new_state {
     set inst [$block findInst $eco_name]
@@ -931,9 +1031,6 @@ puts "ECO: [llength $new_cells] cells added, [llength $removed] removed, $reused
 # that only meet other new cells follow in later passes.
 set unplaced $new_cells
 foreach inst $new_flops {
-    lassign $flop_place([$inst getName]) x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
     set unplaced [lsearch -all -inline -not -exact $unplaced $inst]
 }
 for {set pass 0} {[llength $unplaced] && $pass < 50} {incr pass} {
@@ -976,9 +1073,12 @@ if {[llength $unplaced]} {
 }
 
 # Every other cell is locked, so that legalization moves only new cells.
+# The new flops stand on free sites already and are locked too.
 set new_names [dict create]
 foreach inst $new_cells {
-    dict set new_names [$inst getName] 1
+    if {$inst ni $new_flops} {
+        dict set new_names [$inst getName] 1
+    }
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -1086,6 +1186,8 @@ puts $summary "\nPatched inputs"
 puts $summary [join $patched_report \n]
 puts $summary "\nRemoved cells"
 puts $summary [join $removed \n]
+puts $summary "\nNew flops, each on the free site nearest to its clock leaf's driver"
+puts $summary [join $flop_report \n]
 puts $summary "\nScan insertion"
 puts $summary [join $scan_report \n]
 close $summary
