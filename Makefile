@@ -48,15 +48,34 @@ clean:
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-.PHONY: scan-shift flat-timing layout-figures idle-power ir-split eco-room
+.PHONY: signoff-base release scan-shift flat-timing layout-figures idle-power ir-split eco-room
 
-# Both levels to GDS, then the sign-off command and the project's own checks.
+# Both levels of both revisions to GDS, then the sign-off command and the
+# project's own checks. The top and ECO 1 need only the slice, and the base
+# revision's checks only the base, so those pairs run side by side (8 and 4
+# threads). Each part writes its own log, and every part runs even when
+# another fails.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_RUN   := THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
+
 signoff:
 	$(MAKE) slice-final slice-views
-	$(MAKE) top-final
 	$(MAKE) eco1-synth eco2-synth
-	$(MAKE) eco1-final eco2-final
-	THREADS=$(THREADS) bash scripts/signoff.sh
+	$(MAKE) -j2 top-final eco1-final
+	$(MAKE) -k -j2 eco2-final signoff-base; \
+	    status=$$?; \
+	    mkdir -p $(BUILD)/signoff_checks; \
+	    $(SIGNOFF_RUN) eco faults 2>&1 | tee $(BUILD)/signoff_checks/eco_faults.log; \
+	    test $$status -eq 0 -a $${PIPESTATUS[0]} -eq 0
+
+signoff-base:
+	@mkdir -p $(BUILD)/signoff_checks
+	$(SIGNOFF_RUN) base 2>&1 | tee $(BUILD)/signoff_checks/base.log; test $${PIPESTATUS[0]} -eq 0
+
+# The release run: every check at the release bars, compared with the
+# committed record.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 scan-shift:
 	bash scripts/scan_shift.sh slice

@@ -30,7 +30,7 @@ case ${REVISION:-base} in
           out=build/flat_timing/eco ;;
     *)    echo "flat_timing: REVISION must be base or eco"; return 1 ;;
 esac
-local modes="" corners="" fault="" expected=""
+local modes="" corners="" fault="" expected="" out_given=false
 local development=${FLAT_TIMING_DEV:-0}
 while [ $# -gt 0 ]; do
     case $1 in
@@ -38,16 +38,18 @@ while [ $# -gt 0 ]; do
         --fault)   fault=$2; shift ;;
         --modes)   modes=$2; shift ;;
         --corners) corners=$2; shift ;;
-        --out)     out=$2; shift ;;
+        --out)     out=$2; out_given=true; shift ;;
         *)         usage; return 1 ;;
     esac
     shift
 done
 
-# A planted fault needs one session only.
+# A planted fault needs one session only, and reports to a folder of its
+# own so that the real run's report stays.
 if [ -n "$fault" ]; then
     modes=${modes:-func}
     corners=${corners:-slow}
+    $out_given || out=$out/fault_$fault
 fi
 modes=${modes:-func shift}
 corners=${corners:-slow fast typical}

@@ -29,11 +29,14 @@ step() {
 
 # Only SIGNOFF PASS signs a level off. OPEN still counts as a miss here.
 # Each run writes its figures to runs/signoff.csv (--record), which is
-# committed from the run that the README names.
+# committed from the run that the README names. A release run
+# (SIGNOFF_FLAGS=--release) applies the release bars and compares with the
+# committed record instead of writing it.
+SIGNOFF_FLAGS=${SIGNOFF_FLAGS:---record}
 signoff_pass() {
     local name=$1
     local log=build/signoff_checks/$name.log
-    signoff run signoff/$name.toml -j "$THREADS" --record 2>&1 | tee "$log"
+    signoff run signoff/$name.toml -j "$THREADS" $SIGNOFF_FLAGS 2>&1 | tee "$log"
     grep -q '^SIGNOFF PASS' "$log"
 }
 
@@ -62,10 +65,24 @@ planted_eco_xcheck() {
     grep -q "^XCHECK FAIL .*: in_ready=x " "$copy/check.log"
 }
 
+# The parts run in the order given: base, eco and faults, all three by
+# default. make runs the base part beside the ECO 2 flow.
+parts=${*:-base eco faults}
+for part in $parts; do
+    case $part in
+        base|eco|faults) ;;
+        *) echo "usage: scripts/signoff.sh [base] [eco] [faults]"; exit 2 ;;
+    esac
+done
+has_part() {
+    [[ " $parts " == *" $1 "* ]]
+}
+
 # -----------------------------------------------------------------------------
 # Sign-off command
 # -----------------------------------------------------------------------------
 
+if has_part base; then
 step "sae_slice sign-off" signoff_pass sae_slice
 step "sae_top sign-off" signoff_pass sae_top
 
@@ -81,11 +98,13 @@ step "layout figures, slice" bash scripts/layout_figures.sh slice
 step "layout figures, top" bash scripts/layout_figures.sh top
 step "idle power" bash scripts/idle_power.sh
 step "IR split" python3 scripts/ir_split.py
+fi
 
 # -----------------------------------------------------------------------------
 # ECO revision
 # -----------------------------------------------------------------------------
 
+if has_part eco; then
 step "sae_slice_eco1 sign-off" signoff_pass sae_slice_eco1
 step "sae_top_eco2 sign-off" signoff_pass sae_top_eco2
 
@@ -97,6 +116,7 @@ step "layout figures, ECO slice" env REVISION=eco bash scripts/layout_figures.sh
 step "layout figures, ECO top" env REVISION=eco bash scripts/layout_figures.sh top
 step "idle power, ECO" env REVISION=eco bash scripts/idle_power.sh
 step "IR split, ECO" env REVISION=eco python3 scripts/ir_split.py
+fi
 
 # -----------------------------------------------------------------------------
 # Own checks on bad inputs
@@ -106,12 +126,14 @@ step "IR split, ECO" env REVISION=eco python3 scripts/ir_split.py
 # The ECO revision's checks run the same code on other files, so their faults
 # are those of the base revision, except for the reset simulation below and
 # the IR split's ECO report pairs.
+if has_part faults; then
 step "scan shift fails on a broken chain" bash scripts/scan_shift.sh slice --fault chain_break
 step "flat timing fails on bad inputs" planted_flat_timing tight-sdc
 step "layout figures fail on bad inputs" bash scripts/layout_figures.sh faults
 step "idle power fails on bad inputs" bash tests/power/run_faults.sh
 step "IR split fails on bad inputs" python3 scripts/ir_split.py --fixtures
 step "four-state reset simulation, ECO, fails on a bad input" planted_eco_xcheck
+fi
 
 echo
 for name in "${failures[@]}"; do
