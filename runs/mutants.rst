@@ -249,3 +249,36 @@ third round. At a release only the main bench counts, and it alone still
 catches 25 of 30 of the default draw. Signoff now reports that nothing fails
 under the pending row of the top's mutants. The second bench was not run on
 netlists.
+
+Fifth round
+===========
+
+The main bench's watchdog now ends a run after 100,000 cycles with
+``BENCH FAIL`` and ``$fatal``, where it stopped after 400,000 cycles with
+``$finish``. The longest passing run takes 19,301 cycles in the base revision
+(``resets``) and 45,492 in the ECO revision (``threshold``). Mutant 12 of the
+default draw (the AXI4-Lite slave's read pending flag stuck at 1) had reached
+the old watchdog only after its time limit and was counted as hung. It now
+fails ``framing`` in about 4 s, and control mutants 91, 100, 106 and 107 also
+turn from hung to caught. The draw was run once more::
+
+    signoff run signoff/sae_top.toml --only mutants --out /var/cache/sae/scratch/mutants_top
+
+    PASS  mutants  all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent); control 90 %, 18 of 20 caught
+    note: all: 83.3% by the design's own bench alone, which is what binds at a release
+
+Each survivor of the default draw (4, 11, 18, 23, and 97 and 98 of the
+control set) was applied by hand to a copy of the RTL, at module level, and
+all twelve runs of the main bench passed on each. The traces of the third
+round hold: 11 is equivalent, 18 and 98 are redundant, 23 shows only inside a
+core reset of 16 cycles or more, 97 needs an aligned difference of exactly 1,
+and 4 changes only the slice clock. Mutant 21 changes only the slice clock
+and is caught by the second bench alone. A further sweep of 40 reset offsets
+across lookups found no port difference for 23, and a search of 2 million
+adder cases found no aligned difference below 4 for 97.
+
+The top's default draw therefore stays at 25 of 30 by the main bench, below
+the release bar of 85%, after five rounds of tests. No test within the
+specification's rules reaches the remaining survivors, and the draw and the
+design are left as they are. The ECO revision's bench passes all twelve runs
+with the new watchdog, and its patch applies without offsets.

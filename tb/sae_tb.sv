@@ -22,7 +22,7 @@ package sae_tb_pkg;
 
   localparam int WB_ROWS    = 16;
   localparam int SLOTS      = 32;
-  localparam int WATCHDOG   = 400000;
+  localparam int WATCHDOG   = 100000;
   localparam int WAIT_LIMIT = 20000;
 
   // A row whose beat 0 is taken more than this many cycles after the
@@ -725,7 +725,7 @@ module sae_tb;
     if (cycle == WATCHDOG) begin
       $display("watchdog expired at cycle %0d", cycle);
       $display("BENCH FAIL");
-      $finish;
+      $fatal(1, "watchdog expired");
     end
   end
 
