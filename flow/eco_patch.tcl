@@ -357,8 +357,14 @@ proc value_key {value} {
     return [string range [format %llx $value] end-31 end]
 }
 
+# The candidates are listed in the database's net order. The array's own
+# order follows the object handles, which hold memory addresses, and it
+# changed the nearest-net choice between runs in two folders.
 set base_by_value [dict create]
-foreach net [array names base_values] {
+foreach net [$block getNets] {
+    if {![info exists base_values($net)]} {
+        continue
+    }
     set value $base_values($net)
     if {$value == 0 || $value == -1 || [$net getSigType] in {POWER GROUND CLOCK}} {
         continue
