@@ -7,7 +7,7 @@ Sparse-Gradient Scatter-Add Engine: Integration Notes
 
 ``sae_top`` is a hard macro in ASAP7 that contains four hardened
 ``sae_slice`` partitions and 36 SRAMs. The chip holds eight of them, one per
-memory channel group. The routed block (run top-r4, ``build/sae_top/6_final.odb``)
+memory channel group. The routed block (run top-r6, ``build/sae_top/6_final.odb``)
 measures 302.292 x 273.51 um. Its signals use M1 to M7, and M8 and M9 carry
 only power. The abstract obstructs M1 to M9 over the whole die, so the chip
 routes no signal across the block.
@@ -134,8 +134,8 @@ The block has 40 scan chains, all shifted on ``clk`` at 100 MHz with
 ``scan_en`` at 1. ``scan_en`` must be 0 in functional use. In shift it
 selects the chains and opens every clock gate of the block through the gates'
 SE pins. Capture uses the functional clock with ``scan_en`` at 0. The chains
-measured on the final netlists by the scan shift simulation (runs slice-r4
-and top-r4, 29,055 flops) are given in the following table. A chain marked
+measured on the final netlists by the scan shift simulation (runs slice-r6
+and top-r6, 29,055 flops) are given in the following table. A chain marked
 inverting delivers the complement of the shifted bit at its ``scan_out``.
 
 ===================  ====================  ===========  ====================
@@ -173,7 +173,7 @@ for each slice, because their drops add. The measured drops are given in the
 following table.
 
 ======  ==================  ==================  ============  =========
-Rail    Top (run top-r4)    Slice (slice-r4)    Sum           Limit
+Rail    Top (run top-r6)    Slice (slice-r6)    Sum           Limit
 ======  ==================  ==================  ============  =========
 VDD     1.909% (13.4 mV)    0.363% (2.54 mV)    2.27%         3.0%
 VSS     1.870% (13.1 mV)    0.403% (2.82 mV)    2.27%         3.0%
@@ -181,7 +181,7 @@ VSS     1.870% (13.1 mV)    0.403% (2.82 mV)    2.27%         3.0%
 
 The power of the engine at the sustained rate and at idle with the clock
 running is given in the following table, from the base revision's power
-reports of ``make handoff`` on the same runs
+reports of ``make handoff`` on runs slice-r6 and top-r6
 (``build/handoff/sae_top_base/reports/power_SS.txt`` and ``power_TT.txt``).
 Standard-cell power is measured on the final netlists with extracted
 parasitics and the activity of the testbench's gate-level simulation. Each
@@ -191,12 +191,12 @@ SRAM is counted at 2.5 mW in both windows, because its view has no power.
 Corner    Window      Standard cells (mW)     SRAMs (mW)     Engine (mW)
 ========  ==========  ======================  =============  ================
 SS        sustained   40.5                    90.0           130.5
-SS        idle        3.38                    90.0           93.4
+SS        idle        3.34                    90.0           93.3
 TT        sustained   47.8                    90.0           137.8
-TT        idle        1.59                    90.0           91.6
+TT        idle        1.55                    90.0           91.5
 ========  ==========  ======================  =============  ================
 
-Idle standard-cell power is 8.33% of the sustained figure at SS and 3.33% at
+Idle standard-cell power is 8.22% of the sustained figure at SS and 3.23% at
 TT, against the specification's limit of 15%.
 
 7 SRAM Model
@@ -218,9 +218,10 @@ overflowing FP32 sum in a slice saturate to the largest finite value of its
 sign (0x7F7FFFFF or 0xFF7FFFFF) instead of going to infinity. ECO 2 adds the
 field ``WB_THRESHOLD.THRESHOLD`` at offset ``0x00C``, given in the following
 table. The pins, outline, power connection and scan ports are those of the
-base revision. The flops that the ECOs add join existing chains of the top,
-so a chain of the ECO revision can be longer than section 5 gives, and the
-scan shift simulation of that revision gives its lengths.
+base revision. The eight flops that ECO 2 adds (``WB_THRESHOLD`` and three
+write data bits that the base synthesis had removed as unread) join chain 3
+of the top, which holds 647 flops in the ECO revision (run top-eco2-r3,
+29,063 flops in all). Every other chain is as section 5 gives.
 
 ================  ======  =====  =====  ======================================
 Register          Offset  Bits   Reset  Function
@@ -302,12 +303,20 @@ runs again when a netlist or its parasitics change.
 10 Open Items
 =============
 
-The base revision of both levels is closed in runs slice-r5 and top-r5
-(README, Status). The ECO revision is not closed. The ECO stages are written
-and were run on copies of earlier base databases only: ECO 1's repair after
-routing did not complete, and ECO 2 does not yet pass the equivalence check.
-Neither ECO database is signed off. ``make handoff-base`` builds the base
-revision's views and reports, and ``make handoff`` stops at the ECO
-revision until its databases exist (``runs/eco1.rst``, ``runs/eco2.rst``). ECO 2 needs eight new flops where the specification
-estimates five, because the write data bits 4 to 2 that the register field
-takes were removed by synthesis in the base design.
+Both revisions pass the sign-off command at both levels: the base revision
+in runs slice-r6 and top-r6, ECO 1 in run slice-eco1-r1 and ECO 2 in run
+top-eco2-r3 (README, Status). The following items are not closed.
+
+* Release 1.0 is not declared. At the release bars, the top's mutant check
+  counts only the main testbench, which catches 25 of the 30 drawn mutants
+  (83.3%, against 85%). The five others change no port within the
+  specification's rules or only the slice clocks, which the second testbench
+  checks (``runs/mutants.rst``).
+* The ECO revision's clock root nets are routed without the double-spacing
+  rule that the base revision's tree uses, because the ECO route stopped at
+  303 markers against the rails with it (``runs/eco1.rst``).
+* ECO 2 adds eight flops where the specification estimates five, and ECO 1
+  adds 261 cells where it estimates about 100. Both stay within the 1%
+  ceiling.
+* Every figure that rests on the SRAM's typical-only view is an estimate
+  (section 7).

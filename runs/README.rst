@@ -244,6 +244,26 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - not run (incremental)
      - 0 markers, DRC passed
      - 3,230
+   * - slice-eco1-r2
+     - 98acdc1
+     - sae_slice with ECO 1, stages run again on slice-r6
+     - GDS, SIGNOFF PASS
+     - +0.0042 (sign-off)
+     - 0
+     - +0.0065 (FF, both modes)
+     - not run (incremental)
+     - 0 markers, DRC passed
+     - 4,680
+   * - top-eco2-r3
+     - 98acdc1
+     - sae_top with ECO 2, on top-r6, slice-eco1-r2 views
+     - GDS, SIGNOFF PASS
+     - +0.0263 (sign-off)
+     - 0
+     - +0.0049 (FF, both modes)
+     - not run (incremental)
+     - 0 markers, DRC passed
+     - 3,226
 
 The records of these runs and of the bench's decisions follow.
 
@@ -257,8 +277,8 @@ The records of these runs and of the bench's decisions follow.
 - ``top_route.rst``: the top's routed runs and their sign-off.
 - ``slice_signoff.rst``: the first whole sign-off run of the slice.
 - ``flat_timing.rst``: the reference register of flat timing's port budgets.
-- ``eco1.rst``: run slice-eco1-r1, ECO 1 on the slice of run slice-r6.
-- ``eco2.rst``: runs top-eco2-r1 and top-eco2-r2, ECO 2 on the top of run top-r6.
+- ``eco1.rst``: runs slice-eco1-r1 and slice-eco1-r2, ECO 1 on the slice of run slice-r6.
+- ``eco2.rst``: runs top-eco2-r1 to top-eco2-r3, ECO 2 on the top of run top-r6.
 - ``closure_r6.rst``: runs slice-r6 and top-r6, the base rebuilt from an empty build folder.
 - ``eco_room.rst``: setup slack and placement density around the ECO cones.
 - ``signoff_paths.rst``: the worst paths of the signed-off runs slice-r5 and top-r5.

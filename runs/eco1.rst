@@ -120,3 +120,18 @@ Coverage                       99.3% of lines, 99.3% of branches
 The surviving mutants are above sign-off's bars but have no better test yet.
 The gate-level scan shift of the ECO slice passed
 (``REVISION=eco scripts/scan_shift.sh slice``).
+
+Second run
+==========
+
+Run slice-eco1-r2 ran every ECO 1 stage again at commit 98acdc1, because the
+patch script, which both ECOs share, had changed in its placement of new
+flops. ECO 1 adds no flop, and the stages gave a database, DEF, netlist and
+timing views byte-identical to those of run slice-eco1-r1, and the same
+count. The stream was written again from the identical DEF into a new GDS
+file, and the top's ``levels`` check needs a run of the slice on that file,
+so the slice was signed off again on it::
+
+    SIGNOFF PASS sae_slice_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures that it recorded equal those of run slice-eco1-r1 in every digit.

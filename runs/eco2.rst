@@ -3,7 +3,8 @@ ECO 2 on the top
 =================
 
 ECO 2 adds the ``WB_THRESHOLD`` field and lets ``in_ready`` fall at a row
-boundary while the free-row count is below it. Run top-eco2-r1 applied it by
+boundary while the free-row count is below it. Run top-eco2-r3 (section 5)
+is the signed-off one. Run top-eco2-r1 applied it by
 the stages of ``flow/eco.mk`` to the routed base top of run top-r6
 (``5_5_vt_swap.odb``, the database before fill), reading the views of the
 ECO 1 slice of run slice-eco1-r1. The ECO netlist was synthesized from the
@@ -142,3 +143,74 @@ at FF in both modes), layout figures of the top, idle power (8.40% at SS,
 3.29% at TT), the IR split (2.28% per rail) and the four-state reset
 simulation of the patched RTL. Their planted faults were run on the base
 revision only.
+
+5 Third pass, new flops beside their leaf buffers
+=================================================
+
+Run top-eco2-r3 ran every ECO stage again at commit 98acdc1, on the same
+base databases and ECO 1 views, on 4 threads. ECO 1's stages ran again first,
+because the patch script is shared, and gave a byte-identical database, DEF
+and views, so run slice-eco1-r1 stands for it. The patch now places each new
+flop before the cone cells, on the free site nearest to the driver of the
+leaf net that it joins. The site search reads the row gaps between placed
+cells, macros with their halos and hard blockages, on the row's site grid
+and orientation, within 10 to 60 um. The flops are then locked with the
+unchanged cells while the cone cells are legalized. The patch report gives
+the following places.
+
+===================================  ==========================================  ============
+New flops                            Leaf buffer                                 Distance
+===================================  ==========================================  ============
+``threshold_q[4:0]``                 ``clkbuf_leaf_3_clk_regs``                  1.4 to 2.2 um
+``write_data_q[4:2]``                ``clkbuf_1_1__f_u_axil_slave.u_write_gate``  6.2 to 6.7 um
+===================================  ==========================================  ============
+
+The flops' data nets are now the long ones, and the repair handles them. The
+following table gives the slack of each stage, worst of func and shift.
+
+=============================  ===========  ==========  ==========
+Stage                          Setup, SS    Hold, SS    Hold, FF
+=============================  ===========  ==========  ==========
+Patched, placement estimate    +29.7 ps     -80.8 ps    -4.7 ps
+Repaired at SS                 +29.7 ps     +15.9 ps    not read
+Repaired at FF                 not read     not read    +7.7 ps
+Routed, extracted              +26.3 ps     +14.8 ps    +4.9 ps
+Repaired at FF on the SPEF     not read     not read    +4.9 ps (nothing to mend)
+Final                          +26.3 ps     +14.8 ps    +4.9 ps
+=============================  ===========  ==========  ==========
+
+The route connected 145 nets without wires, with the clock roots' rule taken
+off 141 nets, and ended with no marker. The threshold swap and the FF hold
+step found nothing to change, and the second route had no net to connect.
+All eight flops joined chain 3 of the top, which grows from 639 to 647
+flops. The count of the final database is given in the following table.
+
+=============================  ==========
+Item                           Count
+=============================  ==========
+Cells added (8 flops)          85
+Cells moved                    0
+Cells removed                  0
+Added or moved, ceiling 165    85
+=============================  ==========
+
+The first sign-off (``signoff run signoff/sae_top_eco2.toml -j 4 --record``)
+failed only ``levels``, because the ECO 1 stream had been written again and
+no run of the slice had judged the new GDS; without that check the slices'
+power was also left out of the top's figure. After the slice's own run on
+the new GDS (run slice-eco1-r2), the same command ended::
+
+    SIGNOFF PASS sae_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The clock check passed with the new flops on their leaves. Equivalence
+(5,125 of 5,125 registers), the frozen check, DRC, LVS, static IR drop,
+mutants (26 of 30, control 18 of 20) and coverage passed. The figures it
+recorded replace run top-eco2-r1's rows in ``runs/signoff.csv``: setup
++26.3 ps at SS, hold +4.9 ps at FF, 85 cells added against 165.
+
+The own checks of the ECO revision were run on this database: the scan shift
+of the top (29,063 flops in 40 chains, chain 3 at 647), the top's layout
+figures, flat timing (func setup +4.2 ps at SS, inside a slice; hold +4.9 ps
+at FF in both modes) and idle power (8.38% at SS, 3.27% at TT). The IR split
+and the reset simulation were not run again on it. Their planted faults were
+run on the base revision.

@@ -43,17 +43,17 @@ sae_top,synth_cells,14812
 sae_top,timed_endpoints,24152
 sae_top,wire_length_um,280578
 sae_top_eco2,bench_cycles_per_row,4
-sae_top_eco2,cell_area_um2,3229.06
+sae_top_eco2,cell_area_um2,3225.52
 sae_top_eco2,core_area_um2,81440.8
 sae_top_eco2,die_area_um2,82679.9
-sae_top_eco2,eco_cells_added_moved,124
+sae_top_eco2,eco_cells_added_moved,85
 sae_top_eco2,excepted_endpoints,48
 sae_top_eco2,exceptions,4
-sae_top_eco2,hold_slack_ns,-0.003063
+sae_top_eco2,hold_slack_ns,0.004919
 sae_top_eco2,max_delays_ns,1.111
 sae_top_eco2,period_ns,1.111
-sae_top_eco2,power_mw,129.836
-sae_top_eco2,setup_slack_ns,0.018615
+sae_top_eco2,power_mw,129.821
+sae_top_eco2,setup_slack_ns,0.026325
 sae_top_eco2,synth_cells,14829
 sae_top_eco2,timed_endpoints,24184
-sae_top_eco2,wire_length_um,283950
+sae_top_eco2,wire_length_um,282455

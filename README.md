@@ -14,8 +14,10 @@ top's logic and wiring, and the four writeback SRAMs in its eastern part. The ro
 
 ## Status
 
-Both levels of the base design are **signed off**, and ECO 1 is **signed off** on the slice. ECO 2 on the top is
-**not** signed off, and release 1.0 is **not** declared (section "ECO revision" below).
+Both levels of the base design and of the ECO revision are **signed off**: `signoff run` ends in SIGNOFF PASS for
+`sae_slice` and `sae_top` (runs slice-r6 and top-r6), `sae_slice_eco1` (run slice-eco1-r1) and `sae_top_eco2`
+(run top-eco2-r3). Release 1.0 is **not** declared: its run, one `make release` from a clean checkout, has not been
+made, and at the release bars the top's mutant check is expected to fail (below).
 
 The base design was rebuilt from an empty `build/` in a clean clone at commit 4eee5fc by one `make signoff` on 8
 threads (runs slice-r6 and top-r6). `signoff run --record` ended `SIGNOFF PASS sae_slice: 27 passed` and
@@ -27,23 +29,36 @@ the stage ran again whole. `scripts/signoff.sh` then ended `15 passed, 0 failed`
 and every own check's planted-fault run (`runs/closure_r6.rst`).
 
 - `sae_slice` (runs slice-r5 and slice-r6): setup +4.8 ps at SS, hold +8.1 ps at FF in both modes, static drop 0.40%
-  against its 1.0% share, 0 router markers, DRC and LVS passed (`runs/slice_route.rst`).
+  against its 1.0% share, 0 router markers, DRC and LVS passed (`runs/slice_route.rst`). A sign-off run of the
+  slice-r6 database in `--release` mode also ended in SIGNOFF PASS (29 checks).
 - `sae_top` (runs top-r5 and top-r6): setup +14.2 ps at SS, hold +5.2 ps at FF in func and in shift, static drop
   1.91% against 2.0%, 0 router markers, DRC and LVS passed, mutants 26 of 30, coverage 99.7% of lines
   (`runs/top_route.rst`).
 - Own checks (run r6): the four-state reset simulation, the scan shift through all 40 chains (29,055 flops), flat
   timing in 6 sessions, both levels' layout figures, idle power (8.23% at SS, 3.23% at TT) and the IR split (2.27%
   per rail) pass, and each fails on its planted faults. The flat-timing report of the passing run was overwritten by
-  its planted-fault run; its figures on the same databases in run r5 were func setup +8.4 ps at SS, hold +5.2 ps at FF
-  in both modes and slice means 6.5 to 37.9 ps from the top's.
+  its planted-fault run (planted faults now report to a folder of their own); its figures on the same databases in
+  run r5 were func setup +8.4 ps at SS, hold +5.2 ps at FF in both modes and slice means 6.5 to 37.9 ps from the
+  top's.
 - ECO 1 (run slice-eco1-r1, commit aec104c): `SIGNOFF PASS sae_slice_eco1: 29 passed`, setup +4.2 ps at SS, hold
   +6.5 ps at FF, 264 cells added or moved against the ceiling of 290, equivalence on all 5,988 registers, frozen
-  check clean, static drop 0.40% (`runs/eco1.rst`).
-- ECO 2 (runs top-eco2-r1 and top-eco2-r2): not signed off. The first pass missed hold by 3.1 ps at FF on four scan
-  inputs of the new flops; the flow's new hold repair on the routed SPEF closed it (+5.0 ps at FF, 132 cells against
-  165). Sign-off still fails `clocks`: the slew at 7 clock pins of the new flops is 156 ps against 60 ps at TT,
-  because the patch placed them up to 125 um from their leaf buffer. Equivalence, the frozen check, DRC, LVS and
-  IR drop (1.91%) pass (`runs/eco2.rst`). The miss stands in `signoff/pending`.
+  check clean, static drop 0.40% (`runs/eco1.rst`). The stages ran again at commit 98acdc1 and gave a byte-identical
+  database, which was signed off again on its new stream (run slice-eco1-r2, same figures).
+- ECO 2 (run top-eco2-r3, commit 98acdc1): `SIGNOFF PASS sae_top_eco2: 30 passed`, setup +26.3 ps at SS, hold
+  +4.9 ps at FF in both modes, 85 cells added against the ceiling of 165 (8 flops), equivalence on all 5,125
+  registers, frozen check clean, clock slew within its limit, static drop 1.91% (`runs/eco2.rst`). The patch now
+  places each new flop on the free site nearest to its leaf buffer (1.4 to 6.7 um); runs top-eco2-r1 and r2 had
+  failed the clock slew limit at 156 ps with the flops up to 125 um away.
+- ECO patch determinism: the patch's choice among equally near nets followed memory addresses, so ECO 1 came out
+  differently in the development folder and in a clean clone (setup +4.2 against +4.9 ps, the same 264 cells).
+  Commit c74e239 takes the candidates in database order; its ECO runs are not yet signed off.
+- Mutants at a release: only the main testbench counts there, and it catches 25 of the top's 30 drawn mutants
+  (83.3%, against 85%). The other five change no port within the specification's rules, or only the slice clocks,
+  which the second testbench checks; five rounds of tests are recorded in `runs/mutants.rst`. This item is expected
+  to fail the release run for `sae_top` and `sae_top_eco2`.
+- A rehearsal of the whole `make signoff` (both revisions) from an empty `build/` at commit 98acdc1 is running; its
+  base databases so far equal those of run r6 byte for byte, the top's tree stage after the script's rewrite among
+  them.
 - `runs/README.rst` lists every run behind a figure.
 
 The table below gives each target of the requirements against the figures of runs slice-r5 and top-r5.
@@ -88,31 +103,33 @@ markers against the rails, which the base route had passed (`runs/eco1.rst`).
 
 The following table gives the ECO revision's figures.
 
-| Item | Target | ECO 1, slice (slice-eco1-r1) | ECO 2, top (top-eco2-r2) |
+| Item | Target | ECO 1, slice (slice-eco1-r1) | ECO 2, top (top-eco2-r3) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | FAIL, 28 checks passed; `clocks` open (pending row), `record` against run r1's count, `slack` only on its stale pending row |
-| Setup at SS | >= 0 | +4.2 ps | +18.6 ps |
-| Hold at FF | >= 0 | +6.5 ps | +5.0 ps (-3.1 ps in top-eco2-r1) |
-| Cells added or moved | 1% (290 slice, 165 top) | 264 | 132 (8 flops) |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks |
+| Setup at SS | >= 0 | +4.2 ps | +26.3 ps |
+| Hold at FF | >= 0 | +6.5 ps | +4.9 ps |
+| Cells added or moved | 1% (290 slice, 165 top) | 264 | 85 (8 flops) |
 | Equivalence to the ECO netlist | proved | 5,988 registers, 289 outputs | 5,125 registers, 325 outputs |
 | Frozen layout | unchanged but the listed cells | passed | passed |
 | Static IR drop | slice 1.0%, top 2.0% | 0.36% VDD, 0.40% VSS | 1.91% VDD, 1.87% VSS |
 | DRC and LVS | passed | passed | passed |
 | Mutants, coverage of lines | sign-off's bars | 29 of 30, 99.3% | 26 of 30, 99.7% |
+| Clock slew at TT | 60 ps | passed | passed (156 ps in runs r1 and r2) |
 
 ECO 2's first pass (top-eco2-r1) missed hold at FF by 3.1 ps on four scan inputs of the new flops; a hold repair at
-FF on the routed database's SPEF and a second route of the new nets closed it in run top-eco2-r2. Its clock slew miss
-needs the patch to place each new flop beside its leaf buffer; that change is not built, and ECO 2 is not signed
-off.
+FF on the routed database's SPEF and a second route of the new nets closed it in run top-eco2-r2. Both runs failed
+the clock slew limit on the new flops' clock pins, because the patch had placed the flops beside their logic, up to
+125 um from their leaf buffer. Run top-eco2-r3 places each new flop on the free site nearest to its leaf buffer and
+is signed off.
 
-On the ECO revision the own checks pass: the four-state reset simulation of the patched RTL, the scan shift of both
-levels (the top's on the first pass's netlist: 29,063 flops in 40 chains, the 8 new flops among them), both levels'
-layout figures, flat timing (func setup +4.2 ps at SS, hold +4.3 ps at FF in both modes), idle power (8.40% at SS,
-3.29% at TT) and the IR split (2.28% per rail). The top's checks read run top-eco2-r2, which is not signed off, and
-the planted faults were run on the base revision only.
+On the ECO revision the own checks pass: the four-state reset simulation of the patched RTL (on run top-eco2-r2's
+sources, which are unchanged), and on run top-eco2-r3 the scan shift of the top (29,063 flops in 40 chains, the 8 new
+flops in chain 3), the top's layout figures, flat timing (func setup +4.2 ps at SS, hold +4.9 ps at FF in both
+modes) and idle power (8.38% at SS, 3.27% at TT). The slice's scan shift and layout figures and the IR split (2.28%
+per rail) were run on run top-eco2-r2 and slice-eco1-r1, and the planted faults on the base revision only.
 
-Release 1.0 is not declared: ECO 2 is open, and the release run (`--release` on all four configurations from one
-clean `make signoff`) has not been made.
+Release 1.0 is not declared: the release run (`make release`: `--release` on all four configurations from one clean
+`make signoff`) has not been made, and the top's mutant check is expected to fail at the release bars (above).
 
 ### RTL freeze
 
