@@ -220,7 +220,7 @@ field ``WB_THRESHOLD.THRESHOLD`` at offset ``0x00C``, given in the following
 table. The pins, outline, power connection and scan ports are those of the
 base revision. The eight flops that ECO 2 adds (``WB_THRESHOLD`` and three
 write data bits that the base synthesis had removed as unread) join chain 3
-of the top, which holds 647 flops in the ECO revision (run top-eco2-r3,
+of the top, which holds 647 flops in the ECO revision (run top-eco2-r4,
 29,063 flops in all). Every other chain is as section 5 gives.
 
 ================  ======  =====  =====  ======================================
@@ -304,8 +304,8 @@ runs again when a netlist or its parasitics change.
 =============
 
 Both revisions pass the sign-off command at both levels: the base revision
-in runs slice-r6 and top-r6, ECO 1 in run slice-eco1-r1 and ECO 2 in run
-top-eco2-r3 (README, Status). The following items are not closed.
+in runs slice-r6 and top-r6, ECO 1 in run slice-eco1-r3 and ECO 2 in run
+top-eco2-r4 (README, Status). The following items are not closed.
 
 * Release 1.0 is not declared. At the release bars, the top's mutant check
   counts only the main testbench, which catches 25 of the 30 drawn mutants

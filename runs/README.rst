@@ -214,6 +214,26 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - 0
      - 0 markers, DRC passed
      - 3,215
+   * - slice-r7
+     - 98acdc1
+     - sae_slice, LANES 4, clean clone
+     - GDS, SIGNOFF PASS (same database as slice-r6)
+     - +0.0048 (sign-off)
+     - 0
+     - +0.0081 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 4,655
+   * - top-r7
+     - 98acdc1
+     - sae_top, slice-r7 views, clean clone
+     - GDS, SIGNOFF PASS (same database as top-r6)
+     - +0.0142 (sign-off)
+     - 0
+     - +0.0052 (FF, both modes)
+     - 0
+     - 0 markers, DRC passed
+     - 3,215
    * - slice-eco1-r1
      - aec104c
      - sae_slice with ECO 1, on slice-r6
@@ -264,6 +284,26 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - not run (incremental)
      - 0 markers, DRC passed
      - 3,226
+   * - slice-eco1-r3
+     - c74e239
+     - sae_slice with ECO 1, patch in database order, on slice-r6
+     - GDS, SIGNOFF PASS
+     - +0.0049 (sign-off)
+     - 0
+     - +0.0068 (FF, both modes)
+     - not run (incremental)
+     - 0 markers, DRC passed
+     - 4,680
+   * - top-eco2-r4
+     - c74e239
+     - sae_top with ECO 2, on top-r6, slice-eco1-r3 views
+     - GDS, SIGNOFF PASS
+     - +0.0263 (sign-off)
+     - 0
+     - +0.0049 (FF, both modes)
+     - not run (incremental)
+     - 0 markers, DRC passed
+     - 3,226
 
 The records of these runs and of the bench's decisions follow.
 
@@ -277,9 +317,10 @@ The records of these runs and of the bench's decisions follow.
 - ``top_route.rst``: the top's routed runs and their sign-off.
 - ``slice_signoff.rst``: the first whole sign-off run of the slice.
 - ``flat_timing.rst``: the reference register of flat timing's port budgets.
-- ``eco1.rst``: runs slice-eco1-r1 and slice-eco1-r2, ECO 1 on the slice of run slice-r6.
-- ``eco2.rst``: runs top-eco2-r1 to top-eco2-r3, ECO 2 on the top of run top-r6.
+- ``eco1.rst``: runs slice-eco1-r1 to slice-eco1-r3, ECO 1 on the slice of run slice-r6.
+- ``eco2.rst``: runs top-eco2-r1 to top-eco2-r4, ECO 2 on the top of run top-r6.
 - ``closure_r6.rst``: runs slice-r6 and top-r6, the base rebuilt from an empty build folder.
+- ``closure_r7.rst``: runs slice-r7 and top-r7, both revisions from an empty build folder with the new sign-off target.
 - ``eco_room.rst``: setup slack and placement density around the ECO cones.
 - ``signoff_paths.rst``: the worst paths of the signed-off runs slice-r5 and top-r5.
 

@@ -135,3 +135,34 @@ so the slice was signed off again on it::
     SIGNOFF PASS sae_slice_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The figures that it recorded equal those of run slice-eco1-r1 in every digit.
+
+Third run, patch in database order
+==================================
+
+The rehearsal of ``make signoff`` in a clean clone at commit 98acdc1 gave an
+ECO 1 database that differed from run slice-eco1-r2, from the patch stage on,
+although the base database, the ECO netlist and the patch report were the
+same. The patch listed the candidate nets for each copied cone from an array
+keyed by object handles, whose order follows memory addresses, and takes the
+first of equally near nets. Commit c74e239 lists them in the database's net
+order. With it, the patch stage gave the same database in the development
+folder and in a scratch folder with a different environment, and run
+slice-eco1-r3 (all stages at commit c74e239) gave a database, DEF and views
+byte-identical to those of the rehearsal. Its sign-off ended::
+
+    SIGNOFF PASS sae_slice_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The following table compares it with the earlier runs.
+
+=========================  ==================  ==================
+Figure                     slice-eco1-r1, r2   slice-eco1-r3
+=========================  ==================  ==================
+Setup at SS, routed        -15.0 ps            -15.4 ps
+Cells swapped to SLVT      128                 94
+Setup at SS, sign-off      +4.2 ps             +4.9 ps
+Hold at FF, sign-off       +6.5 ps             +6.8 ps
+Cells added or moved       264 (88 resized)    264 (70 resized)
+=========================  ==================  ==================
+
+Its figures replace those of runs slice-eco1-r1 and r2 in
+``runs/signoff.csv``.

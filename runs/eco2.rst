@@ -214,3 +214,23 @@ figures, flat timing (func setup +4.2 ps at SS, inside a slice; hold +4.9 ps
 at FF in both modes) and idle power (8.38% at SS, 3.27% at TT). The IR split
 and the reset simulation were not run again on it. Their planted faults were
 run on the base revision.
+
+6 Fourth pass, on the third ECO 1 run
+=====================================
+
+Run top-eco2-r4 ran every ECO 2 stage again at commit c74e239, where the
+patch takes its candidate nets in the database's net order (``runs/eco1.rst``,
+third run), on the views of run slice-eco1-r3. Its databases are
+byte-identical to those of run top-eco2-r3 at every stage, so the count (85
+cells of 165), the places of the new flops and the slack of each stage are
+those of section 5. The stream differs, because it merges the new ECO 1
+GDS. Sign-off of the new pair ended::
+
+    SIGNOFF PASS sae_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup (+26.3 ps at SS), hold (+4.9 ps at FF), the count and the IR drop
+(1.91% VDD, 1.87% VSS) are those of run top-eco2-r3, and the recorded
+power differs by 0.01 mW. Its figures are the ECO 2 rows of
+``runs/signoff.csv``. The own checks of the ECO revision passed on this pair:
+the scan shift and layout figures of both levels, flat timing, idle power
+(8.35% at SS and 3.26% at TT, in the hand-off's simulation) and the IR split (2.28% per rail). Flat timing read func setup +5.1 ps at SS and hold +4.9 ps at FF.

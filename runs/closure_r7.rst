@@ -1,0 +1,62 @@
+=========================
+Runs slice-r7 and top-r7
+=========================
+
+Runs slice-r7 and top-r7 are one ``make signoff`` of both revisions in a
+clean clone at commit 98acdc1, with an empty build folder and 8 threads. It
+was the first run of the new ``signoff`` target, which builds the top beside
+ECO 1 and then ECO 2 beside the base revision's sign-off and own checks. It
+was started without interruption and was still running its ECO part when this
+record was written.
+
+1 Databases
+===========
+
+Every base database equals the one of runs slice-r6 and top-r6 byte for byte.
+The following were compared with ``sha256sum``.
+
+==============  ==========================================================
+Level           Databases compared
+==============  ==========================================================
+sae_slice       ``5_route.odb``, ``5_eco.odb``, ``6_final.odb``, ``6_final.def``, ``6_final.v``, the slow and fast views
+sae_top         ``3_place.odb``, ``4_1_tree.odb``, ``4_cts.odb``, ``5_3_eco_slow.odb``, ``5_5_vt_swap.odb``, ``6_final.odb``, ``6_final.def``, ``6_final.v``
+==============  ==========================================================
+
+The commit holds the rewritten tree script of the top and the repair, swap
+and final scripts that the ECO stages share with the base, so those changes
+leave the base design as it was.
+
+The ECO 1 database differed from that of run slice-eco1-r2, made in the
+development folder from the same inputs. That difference led to the patch
+fix of commit c74e239 (``runs/eco1.rst``, third run); the clone's ECO 1
+equals run slice-eco1-r3 byte for byte, and its ECO 2 ``6_final.odb`` equals
+run top-eco2-r4's.
+
+2 Sign-off and own checks
+=========================
+
+The base part of ``scripts/signoff.sh`` ended the two sign-off runs with::
+
+    SIGNOFF PASS sae_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sae_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+
+and the figures that they recorded equal the base rows of
+``runs/signoff.csv`` in every digit. The following table gives the base
+part's steps that had ended when this record was written.
+
+============================================  ======================
+Step                                          Result
+============================================  ======================
+sae_slice sign-off                            passed, 887 s
+sae_top sign-off                              passed, 2,306 s
+Four-state reset simulation                   passed
+Scan shift, slice and top                     passed
+Flat timing                                   passed, 574 s
+Layout figures, slice and top                 passed
+Idle power, IR split                          running
+ECO part and planted faults                   not started
+============================================  ======================
+
+The ECO part (both ECO sign-off runs and the ECO revision's own checks) and
+the planted faults run after the base part, so this run does not yet show
+one uninterrupted ``make signoff`` that passes in full.

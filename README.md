@@ -15,8 +15,8 @@ top's logic and wiring, and the four writeback SRAMs in its eastern part. The ro
 ## Status
 
 Both levels of the base design and of the ECO revision are **signed off**: `signoff run` ends in SIGNOFF PASS for
-`sae_slice` and `sae_top` (runs slice-r6 and top-r6), `sae_slice_eco1` (run slice-eco1-r1) and `sae_top_eco2`
-(run top-eco2-r3). Release 1.0 is **not** declared: its run, one `make release` from a clean checkout, has not been
+`sae_slice` and `sae_top` (runs slice-r6 and top-r6), `sae_slice_eco1` (run slice-eco1-r3) and `sae_top_eco2`
+(run top-eco2-r4), the ECO runs at commit c74e239. Release 1.0 is **not** declared: its run, one `make release` from a clean checkout, has not been
 made, and at the release bars the top's mutant check is expected to fail (below).
 
 The base design was rebuilt from an empty `build/` in a clean clone at commit 4eee5fc by one `make signoff` on 8
@@ -40,25 +40,32 @@ and every own check's planted-fault run (`runs/closure_r6.rst`).
   its planted-fault run (planted faults now report to a folder of their own); its figures on the same databases in
   run r5 were func setup +8.4 ps at SS, hold +5.2 ps at FF in both modes and slice means 6.5 to 37.9 ps from the
   top's.
-- ECO 1 (run slice-eco1-r1, commit aec104c): `SIGNOFF PASS sae_slice_eco1: 29 passed`, setup +4.2 ps at SS, hold
-  +6.5 ps at FF, 264 cells added or moved against the ceiling of 290, equivalence on all 5,988 registers, frozen
-  check clean, static drop 0.40% (`runs/eco1.rst`). The stages ran again at commit 98acdc1 and gave a byte-identical
-  database, which was signed off again on its new stream (run slice-eco1-r2, same figures).
-- ECO 2 (run top-eco2-r3, commit 98acdc1): `SIGNOFF PASS sae_top_eco2: 30 passed`, setup +26.3 ps at SS, hold
+- ECO 1 (run slice-eco1-r3, commit c74e239): `SIGNOFF PASS sae_slice_eco1: 29 passed`, setup +4.9 ps at SS, hold
+  +6.8 ps at FF, 264 cells added or moved against the ceiling of 290, equivalence on all 5,988 registers, frozen
+  check clean, static drop 0.40% (`runs/eco1.rst`). Runs slice-eco1-r1 and r2 (setup +4.2 ps) were signed off too,
+  on the patch before its determinism fix (below).
+- ECO 2 (run top-eco2-r4, commit c74e239): `SIGNOFF PASS sae_top_eco2: 30 passed`, setup +26.3 ps at SS, hold
   +4.9 ps at FF in both modes, 85 cells added against the ceiling of 165 (8 flops), equivalence on all 5,125
   registers, frozen check clean, clock slew within its limit, static drop 1.91% (`runs/eco2.rst`). The patch now
   places each new flop on the free site nearest to its leaf buffer (1.4 to 6.7 um); runs top-eco2-r1 and r2 had
-  failed the clock slew limit at 156 ps with the flops up to 125 um away.
+  failed the clock slew limit at 156 ps with the flops up to 125 um away. Run top-eco2-r3 (commit 98acdc1) gave the
+  same databases and was signed off with the earlier ECO 1 slice.
 - ECO patch determinism: the patch's choice among equally near nets followed memory addresses, so ECO 1 came out
   differently in the development folder and in a clean clone (setup +4.2 against +4.9 ps, the same 264 cells).
-  Commit c74e239 takes the candidates in database order; its ECO runs are not yet signed off.
+  Commit c74e239 takes the candidates in database order. Its patch gave the same database in two folders, and its
+  ECO 1 equals the clean clone's byte for byte.
 - Mutants at a release: only the main testbench counts there, and it catches 25 of the top's 30 drawn mutants
   (83.3%, against 85%). The other five change no port within the specification's rules, or only the slice clocks,
   which the second testbench checks; five rounds of tests are recorded in `runs/mutants.rst`. This item is expected
   to fail the release run for `sae_top` and `sae_top_eco2`.
-- A rehearsal of the whole `make signoff` (both revisions) from an empty `build/` at commit 98acdc1 is running; its
-  base databases so far equal those of run r6 byte for byte, the top's tree stage after the script's rewrite among
-  them.
+- Runs slice-r7 and top-r7, one `make signoff` of both revisions from an empty `build/` at commit 98acdc1, were still
+  running their ECO part and planted faults when this was written. Their base databases equal those of run r6 byte
+  for byte (the top's rewritten tree script among the inputs), both base sign-off runs passed with the recorded
+  figures, and the own checks that had ended passed (`runs/closure_r7.rst`).
+- Hand-off: `make handoff-base` and `make handoff-eco` built all four folders of `build/handoff/` (24 files each, every
+  manifest complete) in the development build, from the databases of runs slice-r6, top-r6, slice-eco1-r3 and
+  top-eco2-r4. The source folders were passed by absolute path, so that make judged no flow stage again; a `make
+  handoff` in a clean build has not been run.
 - `runs/README.rst` lists every run behind a figure.
 
 The table below gives each target of the requirements against the figures of runs slice-r5 and top-r5.
@@ -103,15 +110,15 @@ markers against the rails, which the base route had passed (`runs/eco1.rst`).
 
 The following table gives the ECO revision's figures.
 
-| Item | Target | ECO 1, slice (slice-eco1-r1) | ECO 2, top (top-eco2-r3) |
+| Item | Target | ECO 1, slice (slice-eco1-r3) | ECO 2, top (top-eco2-r4) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks |
-| Setup at SS | >= 0 | +4.2 ps | +26.3 ps |
-| Hold at FF | >= 0 | +6.5 ps | +4.9 ps |
+| Setup at SS | >= 0 | +4.9 ps | +26.3 ps |
+| Hold at FF | >= 0 | +6.8 ps | +4.9 ps |
 | Cells added or moved | 1% (290 slice, 165 top) | 264 | 85 (8 flops) |
 | Equivalence to the ECO netlist | proved | 5,988 registers, 289 outputs | 5,125 registers, 325 outputs |
 | Frozen layout | unchanged but the listed cells | passed | passed |
-| Static IR drop | slice 1.0%, top 2.0% | 0.36% VDD, 0.40% VSS | 1.91% VDD, 1.87% VSS |
+| Static IR drop | slice 1.0%, top 2.0% | 0.36% VDD, 0.40% VSS | 1.91% VDD, 1.87% VSS; sum with the slice 2.28% |
 | DRC and LVS | passed | passed | passed |
 | Mutants, coverage of lines | sign-off's bars | 29 of 30, 99.3% | 26 of 30, 99.7% |
 | Clock slew at TT | 60 ps | passed | passed (156 ps in runs r1 and r2) |
@@ -120,13 +127,13 @@ ECO 2's first pass (top-eco2-r1) missed hold at FF by 3.1 ps on four scan inputs
 FF on the routed database's SPEF and a second route of the new nets closed it in run top-eco2-r2. Both runs failed
 the clock slew limit on the new flops' clock pins, because the patch had placed the flops beside their logic, up to
 125 um from their leaf buffer. Run top-eco2-r3 places each new flop on the free site nearest to its leaf buffer and
-is signed off.
+is signed off, as is run top-eco2-r4, which repeats it on the slice of run slice-eco1-r3.
 
-On the ECO revision the own checks pass: the four-state reset simulation of the patched RTL (on run top-eco2-r2's
-sources, which are unchanged), and on run top-eco2-r3 the scan shift of the top (29,063 flops in 40 chains, the 8 new
-flops in chain 3), the top's layout figures, flat timing (func setup +4.2 ps at SS, hold +4.9 ps at FF in both
-modes) and idle power (8.38% at SS, 3.27% at TT). The slice's scan shift and layout figures and the IR split (2.28%
-per rail) were run on run top-eco2-r2 and slice-eco1-r1, and the planted faults on the base revision only.
+On the ECO revision the own checks pass on runs slice-eco1-r3 and top-eco2-r4: the scan shift of both levels (29,063
+flops in 40 chains at the top, the 8 new flops in chain 3), both levels' layout figures, flat timing
+(func setup +5.1 ps at SS, hold +4.9 ps at FF in both modes, slice means 6.0 to 37.4 ps from the top's), idle power (8.35% at SS, 3.26% at TT, from the hand-off's simulation of these netlists) and the
+IR split (2.28% per rail). The four-state reset simulation reads the patched RTL, which is unchanged since run
+top-eco2-r2. The planted faults were run on the base revision only.
 
 Release 1.0 is not declared: the release run (`make release`: `--release` on all four configurations from one clean
 `make signoff`) has not been made, and the top's mutant check is expected to fail at the release bars (above).
