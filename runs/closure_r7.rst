@@ -53,10 +53,14 @@ Four-state reset simulation                   passed
 Scan shift, slice and top                     passed
 Flat timing                                   passed, 574 s
 Layout figures, slice and top                 passed
-Idle power, IR split                          running
-ECO part and planted faults                   not started
+Idle power                                    passed, 1,775 s
+IR split                                      passed
+sae_slice_eco1 sign-off                       passed, 707 s
+sae_top_eco2 sign-off and ECO own checks      running
+Planted faults                                not started
 ============================================  ======================
 
-The ECO part (both ECO sign-off runs and the ECO revision's own checks) and
-the planted faults run after the base part, so this run does not yet show
-one uninterrupted ``make signoff`` that passes in full.
+The base part ended ``10 passed, 0 failed``. The ECO part (both ECO sign-off
+runs and the ECO revision's own checks) and the planted faults run after it,
+so this run does not yet show one uninterrupted ``make signoff`` that passes
+in full.
