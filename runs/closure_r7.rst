@@ -56,11 +56,23 @@ Layout figures, slice and top                 passed
 Idle power                                    passed, 1,775 s
 IR split                                      passed
 sae_slice_eco1 sign-off                       passed, 707 s
-sae_top_eco2 sign-off and ECO own checks      running
+sae_top_eco2 sign-off                         passed, 1,875 s
+Reset simulation, ECO                         passed
+Scan shift, ECO slice and top                 passed
+Flat timing, ECO                              passed, 635 s
+Layout figures, ECO slice                     passed
+Other ECO own checks                          running
 Planted faults                                not started
 ============================================  ======================
 
-The base part ended ``10 passed, 0 failed``. The ECO part (both ECO sign-off
-runs and the ECO revision's own checks) and the planted faults run after it,
-so this run does not yet show one uninterrupted ``make signoff`` that passes
-in full.
+Both ECO sign-off runs ended in SIGNOFF PASS::
+
+    SIGNOFF PASS sae_slice_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sae_top_eco2: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+They count one check fewer than the development runs, because the clone
+has no locked limits to compare (``lock`` not applicable).
+
+The base part ended ``10 passed, 0 failed``. The rest of the ECO part and
+the planted faults were still running, so this run does not yet show one
+uninterrupted ``make signoff`` that passes in full.

@@ -61,8 +61,8 @@ and every own check's planted-fault run (`runs/closure_r6.rst`).
 - Runs slice-r7 and top-r7, one `make signoff` of both revisions from an empty `build/` at commit 98acdc1, were still
   running their ECO part and planted faults when this was written. Their base databases equal those of run r6 byte
   for byte (the top's rewritten tree script among the inputs). The base part of the checks ended `10 passed, 0
-  failed` (both base sign-off runs, with the recorded figures, and every base own check), and the ECO 1 sign-off
-  run passed (`runs/closure_r7.rst`).
+  failed` (both base sign-off runs, with the recorded figures, and every base own check), and both ECO sign-off
+  runs passed (`runs/closure_r7.rst`).
 - Hand-off: `make handoff-base` and `make handoff-eco` built all four folders of `build/handoff/` (24 files each, every
   manifest complete) in the development build, from the databases of runs slice-r6, top-r6, slice-eco1-r3 and
   top-eco2-r4. The source folders were passed by absolute path, so that make judged no flow stage again; a `make
