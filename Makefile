@@ -51,26 +51,56 @@ clean:
 .PHONY: signoff-base release scan-shift flat-timing layout-figures idle-power ir-split eco-room
 
 # Both levels of both revisions to GDS, then the sign-off command and the
-# project's own checks. The top and ECO 1 need only the slice, and the base
-# revision's checks only the base, so those pairs run side by side (8 and 4
-# threads). Each part writes its own log, and every part runs even when
-# another fails.
+# project's own checks, in parts (scripts/signoff.sh). Each part starts once
+# the databases that it reads are built, and runs beside the flow stages
+# that are still going: the slice's parts and both ECO 1 parts beside the
+# top's flow, then the top's parts and the faults beside ECO 2, and the
+# ECO 2 parts once it ends. The flows keep their pinned thread counts (8 for
+# each level, 4 for the ECOs). Each part writes its log and exit status to
+# build/signoff_checks/, every part runs even when another fails, and the
+# summary at the end fails on any part that failed or did not run.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_RUN   := THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
+SIGNOFF_CHECKS := $(BUILD)/signoff_checks
+SIGNOFF_PARTS_1 := slice-signoff slice-checks eco-slice-signoff eco-slice-checks
+SIGNOFF_PARTS_2 := top-signoff top-checks ir faults eco-top-signoff eco-top-checks eco-ir
+SIGNOFF_PARTS   := $(SIGNOFF_PARTS_1) $(SIGNOFF_PARTS_2)
 
 signoff:
+	@mkdir -p $(SIGNOFF_CHECKS)
+	rm -f $(SIGNOFF_CHECKS)/part_*.status
 	$(MAKE) slice-final slice-views
 	$(MAKE) eco1-synth eco2-synth
-	$(MAKE) -j2 top-final eco1-final
-	$(MAKE) -k -j2 eco2-final signoff-base; \
-	    status=$$?; \
-	    mkdir -p $(BUILD)/signoff_checks; \
-	    $(SIGNOFF_RUN) eco faults 2>&1 | tee $(BUILD)/signoff_checks/eco_faults.log; \
-	    test $$status -eq 0 -a $${PIPESTATUS[0]} -eq 0
+	$(MAKE) -k -j3 top-final $(addprefix signoff-part-,$(SIGNOFF_PARTS_1)); \
+	    $(MAKE) -k -j4 eco2-final $(addprefix signoff-part-,$(SIGNOFF_PARTS_2)); \
+	    bash scripts/signoff_summary.sh $(SIGNOFF_CHECKS) $(SIGNOFF_PARTS)
+
+# A part's status is its exit code, written whether it passes or not. A
+# static pattern, since make applies no implicit rule to a phony target.
+.PHONY: $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+$(addprefix signoff-part-,$(SIGNOFF_PARTS)): signoff-part-%:
+	@mkdir -p $(SIGNOFF_CHECKS)
+	@echo "=== part $* started $$(date -u +%H:%M:%S)"
+	@$(SIGNOFF_RUN) $* >$(SIGNOFF_CHECKS)/part_$*.log 2>&1; \
+	    echo $$? >$(SIGNOFF_CHECKS)/part_$*.status; \
+	    echo "=== part $* ended $$(date -u +%H:%M:%S): $$(tail -n 1 $(SIGNOFF_CHECKS)/part_$*.log)"
+
+# What each part reads. The top's sign-off also reads the slice's sign-off
+# run (its levels check), which the first group makes.
+signoff-part-slice-signoff: slice-final slice-views
+signoff-part-slice-checks: slice-final
+signoff-part-eco-slice-signoff signoff-part-eco-slice-checks: eco1-final
+signoff-part-top-signoff signoff-part-top-checks: top-final
+signoff-part-ir: signoff-part-top-signoff
+signoff-part-eco-top-signoff signoff-part-eco-top-checks: eco2-final
+signoff-part-eco-ir: signoff-part-eco-top-signoff
+# The idle power faults share the base revision's gate-level model with the
+# idle power check, so they wait for the top's checks.
+signoff-part-faults: signoff-part-top-checks
 
 signoff-base:
-	@mkdir -p $(BUILD)/signoff_checks
-	$(SIGNOFF_RUN) base 2>&1 | tee $(BUILD)/signoff_checks/base.log; test $${PIPESTATUS[0]} -eq 0
+	@mkdir -p $(SIGNOFF_CHECKS)
+	$(SIGNOFF_RUN) base 2>&1 | tee $(SIGNOFF_CHECKS)/base.log; test $${PIPESTATUS[0]} -eq 0
 
 # The release run: every check at the release bars, compared with the
 # committed record.

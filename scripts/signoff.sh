@@ -65,58 +65,73 @@ planted_eco_xcheck() {
     grep -q "^XCHECK FAIL .*: in_ready=x " "$copy/check.log"
 }
 
-# The parts run in the order given: base, eco and faults, all three by
-# default. make runs the base part beside the ECO 2 flow.
-parts=${*:-base eco faults}
-for part in $parts; do
+# The parts run in the order given, all of them by default. base and eco
+# name the parts of one revision. make runs several parts side by side, each
+# with its own log, once the databases that it reads are built.
+all_parts="slice-signoff top-signoff slice-checks top-checks ir eco-slice-signoff eco-top-signoff eco-slice-checks eco-top-checks eco-ir faults"
+base_parts="slice-signoff top-signoff slice-checks top-checks ir"
+eco_parts="eco-slice-signoff eco-top-signoff eco-slice-checks eco-top-checks eco-ir"
+parts=""
+for part in ${*:-$all_parts}; do
     case $part in
-        base|eco|faults) ;;
-        *) echo "usage: scripts/signoff.sh [base] [eco] [faults]"; exit 2 ;;
+        base) parts="$parts $base_parts" ;;
+        eco) parts="$parts $eco_parts" ;;
+        *)
+            if [[ " $all_parts " != *" $part "* ]]; then
+                echo "usage: scripts/signoff.sh [base] [eco] [PART ...], PART one of: $all_parts"
+                exit 2
+            fi
+            parts="$parts $part"
+            ;;
     esac
 done
-has_part() {
-    [[ " $parts " == *" $1 "* ]]
-}
+
+for part in $parts; do
+case $part in
 
 # -----------------------------------------------------------------------------
 # Sign-off command
 # -----------------------------------------------------------------------------
 
-if has_part base; then
-step "sae_slice sign-off" signoff_pass sae_slice
-step "sae_top sign-off" signoff_pass sae_top
+slice-signoff) step "sae_slice sign-off" signoff_pass sae_slice ;;
+top-signoff)   step "sae_top sign-off" signoff_pass sae_top ;;
 
 # -----------------------------------------------------------------------------
 # Own checks
 # -----------------------------------------------------------------------------
 
-step "four-state reset simulation" bash scripts/reset_xcheck.sh build/signoff_checks/xcheck
-step "scan shift, slice" bash scripts/scan_shift.sh slice
-step "scan shift, top" bash scripts/scan_shift.sh top
-step "flat timing" bash scripts/flat_timing.sh
-step "layout figures, slice" bash scripts/layout_figures.sh slice
-step "layout figures, top" bash scripts/layout_figures.sh top
-step "idle power" bash scripts/idle_power.sh
-step "IR split" python3 scripts/ir_split.py
-fi
+slice-checks)
+    step "four-state reset simulation" bash scripts/reset_xcheck.sh build/signoff_checks/xcheck
+    step "scan shift, slice" bash scripts/scan_shift.sh slice
+    step "layout figures, slice" bash scripts/layout_figures.sh slice
+    ;;
+top-checks)
+    step "scan shift, top" bash scripts/scan_shift.sh top
+    step "flat timing" bash scripts/flat_timing.sh
+    step "layout figures, top" bash scripts/layout_figures.sh top
+    step "idle power" bash scripts/idle_power.sh
+    ;;
+# The IR split reads both levels' sign-off reports.
+ir) step "IR split" python3 scripts/ir_split.py ;;
 
 # -----------------------------------------------------------------------------
 # ECO revision
 # -----------------------------------------------------------------------------
 
-if has_part eco; then
-step "sae_slice_eco1 sign-off" signoff_pass sae_slice_eco1
-step "sae_top_eco2 sign-off" signoff_pass sae_top_eco2
-
-step "four-state reset simulation, ECO" env REVISION=eco bash scripts/reset_xcheck.sh build/signoff_checks/xcheck_eco
-step "scan shift, ECO slice" env REVISION=eco bash scripts/scan_shift.sh slice
-step "scan shift, ECO top" env REVISION=eco bash scripts/scan_shift.sh top
-step "flat timing, ECO" env REVISION=eco bash scripts/flat_timing.sh
-step "layout figures, ECO slice" env REVISION=eco bash scripts/layout_figures.sh slice
-step "layout figures, ECO top" env REVISION=eco bash scripts/layout_figures.sh top
-step "idle power, ECO" env REVISION=eco bash scripts/idle_power.sh
-step "IR split, ECO" env REVISION=eco python3 scripts/ir_split.py
-fi
+eco-slice-signoff) step "sae_slice_eco1 sign-off" signoff_pass sae_slice_eco1 ;;
+eco-top-signoff)   step "sae_top_eco2 sign-off" signoff_pass sae_top_eco2 ;;
+eco-slice-checks)
+    step "four-state reset simulation, ECO" env REVISION=eco bash scripts/reset_xcheck.sh build/signoff_checks/xcheck_eco
+    step "scan shift, ECO slice" env REVISION=eco bash scripts/scan_shift.sh slice
+    step "layout figures, ECO slice" env REVISION=eco bash scripts/layout_figures.sh slice
+    ;;
+eco-top-checks)
+    step "scan shift, ECO top" env REVISION=eco bash scripts/scan_shift.sh top
+    step "flat timing, ECO" env REVISION=eco bash scripts/flat_timing.sh
+    step "layout figures, ECO top" env REVISION=eco bash scripts/layout_figures.sh top
+    step "idle power, ECO" env REVISION=eco bash scripts/idle_power.sh
+    ;;
+eco-ir) step "IR split, ECO" env REVISION=eco python3 scripts/ir_split.py ;;
 
 # -----------------------------------------------------------------------------
 # Own checks on bad inputs
@@ -126,14 +141,16 @@ fi
 # The ECO revision's checks run the same code on other files, so their faults
 # are those of the base revision, except for the reset simulation below and
 # the IR split's ECO report pairs.
-if has_part faults; then
-step "scan shift fails on a broken chain" bash scripts/scan_shift.sh slice --fault chain_break
-step "flat timing fails on bad inputs" planted_flat_timing tight-sdc
-step "layout figures fail on bad inputs" bash scripts/layout_figures.sh faults
-step "idle power fails on bad inputs" bash tests/power/run_faults.sh
-step "IR split fails on bad inputs" python3 scripts/ir_split.py --fixtures
-step "four-state reset simulation, ECO, fails on a bad input" planted_eco_xcheck
-fi
+faults)
+    step "scan shift fails on a broken chain" bash scripts/scan_shift.sh slice --fault chain_break
+    step "flat timing fails on bad inputs" planted_flat_timing tight-sdc
+    step "layout figures fail on bad inputs" bash scripts/layout_figures.sh faults
+    step "idle power fails on bad inputs" bash tests/power/run_faults.sh
+    step "IR split fails on bad inputs" python3 scripts/ir_split.py --fixtures
+    step "four-state reset simulation, ECO, fails on a bad input" planted_eco_xcheck
+    ;;
+esac
+done
 
 echo
 for name in "${failures[@]}"; do

@@ -198,11 +198,12 @@ Other targets:
 | `make slice-place`, `make top-place` | each level through detailed placement |
 | `make slice-final`, `make top-final` | each level's clock tree, routing, repair after routing, fill and GDS (about 1.5 hours each on 8 threads) |
 | `make slice-views` | the slice's abstract and one Liberty view a corner for the top |
-| `make signoff` | both levels and both ECOs to GDS, then `signoff run` on the four configurations and the project's own checks on both revisions (`scripts/signoff.sh`) |
+| `make signoff` | both levels and both ECOs to GDS, then `signoff run` on the four configurations and the project's own checks on both revisions (`scripts/signoff.sh`), in eleven parts that start as soon as their databases are built; each part's log and status go to `build/signoff_checks/part_NAME.*`, and the summary at the end fails on any part that failed or did not run |
+| `make release` | `make signoff` with `signoff run --release`: the release bars, and the figures compared with `runs/signoff.csv` |
 | `make scan-shift`, `flat-timing`, `layout-figures`, `idle-power`, `ir-split` | each own check alone |
 | `make eco-room` | setup slack and placement density around the two ECO cones of the final databases |
 | `make eco-rtl` | the ECO revision's sources under `build/eco/src/`, with every patch in `eco/` applied |
-| `make eco1-final`, `make eco2-final` | the ECO stages on the routed base databases (ECO 1 closed, ECO 2 open) |
+| `make eco1-final`, `make eco2-final` | the ECO stages on the routed base databases |
 | `make handoff-base`, `make handoff` | the hand-off views and reports of each level, base revision or both revisions, in `build/handoff/LEVEL_REVISION/` (integration notes, section 9) |
 
 The own checks cover what the sign-off command does not measure: a gate-level shift through every scan chain of both
