@@ -303,15 +303,19 @@ runs again when a netlist or its parasitics change.
 10 Open Items
 =============
 
-Both revisions pass the sign-off command at both levels: the base revision
-in runs slice-r6 and top-r6, ECO 1 in run slice-eco1-r3 and ECO 2 in run
-top-eco2-r4 (README, Status). The following items are not closed.
+Both revisions pass the sign-off command at both levels at its sign-off
+bars: the base revision in runs slice-r6 and top-r6, ECO 1 in run
+slice-eco1-r3 and ECO 2 in run top-eco2-r4 (README, Status). Release 1.0 is
+declared from release run r8, which built the same databases. The following
+items are not closed.
 
-* Release 1.0 is not declared. At the release bars, the top's mutant check
-  counts only the main testbench, which catches 25 of the 30 drawn mutants
-  (83.3%, against 85%). The five others change no port within the
+* At the release bars the design is not signed off. ``sae_top`` and
+  ``sae_top_eco2`` fail one check there, the mutant check, which at a
+  release counts only the main testbench: it catches 25 of the 30 drawn
+  mutants (83.3%, against 85%). The five others change no port within the
   specification's rules or only the slice clocks, which the second testbench
-  checks (``runs/mutants.rst``).
+  checks (``runs/mutants.rst``, ``runs/release_r8.rst``). Every other check
+  passes at both levels of both revisions.
 * The ECO revision's clock root nets are routed without the double-spacing
   rule that the base revision's tree uses, because the ECO route stopped at
   303 markers against the rails with it (``runs/eco1.rst``).

@@ -6,8 +6,9 @@ Runs slice-r7 and top-r7 are one ``make signoff`` of both revisions in a
 clean clone at commit 98acdc1, with an empty build folder and 8 threads. It
 was the first run of the new ``signoff`` target, which builds the top beside
 ECO 1 and then ECO 2 beside the base revision's sign-off and own checks. It
-was started without interruption and was still running its ECO part when this
-record was written.
+ran without interruption until the session that started it ended, in the
+ECO part's idle power step, which stopped the run. The ECO revision's IR
+split and the planted faults never ran.
 
 1 Databases
 ===========
@@ -41,8 +42,8 @@ The base part of ``scripts/signoff.sh`` ended the two sign-off runs with::
     SIGNOFF PASS sae_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
 
 and the figures that they recorded equal the base rows of
-``runs/signoff.csv`` in every digit. The following table gives the base
-part's steps that had ended when this record was written.
+``runs/signoff.csv`` in every digit. The following table gives every step and
+how it ended.
 
 ============================================  ======================
 Step                                          Result
@@ -60,9 +61,10 @@ sae_top_eco2 sign-off                         passed, 1,875 s
 Reset simulation, ECO                         passed
 Scan shift, ECO slice and top                 passed
 Flat timing, ECO                              passed, 635 s
-Layout figures, ECO slice                     passed
-Other ECO own checks                          running
-Planted faults                                not started
+Layout figures, ECO slice and top             passed
+Idle power, ECO                               stopped with the session
+IR split, ECO                                 not run
+Planted faults                                not run
 ============================================  ======================
 
 Both ECO sign-off runs ended in SIGNOFF PASS::
@@ -73,6 +75,7 @@ Both ECO sign-off runs ended in SIGNOFF PASS::
 They count one check fewer than the development runs, because the clone
 has no locked limits to compare (``lock`` not applicable).
 
-The base part ended ``10 passed, 0 failed``. The rest of the ECO part and
-the planted faults were still running, so this run does not yet show one
-uninterrupted ``make signoff`` that passes in full.
+The base part ended ``10 passed, 0 failed``. The ECO part's idle power step
+was stopped with the session, and its IR split and the planted faults did
+not run, so this run does not show one ``make signoff`` that passes in full.
+The release run r8 (``runs/release_r8.rst``) repeats the whole target.
