@@ -109,7 +109,18 @@ The figures of the own checks were these.
 - IR split: base 2.273% VDD and 2.274% VSS, ECO 2.276% and 2.277% (limit
   3.0% per rail).
 
-4 Summary
+4 Hand-off
+==========
+
+After the release run, ``make -j4 handoff`` in the same clone built the
+hand-off folders of both levels and both revisions in 26 minutes, with exit
+status 0 and no flow stage built again (every stage's content stamp held).
+Each of ``build/handoff/sae_slice_base``, ``sae_top_base``,
+``sae_slice_eco`` and ``sae_top_eco`` lists 24 files in its manifest, none
+missing. The netlists in them equal the signed databases' (for example the
+ECO top's ``sae_top.v``, SHA-256 be221e65...).
+
+5 Summary
 =========
 
 The summary of ``make release`` (exit status 2) was::

@@ -14,81 +14,78 @@ top's logic and wiring, and the four writeback SRAMs in its eastern part. The ro
 
 ## Status
 
-Both levels of the base design and of the ECO revision are **signed off**: `signoff run` ends in SIGNOFF PASS for
-`sae_slice` and `sae_top` (runs slice-r6 and top-r6), `sae_slice_eco1` (run slice-eco1-r3) and `sae_top_eco2`
-(run top-eco2-r4), the ECO runs at commit c74e239. Release 1.0 is **not** declared: its run, one `make release` from a clean checkout, has not been
-made, and at the release bars the top's mutant check is expected to fail (below).
+**Release 1.0** is declared at commit 339f04d, from release run r8: one `make release` of both revisions in a clean
+clone of that commit with an empty `build/` (`runs/release_r8.rst`). At the release bars the design is **not signed
+off**: `sae_top` and `sae_top_eco2` each fail one check, `mutants`, and pass the other 30; `sae_slice` and
+`sae_slice_eco1` end in SIGNOFF PASS. Every own check passed on both revisions, and every planted fault failed its
+check as it must.
 
-The base design was rebuilt from an empty `build/` in a clean clone at commit 4eee5fc by one `make signoff` on 8
-threads (runs slice-r6 and top-r6). `signoff run --record` ended `SIGNOFF PASS sae_slice: 27 passed` and
-`SIGNOFF PASS sae_top: 29 passed`, and the figures it recorded are those of runs slice-r5 and top-r5 to the last
-digit, so `runs/signoff.csv` and the table below hold for both pairs of runs. That `make signoff` was stopped once,
-at the top's stage `5_4_eco_fast`, by the kernel's out-of-memory kill, which four large checks started beside it had
-caused. It was started again in the same folder, where the stages before it were kept by their content stamps and
-the stage ran again whole. `scripts/signoff.sh` then ended `15 passed, 0 failed`: both sign-off runs, every own check
-and every own check's planted-fault run (`runs/closure_r6.rst`).
+    SIGNOFF PASS sae_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL sae_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS sae_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL sae_top_eco2 (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
 
-- `sae_slice` (runs slice-r5 and slice-r6): setup +4.8 ps at SS, hold +8.1 ps at FF in both modes, static drop 0.40%
-  against its 1.0% share, 0 router markers, DRC and LVS passed (`runs/slice_route.rst`). A sign-off run of the
-  slice-r6 database in `--release` mode also ended in SIGNOFF PASS (29 checks).
-- `sae_top` (runs top-r5 and top-r6): setup +14.2 ps at SS, hold +5.2 ps at FF in func and in shift, static drop
-  1.91% against 2.0%, 0 router markers, DRC and LVS passed, mutants 26 of 30, coverage 99.7% of lines
-  (`runs/top_route.rst`).
-- Own checks (run r6): the four-state reset simulation, the scan shift through all 40 chains (29,055 flops), flat
-  timing in 6 sessions, both levels' layout figures, idle power (8.23% at SS, 3.23% at TT) and the IR split (2.27%
-  per rail) pass, and each fails on its planted faults. The flat-timing report of the passing run was overwritten by
-  its planted-fault run (planted faults now report to a folder of their own); its figures on the same databases in
-  run r5 were func setup +8.4 ps at SS, hold +5.2 ps at FF in both modes and slice means 6.5 to 37.9 ps from the
-  top's.
-- ECO 1 (run slice-eco1-r3, commit c74e239): `SIGNOFF PASS sae_slice_eco1: 29 passed`, setup +4.9 ps at SS, hold
-  +6.8 ps at FF, 264 cells added or moved against the ceiling of 290, equivalence on all 5,988 registers, frozen
-  check clean, static drop 0.40% (`runs/eco1.rst`). Runs slice-eco1-r1 and r2 (setup +4.2 ps) were signed off too,
-  on the patch before its determinism fix (below).
-- ECO 2 (run top-eco2-r4, commit c74e239): `SIGNOFF PASS sae_top_eco2: 30 passed`, setup +26.3 ps at SS, hold
-  +4.9 ps at FF in both modes, 85 cells added against the ceiling of 165 (8 flops), equivalence on all 5,125
-  registers, frozen check clean, clock slew within its limit, static drop 1.91% (`runs/eco2.rst`). The patch now
-  places each new flop on the free site nearest to its leaf buffer (1.4 to 6.7 um); runs top-eco2-r1 and r2 had
-  failed the clock slew limit at 156 ps with the flops up to 125 um away. Run top-eco2-r3 (commit 98acdc1) gave the
-  same databases and was signed off with the earlier ECO 1 slice.
-- ECO patch determinism: the patch's choice among equally near nets followed memory addresses, so ECO 1 came out
-  differently in the development folder and in a clean clone (setup +4.2 against +4.9 ps, the same 264 cells).
-  Commit c74e239 takes the candidates in database order. Its patch gave the same database in two folders, and its
-  ECO 1 equals the clean clone's byte for byte.
-- Mutants at a release: only the main testbench counts there, and it catches 25 of the top's 30 drawn mutants
-  (83.3%, against 85%). The other five change no port within the specification's rules, or only the slice clocks,
-  which the second testbench checks; five rounds of tests are recorded in `runs/mutants.rst`. This item is expected
-  to fail the release run for `sae_top` and `sae_top_eco2`.
-- Runs slice-r7 and top-r7, one `make signoff` of both revisions from an empty `build/` at commit 98acdc1, were still
-  running their ECO part and planted faults when this was written. Their base databases equal those of run r6 byte
-  for byte (the top's rewritten tree script among the inputs). The base part of the checks ended `10 passed, 0
-  failed` (both base sign-off runs, with the recorded figures, and every base own check), and both ECO sign-off
-  runs passed (`runs/closure_r7.rst`).
-- Hand-off: `make handoff-base` and `make handoff-eco` built all four folders of `build/handoff/` (24 files each, every
-  manifest complete) in the development build, from the databases of runs slice-r6, top-r6, slice-eco1-r3 and
-  top-eco2-r4. The source folders were passed by absolute path, so that make judged no flow stage again; a `make
-  handoff` in a clean build has not been run.
+What is closed:
+
+- Both levels of both revisions at the sign-off bars: `signoff run --record` ends in SIGNOFF PASS for `sae_slice`
+  and `sae_top` (runs slice-r6 and top-r6, commit 4eee5fc, and again r7 at 98acdc1), `sae_slice_eco1` (run
+  slice-eco1-r3) and `sae_top_eco2` (run top-eco2-r4), the ECO runs at commit c74e239. Run r8 built the same
+  databases byte for byte, and its figures equal the record (`runs/signoff.csv`) to its digits.
+- Timing, power, IR drop, DRC, LVS, equivalence, the [frozen] tables of both ECOs and their 1% ceilings, at the
+  release bars too (run r8).
+- The own checks on both revisions: four-state reset simulation, scan shift through all 40 chains, flat timing,
+  layout figures, idle power and IR split, each with its planted faults (run r8).
+- Hand-off: `make -j4 handoff`, run in the release clone after run r8 with no flow stage built again, built all
+  four folders of `build/handoff/` (24 files each, every manifest complete) in 26 minutes (`runs/release_r8.rst`).
+
+What is open:
+
+- Mutants at the release bars (`sae_top` and `sae_top_eco2`). Only the main testbench counts at a release, and it
+  catches 25 of the 30 drawn mutants (83.3%, against 85%). With the second testbench, which checks that the slice
+  clocks stop, the top catches 26 of 30 and passes at the sign-off bars. Of the five survivors, 11 is equivalent from
+  every state that the core reset leaves, 18 is redundant, 23 shows only inside a core reset shorter than the
+  specification's 16-cycle minimum, and 4 and 21 change only the slice clocks, which the main bench may not probe.
+  Five rounds of tests are recorded in `runs/mutants.rst`; the design and the draw are left as they are.
+- One `make signoff` at the sign-off bars (`--record`) that ends every part in one run. Run r7 did so for the
+  base revision and both ECO sign-off runs, but its session ended before the ECO idle power, the ECO IR split and
+  the planted faults; run r8 ran every part, at the release bars. Both built the same databases.
+- Known weaknesses: the ECO route takes the clock roots' double-spacing rule off for its session (below), and the
+  ECOs are larger than the specification's estimates (ECO 1 adds 261 cells, not about 100; ECO 2 adds 8 flops, not
+  5), both within the 1% ceiling.
+
+Earlier runs:
+
+- Runs slice-r7 and top-r7, one `make signoff` at commit 98acdc1 from an empty `build/`, ended the base part `10
+  passed, 0 failed` and passed both ECO sign-off runs; the session that ran it ended in the ECO part's idle power
+  step, and its ECO IR split and planted faults never ran (`runs/closure_r7.rst`). Run r8 repeats the whole target.
+- Run r6 (commit 4eee5fc) ended `15 passed, 0 failed` after one restart of the top's stage `5_4_eco_fast`, which an
+  out-of-memory kill had stopped (`runs/closure_r6.rst`).
+- ECO 2's runs top-eco2-r1 and r2 failed the clock slew limit with the new flops up to 125 um from their leaf buffer;
+  the patch now places each on the free site nearest to it (1.4 to 6.7 um). ECO 1's runs slice-eco1-r1 and r2 used
+  the patch before its determinism fix (commit c74e239), which takes candidate nets in database order.
 - `runs/README.rst` lists every run behind a figure.
 
-The table below gives each target of the requirements against the figures of runs slice-r5 and top-r5.
+The table below gives each target of the requirements against the figures of release run r8 (commit 339f04d), which
+equal those of runs slice-r5 and top-r5, where the pictures and path excerpts come from.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Runs |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | slice +4.8 ps; top +14.2 ps; whole design +8.4 ps in flat timing (func) | slice-r5, top-r5 |
-| Hold at SS, TT and FF | >= 0 | slice +8.1 ps at FF; top +5.2 ps at FF (func and shift) | slice-r5, top-r5 |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | slice +4.8 ps; top +14.2 ps; whole design +8.4 ps in flat timing (func) | r8; slice-r5, top-r5 |
+| Hold at SS, TT and FF | >= 0 | slice +8.1 ps at FF; top +5.2 ps at FF (func and shift) | r8; slice-r5, top-r5 |
 | Sustained rate | 4.0 cycles a row | 4.000 | sign-off bench, both levels |
 | Random spread (record only) | | 6.159 cycles a row | sign-off bench |
-| Cells a slice | about 27,000 | 26,051 at synthesis (LANES 4), 33,096 routed | slice-r5 |
-| Top's own cells | about 12,000 | 14,812 at synthesis, 21,309 routed | top-r5 |
+| Cells a slice | about 27,000 | 26,051 at synthesis (LANES 4), 33,096 routed | r8; slice-r5 |
+| Top's own cells | about 12,000 | 14,812 at synthesis, 21,309 routed | r8; top-r5 |
 | SRAM macros | 36 | 36 (8 a slice, 4 at the top) | |
-| Slice utilization | 45% within 1.5 points after global placement, about 1.4:1 | 44.1% after global placement, 142.0 x 101.5 um core (1.40:1); 48.3% routed, for the record | slice-r5 |
-| Top outline | roughly square | 302.3 x 273.5 um die (1.11:1) | top-r5 |
-| Channels between slices | at most 12 um | 11.664 um | top-r5 |
-| SLVT share | at most 35% of cells | slice 6.99%, top 1.65%, whole design 6.25% | slice-r5, top-r5 |
-| Idle power | at most 15% of full load | 8.23% at SS, 3.23% at TT | slice-r5, top-r5 |
-| Static IR drop | 3% (top 2.0%, slice 1.0%) | slice 0.36% VDD, 0.40% VSS; top 1.91% VDD, 1.87% VSS; sum 2.27% per rail | slice-r5, top-r5 |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | held by sign-off's routing check at both levels | slice-r5, top-r5 |
-| Modes and scan | func and shift, full scan | 40 chains of 638 to 749 flops (29,055 flops) flushed at gate level, shift hold +5.2 ps at FF | slice-r5, top-r5 |
-| Levels' clock balance (own) | slices within 5% of the period | slice means 6.5 to 37.9 ps from the top's at SS (limit 55.5) | top-r5 |
+| Slice utilization | 45% within 1.5 points after global placement, about 1.4:1 | 44.1% after global placement, 142.0 x 101.5 um core (1.40:1); 48.3% routed, for the record | r8; slice-r5 |
+| Top outline | roughly square | 302.3 x 273.5 um die (1.11:1) | r8; top-r5 |
+| Channels between slices | at most 12 um | 11.664 um | r8; top-r5 |
+| SLVT share | at most 35% of cells | slice 6.99%, top 1.65%, whole design 6.25% | r8; slice-r5, top-r5 |
+| Idle power | at most 15% of full load | 8.23% at SS, 3.23% at TT | r8; slice-r5, top-r5 |
+| Static IR drop | 3% (top 2.0%, slice 1.0%) | slice 0.36% VDD, 0.40% VSS; top 1.91% VDD, 1.87% VSS; sum 2.27% per rail | r8; slice-r5, top-r5 |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | held by sign-off's routing check at both levels | r8; slice-r5, top-r5 |
+| Modes and scan | func and shift, full scan | 40 chains of 638 to 749 flops (29,055 flops) flushed at gate level, shift hold +5.2 ps at FF | r8; slice-r5, top-r5 |
+| Levels' clock balance (own) | slices within 5% of the period | slice means 6.5 to 37.9 ps from the top's at SS (limit 55.5) | r8; top-r5 |
 
 Figures of paths that touch an SRAM rest on its typical-only view and are estimates. The cell counts are above the
 requirements' estimates (slice 26,051 against about 27,000 at synthesis is close; the top's 14,812 against about
@@ -111,9 +108,10 @@ markers against the rails, which the base route had passed (`runs/eco1.rst`).
 
 The following table gives the ECO revision's figures.
 
-| Item | Target | ECO 1, slice (slice-eco1-r3) | ECO 2, top (top-eco2-r4) |
+| Item | Target | ECO 1, slice (slice-eco1-r3; r8) | ECO 2, top (top-eco2-r4; r8) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks |
+| Sign-off at the release bars (r8) | SIGNOFF PASS | PASS, 30 checks | FAIL: mutants (25 of 30 by the main bench); 30 other checks pass |
 | Setup at SS | >= 0 | +4.9 ps | +26.3 ps |
 | Hold at FF | >= 0 | +6.8 ps | +4.9 ps |
 | Cells added or moved | 1% (290 slice, 165 top) | 264 | 85 (8 flops) |
@@ -136,8 +134,7 @@ flops in 40 chains at the top, the 8 new flops in chain 3), both levels' layout 
 IR split (2.28% per rail). The four-state reset simulation reads the patched RTL, which is unchanged since run
 top-eco2-r2. The planted faults were run on the base revision only.
 
-Release 1.0 is not declared: the release run (`make release`: `--release` on all four configurations from one clean
-`make signoff`) has not been made, and the top's mutant check is expected to fail at the release bars (above).
+The release run r8 repeated these checks on the same databases, and each passed (`runs/release_r8.rst`).
 
 ### RTL freeze
 
