@@ -143,5 +143,18 @@ The summary of ``make release`` (exit status 2) was::
 
 The release therefore goes on with the mutant check listed as missed at
 both top-level configurations, and the design is not signed off at the
-release bars. The same databases pass that check at the sign-off bars,
-where the second testbench counts too (runs r6 and r7, and the record).
+release bars.
+
+After the run, both top-level configurations were run again on the same
+build at the sign-off bars, where the second testbench counts too, each in
+a folder of its own (``signoff run signoff/NAME.toml -j 4 --out
+build/signoff_bars/NAME``)::
+
+    PASS  mutants      2 of 2 items passed
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+    SIGNOFF PASS sae_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS sae_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+So every level of both revisions of run r8 is signed off at the sign-off
+bars, and the release bars' mutant check is the one item between the
+databases and a release sign-off.

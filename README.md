@@ -18,7 +18,8 @@ top's logic and wiring, and the four writeback SRAMs in its eastern part. The ro
 clone of that commit with an empty `build/` (`runs/release_r8.rst`). At the release bars the design is **not signed
 off**: `sae_top` and `sae_top_eco2` each fail one check, `mutants`, and pass the other 30; `sae_slice` and
 `sae_slice_eco1` end in SIGNOFF PASS. Every own check passed on both revisions, and every planted fault failed its
-check as it must.
+check as it must. Run again on the same build at the sign-off bars, where the second testbench counts too, `sae_top`
+and `sae_top_eco2` end in SIGNOFF PASS with 31 checks each.
 
     SIGNOFF PASS sae_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL sae_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, rebuilt
