@@ -344,6 +344,46 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - not run (incremental)
      - 0 markers, DRC passed
      - 3,226
+   * - slice-r9
+     - e233d97
+     - sae_slice, one make signoff, clean clone
+     - GDS, SIGNOFF PASS (same database as slice-r6 and slice-r8)
+     - +0.0048 (sign-off)
+     - 0
+     - +0.0081 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 4,655
+   * - top-r9
+     - e233d97
+     - sae_top, slice-r9 views, one make signoff
+     - GDS, SIGNOFF PASS (same database as top-r6 and top-r8)
+     - +0.0142 (sign-off)
+     - 0
+     - +0.0052 (FF, both modes)
+     - 0
+     - 0 markers, DRC passed
+     - 3,215
+   * - slice-eco1-r5
+     - e233d97
+     - sae_slice with ECO 1, on slice-r9, one make signoff
+     - GDS, SIGNOFF PASS (same database as slice-eco1-r3)
+     - +0.0049 (sign-off)
+     - 0
+     - +0.0068 (FF, both modes)
+     - not run (incremental)
+     - 0 markers, DRC passed
+     - 4,680
+   * - top-eco2-r6
+     - e233d97
+     - sae_top with ECO 2, on top-r9, slice-eco1-r5 views, one make signoff
+     - GDS, SIGNOFF PASS (same database as top-eco2-r4)
+     - +0.0263 (sign-off)
+     - 0
+     - +0.0049 (FF, both modes)
+     - not run (incremental)
+     - 0 markers, DRC passed
+     - 3,226
 
 The records of these runs and of the bench's decisions follow.
 
@@ -362,6 +402,7 @@ The records of these runs and of the bench's decisions follow.
 - ``closure_r6.rst``: runs slice-r6 and top-r6, the base rebuilt from an empty build folder.
 - ``closure_r7.rst``: runs slice-r7 and top-r7, both revisions from an empty build folder with the new sign-off target.
 - ``release_r8.rst``: release run r8 (slice-r8, top-r8, slice-eco1-r4, top-eco2-r5), ``make release`` from an empty build folder.
+- ``closure_r9.rst``: run r9 (slice-r9, top-r9, slice-eco1-r5, top-eco2-r6), ``make signoff`` from an empty build folder, every part passed.
 - ``eco_room.rst``: setup slack and placement density around the ECO cones.
 - ``signoff_paths.rst``: the worst paths of the signed-off runs slice-r5 and top-r5.
 

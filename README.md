@@ -28,6 +28,11 @@ and `sae_top_eco2` end in SIGNOFF PASS with 31 checks each.
 
 What is closed:
 
+- One `make signoff` at the sign-off bars (`--record`), run r9 in a clean clone of commit e233d97 with an empty
+  `build/`, ended all 11 of its parts passing in 271 minutes (`runs/closure_r9.rst`): SIGNOFF PASS for `sae_slice`
+  (28 checks), `sae_top` (30), `sae_slice_eco1` (29) and `sae_top_eco2` (30), every own check on both revisions, and
+  every planted fault failing its check as it must. `signoff/pending` holds no row. The `runs/signoff.csv` that it
+  wrote equals the committed file byte for byte, and its databases equal run r8's.
 - Both levels of both revisions at the sign-off bars: `signoff run --record` ends in SIGNOFF PASS for `sae_slice`
   and `sae_top` (runs slice-r6 and top-r6, commit 4eee5fc, and again r7 at 98acdc1), `sae_slice_eco1` (run
   slice-eco1-r3) and `sae_top_eco2` (run top-eco2-r4), the ECO runs at commit c74e239. Run r8 built the same
@@ -47,9 +52,6 @@ What is open:
   every state that the core reset leaves, 18 is redundant, 23 shows only inside a core reset shorter than the
   specification's 16-cycle minimum, and 4 and 21 change only the slice clocks, which the main bench may not probe.
   Five rounds of tests are recorded in `runs/mutants.rst`; the design and the draw are left as they are.
-- One `make signoff` at the sign-off bars (`--record`) that ends every part in one run. Run r7 did so for the
-  base revision and both ECO sign-off runs, but its session ended before the ECO idle power, the ECO IR split and
-  the planted faults; run r8 ran every part, at the release bars. Both built the same databases.
 - Known weaknesses: the ECO route takes the clock roots' double-spacing rule off for its session (below), and the
   ECOs are larger than the specification's estimates (ECO 1 adds 261 cells, not about 100; ECO 2 adds 8 flops, not
   5), both within the 1% ceiling.
@@ -66,27 +68,28 @@ Earlier runs:
   the patch before its determinism fix (commit c74e239), which takes candidate nets in database order.
 - `runs/README.rst` lists every run behind a figure.
 
-The table below gives each target of the requirements against the figures of release run r8 (commit 339f04d), which
-equal those of runs slice-r5 and top-r5, where the pictures and path excerpts come from.
+The table below gives each target of the requirements against the figures of run r9 (commit e233d97), which equal
+those of release run r8 (commit 339f04d) and of runs slice-r5 and top-r5, where the pictures and path excerpts come
+from.
 
 | Target | Specification | Measured | Runs |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | slice +4.8 ps; top +14.2 ps; whole design +8.4 ps in flat timing (func) | r8; slice-r5, top-r5 |
-| Hold at SS, TT and FF | >= 0 | slice +8.1 ps at FF; top +5.2 ps at FF (func and shift) | r8; slice-r5, top-r5 |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | slice +4.8 ps; top +14.2 ps; whole design +8.4 ps in flat timing (func) | r9, r8; slice-r5, top-r5 |
+| Hold at SS, TT and FF | >= 0 | slice +8.1 ps at FF; top +5.2 ps at FF (func and shift) | r9, r8; slice-r5, top-r5 |
 | Sustained rate | 4.0 cycles a row | 4.000 | sign-off bench, both levels |
 | Random spread (record only) | | 6.159 cycles a row | sign-off bench |
-| Cells a slice | about 27,000 | 26,051 at synthesis (LANES 4), 33,096 routed | r8; slice-r5 |
-| Top's own cells | about 12,000 | 14,812 at synthesis, 21,309 routed | r8; top-r5 |
+| Cells a slice | about 27,000 | 26,051 at synthesis (LANES 4), 33,096 routed | r9, r8; slice-r5 |
+| Top's own cells | about 12,000 | 14,812 at synthesis, 21,309 routed | r9, r8; top-r5 |
 | SRAM macros | 36 | 36 (8 a slice, 4 at the top) | |
-| Slice utilization | 45% within 1.5 points after global placement, about 1.4:1 | 44.1% after global placement, 142.0 x 101.5 um core (1.40:1); 48.3% routed, for the record | r8; slice-r5 |
-| Top outline | roughly square | 302.3 x 273.5 um die (1.11:1) | r8; top-r5 |
-| Channels between slices | at most 12 um | 11.664 um | r8; top-r5 |
-| SLVT share | at most 35% of cells | slice 6.99%, top 1.65%, whole design 6.25% | r8; slice-r5, top-r5 |
-| Idle power | at most 15% of full load | 8.23% at SS, 3.23% at TT | r8; slice-r5, top-r5 |
-| Static IR drop | 3% (top 2.0%, slice 1.0%) | slice 0.36% VDD, 0.40% VSS; top 1.91% VDD, 1.87% VSS; sum 2.27% per rail | r8; slice-r5, top-r5 |
-| Layers | slice M1-M6, top M1-M7, M8-M9 power | held by sign-off's routing check at both levels | r8; slice-r5, top-r5 |
-| Modes and scan | func and shift, full scan | 40 chains of 638 to 749 flops (29,055 flops) flushed at gate level, shift hold +5.2 ps at FF | r8; slice-r5, top-r5 |
-| Levels' clock balance (own) | slices within 5% of the period | slice means 6.5 to 37.9 ps from the top's at SS (limit 55.5) | r8; top-r5 |
+| Slice utilization | 45% within 1.5 points after global placement, about 1.4:1 | 44.1% after global placement, 142.0 x 101.5 um core (1.40:1); 48.3% routed, for the record | r9, r8; slice-r5 |
+| Top outline | roughly square | 302.3 x 273.5 um die (1.11:1) | r9, r8; top-r5 |
+| Channels between slices | at most 12 um | 11.664 um | r9, r8; top-r5 |
+| SLVT share | at most 35% of cells | slice 6.99%, top 1.65%, whole design 6.25% | r9, r8; slice-r5, top-r5 |
+| Idle power | at most 15% of full load | 8.23% at SS, 3.23% at TT | r9, r8; slice-r5, top-r5 |
+| Static IR drop | 3% (top 2.0%, slice 1.0%) | slice 0.36% VDD, 0.40% VSS; top 1.91% VDD, 1.87% VSS; sum 2.27% per rail | r9, r8; slice-r5, top-r5 |
+| Layers | slice M1-M6, top M1-M7, M8-M9 power | held by sign-off's routing check at both levels | r9, r8; slice-r5, top-r5 |
+| Modes and scan | func and shift, full scan | 40 chains of 638 to 749 flops (29,055 flops) flushed at gate level, shift hold +5.2 ps at FF | r9, r8; slice-r5, top-r5 |
+| Levels' clock balance (own) | slices within 5% of the period | slice means 6.5 to 37.9 ps from the top's at SS (limit 55.5) | r9, r8; top-r5 |
 
 Figures of paths that touch an SRAM rest on its typical-only view and are estimates. The cell counts are above the
 requirements' estimates (slice 26,051 against about 27,000 at synthesis is close; the top's 14,812 against about
