@@ -282,3 +282,19 @@ the release bar of 85%, after five rounds of tests. No test within the
 specification's rules reaches the remaining survivors, and the draw and the
 design are left as they are. The ECO revision's bench passes all twelve runs
 with the new watchdog, and its patch applies without offsets.
+
+Proof time of the survivors
+===========================
+
+In release run r8 the proof logs of all five survivors of the default draw
+(``mutants/proofs/proofN.log`` for 4, 11, 18, 21 and 23) are empty: each
+proof runs ABC's ``dprove`` under ``prlimit --cpu=20``, and none printed a
+verdict within it. The configuration's ``patience`` (4 at the top) does not
+change that limit: the proof commands read ``--cpu=20`` at the slice's
+patience of 3, at the top's 4, and in a trial with a copy of the top's
+configuration at 16 (``--only mutants``, stopped once its first proof
+command was written, 2026-12-26). The overview of ``signoff help`` says that
+``patience`` multiplies every tool's time-out, and ``signoff help function``
+speaks of about a minute for a proof. Whether a longer proof would settle
+any survivor was not tried, since the proofs are sign-off's own; the
+committed configurations keep ``patience`` at 3 and 4.
