@@ -305,9 +305,10 @@ runs again when a netlist or its parasitics change.
 
 Both revisions pass the sign-off command at both levels at its sign-off
 bars: the base revision in runs slice-r6 and top-r6, ECO 1 in run
-slice-eco1-r3 and ECO 2 in run top-eco2-r4 (README, Status). Release 1.0 is
-declared from release run r8, which built the same databases. The following
-items are not closed.
+slice-eco1-r3 and ECO 2 in run top-eco2-r4 (README, Status), and all four
+again in run r9, one ``make signoff`` from an empty build folder whose every
+part passed. Release 1.0 is declared from release run r8. Runs r8 and r9
+built the same databases. The following items are not closed.
 
 * At the release bars the design is not signed off. ``sae_top`` and
   ``sae_top_eco2`` fail one check there, the mutant check, which at a
