@@ -79,11 +79,11 @@ $(ECO1_DIR)/5_2_repair.odb $(ECO1_DIR)/5_2_repair_changes.txt &: $(ECO1_DIR)/sta
 	    $(ECO_OPENROAD) flow/eco_stage_changes.tcl)
 
 $(ECO1_DIR)/stamps/route: $(ECO_RECIPES) $(ECO1_DIR)/5_2_repair.odb $(ECO1_DIR)/eco1_patch_changes.txt flow/eco_route.tcl \
-        flow/eco_route_scratch.tcl scripts/eco_wiring.py flow/eco_route_report.tcl $(SLICE_SCRIPTS) $(SLICE_SDC) $(SRAM_VIEW) content-stamp
+        flow/eco_route_scratch.tcl flow/eco_route_check.tcl scripts/eco_wiring.py flow/eco_route_report.tcl $(SLICE_SCRIPTS) $(SLICE_SDC) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 
 $(ECO1_DIR)/5_3_route.odb: $(ECO1_DIR)/stamps/route
-	$(call run_stage,5_3_route,$(ECO1_DIR),$(ECO1_ENV) STAGE=5_3_route \
+	$(call run_stage,5_3_route,$(ECO1_DIR),$(ECO1_ENV) STAGE=5_3_route BASE_DB=$(ECO1_BASE_DB) \
 	    IN_DB=$(ECO1_DIR)/5_2_repair.odb OUT_DB=$@ CORNERS="slow fast" CHANGES=$(ECO1_DIR)/eco1_patch_changes.txt \
 	    MODE="$(REPAIR_MODES)" $(ECO_OPENROAD) flow/eco_route.tcl)
 	$(call run_stage,5_3_route_report,$(ECO1_DIR),$(ECO1_ENV) STAGE=5_3_route \
@@ -229,11 +229,11 @@ $(ECO2_DIR)/5_2_repair_fast.odb $(ECO2_DIR)/5_2_repair_fast_changes.txt &: $(ECO
 	    $(ECO_OPENROAD) flow/eco_stage_changes.tcl)
 
 $(ECO2_DIR)/stamps/route: $(ECO_RECIPES) $(ECO2_DIR)/5_2_repair_fast.odb $(ECO2_DIR)/eco2_patch_changes.txt flow/eco_route.tcl \
-        flow/eco_route_scratch.tcl scripts/eco_wiring.py flow/eco_route_report.tcl $(ECO2_REPAIR_IN) content-stamp
+        flow/eco_route_scratch.tcl flow/eco_route_check.tcl scripts/eco_wiring.py flow/eco_route_report.tcl $(ECO2_REPAIR_IN) content-stamp
 	$(content_stamp)
 
 $(ECO2_DIR)/5_3_route.odb: $(ECO2_DIR)/stamps/route
-	$(call run_stage,5_3_route,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_3_route \
+	$(call run_stage,5_3_route,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_3_route BASE_DB=$(ECO2_BASE_DB) \
 	    IN_DB=$(ECO2_DIR)/5_2_repair_fast.odb OUT_DB=$@ CORNERS=slow CHANGES=$(ECO2_DIR)/eco2_patch_changes.txt \
 	    MODE="$(REPAIR_MODES)" $(ECO_OPENROAD) flow/eco_route.tcl)
 	$(call run_stage,5_3_route_report,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_3_route \
@@ -268,11 +268,11 @@ $(ECO2_DIR)/5_5_hold_fast.odb $(ECO2_DIR)/5_5_hold_fast_changes.txt &: $(ECO2_DI
 	    $(ECO_OPENROAD) flow/eco_stage_changes.tcl)
 
 $(ECO2_DIR)/stamps/route_fast: $(ECO_RECIPES) $(ECO2_DIR)/5_5_hold_fast.odb $(ECO2_DIR)/eco2_patch_changes.txt flow/eco_route.tcl \
-        flow/eco_route_scratch.tcl scripts/eco_wiring.py flow/eco_route_report.tcl $(ECO2_REPAIR_IN) content-stamp
+        flow/eco_route_scratch.tcl flow/eco_route_check.tcl scripts/eco_wiring.py flow/eco_route_report.tcl $(ECO2_REPAIR_IN) content-stamp
 	$(content_stamp)
 
 $(ECO2_DIR)/5_6_route.odb: $(ECO2_DIR)/stamps/route_fast
-	$(call run_stage,5_6_route,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_6_route \
+	$(call run_stage,5_6_route,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_6_route BASE_DB=$(ECO2_BASE_DB) \
 	    IN_DB=$(ECO2_DIR)/5_5_hold_fast.odb OUT_DB=$@ CORNERS=fast CHANGES=$(ECO2_DIR)/eco2_patch_changes.txt \
 	    MODE="$(REPAIR_MODES)" $(ECO_OPENROAD) flow/eco_route.tcl)
 	$(call run_stage,5_6_route_report,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_6_route \

@@ -670,11 +670,9 @@ foreach eco_name $new_state {
     [$inst findITerm SE] connect [$block findNet $scan_enable_port]
     lappend new_cells $inst
     lappend new_flops $inst
-    # The leaf net is touched: the route stage routes it again in full. The
-    # detailed router adds no stub to a net that keeps its wire: a trial that
-    # kept the leaf nets' wires left the new flops' clock pins without wire,
-    # and the router reported no marker.
-    dict set touched $leaf_name $leaf
+    # The leaf net keeps its wire, which the base's tree routed: the route
+    # stage (flow/eco_route.tcl) adds only a stub from it to the new flop's
+    # clock pin.
     dict set leaf_nets $leaf_name 1
 
     # The flop takes the free site nearest to its leaf's driver, so that the
@@ -1199,10 +1197,12 @@ proc destroy_wires {nets} {
 
 # Every wired net whose connections the patch changed is touched, also one
 # that only gained pins, such as the scan enable that new flops join: the
-# detailed router adds no stub to a net that keeps its wire.
+# detailed router adds no stub to a net that keeps its wire. The clock leaf
+# nets that gain flops are the exception: they keep their wires, and the
+# route stage adds the stubs.
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[dict exists $base_terms $name] && ![dict exists $touched $name] &&
+    if {[dict exists $base_terms $name] && ![dict exists $touched $name] && ![dict exists $leaf_nets $name] &&
         [net_terms $net] ne [dict get $base_terms $name]} {
         dict set touched $name $net
     }

@@ -6,6 +6,8 @@
 # Called as a make stage, with every variable below required:
 #
 #     LEVEL     slice or top
+#     BASE_DB   the base database that the ECO starts from: the checker's
+#               markers on it are left alone
 #     IN_DB     database whose changed nets have no wires
 #               (flow/eco_patch.tcl, then flow/eco_repair.tcl with ROUTE=none)
 #     CHANGES   the patch stage's change list: its 'leaf_net' lines name the
@@ -16,30 +18,41 @@
 #     MODE      modes that the SDC times at once
 #     OUT_DIR, SDC_FILE, FLOW_DIR, SRAM_LIB, THREADS, and SLICE_VIEWS at the top
 #
-# The changed nets are routed, and every clock net that the ECO does not
-# change is held, with its wire and its non-default rule as the base routed
-# it ('signoff help closing', section ECOs: held nets are made special in a
-# scratch session read from DEF, and the changed nets' wiring is spliced
-# back). Signal nets stay regular nets in that session, which the router may
-# route again beside a changed net: held as special too, they ended the
-# first ECO 1 route with 147 corner spacings that the router had not kept
-# and sign-off's routing check found. Each round writes this database as
-# DEF and runs flow/eco_route_scratch.tcl on it, which holds the clock nets
-# that it is not told to route, routes the others, and saves its database;
-# every signal net's wire is then copied from that database into this one.
+# Only the changed nets are routed; every other net is held, with its wire
+# and its non-default rule as the base routed it ('signoff help closing',
+# section ECOs: held nets are made special in a scratch session read from
+# DEF, and the changed nets' wiring is spliced back). Each round writes this
+# database as DEF and runs flow/eco_route_scratch.tcl on it, which holds
+# every net that it is not told to route, routes the others, and saves its
+# database; the routed nets' wires are then copied from that database into
+# this one, and compared with the round's DEF.
 #
-# Markers left after a round name the nets of the next round, which lose
-# their wires: the routed nets and signal nets that they name. A held clock net
-# is never routed again: where a marker sets one against a routed net, the
-# cells that the ECO added on that net near the marker move to the nearest
-# free site away from the clock wire; so does an added cell that a marker
-# names, such as a new flop under its leaf net's wire. A listed leaf net is
-# routed like a changed net: the detailed router adds no stub to a net that
-# keeps its wire, so ECO 2's leaf nets are routed again in full. At most four
-# rounds run; markers left after the fourth stop the stage.
+# The router keeps no corner spacing between its new wires and the special
+# wiring of held nets: the first ECO 1 route of this kind ended with no
+# router marker, and sign-off's routing check then found 147 corner
+# spacings (M2, M3) between routed and held nets. After each round,
+# flow/eco_route_check.tcl therefore reads the spliced DEF, with every net
+# regular, and runs the router's checker on the whole die; on the base
+# slice it finds no marker, and on that first route it found the same 147.
+# A checker marker between a routed net and a held one puts a keep-out
+# (an obstruction on the marker's layer, over the marker's box) into every
+# later round, and the routed net is routed again; a held signal net that a
+# marker names again at a keep-out is routed too. The stage ends when the
+# router and the checker both report no marker.
+#
+# Router markers left after a round name the nets of the next round, which
+# lose their wires: the routed nets that they name, and held signal nets
+# that they name beside a routed net. A held clock net is never routed
+# again: where a marker sets one against a routed net, the cells that the
+# ECO added on that net near the marker move to the nearest free site away
+# from the clock wire; so does an added cell that a marker names, such as a
+# new flop under its leaf net's wire. A listed leaf net is routed like a
+# changed net: the detailed router adds no stub to a net that keeps its
+# wire, so ECO 2's leaf nets are routed again in full. At most six rounds
+# run; markers left after the sixth stop the stage.
 
 source $::env(FLOW_DIR)/platform.tcl
-foreach name {LEVEL IN_DB CHANGES OUT_DB STAGE CORNERS MODE THREADS} {
+foreach name {LEVEL IN_DB BASE_DB CHANGES OUT_DB STAGE CORNERS MODE THREADS} {
     if {![info exists ::env($name)]} {
         error "ECO: $name is not set"
     }
@@ -75,13 +88,15 @@ puts "ECO: $ndr_nets nets keep their non-default rule"
 
 set listed [dict create]
 set leaf_listed {}
+set leaf_flops [dict create]
 set handle [open $::env(CHANGES)]
 while {[gets $handle line] >= 0} {
     if {[llength $line] == 2 && [lindex $line 0] eq "leaf_net"} {
         dict set listed [lindex $line 1] [lindex $line 0]
-    }
-    if {[llength $line] == 2 && [lindex $line 0] eq "leaf_net"} {
         lappend leaf_listed [lindex $line 1]
+    }
+    if {[llength $line] == 2 && [lindex $line 0] eq "leaf_flop"} {
+        dict set leaf_flops [lindex $line 1] 1
     }
 }
 close $handle
@@ -118,9 +133,9 @@ foreach net [$block getNets] {
     }
     set name [$net getName]
     if {[dict exists $listed $name]} {
-        # A leaf net comes to the first route without its wire: the patch
-        # touches it, and it is routed in full. A later route stage (ECO 2's
-        # second) finds it routed and holds it.
+        # A leaf net keeps its wire from the patch and gains stubs to its new
+        # flops (below); a later route stage (ECO 2's second) finds the stubs
+        # and holds it. One that comes without a wire is routed in full.
         dict unset listed $name
         if {[$net getWire] eq "NULL"} {
             incr unrouted
@@ -170,39 +185,45 @@ proc run_round {round names} {
         puts $handle $name
     }
     close $handle
+    set handle [open $dir/keepout.txt w]
+    foreach box $::keepouts {
+        puts $handle $box
+    }
+    close $handle
+    set handle [open $dir/stubs.txt w]
+    foreach stub $::active_stubs {
+        puts $handle $stub
+    }
+    close $handle
     write_def $dir/in.def
     set command [list openroad -no_init -no_splash -threads $::env(THREADS) -exit \
         $::env(FLOW_DIR)/eco_route_scratch.tcl]
     set ::env(SCRATCH_DIR) $dir
     set ::env(END_ITER) $::round_iterations
-    puts "ECO: round $round routes [dict size $names] nets, see $dir/scratch.log"
+    puts "ECO: round $round routes [dict size $names] nets and [llength $::active_stubs] stubs, see $dir/scratch.log"
     if {[catch {exec {*}$command > $dir/scratch.log 2>@1} message]} {
         error "ECO: the scratch session of round $round failed: $message (see $dir/scratch.log)"
     }
     return $dir
 }
 
-# The wires of every net that the round did not hold, the routed nets and
-# all signal nets, are copied from the round's database. The copy is
+# The routed nets' wires are copied from the round's database. The copy is
 # compared with the round's own DEF, net by net, before it is used.
 proc splice_round {dir names} {
     global block
     set scratch_db [odb::dbDatabase_create]
     odb::read_db $scratch_db $dir/routed.odb
     set scratch_block [[$scratch_db getChip] getBlock]
-    set copied {}
-    set copied_plain [dict create]
-    foreach scratch_net [$scratch_block getNets] {
-        if {[$scratch_net isSpecial] || [$scratch_net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set name [$scratch_net getName]
+    set scratch_nets [plain_names $scratch_block]
+    foreach name [dict keys $names] {
         set net [find_net $name]
-        if {$net eq "NULL"} {
-            error "ECO: net $name of the round is missing from the database"
+        set key [plain $name]
+        set scratch_net [expr {[dict exists $scratch_nets $key] ? [dict get $scratch_nets $key] : "NULL"}]
+        if {$net eq "NULL" || $scratch_net eq "NULL"} {
+            error "ECO: net $name is missing from the database or the round's"
         }
-        if {[is_clock $net] && ![dict exists $names [$net getName]]} {
-            error "ECO: the clock net $name was not held in the round"
+        if {[$scratch_net isSpecial]} {
+            error "ECO: the routed net $name was held in the round"
         }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -212,24 +233,89 @@ proc splice_round {dir names} {
             set wire [odb::dbWire_create $net]
             $wire append $scratch_wire
         }
-        lappend copied [$net getName]
-        dict set copied_plain [plain [$net getName]] 1
+    }
+    foreach stub $::active_stubs {
+        lassign $stub stub_name leaf_name
+        set scratch_net [$scratch_block findNet $stub_name]
+        if {$scratch_net eq "NULL" || [$scratch_net getWire] eq "NULL"} {
+            error "ECO: the stub $stub_name has no wire in the round's database"
+        }
+        set wire [[find_net $leaf_name] getWire]
+        $wire append [$scratch_net getWire]
     }
     odb::dbDatabase_destroy $scratch_db
-    foreach name [dict keys $names] {
-        if {![dict exists $copied_plain [plain $name]]} {
-            error "ECO: the routed net $name is not in the round's database"
-        }
-    }
-    set handle [open $dir/copied_nets.txt w]
-    puts $handle [join $copied \n]
-    close $handle
     write_def $dir/spliced.def
-    if {[catch {exec python3 $::env(FLOW_DIR)/../scripts/eco_wiring.py --same $dir/copied_nets.txt \
+    if {[catch {exec python3 $::env(FLOW_DIR)/../scripts/eco_wiring.py --same $dir/route_nets.txt \
             $dir/routed.def $dir/spliced.def > $dir/splice.log 2>@1} message]} {
         error "ECO: the spliced wires differ from the round's (see $dir/splice.log): $message"
     }
-    return [llength $copied]
+}
+
+# A keep-out over a marker's box, in database units, at least 2 wide.
+proc keepout_box {layer x1 y1 x2 y2} {
+    global dbu
+    set bx1 [expr {int(floor($x1 * $dbu))}]
+    set by1 [expr {int(floor($y1 * $dbu))}]
+    set bx2 [expr {int(ceil($x2 * $dbu))}]
+    set by2 [expr {int(ceil($y2 * $dbu))}]
+    if {$bx2 <= $bx1} {
+        incr bx1 -1
+        incr bx2
+    }
+    if {$by2 <= $by1} {
+        incr by1 -1
+        incr by2
+    }
+    return [list $layer $bx1 $by1 $bx2 $by2]
+}
+
+# The checker's session on the round's spliced DEF, over the whole die.
+proc check_round {dir {def spliced.def}} {
+    global block
+    set die [$block getDieArea]
+    set ::env(CHECK_DEF) $dir/$def
+    set ::env(CHECK_BOX) [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set ::env(CHECK_RPT) $dir/check.rpt
+    set command [list openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+        $::env(FLOW_DIR)/eco_route_check.tcl]
+    if {[catch {exec {*}$command > $dir/check.log 2>@1} message]} {
+        error "ECO: the check of round [file tail $dir] failed: $message (see $dir/check.log)"
+    }
+    if {![file exists $dir/check.rpt] || ![regexp {ECO check: (\d+) markers} [exec cat $dir/check.log] -> count]} {
+        error "ECO: the check of [file tail $dir] wrote no report or no count (see $dir/check.log)"
+    }
+    if {$count != [router_markers $dir/check.rpt] || $count != [llength [marker_entries $dir/check.rpt]]} {
+        error "ECO: the check of [file tail $dir] counted $count markers and reported [router_markers $dir/check.rpt]"
+    }
+    set new 0
+    foreach entry [marker_entries $dir/check.rpt] {
+        if {![dict exists $::base_markers [marker_key $entry]]} {
+            incr new
+        }
+    }
+    return $new
+}
+
+# The checker on the base database, whose markers the ECO leaves alone.
+proc check_base {} {
+    global out_dir stage
+    set dir $out_dir/${stage}_base_check
+    file delete -force $dir
+    file mkdir $dir
+    set ::env(CHECK_DB) $::env(BASE_DB)
+    set ::env(CHECK_DEF) $dir/base.def
+    set command [list openroad -no_init -no_splash -threads 1 -exit $::env(FLOW_DIR)/eco_route_check.tcl]
+    if {[catch {exec {*}$command > $dir/write.log 2>@1} message] || ![file exists $dir/base.def]} {
+        error "ECO: the base's DEF was not written: $message (see $dir/write.log)"
+    }
+    unset ::env(CHECK_DB)
+    check_round $dir base.def
+    set markers [dict create]
+    foreach entry [marker_entries $dir/check.rpt] {
+        dict set markers [marker_key $entry] 1
+    }
+    file delete $dir/base.def
+    return $markers
 }
 
 proc marker_entries {report} {
@@ -237,8 +323,8 @@ proc marker_entries {report} {
     set handle [open $report]
     set text [read $handle]
     close $handle
-    foreach {all srcs x1 y1 x2 y2 layer} [regexp -all -inline \
-            {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    foreach {all type srcs x1 y1 x2 y2 layer} [regexp -all -inline \
+            {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
         set nets {}
         set insts {}
         foreach word $srcs {
@@ -248,9 +334,16 @@ proc marker_entries {report} {
                 lappend insts [string range $word 5 end]
             }
         }
-        lappend entries [list $nets $x1 $y1 $x2 $y2 $layer $insts]
+        lappend entries [list $nets $x1 $y1 $x2 $y2 $layer $insts [string trim $type]]
     }
     return $entries
+}
+
+# A marker's rule, layer, box and sources, names without escapes.
+proc marker_key {entry} {
+    lassign $entry nets x1 y1 x2 y2 layer insts type
+    return [list $type $layer $x1 $y1 $x2 $y2 [lsort [lmap name $nets {plain $name}]] \
+        [lsort [lmap name $insts {plain $name}]]]
 }
 
 # A cell that the ECO added moves off a marker: a hard blockage covers the
@@ -292,12 +385,24 @@ proc move_cells_off {cells boxes} {
 # The router does not report a held net's wire over a pin of a cell that the
 # ECO added, moved or resized: both are fixed in its session. Sign-off's LVS
 # found two such shorts after the first ECO 1 route of this kind (the M2
-# pins of two gates that repair cloned, under held M2 wires of signal nets,
-# which were held then). Before each round, every pin shape of such a cell
-# on a routing layer is compared with the held clock nets' wire shapes: an
-# added cell under a held clock wire moves.
+# pins of two gates that repair cloned, under held M2 wires). Before each round, every pin shape of such a cell on a
+# routing layer is compared with the held nets' wire shapes: a held signal
+# net over it is routed in the round, and an added cell under a held clock
+# wire moves.
 proc pin_boxes {iterm} {
-    set inst [$iterm getInst]
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        lappend boxes {*}[placed_boxes [$iterm getInst] [$mpin getGeometry]]
+    }
+    return $boxes
+}
+
+proc obstruction_boxes {inst} {
+    return [placed_boxes $inst [[$inst getMaster] getObstructions]]
+}
+
+# A master's boxes on routing layers, placed as the cell is.
+proc placed_boxes {inst master_boxes} {
     set master [$inst getMaster]
     set w [$master getWidth]
     set h [$master getHeight]
@@ -306,28 +411,26 @@ proc pin_boxes {iterm} {
     set y0 [$bbox yMin]
     set orient [$inst getOrient]
     set boxes {}
-    foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach box [$mpin getGeometry] {
-            set layer [$box getTechLayer]
-            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-                continue
-            }
-            set x1 [$box xMin]
-            set y1 [$box yMin]
-            set x2 [$box xMax]
-            set y2 [$box yMax]
-            switch -- $orient {
-                R0 {}
-                MX { lassign [list [expr {$h - $y2}] [expr {$h - $y1}]] y1 y2 }
-                MY { lassign [list [expr {$w - $x2}] [expr {$w - $x1}]] x1 x2 }
-                R180 {
-                    lassign [list [expr {$w - $x2}] [expr {$w - $x1}] [expr {$h - $y2}] [expr {$h - $y1}]] \
-                        x1 x2 y1 y2
-                }
-                default { error "ECO: cell [$inst getName] has orientation $orient" }
-            }
-            lappend boxes [list [$layer getName] [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]]
+    foreach box $master_boxes {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            continue
         }
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        switch -- $orient {
+            R0 {}
+            MX { lassign [list [expr {$h - $y2}] [expr {$h - $y1}]] y1 y2 }
+            MY { lassign [list [expr {$w - $x2}] [expr {$w - $x1}]] x1 x2 }
+            R180 {
+                lassign [list [expr {$w - $x2}] [expr {$w - $x1}] [expr {$h - $y2}] [expr {$h - $y1}]] \
+                    x1 x2 y1 y2
+            }
+            default { error "ECO: cell [$inst getName] has orientation $orient" }
+        }
+        lappend boxes [list [$layer getName] [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]]
     }
     return $boxes
 }
@@ -373,17 +476,26 @@ proc pin_conflicts {names} {
         if {[dict exists $base_cells $name] && [dict get $base_cells $name] eq $now} {
             continue
         }
+        set shapes {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
                 continue
             }
             foreach box [pin_boxes $iterm] {
-                lassign $box layer x1 y1 x2 y2
-                for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-                    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-                        dict lappend pins $bx,$by [list $net $name {*}$box]
-                    }
+                lappend shapes [list $net $box]
+            }
+        }
+        # The cell's own obstructions on routing layers meet any held wire.
+        foreach box [obstruction_boxes $inst] {
+            lappend shapes [list OBS $box]
+        }
+        foreach shape $shapes {
+            lassign $shape net box
+            lassign $box layer x1 y1 x2 y2
+            for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+                for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+                    dict lappend pins $bx,$by [list $net $name {*}$box]
                 }
             }
         }
@@ -391,7 +503,7 @@ proc pin_conflicts {names} {
     set conflicts [dict create]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL" ||
-            [dict exists $names [$net getName]] || ![is_clock $net]} {
+            [dict exists $names [$net getName]]} {
             continue
         }
         foreach box [wire_boxes [$net getWire]] {
@@ -415,12 +527,226 @@ proc pin_conflicts {names} {
     return [dict values $conflicts]
 }
 
+# -----------------------------------------------------------------------------
+# Stubs from listed leaf nets to their new flops
+# -----------------------------------------------------------------------------
+
+# A listed leaf net keeps the wire that the base's tree routed. Each new flop
+# on it whose clock pin that wire does not reach gets a stub: in the scratch
+# session a piece of the leaf net's wire near the flop (240 nm of a segment
+# on M2 to M4, clear of the net's other shapes on that layer) is cut out of
+# its held shapes and becomes the pin of a net of its own, which also takes
+# the flop's clock pin; the router routes that net, and its wire is appended
+# to the leaf net's. The leaf net's own statements stay as they were, which
+# scripts/eco_wiring.py checks.
+proc segment_boxes {wire} {
+    global path_itr path path_shape
+    set boxes {}
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                set box [$shape getBox]
+                lappend boxes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc boxes_meet {a b} {
+    lassign $a la ax1 ay1 ax2 ay2
+    lassign $b lb bx1 by1 bx2 by2
+    return [expr {$la eq $lb && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+
+# The piece of the net's wire nearest to the pin, clear of the pieces taken
+# for other stubs: {layer x1 y1 x2 y2 distance}, or an empty list.
+proc stub_piece {wire pins taken} {
+    set half 120
+    set clear 60
+    set cx 0.0
+    set cy 0.0
+    foreach pin $pins {
+        lassign $pin - x1 y1 x2 y2
+        set cx [expr {$cx + ($x1 + $x2) / 2.0 / [llength $pins]}]
+        set cy [expr {$cy + ($y1 + $y2) / 2.0 / [llength $pins]}]
+    }
+    set all [concat [wire_boxes $wire] $taken]
+    set best {}
+    foreach seg [segment_boxes $wire] {
+        lassign $seg layer x1 y1 x2 y2
+        if {$layer ni {M2 M3 M4}} {
+            continue
+        }
+        set along_x [expr {($x2 - $x1) >= ($y2 - $y1)}]
+        if {$along_x} {
+            lassign [list $x1 $x2 $y1 $y2 $cx $cy] lo hi c1 c2 target across
+        } else {
+            lassign [list $y1 $y2 $x1 $x2 $cy $cx] lo hi c1 c2 target across
+        }
+        # Intervals along the segment that other shapes of the net on this
+        # layer cover, widened by the clearance.
+        set blocked {}
+        foreach other $all {
+            lassign $other olayer ox1 oy1 ox2 oy2
+            if {$olayer ne $layer || $other eq $seg} {
+                continue
+            }
+            if {$along_x} {
+                if {$oy2 < $c1 || $oy1 > $c2} { continue }
+                lappend blocked [list [expr {$ox1 - $clear}] [expr {$ox2 + $clear}]]
+            } else {
+                if {$ox2 < $c1 || $ox1 > $c2} { continue }
+                lappend blocked [list [expr {$oy1 - $clear}] [expr {$oy2 + $clear}]]
+            }
+        }
+        # Candidate centres: the target clamped into the segment, and the
+        # edges of every blocked interval.
+        set candidates [list [expr {max($lo + $half, min($hi - $half, int($target)))}]]
+        foreach interval $blocked {
+            lassign $interval b1 b2
+            lappend candidates [expr {int($b1) - $half}] [expr {int($b2) + $half}]
+        }
+        foreach centre $candidates {
+            set p1 [expr {$centre - $half}]
+            set p2 [expr {$centre + $half}]
+            if {$p1 < $lo || $p2 > $hi} {
+                continue
+            }
+            set free 1
+            foreach interval $blocked {
+                lassign $interval b1 b2
+                if {$p1 < $b2 && $p2 > $b1} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} {
+                continue
+            }
+            set mid_across [expr {($c1 + $c2) / 2.0}]
+            set distance [expr {hypot($centre - $target, $mid_across - $across)}]
+            if {![llength $best] || $distance < [lindex $best end]} {
+                if {$along_x} {
+                    set best [list $layer $p1 $c1 $p2 $c2 $distance]
+                } else {
+                    set best [list $layer $c1 $p1 $c2 $p2 $distance]
+                }
+            }
+        }
+    }
+    return $best
+}
+
+# Run in the first round, once the changed cells have left the held wires.
+set stubs {}
+set stub_lines {}
+set stub_leaf [dict create]
+set stub_leaves [dict create]
+set active_stubs {}
+proc compute_stubs {} {
+    global leaf_listed leaf_flops dbu stubs stub_lines stub_leaf stub_leaves active_stubs
+    set stubs {}
+    foreach name $leaf_listed {
+        set net [find_net $name]
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set wire_shapes [wire_boxes [$net getWire]]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $leaf_flops [$inst getName]]} {
+                continue
+            }
+            set pins [pin_boxes $iterm]
+            set reached 0
+            foreach pin $pins {
+                foreach shape $wire_shapes {
+                    if {[boxes_meet $pin $shape]} {
+                        set reached 1
+                    }
+                }
+            }
+            if {$reached} {
+                continue
+            }
+            set piece [stub_piece [$net getWire] $pins [lmap stub $stubs {lrange $stub 4 8}]]
+            if {![llength $piece]} {
+                error "ECO: the leaf net [$net getName] has no piece of wire on M2 to M4 for a stub to [$inst getName]"
+            }
+            set stub_name eco_stub_[llength $stubs]
+            lappend stubs [list $stub_name [$net getName] [$inst getName] [[$iterm getMTerm] getName] {*}[lrange $piece 0 4]]
+            puts [format "ECO: stub %s from %s (%s) to %s/%s, %.2f um away" $stub_name [$net getName] \
+                [lrange $piece 0 4] [$inst getName] [[$iterm getMTerm] getName] [expr {[lindex $piece 5] / $dbu}]]
+        }
+    }
+    set stub_lines [lmap stub $stubs {join $stub " "}]
+    set stub_leaf [dict create]
+    set stub_leaves [dict create]
+    foreach stub $stubs {
+        dict set stub_leaf [lindex $stub 0] [lindex $stub 1]
+        dict set stub_leaves [lindex $stub 1] 1
+    }
+    set active_stubs $stubs
+}
+
+# Whether a router marker names only stubs of one leaf net and that net.
+proc own_leaf_marker {marker_nets} {
+    global stub_leaf
+    set owners {}
+    set stub_seen 0
+    foreach name $marker_nets {
+        set key [plain $name]
+        if {[dict exists $stub_leaf $key]} {
+            set stub_seen 1
+            lappend owners [plain [dict get $stub_leaf $key]]
+        } else {
+            lappend owners $key
+        }
+    }
+    return [expr {$stub_seen && [llength [lsort -unique $owners]] == 1}]
+}
+
+# A leaf net whose stub must be routed again gets its wire back from the
+# stage's input database, and all of its stubs are routed again.
+set input_db ""
+proc restore_leaf {name} {
+    global input_db stubs active_stubs
+    if {$input_db eq ""} {
+        set input_db [odb::dbDatabase_create]
+        odb::read_db $input_db $::env(IN_DB)
+    }
+    set input_net [[[$input_db getChip] getBlock] findNet $name]
+    set net [find_net $name]
+    if {$input_net eq "NULL" || [$input_net getWire] eq "NULL"} {
+        error "ECO: the leaf net $name has no wire in $::env(IN_DB)"
+    }
+    odb::dbWire_destroy [$net getWire]
+    set wire [odb::dbWire_create $net]
+    $wire append [$input_net getWire]
+    foreach stub $stubs {
+        if {[lindex $stub 1] eq $name} {
+            lappend active_stubs $stub
+        }
+    }
+}
+
 # A round's router stops after six iterations. On ECO 1 the markers stayed
 # at 16 from the fifth iteration to the tenth, while the seventh to tenth
 # took minutes each: every one lay against a held net that only the next
 # round may route again, or a held clock wire that an added cell must leave.
+set base_markers [dict create]
+set base_markers [check_base]
+puts "ECO: the checker finds [dict size $base_markers] markers on the base database"
+
 set round_iterations 6
 set names $route_names
+set ever_routed [dict create]
+set check_markers 0
+set keepouts {}
+set keepout_lines {}
 set round_lines {}
 set markers 0
 set moved_cells {}
@@ -466,6 +792,13 @@ for {set round 1} {1} {incr round} {
                         if {[is_clock $net] && ![dict exists $leaf_wires [$net getName]]} {
                             error "ECO: added cell $cell on the held clock net [$net getName] would move"
                         }
+                        if {[dict exists $stub_leaves [$net getName]]} {
+                            error "ECO: the new flop $cell, with a stub from [$net getName], would move"
+                        }
+                        if {[dict exists $leaf_wires [$net getName]] && [$net getWire] ne "NULL"} {
+                            # The leaf net keeps its wire; its stubs follow.
+                            continue
+                        }
                         dict set names [$net getName] 1
                         if {[$net getWire] ne "NULL"} {
                             odb::dbWire_destroy [$net getWire]
@@ -475,7 +808,10 @@ for {set round 1} {1} {incr round} {
             }
         }
     }
-    if {![dict size $names]} {
+    if {$round == 1} {
+        compute_stubs
+    }
+    if {![dict size $names] && ![llength $active_stubs]} {
         # Nothing changed since the last route stage (ECO 2's hold repair at
         # FF may insert no buffer).
         set markers 0
@@ -485,22 +821,136 @@ for {set round 1} {1} {incr round} {
     }
     set dir [run_round $round $names]
     splice_round $dir $names
-    set markers [router_markers $dir/drc.rpt]
-    lappend round_lines [format "round %d: %d nets routed, %d markers" $round [dict size $names] $markers]
-    puts "ECO: round $round ended with $markers router markers"
-    if {!$markers} {
+    foreach name [dict keys $names] {
+        dict set ever_routed $name 1
+    }
+    set round_stubs [llength $active_stubs]
+    set active_stubs {}
+    set redo_leafs [dict create]
+    # A router marker between a stub and its own leaf net, or two stubs of
+    # one leaf, is no marker once the stub is part of that net; the checker
+    # judges the spliced wiring.
+    set markers 0
+    set own_leaf 0
+    foreach entry [marker_entries $dir/drc.rpt] {
+        if {[own_leaf_marker [lindex $entry 0]]} {
+            incr own_leaf
+        } else {
+            incr markers
+        }
+    }
+    if {$markers + $own_leaf != [router_markers $dir/drc.rpt]} {
+        error "ECO: [router_markers $dir/drc.rpt] router markers in $dir/drc.rpt, [expr {$markers + $own_leaf}] read"
+    }
+    set check_markers [check_round $dir]
+    lappend round_lines [format "round %d: %d nets and %d stubs routed, %d router markers (and %d between stubs and their own leaf nets), %d checker markers, %d keep-outs" \
+        $round [dict size $names] $round_stubs $markers $own_leaf $check_markers [llength $keepouts]]
+    puts "ECO: round $round ended with $markers router markers and $check_markers checker markers"
+    if {!$markers && !$check_markers} {
         break
     }
-    if {$round >= 4} {
-        error "ECO: $markers router markers remain after round $round, see $dir/drc.rpt"
+    if {$round >= 6} {
+        error "ECO: $markers router markers and $check_markers checker markers remain after round $round,\
+            see $dir/drc.rpt and $dir/check.rpt"
     }
 
     # The nets of the next round, and the added cells to move.
     set next [dict create]
     set cells {}
     set boxes {}
+
+    # Checker markers that the base database has too are left alone. Every
+    # routed net that a new one names is routed again; so is a held signal
+    # net that it names, since the router keeps its rules only between
+    # regular nets. A held clock net or supply rail named beside a routed net
+    # keeps its wire, and gets a keep-out over the marker's box.
+    foreach entry [marker_entries $dir/check.rpt] {
+        lassign $entry marker_nets x1 y1 x2 y2 layer marker_insts
+        if {[dict exists $base_markers [marker_key $entry]]} {
+            continue
+        }
+        set routed_here {}
+        set held_here {}
+        foreach name $marker_nets {
+            set net [find_net $name]
+            if {$net eq "NULL"} {
+                error "ECO: checker marker names net $name, which is not in the database"
+            }
+            if {[dict exists $ever_routed [$net getName]]} {
+                lappend routed_here $net
+            } else {
+                lappend held_here $net
+            }
+        }
+        set leafs {}
+        set held_signal {}
+        set held_fixed {}
+        foreach net $held_here {
+            if {[dict exists $stub_leaves [$net getName]]} {
+                lappend leafs [$net getName]
+            } elseif {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [is_clock $net]} {
+                lappend held_fixed $net
+            } else {
+                lappend held_signal $net
+            }
+        }
+        if {![llength $routed_here] && ![llength $leafs] && ![llength $held_signal]} {
+            error "ECO: a new checker marker at ($x1, $y1) on $layer names no net that may be routed:\
+                $marker_nets $marker_insts"
+        }
+        foreach net [concat $routed_here $held_signal] {
+            dict set next [$net getName] 1
+        }
+        foreach net $held_signal {
+            lappend released [$net getName]
+        }
+        # A leaf net's stub against its own wire or a held net: the leaf's
+        # stubs are routed again.
+        foreach leaf $leafs {
+            dict set redo_leafs $leaf 1
+        }
+        if {[llength $held_fixed] || ([llength $leafs] && ![llength $routed_here])} {
+            set box [keepout_box $layer $x1 $y1 $x2 $y2]
+            if {$box in $keepouts} {
+                error "ECO: a checker marker at ($x1, $y1) on $layer is again at a keep-out: $marker_nets $marker_insts"
+            }
+            lappend keepouts $box
+            lappend keepout_lines "round $round: $box, [join $marker_nets { and }]"
+        }
+    }
     foreach entry [marker_entries $dir/drc.rpt] {
         lassign $entry marker_nets x1 y1 x2 y2 layer marker_insts
+        if {[own_leaf_marker $marker_nets]} {
+            continue
+        }
+        # A marker on a stub: the leaf's stubs are routed again beside a
+        # keep-out over the marker.
+        set stub_names {}
+        set other_names {}
+        foreach name $marker_nets {
+            if {[dict exists $stub_leaf [plain $name]]} {
+                lappend stub_names [plain $name]
+            } else {
+                set net [find_net $name]
+                if {$net ne "NULL" && [dict exists $names [$net getName]]} {
+                    lappend other_names $name
+                }
+            }
+        }
+        if {[llength $stub_names]} {
+            foreach name $stub_names {
+                dict set redo_leafs [dict get $stub_leaf $name] 1
+            }
+            set box [keepout_box $layer $x1 $y1 $x2 $y2]
+            if {$box ni $keepouts} {
+                lappend keepouts $box
+                lappend keepout_lines "round $round: $box, router marker on [join $stub_names { and }]"
+            }
+            set marker_nets $other_names
+            if {![llength $marker_nets]} {
+                continue
+            }
+        }
         set routed_here {}
         set held_clock 0
         foreach name $marker_nets {
@@ -530,7 +980,9 @@ for {set round 1} {1} {incr round} {
             }
             if {![dict exists $names [$net getName]] && ![is_clock $net]} {
                 dict set next [$net getName] 1
-                lappend released [$net getName]
+                if {![dict exists $ever_routed [$net getName]]} {
+                    lappend released [$net getName]
+                }
             }
         }
         # The cells to move: a cell that a marker names, and, against a held
@@ -577,6 +1029,9 @@ for {set round 1} {1} {incr round} {
                 if {[is_clock $other_net] && ![dict exists $leaf_wires [$other_net getName]]} {
                     error "ECO: added cell [$inst getName] on the held clock net [$other_net getName] would move"
                 }
+                if {[dict exists $stub_leaves [$other_net getName]]} {
+                    error "ECO: the new flop [$inst getName], with a stub from [$other_net getName], would move"
+                }
                 dict set next [$other_net getName] 1
             }
         }
@@ -594,6 +1049,9 @@ for {set round 1} {1} {incr round} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+    }
+    foreach leaf [dict keys $redo_leafs] {
+        restore_leaf $leaf
     }
     set names $next
 }
@@ -620,11 +1078,16 @@ puts $summary [format "%-22s %d" held_nets_released [llength [lsort -unique $rel
 puts $summary [format "%-22s %d" added_cells_moved [llength [lsort -unique $moved_cells]]]
 puts $summary [format "%-22s %d" ndr_nets_kept $ndr_nets]
 puts $summary [format "%-22s %d" router_markers $markers]
+puts $summary [format "%-22s %d" checker_markers $check_markers]
+puts $summary [format "%-22s %d" checker_base_markers [dict size $base_markers]]
+puts $summary [format "%-22s %d" keep_outs [llength $keepouts]]
 puts $summary [join $round_lines \n]
 puts $summary "\nHeld signal nets routed again"
 puts $summary [join [lsort -unique $released] \n]
 puts $summary "\nHeld wires over pins of changed cells"
 puts $summary [join $pin_lines \n]
+puts $summary "\nKeep-outs at checker markers (layer and box in database units)"
+puts $summary [join $keepout_lines \n]
 puts $summary "\nAdded cells moved off markers"
 puts $summary [join [lsort -unique $moved_cells] \n]
 close $summary

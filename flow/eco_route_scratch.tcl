@@ -15,16 +15,17 @@
 # The session reads the kit's LEF files and the round's DEF, not the
 # database: with the database and its stored access points, the router
 # crashed on writing them back (dbITerm::setAccessPoint in
-# updateDbAccessPoints) once nets were special. Every clock net (USE CLOCK
-# or with a non-default rule) that has a wire and is not named in
-# route_nets.txt is held: its wire becomes the special wiring of a special
-# net, which the router neither rips up nor reroutes. Signal nets stay
-# regular nets with their wires: the router keeps routed wires at corner
-# spacing only from regular nets (held as special, signal nets ended the
-# first ECO 1 route with 147 corner spacings that sign-off's routing check
-# found and the router had not), so it may route a signal net beside a
-# changed one again. The named nets are routed in full. flow/eco_route.tcl
-# copies every signal net's wire back into the database.
+# updateDbAccessPoints) once nets were special. Every net that has a wire and
+# is not named in route_nets.txt is held: its wire becomes the special
+# wiring of a special net, which the router neither rips up nor reroutes.
+# The named nets are routed in full. Each line of stubs.txt names a stub
+# from a listed clock leaf net to a new flop's clock pin, and a piece of the
+# leaf net's wire: that piece is cut out of the leaf's held shapes and
+# becomes the pin of a net of its own, which also takes the flop's clock
+# pin, and which the router routes. Each line of keepout.txt (a layer and a
+# box in database units, where flow/eco_route_check.tcl found a routed wire
+# too near a held shape) stands as an obstruction. flow/eco_route.tcl copies
+# the named nets' wires back into the database.
 
 source $::env(FLOW_DIR)/platform.tcl
 foreach name {LEVEL SCRATCH_DIR CORNERS THREADS} {
@@ -73,6 +74,39 @@ set named $route_names
 set path_itr   [odb::dbWirePathItr]
 set path       [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
+# Shapes of a held net less the pieces cut for stubs: a piece spans its
+# segment's width, so the segment splits in two along its length.
+proc held_box {swire layer x1 y1 x2 y2} {
+    global cuts
+    set boxes [list [list $x1 $y1 $x2 $y2]]
+    foreach cut [expr {[dict exists $cuts [$swire getNet] [$layer getName]] ?
+            [dict get $cuts [$swire getNet] [$layer getName]] : {}}] {
+        lassign $cut cx1 cy1 cx2 cy2
+        set kept {}
+        foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$cx2 <= $bx1 || $cx1 >= $bx2 || $cy2 <= $by1 || $cy1 >= $by2} {
+                lappend kept $box
+                continue
+            }
+            if {$cy1 <= $by1 && $cy2 >= $by2} {
+                if {$bx1 < $cx1} { lappend kept [list $bx1 $by1 $cx1 $by2] }
+                if {$cx2 < $bx2} { lappend kept [list $cx2 $by1 $bx2 $by2] }
+            } elseif {$cx1 <= $bx1 && $cx2 >= $bx2} {
+                if {$by1 < $cy1} { lappend kept [list $bx1 $by1 $bx2 $cy1] }
+                if {$cy2 < $by2} { lappend kept [list $bx1 $cy2 $bx2 $by2] }
+            } else {
+                error "ECO scratch: the stub piece ($cut) on [$layer getName] does not span a shape of\
+                    [[$swire getNet] getName] ($box)"
+            }
+        }
+        set boxes $kept
+    }
+    foreach box $boxes {
+        odb::dbSBox_create $swire $layer {*}$box NONE
+    }
+}
+
 proc hold_net {net} {
     global path_itr path path_shape
     set wire [$net getWire]
@@ -96,13 +130,12 @@ proc hold_net {net} {
                 set x [$point getX]
                 set y [$point getY]
                 foreach box [$via getBoxes] {
-                    odb::dbSBox_create $swire [$box getTechLayer] [expr {$x + [$box xMin]}] \
-                        [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] NONE
+                    held_box $swire [$box getTechLayer] [expr {$x + [$box xMin]}] \
+                        [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
                 }
             } else {
                 set box [$shape getBox]
-                odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] \
-                    [$box xMax] [$box yMax] NONE
+                held_box $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
             }
             incr shapes
         }
@@ -111,6 +144,36 @@ proc hold_net {net} {
     $net setSpecial
     return $shapes
 }
+
+# Stubs: stub name, leaf net, flop, pin, and the piece's layer and box.
+set stubs {}
+set cuts [dict create]
+set handle [open $dir/stubs.txt]
+while {[gets $handle line] >= 0} {
+    if {![string length [string trim $line]]} {
+        continue
+    }
+    if {[llength $line] != 9} {
+        error "ECO scratch: stub line is not nine words: $line"
+    }
+    lassign $line stub_name leaf_name inst_name pin_name layer_name x1 y1 x2 y2
+    set leaf [$block findNet [plain $leaf_name]]
+    set inst [$block findInst [plain $inst_name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $inst_name]
+    }
+    if {$leaf eq "NULL" || $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        error "ECO scratch: the stub's leaf net, cell or pin is not in the DEF: $line"
+    }
+    if {[[$inst findITerm $pin_name] getNet] ne $leaf} {
+        error "ECO scratch: $inst_name/$pin_name is not on $leaf_name"
+    }
+    set leaf_cuts [expr {[dict exists $cuts $leaf $layer_name] ? [dict get $cuts $leaf $layer_name] : {}}]
+    lappend leaf_cuts [list $x1 $y1 $x2 $y2]
+    dict set cuts $leaf $layer_name $leaf_cuts
+    lappend stubs [list $stub_name $leaf $inst $pin_name $layer_name $x1 $y1 $x2 $y2]
+}
+close $handle
 
 set held 0
 set held_shapes 0
@@ -122,7 +185,7 @@ foreach net [$block getNets] {
     if {[dict exists $route_names [plain [$net getName]]]} {
         dict unset route_names [plain [$net getName]]
         incr routed
-    } elseif {[$net getWire] ne "NULL" && ([$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL")} {
+    } elseif {[$net getWire] ne "NULL"} {
         incr held_shapes [hold_net $net]
         incr held
     }
@@ -131,6 +194,27 @@ if {[dict size $route_names]} {
     error "ECO scratch: [dict size $route_names] nets to route are not in the DEF: [lrange [dict keys $route_names] 0 9]"
 }
 puts "ECO scratch: $routed nets routed, $held nets held with $held_shapes shapes"
+
+set tech [ord::get_db_tech]
+foreach stub $stubs {
+    lassign $stub stub_name leaf inst pin_name layer_name x1 y1 x2 y2
+    if {![$leaf isSpecial]} {
+        error "ECO scratch: the leaf net [$leaf getName] of $stub_name has no wire to hold"
+    }
+    set net [odb::dbNet_create $block $stub_name]
+    $net setSigType SIGNAL
+    set iterm [$inst findITerm $pin_name]
+    $iterm disconnect
+    $iterm connect $net
+    set bterm [odb::dbBTerm_create $net $stub_name]
+    $bterm setIoType INPUT
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+    dict set named $stub_name 1
+    incr routed
+}
+puts "ECO scratch: [llength $stubs] stubs routed"
 
 # The router does not keep routed wires off the pins of special nets: a
 # first ECO 1 route in this way ended with no marker, and sign-off's LVS
@@ -211,6 +295,26 @@ foreach net [$block getNets] {
 }
 puts "ECO scratch: $obstructions pin shapes of held nets stand as obstructions"
 
+set keepouts 0
+set handle [open $dir/keepout.txt]
+while {[gets $handle line] >= 0} {
+    if {![string length [string trim $line]]} {
+        continue
+    }
+    if {[llength $line] != 5} {
+        error "ECO scratch: keep-out line is not a layer and four numbers: $line"
+    }
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        error "ECO scratch: keep-out names no layer: $line"
+    }
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    incr keepouts
+}
+close $handle
+puts "ECO scratch: $keepouts keep-outs stand as obstructions"
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
@@ -285,9 +389,10 @@ puts "ECO scratch: $markers router markers"
 write_db $dir/routed.odb
 write_def $dir/routed.def
 set handle [open $dir/round.txt w]
-puts $handle [format "%-14s %d" nets_named $routed]
+puts $handle [format "%-14s %d" nets_routed $routed]
 puts $handle [format "%-14s %d" nets_held $held]
 puts $handle [format "%-14s %d" held_shapes $held_shapes]
 puts $handle [format "%-14s %d" obstructions $obstructions]
+puts $handle [format "%-14s %d" keep_outs $keepouts]
 puts $handle [format "%-14s %d" markers $markers]
 close $handle

@@ -13,11 +13,13 @@ lists every net whose wiring differs from the base, and every clock net
 
 The ECO may change the wiring of one kind of clock net only: a leaf net to
 which it adds a flop, named on a 'leaf_net NAME' line of the patch stage's
-change list. The report gives, for each such net, how many statements of
-its base routing it kept. The report fails when
+change list, and that only by stubs: it keeps every statement of its base
+routing and gains new ones. The report gives, for each such net, how many
+statements of its base routing it kept. The report fails when
 
 - a clock net that is not a listed leaf net has other wiring or another rule;
-- a listed leaf net has another rule;
+- a listed leaf net has another rule, or lost a statement of its base
+  routing (it was routed again, not given stubs);
 - any net that had a non-default rule in the base has another one, or none;
 - a file has no NETS section, a net count that differs from the entries
   read, or a line that the reader does not know.
@@ -189,9 +191,11 @@ def main():
         what = f"{'rule ' if rule else ''}{'wiring ' if wiring else ''}" \
                f"({len(old['route'])} base statements, {lost} lost, {added} new)"
         if name in leaves:
-            allowed = not rule
-            if not allowed:
+            allowed = not rule and not lost
+            if rule:
                 failures.append(f"{name}: listed leaf net changed its rule")
+            if lost:
+                failures.append(f"{name}: listed leaf net lost {lost} of its {len(old['route'])} base statements")
         else:
             allowed = False
             failures.append(f"{name}: clock net changed ({what.strip()}) and is not a listed leaf net")
@@ -226,12 +230,12 @@ def main():
         "Clock nets whose rule or wiring changed",
     ]
     for name, what, allowed in clock_changed:
-        if not allowed:
-            verdict = "NOT ALLOWED"
-        elif set(base[name]["route"]) <= set(eco[name]["route"]):
-            verdict = "listed leaf net, base routing kept"
+        if allowed:
+            verdict = "listed leaf net, base routing kept, stubs added"
+        elif name in leaves and not set(base[name]["route"]) <= set(eco[name]["route"]):
+            verdict = "NOT ALLOWED: listed leaf net routed again"
         else:
-            verdict = "listed leaf net, routed again in full"
+            verdict = "NOT ALLOWED"
         lines.append(f"  {name:<60} {what} {verdict}")
     if not clock_changed:
         lines.append("  none")

@@ -1,13 +1,14 @@
 #!/bin/bash
 # =============================================================================
 # eco_wiring_fixtures.sh
-# The clock wiring report on small DEF fixtures: one good ECO, four bad ones
+# The clock wiring report on small DEF fixtures: one good ECO, five bad ones
 # =============================================================================
-# The good fixture adds a flop to a listed leaf net, whose routing changes.
-# The bad ones are made here from it: the clock root loses its non-default
-# rule, as the ECO route of release 1.0 did; a clock net that gains no flop
-# is rewired; the clock root is rewired and keeps its rule; and a DEF whose
-# NETS count is wrong. Each must fail.
+# The good fixture adds a flop to a listed leaf net, which keeps its base
+# routing and gains a stub. The bad ones are made here from it: the clock
+# root loses its non-default rule, as the ECO route of release 1.0 did; a
+# clock net that gains no flop is rewired; the clock root is rewired and
+# keeps its rule; the listed leaf net is routed again, not given a stub, as
+# in release 1.0; and a DEF whose NETS count is wrong. Each must fail.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 fixtures=tests/fixtures/eco_wiring
@@ -30,10 +31,12 @@ fi
 sed 's/ + NONDEFAULTRULE CTS_NDR_0//; s/M2 TAPER/M2/' $fixtures/eco_good.def >"$out/eco_bad_rule.def"
 sed 's/ROUTED M2 ( 600 900 ) ( 900 \* )/ROUTED M2 ( 600 918 ) ( 900 * )/' $fixtures/eco_good.def >"$out/eco_bad_clock.def"
 sed 's/NEW M3 ( 500 200 ) ( \* 900 )/NEW M3 ( 518 200 ) ( * 900 )/' $fixtures/eco_good.def >"$out/eco_bad_root.def"
+sed 's/ROUTED M2 ( 1600 900 ) ( 1900 \* )/ROUTED M2 ( 1600 918 ) ( 1900 * )/' $fixtures/eco_good.def >"$out/eco_bad_leaf.def"
 sed 's/^NETS 5 ;/NETS 6 ;/' $fixtures/eco_good.def >"$out/eco_bad_count.def"
 for bad in rule:1:"clk_root: rule CTS_NDR_0 in the base, none in the ECO" \
            clock:1:"clknet_leaf_1: clock net changed" \
            root:1:"clk_root: clock net changed (wiring" \
+           leaf:1:"listed leaf net lost 1 of its 1 base statements" \
            count:2:"NETS declares 6 nets, 5 read"; do
     IFS=: read -r name expected message <<<"$bad"
     if cmp -s "$out/eco_bad_$name.def" $fixtures/eco_good.def; then
@@ -50,5 +53,5 @@ for bad in rule:1:"clk_root: rule CTS_NDR_0 in the base, none in the ECO" \
         echo "eco_wiring_fixtures: the $name fault fails as it must (exit $code)"
     fi
 done
-[ $status -eq 0 ] && echo "eco_wiring_fixtures: good fixture passes, 4 faults fail"
+[ $status -eq 0 ] && echo "eco_wiring_fixtures: good fixture passes, 5 faults fail"
 exit $status
