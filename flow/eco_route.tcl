@@ -27,29 +27,37 @@
 # database; the routed nets' wires are then copied from that database into
 # this one, and compared with the round's DEF.
 #
-# The router keeps no corner spacing between its new wires and the special
-# wiring of held nets: the first ECO 1 route of this kind ended with no
-# router marker, and sign-off's routing check then found 147 corner
-# spacings (M2, M3) between routed and held nets. After each round,
-# flow/eco_route_check.tcl therefore reads the spliced DEF, with every net
-# regular, and runs the router's checker on the whole die; on the base
-# slice it finds no marker, and on that first route it found the same 147.
-# A checker marker between a routed net and a held one puts a keep-out
-# (an obstruction on the marker's layer, over the marker's box) into every
-# later round, and the routed net is routed again; a held signal net that a
-# marker names again at a keep-out is routed too. The stage ends when the
-# router and the checker both report no marker.
+# The router keeps no corner spacing between its new wires and special
+# wiring: a first ECO 1 route of this kind ended with no router marker, and
+# sign-off's routing check then found 147 corner spacings (M2, M3) between
+# routed and held nets. After each round, flow/eco_route_check.tcl
+# therefore reads the spliced DEF, with every net regular, and runs the
+# router's checker (drt::check_drc) on the whole die: on that first route
+# it found the same 147, and on the base slice none. Its markers on the base
+# database (written to DEF and checked the same way at the start of the
+# stage) are left alone. A new marker that names a held clock net, a supply
+# rail or a stub's leaf net routes the routed nets that it names again,
+# beside a keep-out (an obstruction on the marker's layer over the marker's
+# box) in every later round. Markers between signal nets only are repaired
+# after the rounds by the detailed router in this session, where every net
+# is regular (see 'Repair', below). Routing again only the nets that such
+# markers name, in further rounds, did not settle: ECO 1 went from 158 to
+# 108 to 93 checker markers in three rounds, and ECO 2 from 43 to 30 to 23.
+#
+# A listed leaf net (ECO 2's clock leaf nets that gain flops) keeps its
+# wire, and each new flop on it that the wire does not reach gets a stub
+# (compute_stubs, below).
 #
 # Router markers left after a round name the nets of the next round, which
-# lose their wires: the routed nets that they name, and held signal nets
-# that they name beside a routed net. A held clock net is never routed
+# lose their wires: the routed nets that they name, and the other signal
+# nets that they name beside a routed net. A held clock net is never routed
 # again: where a marker sets one against a routed net, the cells that the
 # ECO added on that net near the marker move to the nearest free site away
-# from the clock wire; so does an added cell that a marker names, such as a
-# new flop under its leaf net's wire. A listed leaf net is routed like a
-# changed net: the detailed router adds no stub to a net that keeps its
-# wire, so ECO 2's leaf nets are routed again in full. At most six rounds
-# run; markers left after the sixth stop the stage.
+# from the clock wire; so does an added cell that a marker names. Before
+# each round, the pins and obstructions of the cells that the ECO added,
+# moved or resized are compared with the other nets' wires: a signal net
+# over one is routed, and an added cell under a held clock wire moves. At
+# most six rounds run; markers left after the sixth stop the stage.
 
 source $::env(FLOW_DIR)/platform.tcl
 foreach name {LEVEL IN_DB BASE_DB CHANGES OUT_DB STAGE CORNERS MODE THREADS} {
@@ -207,23 +215,32 @@ proc run_round {round names} {
     return $dir
 }
 
-# The routed nets' wires are copied from the round's database. The copy is
-# compared with the round's own DEF, net by net, before it is used.
+# The wires of every signal net of the round's database, the routed nets
+# and those that kept their wires there, are copied into this one; the
+# stubs' wires are appended to their leaf nets'. The copy is compared with
+# the round's own DEF, net by net, before it is used.
 proc splice_round {dir names} {
-    global block
+    global block stub_leaf
     set scratch_db [odb::dbDatabase_create]
     odb::read_db $scratch_db $dir/routed.odb
     set scratch_block [[$scratch_db getChip] getBlock]
-    set scratch_nets [plain_names $scratch_block]
-    foreach name [dict keys $names] {
-        set net [find_net $name]
-        set key [plain $name]
-        set scratch_net [expr {[dict exists $scratch_nets $key] ? [dict get $scratch_nets $key] : "NULL"}]
-        if {$net eq "NULL" || $scratch_net eq "NULL"} {
-            error "ECO: net $name is missing from the database or the round's"
+    set copied {}
+    set copied_plain [dict create]
+    foreach scratch_net [$scratch_block getNets] {
+        if {[$scratch_net isSpecial] || [$scratch_net getSigType] in {POWER GROUND} ||
+            [dict exists $stub_leaf [plain [$scratch_net getName]]]} {
+            continue
         }
-        if {[$scratch_net isSpecial]} {
-            error "ECO: the routed net $name was held in the round"
+        set name [$scratch_net getName]
+        set net [find_net $name]
+        if {$net eq "NULL"} {
+            error "ECO: net $name of the round is missing from the database"
+        }
+        if {[is_clock $net] && ![dict exists $names [$net getName]]} {
+            error "ECO: the clock net $name was not held in the round"
+        }
+        if {[$net getWire] eq "NULL" && [$scratch_net getWire] eq "NULL"} {
+            continue
         }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -232,6 +249,13 @@ proc splice_round {dir names} {
         if {$scratch_wire ne "NULL"} {
             set wire [odb::dbWire_create $net]
             $wire append $scratch_wire
+        }
+        lappend copied [$net getName]
+        dict set copied_plain [plain [$net getName]] 1
+    }
+    foreach name [dict keys $names] {
+        if {![dict exists $copied_plain [plain $name]]} {
+            error "ECO: the routed net $name is not in the round's database"
         }
     }
     foreach stub $::active_stubs {
@@ -244,11 +268,15 @@ proc splice_round {dir names} {
         $wire append [$scratch_net getWire]
     }
     odb::dbDatabase_destroy $scratch_db
+    set handle [open $dir/copied_nets.txt w]
+    puts $handle [join $copied \n]
+    close $handle
     write_def $dir/spliced.def
-    if {[catch {exec python3 $::env(FLOW_DIR)/../scripts/eco_wiring.py --same $dir/route_nets.txt \
+    if {[catch {exec python3 $::env(FLOW_DIR)/../scripts/eco_wiring.py --same $dir/copied_nets.txt \
             $dir/routed.def $dir/spliced.def > $dir/splice.log 2>@1} message]} {
         error "ECO: the spliced wires differ from the round's (see $dir/splice.log): $message"
     }
+    return [llength $copied]
 }
 
 # A keep-out over a marker's box, in database units, at least 2 wide.
@@ -294,6 +322,51 @@ proc check_round {dir {def spliced.def}} {
         }
     }
     return $new
+}
+
+# A new checker marker's nets: {routed leafs held_fixed held_signal}, where
+# held_fixed are held clock nets and supply rails, and leafs the leaf nets
+# that carry stubs.
+proc marker_classes {entry} {
+    global ever_routed stub_leaves
+    lassign $entry marker_nets x1 y1 x2 y2 layer marker_insts
+    set routed {}
+    set leafs {}
+    set held_fixed {}
+    set held_signal {}
+    foreach name $marker_nets {
+        set net [find_net $name]
+        if {$net eq "NULL"} {
+            error "ECO: checker marker names net $name, which is not in the database"
+        }
+        if {[dict exists $ever_routed [$net getName]]} {
+            lappend routed $net
+        } elseif {[dict exists $stub_leaves [$net getName]]} {
+            lappend leafs [$net getName]
+        } elseif {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [is_clock $net]} {
+            lappend held_fixed $net
+        } else {
+            lappend held_signal $net
+        }
+    }
+    return [list $routed $leafs $held_fixed $held_signal]
+}
+
+# The new checker markers that name a held clock net, a rail or a stub's
+# leaf net: the rounds resolve these. The others, between signal nets only,
+# are left to the repair in this session (below).
+proc fixed_markers {report} {
+    set count 0
+    foreach entry [marker_entries $report] {
+        if {[dict exists $::base_markers [marker_key $entry]]} {
+            continue
+        }
+        lassign [marker_classes $entry] routed leafs held_fixed held_signal
+        if {[llength $leafs] || [llength $held_fixed]} {
+            incr count
+        }
+    }
+    return $count
 }
 
 # The checker on the base database, whose markers the ECO leaves alone.
@@ -723,7 +796,9 @@ proc restore_leaf {name} {
     if {$input_net eq "NULL" || [$input_net getWire] eq "NULL"} {
         error "ECO: the leaf net $name has no wire in $::env(IN_DB)"
     }
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
     set wire [odb::dbWire_create $net]
     $wire append [$input_net getWire]
     foreach stub $stubs {
@@ -768,9 +843,13 @@ for {set round 1} {1} {incr round} {
             lassign $conflict net cell layer x1 y1 x2 y2
             lappend pin_lines "round $round: [$net getName] over a pin of $cell on $layer"
             if {![is_clock $net]} {
+                if {![dict exists $names [$net getName]]} {
+                    lappend released [$net getName]
+                }
                 dict set names [$net getName] 1
-                lappend released [$net getName]
-                odb::dbWire_destroy [$net getWire]
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
                 continue
             }
             if {[dict exists $base_cells $cell]} {
@@ -846,12 +925,13 @@ for {set round 1} {1} {incr round} {
     lappend round_lines [format "round %d: %d nets and %d stubs routed, %d router markers (and %d between stubs and their own leaf nets), %d checker markers, %d keep-outs" \
         $round [dict size $names] $round_stubs $markers $own_leaf $check_markers [llength $keepouts]]
     puts "ECO: round $round ended with $markers router markers and $check_markers checker markers"
-    if {!$markers && !$check_markers} {
+    set fixed_count [fixed_markers $dir/check.rpt]
+    if {!$markers && !$fixed_count} {
         break
     }
     if {$round >= 6} {
-        error "ECO: $markers router markers and $check_markers checker markers remain after round $round,\
-            see $dir/drc.rpt and $dir/check.rpt"
+        error "ECO: $markers router markers and $fixed_count checker markers at held clock nets, rails or stubs\
+            remain after round $round, see $dir/drc.rpt and $dir/check.rpt"
     }
 
     # The nets of the next round, and the added cells to move.
@@ -859,64 +939,36 @@ for {set round 1} {1} {incr round} {
     set cells {}
     set boxes {}
 
-    # Checker markers that the base database has too are left alone. Every
-    # routed net that a new one names is routed again; so is a held signal
-    # net that it names, since the router keeps its rules only between
-    # regular nets. A held clock net or supply rail named beside a routed net
-    # keeps its wire, and gets a keep-out over the marker's box.
+    # Checker markers that the base database has too are left alone, and so
+    # are those between signal nets only, which the repair below resolves.
+    # A marker that names a held clock net, a rail or a stub's leaf net
+    # routes again the routed nets that it names, and puts a keep-out over
+    # its box; a stub's leaf net gets its stubs routed again.
     foreach entry [marker_entries $dir/check.rpt] {
         lassign $entry marker_nets x1 y1 x2 y2 layer marker_insts
         if {[dict exists $base_markers [marker_key $entry]]} {
             continue
         }
-        set routed_here {}
-        set held_here {}
-        foreach name $marker_nets {
-            set net [find_net $name]
-            if {$net eq "NULL"} {
-                error "ECO: checker marker names net $name, which is not in the database"
-            }
-            if {[dict exists $ever_routed [$net getName]]} {
-                lappend routed_here $net
-            } else {
-                lappend held_here $net
-            }
+        lassign [marker_classes $entry] routed_here leafs held_fixed held_signal
+        if {![llength $leafs] && ![llength $held_fixed]} {
+            continue
         }
-        set leafs {}
-        set held_signal {}
-        set held_fixed {}
-        foreach net $held_here {
-            if {[dict exists $stub_leaves [$net getName]]} {
-                lappend leafs [$net getName]
-            } elseif {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [is_clock $net]} {
-                lappend held_fixed $net
-            } else {
-                lappend held_signal $net
-            }
-        }
-        if {![llength $routed_here] && ![llength $leafs] && ![llength $held_signal]} {
+        if {![llength $routed_here] && ![llength $leafs]} {
             error "ECO: a new checker marker at ($x1, $y1) on $layer names no net that may be routed:\
                 $marker_nets $marker_insts"
         }
-        foreach net [concat $routed_here $held_signal] {
+        foreach net $routed_here {
             dict set next [$net getName] 1
         }
-        foreach net $held_signal {
-            lappend released [$net getName]
-        }
-        # A leaf net's stub against its own wire or a held net: the leaf's
-        # stubs are routed again.
         foreach leaf $leafs {
             dict set redo_leafs $leaf 1
         }
-        if {[llength $held_fixed] || ([llength $leafs] && ![llength $routed_here])} {
-            set box [keepout_box $layer $x1 $y1 $x2 $y2]
-            if {$box in $keepouts} {
-                error "ECO: a checker marker at ($x1, $y1) on $layer is again at a keep-out: $marker_nets $marker_insts"
-            }
-            lappend keepouts $box
-            lappend keepout_lines "round $round: $box, [join $marker_nets { and }]"
+        set box [keepout_box $layer $x1 $y1 $x2 $y2]
+        if {$box in $keepouts} {
+            error "ECO: a checker marker at ($x1, $y1) on $layer is again at a keep-out: $marker_nets $marker_insts"
         }
+        lappend keepouts $box
+        lappend keepout_lines "round $round: $box, [join $marker_nets { and }]"
     }
     foreach entry [marker_entries $dir/drc.rpt] {
         lassign $entry marker_nets x1 y1 x2 y2 layer marker_insts
@@ -1056,6 +1108,79 @@ for {set round 1} {1} {incr round} {
     set names $next
 }
 
+# -----------------------------------------------------------------------------
+# Repair of the checker's markers between signal nets
+# -----------------------------------------------------------------------------
+
+# The router judges corner spacing between regular nets. Checker markers
+# between signal nets that the rounds leave are repaired here by the
+# detailed router in this session, where every net is regular and keeps
+# its wire, and the router reroutes only around its markers: on the dev
+# build's ECO 1 (a round that left 158 checker markers, 140 of them corner
+# spacings), it ended with no marker, and the checker then found none. The
+# non-default rule is off for the router, as the base's tapered pin wiring
+# of the rule nets is judged at the rule's spacing when read back from the
+# database (run record, section 1). The router also writes the clock nets
+# back, the rule nets with every statement tapered, and may move a clock
+# net beside a marker: every clock net's wire is therefore copied back from
+# the database as it stood before the repair, and the checker runs again.
+set repair_lines {}
+for {set pass 1} {$check_markers && $pass <= 3} {incr pass} {
+    set dir $out_dir/${stage}_repair$pass
+    file delete -force $dir
+    file mkdir $dir
+    write_db $dir/before.odb
+    set rules {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            lappend rules $net [$net getNonDefaultRule]
+            $net setNonDefaultRule NULL
+        }
+    }
+    detailed_route -output_drc $dir/drc.rpt -verbose 1 -droute_end_iter $round_iterations
+    foreach {net rule} $rules {
+        $net setNonDefaultRule $rule
+    }
+    set before_db [odb::dbDatabase_create]
+    odb::read_db $before_db $dir/before.odb
+    set before_block [[$before_db getChip] getBlock]
+    set moved_clocks {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || ![is_clock $net]} {
+            continue
+        }
+        set before_net [$before_block findNet [$net getName]]
+        if {$before_net eq "NULL"} {
+            error "ECO: the clock net [$net getName] is not in the database before the repair"
+        }
+        set now [expr {[$net getWire] eq "NULL" ? {} : [lsort [wire_boxes [$net getWire]]]}]
+        set was [expr {[$before_net getWire] eq "NULL" ? {} : [lsort [wire_boxes [$before_net getWire]]]}]
+        if {$now ne $was} {
+            lappend moved_clocks [$net getName]
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        if {[$before_net getWire] ne "NULL"} {
+            set wire [odb::dbWire_create $net]
+            $wire append [$before_net getWire]
+        }
+    }
+    odb::dbDatabase_destroy $before_db
+    file delete $dir/before.odb
+    write_def $dir/spliced.def
+    set check_markers [check_round $dir]
+    lappend repair_lines [format "repair %d: %d router markers, %d clock nets the router moved (copied back), %d checker markers" \
+        $pass [router_markers $dir/drc.rpt] [llength $moved_clocks] $check_markers]
+    puts "ECO: [lindex $repair_lines end]"
+    if {[llength $moved_clocks]} {
+        puts "ECO: clock nets moved by the repair and copied back: $moved_clocks"
+    }
+}
+if {$check_markers} {
+    error "ECO: $check_markers checker markers remain after the repair, see $dir/check.rpt"
+}
+
 set special 0
 foreach net [$block getNets] {
     if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -1082,6 +1207,7 @@ puts $summary [format "%-22s %d" checker_markers $check_markers]
 puts $summary [format "%-22s %d" checker_base_markers [dict size $base_markers]]
 puts $summary [format "%-22s %d" keep_outs [llength $keepouts]]
 puts $summary [join $round_lines \n]
+puts $summary [join $repair_lines \n]
 puts $summary "\nHeld signal nets routed again"
 puts $summary [join [lsort -unique $released] \n]
 puts $summary "\nHeld wires over pins of changed cells"

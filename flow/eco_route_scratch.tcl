@@ -18,14 +18,17 @@
 # updateDbAccessPoints) once nets were special. Every net that has a wire and
 # is not named in route_nets.txt is held: its wire becomes the special
 # wiring of a special net, which the router neither rips up nor reroutes.
-# The named nets are routed in full. Each line of stubs.txt names a stub
-# from a listed clock leaf net to a new flop's clock pin, and a piece of the
-# leaf net's wire: that piece is cut out of the leaf's held shapes and
-# becomes the pin of a net of its own, which also takes the flop's clock
-# pin, and which the router routes. Each line of keepout.txt (a layer and a
-# box in database units, where flow/eco_route_check.tcl found a routed wire
-# too near a held shape) stands as an obstruction. flow/eco_route.tcl copies
-# the named nets' wires back into the database.
+# The router keeps no corner spacing from special wiring; flow/eco_route.tcl
+# checks every round's result with every net regular, and repairs what its
+# checker finds there. The named nets are routed in full. Each line of
+# stubs.txt names a stub from a listed clock leaf net to a new flop's clock
+# pin, and a piece of the leaf net's wire: that piece is cut out of the
+# leaf's held shapes and becomes the pin of a net of its own, which also
+# takes the flop's clock pin, and which the router routes. Each line of
+# keepout.txt (a layer and a box in database units, where
+# flow/eco_route_check.tcl found a routed wire too near a held clock wire or
+# rail) stands as an obstruction. flow/eco_route.tcl copies the routed nets'
+# wires back into the database.
 
 source $::env(FLOW_DIR)/platform.tcl
 foreach name {LEVEL SCRATCH_DIR CORNERS THREADS} {
@@ -142,8 +145,11 @@ proc hold_net {net} {
     }
     odb::dbWire_destroy $wire
     $net setSpecial
+    dict set ::held_nets $net 1
     return $shapes
 }
+
+set held_nets [dict create]
 
 # Stubs: stub name, leaf net, flop, pin, and the piece's layer and box.
 set stubs {}
@@ -198,7 +204,7 @@ puts "ECO scratch: $routed nets routed, $held nets held with $held_shapes shapes
 set tech [ord::get_db_tech]
 foreach stub $stubs {
     lassign $stub stub_name leaf inst pin_name layer_name x1 y1 x2 y2
-    if {![$leaf isSpecial]} {
+    if {![dict exists $held_nets $leaf]} {
         error "ECO scratch: the leaf net [$leaf getName] of $stub_name has no wire to hold"
     }
     set net [odb::dbNet_create $block $stub_name]
@@ -326,6 +332,7 @@ puts "ECO scratch: $keepouts keep-outs stand as obstructions"
 set_route_adjustments $top_layer
 global_route -congestion_report_file $dir/congestion.rpt
 
+
 # A pin without an access point stops the router with DRT-1231. The routed
 # nets that it names lose their wires and the router runs again; a held net
 # named there stops the round.
@@ -368,7 +375,7 @@ for {set attempt 1} {1} {incr attempt} {
     set access_lines [regexp -all -inline -line {^.*DRT-1231.*$} "$route_log\n$message"]
     set blocked {}
     foreach net [nets_named_in $access_lines] {
-        if {[$net isSpecial]} {
+        if {[$net isSpecial] || [dict exists $held_nets $net]} {
             error "ECO scratch: DRT-1231 names the held net [$net getName]"
         }
         lappend blocked $net
