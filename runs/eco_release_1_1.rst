@@ -72,35 +72,40 @@ net of its session, and its new wiring misses the rule beside the rails as
 well, so the markers stay. Taking the rule off, as release 1.0 did, hid
 both and left the rerouted parts at single spacing.
 
-The fix is in the route: no net that the ECO does not change is routed or
-judged by the router at all. Each round of ``flow/eco_route.tcl`` writes the
-database as DEF and routes in a scratch session read from it
-(``flow/eco_route_scratch.tcl``), where every net that the round does not
-route becomes a special net whose special wiring is its wire's shapes; the
-router neither rips up nor reroutes it. The routed nets' wires are copied
-back into the database, whose held nets keep their wires and their rule as
-the base routed them, and the copy is compared with the round's DEF net by
-net. The scratch session is read from DEF because on the database itself
-the router crashed once nets were special (``dbITerm::setAccessPoint`` in
-``updateDbAccessPoints``). The router also keeps no routed wire off the
-pins of special nets: the first ECO 1 route of this kind ended with no
-marker, and sign-off's LVS found two routed nets shorted to held nets'
-pins (``_21813_`` to ``eco1_net_0``, ``_19327_`` to
+The fix is in the route: no clock net that the ECO does not change is
+routed, and none is judged by the router with the rule on. Each round of
+``flow/eco_route.tcl`` writes the database as DEF and routes in a scratch
+session read from it (``flow/eco_route_scratch.tcl``), where every net that
+the round does not route becomes a special net whose special wiring is its
+wire's shapes; the router neither rips up nor reroutes it. The routed nets'
+wires are copied back into the database, whose held nets keep their wires
+and their rule as the base routed them, and the copy is compared with the
+round's DEF net by net. The scratch session is read from DEF because on the
+database itself the router crashed once nets were special
+(``dbITerm::setAccessPoint`` in ``updateDbAccessPoints``). The router also
+keeps no routed wire off the pins of special nets: the first ECO 1 route of
+this kind ended with no marker, and sign-off's LVS found two routed nets
+shorted to held nets' pins (``_21813_`` to ``eco1_net_0``, ``_19327_`` to
 ``scan_en_tree_0_1113132``). The held nets' pins within 10 um of a routed
 net's cell therefore stand as obstructions on their own layers in the
-scratch session.
+scratch session. Nor does it keep corner spacing from special wiring; the
+stage's checker and its repair, in which signal nets may be routed again
+and every clock net's wire is copied back afterwards, see to that (section
+2).
 
-The router's own check on the base slice (``drt::check_drc``, rule on,
-``5_eco.odb`` of run r9) gave 316 markers, none of them between a rule net
-and a rail; the route that made that database had ended with none. That
-check was not used further.
+The router's own check on the base slice's database (``drt::check_drc``,
+rule on, ``5_eco.odb`` of run r9) gave 316 markers, none of them between a
+rule net and a rail; the route that made that database had ended with
+none. Read from the base's DEF instead, as the stage's checker reads each
+round, the same check finds none on the slice.
 
 2 How the route holds the base
 ==============================
 
-The route stage came to its form in three trials on the dev build, each an
-ECO 1 route on the base databases of run r9, read by ``signoff run
-signoff/sae_slice_eco1.toml`` (``--only`` with the checks named):
+The route stage came to its form in trials on the dev build, each an ECO
+route on the base databases of run r9. Trials 1 and 2 were read by
+``signoff run signoff/sae_slice_eco1.toml`` (``--only`` with the checks
+named); the later ones by the stage's own checker (below).
 
 - Trial 1 held every unchanged net, its vias as vias. The route ended with
   no router marker. LVS: 2 shorts, routed nets against held nets' pins;
@@ -112,16 +117,109 @@ signoff/sae_slice_eco1.toml`` (``--only`` with the checks named):
   signal nets whose wires lay over pins of changed cells. LVS passed;
   routing: 147 corner spacings (M2 107, M3 40), one of them beside a clock
   net; DRC: 24 corner-to-corner spacings.
-- Trial 3 holds only the clock nets (USE CLOCK or a rule); signal nets stay
-  regular nets with their wires (section 3).
+- Trial 3 held only the clock nets (USE CLOCK or a rule) and left signal
+  nets regular with their wires. Its first round did not settle (1,369,
+  814, 2,163, 1,604 router markers) and was stopped (section 3).
+- Trial 4 went back to holding every unchanged net, and added the checker
+  (``flow/eco_route_check.tcl``): after each round it reads the spliced
+  DEF with every net regular and runs the router's checker
+  (``drt::check_drc``) on the whole die. On trial 2's final database it
+  found the same 147 corner spacings as sign-off's routing check, and on
+  the base slice none (the base top gives 6, end-of-line keep-outs of two
+  nets, which sign-off's routing check passed in the base; the stage
+  leaves markers that the base database has too). Trial 4 put a keep-out
+  (an obstruction on the marker's layer) over every checker marker's box:
+  ECO 1's round 1 left 15 router and 158 checker markers (140 corner
+  spacings), and round 2, with 157 keep-outs, began at 756 router markers
+  (368, 341, 213 in the next iterations); it was stopped.
+- Trial 5 routed again, instead, every net that a checker marker names,
+  held signal nets included. The markers fell too slowly: ECO 1 158, 108,
+  93 in three rounds; ECO 2 43, 30, 23. Both were stopped.
+- Trial 6 left the held nets regular, their wires as special wiring: the
+  router does not see the special wiring of a regular net, and the
+  checker found 1,161 markers, 897 of them shorts. Trial 7 kept the
+  signal nets regular with their wires and gave them guides over the
+  cells that their wires cover: the router's first iteration routed every
+  one of them again (1,122 markers at 80% of it, on ECO 1) and was
+  stopped.
+- Trial 8 repaired trial 5's first ECO 1 round in a session on the
+  database itself, where every net is regular: ``detailed_route`` with
+  the rule off for the session, six iterations (16, 15, 15, 1, 1, 0
+  markers), and then the checker found no marker. It moved 3 clock leaf
+  nets and rewrote every rule net's statements as tapered; 147 signal
+  nets changed.
+
+The stage of release 1.1 joins trials 4, 5 and 8 (``flow/eco_route.tcl``):
+
+- Each round holds every net that it does not route as special wiring in a
+  scratch session read from DEF (``flow/eco_route_scratch.tcl``); the
+  routed nets' wires are copied back and compared with the round's DEF.
+- Router markers route their nets again in the next round. The pins and
+  obstructions of cells that the ECO added, moved or resized are compared
+  with the held wires before each round: a signal net over one is routed,
+  and an added cell under a held clock wire moves.
+- A new checker marker that names a held clock net, a supply rail or a
+  stub's leaf net routes the routed nets that it names again, beside a
+  keep-out over its box. Checker markers between signal nets only are left
+  to the repair.
+- When no router marker and no such checker marker is left, the repair
+  runs in the stage's own session (trial 8), and every clock net's wire is
+  then copied back from the database as it stood before the repair; the
+  checker runs again and must find no new marker (three repairs at most).
+- ECO 2's leaf nets keep their wires, and each new flop gets a stub
+  (section 3).
 
 The router keeps routed wires neither off the pins of special nets nor at
-corner spacing from special wiring; it checks both between regular nets. A
-signal net is therefore left to the router, as in release 1.0, and only the
-clock nets are held. The clock nets' pins near routed cells stand as
-obstructions, and before each round the pins of cells that the ECO added,
-moved or resized are compared with the held clock wires; an added cell
-under one moves.
+corner spacing from special wiring; the held pins near routed cells stand as
+obstructions, and the checker and the repair see to the corners.
+
+3 Trials on the dev build: stubs, ECO 1 and ECO 2
+=================================================
+
+Stubs. The patch keeps the wire of a clock leaf net to which ECO 2 adds a
+flop. For each new flop whose clock pin that wire does not reach, the route
+stage takes a 240 nm piece of the leaf net's wire on M2 to M4, clear by 60
+nm of the net's other shapes on that layer and of other stubs' pieces,
+nearest to the flop's clock pin. In the scratch session that piece is cut
+out of the leaf's held shapes and becomes the pin of a net of its own,
+which also takes the flop's clock pin; the router routes it, and its wire
+is appended to the leaf net's. Router markers between a stub and its own
+leaf net (shorts where the stub lands on the piece's ends) vanish once the
+stub is part of that net, and are not counted; the checker judges the
+spliced wiring. On the dev build's ECO 2, the eight stubs run from 0.15 to
+6.6 um from their flops; one flop (``u_regs.threshold_q[3]``) lay under
+its leaf net's wire, moved off it before the stubs were placed.
+
+Trial 3's first round, as it ran::
+
+    [INFO DRT-0199]   Number of violations = 1369.
+    [INFO DRT-0199]   Number of violations = 814.
+    [INFO DRT-0199]   Number of violations = 2163.
+    [INFO DRT-0199]   Number of violations = 1604.
+
+Its session had only the routed nets' 6,571 guides: the signal nets that
+kept their wires had none, which is the likely cause of its rise; trial 7
+gave them guides and the router then routed them all again.
+
+The stage on the dev build (run r9's base databases; ECO 2 on the ECO 1
+slice views of trial 2):
+
+- ECO 1, route stage (``slice-eco1-t8``): round 1 routed 500 nets (15
+  router markers, 158 checker markers), round 2 routed 28 nets (1 router
+  marker, 147 checker markers, 3 keep-outs at held clock nets), round 3
+  routed 2 nets (no router marker, 145 checker markers, all between signal
+  nets), and one repair ended with no router marker, no clock net moved and
+  no checker marker. Its clock wiring report against the base slice
+  (``5_eco.odb`` of run r9) passed: 352 nets rewired, no clock net changed,
+  68 of 68 rule nets kept.
+- ECO 2, first route stage (``top-eco2-t8``): round 1 routed 149 nets and
+  8 stubs (3 router markers, and 24 between stubs and their own leaf nets;
+  43 new checker markers), round 2 routed 7 nets and 3 stubs (0 router
+  markers, 30 checker markers, 6 keep-outs), and one repair ended with no
+  router marker, no clock net moved and no checker marker. Its clock wiring
+  report against the base top passed: 89 nets rewired, the 2 listed leaf
+  nets changed (47 and 61 base statements, none lost; 62 and 38 new), 141
+  of 141 rule nets kept.
 
 4 Frozen exceptions
 ===================
@@ -149,11 +247,13 @@ any other cell is left to the frozen check.
 base's: connections, use, non-default rule and the routing statements. It
 lists every net with other wiring and every clock net whose rule or wiring
 changed, and fails on a clock net that changed and is not a leaf net that
-the patch lists, on a listed leaf net that changed its rule, and on a net
-that lost or changed its rule. It runs as a stage of both ECOs
+the patch lists, on a listed leaf net that changed its rule or lost any
+statement of its base routing (routed again, not given stubs), and on a
+net that lost or changed its rule. It runs as a stage of both ECOs
 (``reports/eco1_wiring.txt``, ``reports/eco2_wiring.txt``), on fixtures in
-CI (``tests/eco_wiring_fixtures.sh``: a good ECO and four bad ones, each
-caught) and in the faults part of ``make signoff``.
+CI (``tests/eco_wiring_fixtures.sh``: a good ECO and five bad ones, each
+caught; the fifth, a leaf net routed again, was added with the stubs) and
+in the faults part of ``make signoff``.
 
 On release 1.0's ECO databases (run r9), with no leaf net listed, it fails
 as it must:
@@ -177,62 +277,6 @@ route routed again in full. In ECO 1 the leaf net
 routes of section 2 it met the net ``eco1_net_91`` of the new cell
 ``eco1_cell_91`` in a short marker, where the 1.0 route was free to route
 it again.
-
-3 Trial 3 and ECO 2 on the dev build
-====================================
-
-Trial 3 holds only the clock nets and leaves every signal net a regular net
-with its wire, as release 1.0 did; the committed route stage is this trial.
-Its ECO 1 route (dev build, 4 threads, held clock pins within 10 um of a
-routed net's cell as obstructions) did not settle in the iterations that
-ran. Its first round's router lines::
-
-    [INFO DRT-0199]   Number of violations = 1369.
-    [INFO DRT-0199]   Number of violations = 814.
-    [INFO DRT-0199]   Number of violations = 2163.
-    [INFO DRT-0199]   Number of violations = 1604.
-
-It was stopped there. Two variants on copies of the dev build, stopped in
-the same round, gave the same counts: with the rule also taken off the held
-nets in the scratch session (8 threads: 1369, 814, 2163, 1604) and with no
-obstructions at all (6 threads: 1369, 814). Trial 2's first round, with
-every unchanged net held, began at 639 and ended at 16. The difference lies
-in the signal nets left regular in a session read from DEF; its cause was
-not found. On the base slice's database alone, the router's own check
-(``drt::check_drc``) already gives 316 markers that the base route had not
-reported (section 1), which suggests that the router judges kept wiring in
-a new session otherwise than the route that made it; this was not tested
-further. ECO 2 under trial 3's route, on the dev build's top, ran three
-iterations (714, 428, 1147) and was stopped.
-
-No trial 3 database reached sign-off. The route of release 1.1 is
-therefore not closed: it holds the clock nets as release 1.1 requires, but the
-router does not settle around them in the time that was run.
-
-ECO 2 was routed on the dev build's top (run r9's base top, with the ECO 1
-slice views of trial 2) by the route of trial 2, every unchanged net held,
-through to its final database, count and clock wiring report; sign-off was
-not run on it. Flow figures of that database against release 1.0's ECO 2
-(run r9, ``top-eco2-r6``):
-
-==============================  ====================  ====================
-Figure                          Release 1.0 (r9)      Trial 2 route (dev)
-==============================  ====================  ====================
-Setup at SS, flow estimate      +26.3 ps              +22.2 ps
-Hold at FF, flow estimate       +4.9 ps               +5.3 ps
-Cells added or moved            85 of 165             85 of 165
-Nets with other wiring          211                   63
-Clock nets changed              143                   2 (the leaf nets)
-Rule nets, base / ECO           141 / 0               141 / 141
-Frozen exceptions               8 flops (comparison)  8 flops (lists)
-==============================  ====================  ====================
-
-The pin check of trial 2 routed three held signal nets (``axil_bvalid``,
-``net4434``, ``net4501``) whose M2 wires lay over pins of three new flops,
-and the route ended with no router marker in one round. Sign-off's routing
-and DRC checks would likely find there the corner spacings that they found
-on ECO 1 in trial 2; they were not run. DRC, LVS and IR drop of the ECO 2
-database were not read.
 
 6 Release 1.1
 =============
