@@ -135,19 +135,21 @@ proc is_clock {net} {
 
 set route_names [dict create]
 set unrouted 0
+set leaf_restore {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
         continue
     }
     set name [$net getName]
     if {[dict exists $listed $name]} {
-        # A leaf net keeps its wire from the patch and gains stubs to its new
-        # flops (below); a later route stage (ECO 2's second) finds the stubs
-        # and holds it. One that comes without a wire is routed in full.
+        # A leaf net keeps its base wire and gains stubs to its new flops
+        # (below); a later route stage (ECO 2's second) finds the stubs and
+        # holds it. The patch's incremental global route leaves a leaf net
+        # that gained a flop without its wire (run r11's ECO 2), so a leaf
+        # net that comes without one gets the base database's wire back.
         dict unset listed $name
         if {[$net getWire] eq "NULL"} {
-            incr unrouted
-            dict set route_names $name 1
+            lappend leaf_restore $net
         }
     } elseif {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         dict set route_names $name 1
@@ -156,6 +158,21 @@ foreach net [$block getNets] {
 }
 if {[dict size $listed]} {
     error "ECO: listed nets missing from the database: [dict keys $listed]"
+}
+if {[llength $leaf_restore]} {
+    set base_db [odb::dbDatabase_create]
+    odb::read_db $base_db $::env(BASE_DB)
+    set base_block [[$base_db getChip] getBlock]
+    foreach net $leaf_restore {
+        set base_net [$base_block findNet [$net getName]]
+        if {$base_net eq "NULL" || [$base_net getWire] eq "NULL"} {
+            error "ECO: the listed leaf net [$net getName] has no wire in $::env(BASE_DB)"
+        }
+        set wire [odb::dbWire_create $net]
+        $wire append [$base_net getWire]
+        puts "ECO: the listed leaf net [$net getName] gets its wire back from the base database"
+    }
+    odb::dbDatabase_destroy $base_db
 }
 set first_routed [dict size $route_names]
 
@@ -783,18 +800,18 @@ proc own_leaf_marker {marker_nets} {
 }
 
 # A leaf net whose stub must be routed again gets its wire back from the
-# stage's input database, and all of its stubs are routed again.
+# base database, and all of its stubs are routed again.
 set input_db ""
 proc restore_leaf {name} {
     global input_db stubs active_stubs
     if {$input_db eq ""} {
         set input_db [odb::dbDatabase_create]
-        odb::read_db $input_db $::env(IN_DB)
+        odb::read_db $input_db $::env(BASE_DB)
     }
     set input_net [[[$input_db getChip] getBlock] findNet $name]
     set net [find_net $name]
     if {$input_net eq "NULL" || [$input_net getWire] eq "NULL"} {
-        error "ECO: the leaf net $name has no wire in $::env(IN_DB)"
+        error "ECO: the leaf net $name has no wire in $::env(BASE_DB)"
     }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

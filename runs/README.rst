@@ -424,6 +424,76 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - not run (incremental)
      - 1,604 router markers when stopped
      - not read
+   * - slice-eco1-t4
+     - fdee3dd (dev build)
+     - sae_slice with ECO 1, on slice-r9, every unchanged net held, checker, keep-outs at every checker marker
+     - detailed route, stopped in its second round
+     - not read
+     - not read
+     - not read
+     - not run (incremental)
+     - round 1: 15 router, 158 checker markers; round 2 began at 756 router markers
+     - not read
+   * - slice-eco1-t5
+     - fdee3dd (dev build)
+     - sae_slice with ECO 1, on slice-r9, nets that checker markers name routed again
+     - detailed route, stopped in its fourth round
+     - not read
+     - not read
+     - not read
+     - not run (incremental)
+     - 158, 108, 93 checker markers after rounds 1 to 3
+     - not read
+   * - top-eco2-t5
+     - fdee3dd (dev build)
+     - sae_top with ECO 2, on top-r9, as slice-eco1-t5, with stubs
+     - detailed route, stopped in its fourth round
+     - not read
+     - not read
+     - not read
+     - not run (incremental)
+     - 43, 30, 23 checker markers after rounds 1 to 3
+     - not read
+   * - top-eco2-t6
+     - fdee3dd (dev build)
+     - sae_top with ECO 2, held nets regular with special wiring
+     - detailed route, one round
+     - not read
+     - not read
+     - not read
+     - not run (incremental)
+     - 0 router markers; 1,161 checker markers (897 shorts)
+     - not read
+   * - slice-eco1-t7
+     - fdee3dd (dev build)
+     - sae_slice with ECO 1, signal nets kept regular with guides over their wires
+     - detailed route, stopped in its first iteration (every net routed again)
+     - not read
+     - not read
+     - not read
+     - not run (incremental)
+     - 1,122 router markers at 80% of the first iteration
+     - not read
+   * - slice-eco1-t8
+     - 03493d8 (dev build)
+     - sae_slice with ECO 1, on slice-r9, the route stage of release 1.1
+     - route stage
+     - not read
+     - not read
+     - not read
+     - not run (incremental)
+     - 0 router, 0 checker markers after 3 rounds and 1 repair; 0 clock nets changed, 68 of 68 rule nets kept
+     - not read
+   * - top-eco2-t8
+     - 03493d8 (dev build)
+     - sae_top with ECO 2, on top-r9 and slice-eco1-t2's views, the route stage of release 1.1
+     - first route stage
+     - not read
+     - not read
+     - not read
+     - not run (incremental)
+     - 0 router, 0 checker markers after 2 rounds and 1 repair; 2 leaf nets changed by stubs only, 141 of 141 rule nets kept
+     - not read
 
 The records of these runs and of the bench's decisions follow.
 
@@ -445,7 +515,8 @@ The records of these runs and of the bench's decisions follow.
 - ``closure_r9.rst``: run r9 (slice-r9, top-r9, slice-eco1-r5, top-eco2-r6), ``make signoff`` from an empty build folder, every part passed.
 - ``eco_room.rst``: setup slack and placement density around the ECO cones.
 - ``eco_release_1_1.rst``: the cause of release 1.0's markers with the clock roots' rule kept, the ECO route trials
-  slice-eco1-t1 to t3 on the dev build, the frozen exceptions and the clock wiring report.
+  slice-eco1-t1 to t8 and top-eco2-t5 to t8 on the dev build, the stubs, the frozen exceptions and the clock
+  wiring report.
 - ``signoff_paths.rst``: the worst paths of the signed-off runs slice-r5 and top-r5.
 
 The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``.

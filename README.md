@@ -147,17 +147,21 @@ detailed route connects the nets without wires (`flow/eco_route.tcl`). Fill, GDS
 ceiling follow, and for ECO 1 the slice views that ECO 2 reads. No level is synthesized, placed or routed again as a
 whole.
 
-The route holds every clock net that the ECO does not change. Each round writes the database as DEF and routes in a
-scratch session read from it (`flow/eco_route_scratch.tcl`), where each such clock net is a special net whose special
-wiring is its wire's shapes, so that the router neither rips it up nor reroutes it; the signal nets' wires are then
-copied back and compared with the round's DEF. Signal nets stay regular nets there and may be routed again beside a
-changed net: held as special too, they ended a first ECO 1 route with 147 corner spacings that the router had not
-kept. Markers name the next round's nets; an added cell under a held clock wire moves. The clock roots keep their double-spacing rule: release 1.0 took
-it off, because with it the router judged the roots' kept wiring at their pins against the rails and, ripping the
-roots up, stayed at about 300 markers (`runs/eco_release_1_1.rst`, section 1). The patch and repair stages list the
-cells that they change, and the count writes sign-off's [frozen] exceptions from those lists. The clock wiring report
-(`scripts/eco_wiring.py`, a stage of each ECO) compares every net of the final DEF with the base's and fails on a
-clock net that changed and is not a leaf net to which ECO 2 adds a flop.
+The route holds every net that the ECO does not change. Each round writes the database as DEF and routes the changed
+nets in a scratch session read from it (`flow/eco_route_scratch.tcl`), where every other net is a special net whose
+special wiring is its wire's shapes, so that the router neither rips it up nor reroutes it; the routed nets' wires are
+then copied back and compared with the round's DEF. The router keeps no corner spacing from special wiring, so after
+each round the router's own checker reads the spliced DEF with every net regular (`flow/eco_route_check.tcl`).
+Checker markers at held clock nets, rails or stubs route the routed nets again beside a keep-out; those between
+signal nets only are repaired at the end by the detailed router in the stage's own session, after which every clock
+net's wire is copied back from the database as it stood before. ECO 2's clock leaf nets keep their wires, and each new
+flop gets a stub: a piece of the leaf's wire near it becomes the pin of a stub net, whose routed wire is appended to
+the leaf's. The clock roots keep their double-spacing rule: release 1.0 took it off, because with it the router
+judged the roots' kept wiring at their pins against the rails and, ripping the roots up, stayed at about 300 markers
+(`runs/eco_release_1_1.rst`, section 1). The patch and repair stages list the cells that they change, and the count
+writes sign-off's [frozen] exceptions from those lists. The clock wiring report (`scripts/eco_wiring.py`, a stage of
+each ECO) compares every net of the final DEF with the base's and fails on a clock net that changed and is not a leaf
+net to which ECO 2 adds a flop, and on such a leaf net that lost any of its base wiring.
 
 The following table gives the figures of release 1.0's ECO revision, whose route took the clock roots' rule off.
 The route of release 1.1 has not yet passed sign-off (`runs/eco_release_1_1.rst`).
