@@ -14,32 +14,33 @@ top's logic and wiring, and the four writeback SRAMs in its eastern part. The ro
 
 ## Status
 
-**Release 1.1 is not declared, and its ECO route is not closed.** What has landed for it:
+**Release 1.1 is not declared.** Its ECO route has landed; the run that is to declare it (run r11, below) has not
+ended. What has landed for it:
 
 - the cause of release 1.0's markers with the clock roots' double-spacing rule kept: read back from the routed
   database, the roots' own wiring at their pins is judged against the rails at the rule's spacing, and the router
   rips the roots up and cannot route them again within it (`runs/eco_release_1_1.rst`, section 1);
-- an ECO route stage that holds every clock net that the ECO does not change, with the base's wiring and rule, in a
-  scratch session read from DEF, and copies the other nets' wires back (`flow/eco_route.tcl`,
-  `flow/eco_route_scratch.tcl`);
+- an ECO route stage that holds every net that the ECO does not change, with the base's wiring and rule, in a scratch
+  session read from DEF (`flow/eco_route.tcl`, `flow/eco_route_scratch.tcl`); the router's own checker on each round's
+  spliced DEF (`flow/eco_route_check.tcl`), since the router keeps no corner spacing from held wiring; a repair of the
+  checker's markers between signal nets by the detailed router, after which every clock net's wire is copied back;
+- stubs from ECO 2's two clock leaf nets to their new flops: the leaf nets keep the base's wiring and gain only the
+  stubs (`runs/eco_release_1_1.rst`, sections 2 and 3);
 - sign-off's [frozen] exceptions from the patch and repair stages' own change lists (`flow/eco_count.tcl`);
-- the clock wiring report, a stage of each ECO, which fails on release 1.0's ECO databases as it must and runs on
-  fixtures in CI and in the faults part.
+- the clock wiring report, a stage of each ECO, which fails on release 1.0's ECO databases as it must, and on a leaf
+  net that is routed again rather than given stubs; it runs on fixtures in CI and in the faults part.
 
-What is not closed: no ECO database of the new route has passed sign-off. Holding every unchanged net (trials 1 and
-2) routed ECO 1 to no router marker, but sign-off found shorts to held pins and corner spacings that the router does
-not keep from special wiring; holding only the clock nets (trial 3, the committed stage) did not settle in the
-router's iterations that ran (1,369, 814, 2,163, 1,604 markers) and was stopped. Run r10, the release run, was
-stopped with it. No release-mode run was made. At this head, `make signoff` runs release 1.1's ECO stages, which have
-not passed; release 1.0's route is that of its commit 339f04d. **Release 1.0** (below) stands.
-
-Run r10 began as a clean clone of commit cd996e5 with an empty `build/`, built the base slice and the base top up to
-its stage `5_3_eco_slow`, and then ran `make signoff` at the sign-off bars after moving to commit 6c3ca4e, whose
-changes touch no base stage's inputs. Every base database that it built equals run r9's byte for byte (the slice's
-`6_final.odb` and `6_final.v`; the top's `5_2_grt_fast.odb`, `5_route.odb` and `5_3_eco_slow.odb`), and the
-slice's sign-off and own checks passed (parts slice-signoff and slice-checks). It was stopped during its ECO 1
-route, once a sign-off run on the dev build had shown that this route (trial 2 of `runs/eco_release_1_1.rst`)
-leaves corner spacings between routed wires and held signal wires. The route was changed after it (trial 3).
+Run r11 began as a clean clone of commit 02fe170 with an empty `build/` and built the base slice, the base top and ECO
+1's patch and repair at that commit, whose base stages have the same inputs as every later commit named here. Every
+base database equals run r9's byte for byte (the slice's and the top's stage databases from floorplan to
+`6_final.odb`, `6_final.def` and `6_final.v`, and the slice's views; the SPEF and GDS files differ in their date lines
+only). Its ECO 1, routed at commit 03493d8, passed sign-off: **SIGNOFF PASS for `sae_slice_eco1`** (29 checks), with
+no clock net changed, all 68 rule nets kept and 352 nets rewired, and its own checks passed. Its ECO 2 route showed
+that the patch's incremental global route leaves the two leaf nets that gain flops without their wires, so that
+they were routed again in full; that `make signoff` was stopped, the route stage now copies such a leaf net's wire
+back from the base (commit 2bd2058), and `make signoff` runs again on the same build at that commit, ECO 1's route
+included. Until it ends, no ECO 2 database of release 1.1 has passed sign-off, and no release-mode run has been made.
+**Release 1.0** (below) stands.
 
 **Release 1.0** is declared at commit 339f04d, from release run r8: one `make release` of both revisions in a clean
 clone of that commit with an empty `build/` (`runs/release_r8.rst`). At the release bars the design is **not signed
@@ -73,8 +74,8 @@ What is closed:
 
 What is open:
 
-- Release 1.1's ECO route (above): no database of it has passed sign-off, and the run of release 1.1 (one clean
-  `make signoff` of the landed head, then one in release mode) has not been made.
+- Release 1.1 (above): run r11's `make signoff` at commit 2bd2058 has not ended, ECO 2 of the new route has not
+  passed sign-off, and no release-mode run has been made.
 
 - Mutants at the release bars (`sae_top` and `sae_top_eco2`). Only the main testbench counts at a release, and it
   catches 25 of the 30 drawn mutants (83.3%, against 85%). With the second testbench, which checks that the slice
@@ -82,17 +83,18 @@ What is open:
   every state that the core reset leaves, 18 is redundant, 23 shows only inside a core reset shorter than the
   specification's 16-cycle minimum, and 4 and 21 change only the slice clocks, which the main bench may not probe.
   Five rounds of tests are recorded in `runs/mutants.rst`; the design and the draw are left as they are.
-- ECO 2's two clock leaf nets that gain flops (`clknet_leaf_3_clk_regs` and
-  `clknet_1_1__leaf_u_axil_slave.u_write_gate.gated_clk`) are routed again in full, not only by stubs to the new
-  flops: the detailed router adds no stub to a net that keeps its wire (a trial left the new flops' clock pins
-  unwired and reported no marker). Every other clock net keeps the base's wiring and rule, which the clock wiring
-  report checks (`runs/eco_release_1_1.rst`).
 - Known weaknesses: the ECOs are larger than the specification's estimates (ECO 1 adds 261 cells, not about 100;
   ECO 2 adds 8 flops, not 5), both within the 1% ceiling. In the ECO route the router keeps routed wires neither off
   held nets' pins nor at corner spacing from held wires; the stage makes up for the first with obstructions and a
-  check of changed cells' pins against held clock wires before each round, and holds only clock nets because of the
-  second. New wires beside a held clock root are kept at the kit's spacing, not at the root's double spacing, which
-  neither the router nor sign-off's routing check judges there.
+  check of changed cells' pins and obstructions against held wires before each round, and for the second with its
+  checker and repair, in which signal nets beside the changed ones may be routed again (in run r11's ECO 1, 352
+  nets that the base has too carry other wiring, the changed ones included; 330 in release 1.0). New
+  wires beside a held clock root are kept at the kit's spacing, not at the root's double spacing, which neither the
+  router with the rule off nor sign-off's routing check judges there. The repair's router writes the clock nets back
+  (the rule nets' statements all tapered) and may move a clock net; the stage copies every clock net's wire back and
+  checks again, and on the dev build and run r11's ECO 1 it moved none. The patch stage's comment says that a leaf net
+  keeps its wire; its incremental global route drops it, and the route stage restores it (its script was left
+  unchanged, since a change would rebuild ECO 1 from its patch).
 
 Earlier runs:
 
