@@ -52,27 +52,25 @@ clean:
 
 # Both levels of both revisions to GDS, then the sign-off command and the
 # project's own checks, in parts (scripts/signoff.sh). Each part starts once
-# the databases that it reads are built, and runs beside the flow stages
-# that are still going: the slice's parts and both ECO 1 parts beside the
-# top's flow, then the top's parts and the faults beside ECO 2, and the
-# ECO 2 parts once it ends. The flows keep their pinned thread counts (8 for
+# the databases and the runs that it reads are built, and runs beside the
+# flow stages that are still going: the slice's parts beside the top's flow
+# and ECO 1, the top's parts beside the ECOs, and ECO 2 as soon as ECO 1's
+# slice views are built. The flows keep their pinned thread counts (8 for
 # each level, 4 for the ECOs). Each part writes its log and exit status to
 # build/signoff_checks/, every part runs even when another fails, and the
 # summary at the end fails on any part that failed or did not run.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_RUN   := THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
 SIGNOFF_CHECKS := $(BUILD)/signoff_checks
-SIGNOFF_PARTS_1 := slice-signoff slice-checks eco-slice-signoff eco-slice-checks
-SIGNOFF_PARTS_2 := top-signoff top-checks ir faults eco-top-signoff eco-top-checks eco-ir
-SIGNOFF_PARTS   := $(SIGNOFF_PARTS_1) $(SIGNOFF_PARTS_2)
+SIGNOFF_PARTS   := slice-signoff slice-checks eco-slice-signoff eco-slice-checks \
+                   top-signoff top-checks ir faults eco-top-signoff eco-top-checks eco-ir
 
 signoff:
 	@mkdir -p $(SIGNOFF_CHECKS)
 	rm -f $(SIGNOFF_CHECKS)/part_*.status
 	$(MAKE) slice-final slice-views
 	$(MAKE) eco1-synth eco2-synth
-	$(MAKE) -k -j3 top-final $(addprefix signoff-part-,$(SIGNOFF_PARTS_1)); \
-	    $(MAKE) -k -j4 eco2-final $(addprefix signoff-part-,$(SIGNOFF_PARTS_2)); \
+	$(MAKE) -k -j5 top-final eco2-final $(addprefix signoff-part-,$(SIGNOFF_PARTS)); \
 	    bash scripts/signoff_summary.sh $(SIGNOFF_CHECKS) $(SIGNOFF_PARTS)
 
 # A part's status is its exit code, written whether it passes or not. A
@@ -85,14 +83,16 @@ $(addprefix signoff-part-,$(SIGNOFF_PARTS)): signoff-part-%:
 	    echo $$? >$(SIGNOFF_CHECKS)/part_$*.status; \
 	    echo "=== part $* ended $$(date -u +%H:%M:%S): $$(tail -n 1 $(SIGNOFF_CHECKS)/part_$*.log)"
 
-# What each part reads. The top's sign-off also reads the slice's sign-off
-# run (its levels check), which the first group makes.
+# What each part reads. A top's sign-off also reads its slice's sign-off run
+# (its levels check), and each top's own checks follow its slice's.
 signoff-part-slice-signoff: slice-final slice-views
 signoff-part-slice-checks: slice-final
 signoff-part-eco-slice-signoff signoff-part-eco-slice-checks: eco1-final
-signoff-part-top-signoff signoff-part-top-checks: top-final
+signoff-part-top-signoff: top-final signoff-part-slice-signoff
+signoff-part-top-checks: top-final signoff-part-slice-checks
 signoff-part-ir: signoff-part-top-signoff
-signoff-part-eco-top-signoff signoff-part-eco-top-checks: eco2-final
+signoff-part-eco-top-signoff: eco2-final signoff-part-eco-slice-signoff
+signoff-part-eco-top-checks: eco2-final signoff-part-eco-slice-checks
 signoff-part-eco-ir: signoff-part-eco-top-signoff
 # The idle power faults share the base revision's gate-level model with the
 # idle power check, so they wait for the top's checks.
