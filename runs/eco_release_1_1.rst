@@ -282,16 +282,41 @@ it again.
 =============
 
 Release 1.1 is not declared. Run r10 began as a clean clone of commit
-cd996e5 with an empty ``build/``, built the base slice and the base top up
-to its stage ``5_3_eco_slow``, and then ran ``make signoff`` at the sign-off
-bars after moving to commit 6c3ca4e, which changes no base stage's inputs.
-Every base database that it built equals run r9's byte for byte: the
-slice's ``6_final.odb`` and ``6_final.v`` (its GDS differs in the header's
-date only), and the top's ``5_2_grt_fast.odb``, ``5_route.odb`` and
-``5_3_eco_slow.odb``. Its parts slice-signoff (SIGNOFF PASS, 28 checks;
-the figures that it recorded equal ``runs/signoff.csv``) and slice-checks
-(3 passed) passed. The run was stopped in its ECO 1 route, the route of
-trial 2, once trial 2's sign-off on the dev build had failed. In its first
-step an out-of-memory kill, with dev trials beside it, had stopped the
-top's route stage, which then ran again from its start. No release-mode run
-was made.
+cd996e5 with an empty ``build/``, built the base and ran ``make signoff``
+after moving to commit 6c3ca4e; its base databases equal run r9's byte for
+byte, its parts slice-signoff and slice-checks passed, and it was stopped in
+its ECO 1 route (trial 2) once trial 2's sign-off on the dev build had
+failed.
+
+Run r11 began as a clean clone of commit 02fe170 with an empty ``build/``
+(``/var/cache`` on the build machine, not committed). At that commit it
+built the base slice and its views, both ECO netlists, the base top, and
+ECO 1's patch and repair (``make slice-final slice-views``, ``make
+eco1-synth eco2-synth``, ``make -k -j2 top-final
+build/eco/sae_slice/5_2_repair.odb``). No base stage's inputs differ between
+02fe170 and any later commit named here. Every base database equals run
+r9's byte for byte: each stage database of the slice and the top from
+floorplan to ``6_final.odb``, their ``6_final.def`` and ``6_final.v``, and
+the slice's views; the SPEF and GDS files differ in their date lines only.
+
+- ``make eco1-final`` at commit 03493d8 routed ECO 1 as on the dev build
+  (the same counts in each round: 15 and 158, 1 and 147, 0 and 145 router
+  and checker markers, then one repair with no marker and no clock net
+  moved). Its clock wiring report passed: 352 nets rewired, no clock net
+  changed, 68 of 68 rule nets kept. ``make signoff`` at commit 1de50c9 then
+  gave **SIGNOFF PASS for** ``sae_slice_eco1`` (29 checks; setup +4.8 ps at
+  SS, hold +6.5 ps, IR drop 0.36% VDD and 0.40% VSS, DRC and LVS passed,
+  264 of 290 cells added or moved) and for ``sae_slice`` (28 checks), and
+  both slices' own checks passed.
+- In the same ``make signoff``, ECO 2's route found the two leaf nets
+  without their wires: the patch's incremental global route drops them,
+  though the patch no longer touches them. The route routed them in full,
+  which the clock wiring report fails. That ``make signoff`` was stopped
+  in ECO 2's route. Commit 2bd2058 copies such a leaf net's wire back from
+  the base, and commit 1ffe32c runs the flows and parts of ``make
+  signoff`` in one parallel make. Their change to ``flow/eco_route.tcl``
+  routes ECO 1 again.
+- ``make signoff`` at commit 1ffe32c runs on the same build; its results
+  are not in this record yet.
+
+No release-mode run was made.

@@ -38,8 +38,9 @@ only). Its ECO 1, routed at commit 03493d8, passed sign-off: **SIGNOFF PASS for 
 no clock net changed, all 68 rule nets kept and 352 nets rewired, and its own checks passed. Its ECO 2 route showed
 that the patch's incremental global route leaves the two leaf nets that gain flops without their wires, so that
 they were routed again in full; that `make signoff` was stopped, the route stage now copies such a leaf net's wire
-back from the base (commit 2bd2058), and `make signoff` runs again on the same build at that commit, ECO 1's route
-included. Until it ends, no ECO 2 database of release 1.1 has passed sign-off, and no release-mode run has been made.
+back from the base (commit 2bd2058), and `make signoff` runs again on the same build at commit 1ffe32c (one parallel
+make of the flows and parts, no stage's inputs changed), ECO 1's route included. Until it ends, no ECO 2 database of
+release 1.1 has passed sign-off, and no release-mode run has been made.
 **Release 1.0** (below) stands.
 
 **Release 1.0** is declared at commit 339f04d, from release run r8: one `make release` of both revisions in a clean
@@ -74,7 +75,7 @@ What is closed:
 
 What is open:
 
-- Release 1.1 (above): run r11's `make signoff` at commit 2bd2058 has not ended, ECO 2 of the new route has not
+- Release 1.1 (above): run r11's `make signoff` at commit 1ffe32c has not ended, ECO 2 of the new route has not
   passed sign-off, and no release-mode run has been made.
 
 - Mutants at the release bars (`sae_top` and `sae_top_eco2`). Only the main testbench counts at a release, and it
