@@ -316,7 +316,14 @@ the slice's views; the SPEF and GDS files differ in their date lines only.
   the base, and commit 1ffe32c runs the flows and parts of ``make
   signoff`` in one parallel make. Their change to ``flow/eco_route.tcl``
   routes ECO 1 again.
-- ``make signoff`` at commit 1ffe32c runs on the same build; its results
-  are not in this record yet.
+- ``make signoff`` at commit 1ffe32c runs on the same build. ECO 1 was
+  routed again with the same marker counts in every round and no clock net
+  changed. The parts that have ended all passed: SIGNOFF PASS for
+  ``sae_slice`` (28 checks), ``sae_top`` (30; setup +14.2 ps, hold +5.2 ps,
+  IR drop 1.91% VDD and 1.87% VSS) and ``sae_slice_eco1`` (29), the IR
+  part, the slices' and the top's own checks, and the planted faults (7
+  passed). ECO 2's first route stage routed 149 nets and 8 stubs, then 7
+  nets and 3 stubs, as on the dev build. ECO 2's later stages and parts
+  had not ended when this was written.
 
 No release-mode run was made.

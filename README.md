@@ -39,8 +39,12 @@ no clock net changed, all 68 rule nets kept and 352 nets rewired, and its own ch
 that the patch's incremental global route leaves the two leaf nets that gain flops without their wires, so that
 they were routed again in full; that `make signoff` was stopped, the route stage now copies such a leaf net's wire
 back from the base (commit 2bd2058), and `make signoff` runs again on the same build at commit 1ffe32c (one parallel
-make of the flows and parts, no stage's inputs changed), ECO 1's route included. Until it ends, no ECO 2 database of
-release 1.1 has passed sign-off, and no release-mode run has been made.
+make of the flows and parts, no stage's inputs changed), ECO 1's route included. In it, every part that has ended
+passed: SIGNOFF PASS for `sae_slice` (28 checks), `sae_top` (30) and `sae_slice_eco1` (29), the IR drop part, both
+slices' and the top's own checks, and the planted faults (7 passed). ECO 1 routed again exactly as before (the same
+marker counts in every round; no clock net changed). ECO 2's first route stage went as on the dev build (149 nets and
+8 stubs, then 7 nets and 3 stubs). Until ECO 2's parts end, no ECO 2 database of release 1.1 has passed sign-off, and
+no release-mode run has been made.
 **Release 1.0** (below) stands.
 
 **Release 1.0** is declared at commit 339f04d, from release run r8: one `make release` of both revisions in a clean
