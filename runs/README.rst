@@ -494,6 +494,36 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - not run (incremental)
      - 0 router, 0 checker markers after 2 rounds and 1 repair; 2 leaf nets changed by stubs only, 141 of 141 rule nets kept
      - not read
+   * - slice-r11
+     - 02fe170 (base), 1ffe32c (make signoff)
+     - sae_slice, run r11, clean clone
+     - GDS, SIGNOFF PASS (same database as slice-r9)
+     - +0.0048 (sign-off)
+     - 0
+     - +0.0081 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 4,655
+   * - top-r11
+     - 02fe170 (base), 1ffe32c (make signoff)
+     - sae_top, run r11, slice-r11 views
+     - GDS, SIGNOFF PASS (same database as top-r9)
+     - +0.0142 (sign-off)
+     - 0
+     - +0.0052 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 3,215
+   * - slice-eco1-r6
+     - 1ffe32c
+     - sae_slice with ECO 1, on slice-r11, the route of release 1.1
+     - GDS, SIGNOFF PASS; no clock net changed, 68 of 68 rule nets kept
+     - +0.0048 (sign-off)
+     - 0
+     - +0.0065 (FF)
+     - not run (incremental)
+     - 0 router and 0 checker markers, DRC passed
+     - 4,680
 
 The records of these runs and of the bench's decisions follow.
 
