@@ -520,10 +520,20 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - GDS, SIGNOFF PASS; no clock net changed, 68 of 68 rule nets kept
      - +0.0048 (sign-off)
      - 0
-     - +0.0065 (FF)
+     - +0.0065 (sign-off)
      - not run (incremental)
      - 0 router and 0 checker markers, DRC passed
      - 4,680
+   * - top-eco2-r7
+     - 1ffe32c
+     - sae_top with ECO 2, on top-r11, slice-eco1-r6 views, the route of release 1.1
+     - GDS, SIGNOFF PASS; 2 leaf nets changed by stubs only, 141 of 141 rule nets kept
+     - +0.0224 (sign-off)
+     - 0
+     - +0.0053 (sign-off)
+     - not run (incremental)
+     - 0 router and 0 checker markers, DRC passed
+     - 3,226
 
 The records of these runs and of the bench's decisions follow.
 

@@ -281,12 +281,14 @@ it again.
 6 Release 1.1
 =============
 
-Release 1.1 is not declared. Run r10 began as a clean clone of commit
-cd996e5 with an empty ``build/``, built the base and ran ``make signoff``
-after moving to commit 6c3ca4e; its base databases equal run r9's byte for
-byte, its parts slice-signoff and slice-checks passed, and it was stopped in
-its ECO 1 route (trial 2) once trial 2's sign-off on the dev build had
-failed.
+Release 1.1 is not declared: its record run (run r11) gave SIGNOFF PASS
+on all four configurations, and its release-mode run was not made.
+
+Run r10 began as a clean clone of commit cd996e5 with an empty ``build/``,
+built the base and ran ``make signoff`` after moving to commit 6c3ca4e; its
+base databases equal run r9's byte for byte, its parts slice-signoff and
+slice-checks passed, and it was stopped in its ECO 1 route (trial 2) once
+trial 2's sign-off on the dev build had failed.
 
 Run r11 began as a clean clone of commit 02fe170 with an empty ``build/``
 (``/var/cache`` on the build machine, not committed). At that commit it
@@ -302,28 +304,57 @@ the slice's views; the SPEF and GDS files differ in their date lines only.
 - ``make eco1-final`` at commit 03493d8 routed ECO 1 as on the dev build
   (the same counts in each round: 15 and 158, 1 and 147, 0 and 145 router
   and checker markers, then one repair with no marker and no clock net
-  moved). Its clock wiring report passed: 352 nets rewired, no clock net
-  changed, 68 of 68 rule nets kept. ``make signoff`` at commit 1de50c9 then
-  gave **SIGNOFF PASS for** ``sae_slice_eco1`` (29 checks; setup +4.8 ps at
-  SS, hold +6.5 ps, IR drop 0.36% VDD and 0.40% VSS, DRC and LVS passed,
-  264 of 290 cells added or moved) and for ``sae_slice`` (28 checks), and
-  both slices' own checks passed.
-- In the same ``make signoff``, ECO 2's route found the two leaf nets
-  without their wires: the patch's incremental global route drops them,
-  though the patch no longer touches them. The route routed them in full,
-  which the clock wiring report fails. That ``make signoff`` was stopped
-  in ECO 2's route. Commit 2bd2058 copies such a leaf net's wire back from
-  the base, and commit 1ffe32c runs the flows and parts of ``make
-  signoff`` in one parallel make. Their change to ``flow/eco_route.tcl``
-  routes ECO 1 again.
-- ``make signoff`` at commit 1ffe32c runs on the same build. ECO 1 was
-  routed again with the same marker counts in every round and no clock net
-  changed. The parts that have ended all passed: SIGNOFF PASS for
-  ``sae_slice`` (28 checks), ``sae_top`` (30; setup +14.2 ps, hold +5.2 ps,
-  IR drop 1.91% VDD and 1.87% VSS) and ``sae_slice_eco1`` (29), the IR
-  part, the slices' and the top's own checks, and the planted faults (7
-  passed). ECO 2's first route stage routed 149 nets and 8 stubs, then 7
-  nets and 3 stubs, as on the dev build. ECO 2's later stages and parts
-  had not ended when this was written.
+  moved). A first ``make signoff``, at commit 1de50c9, gave SIGNOFF PASS
+  for ``sae_slice`` and ``sae_slice_eco1`` and passed both slices' own
+  checks. In it, ECO 2's route found the two leaf nets without their
+  wires: the patch's incremental global route drops them, though the patch
+  no longer touches them. The route routed them in full, which the clock
+  wiring report fails, and that ``make signoff`` was stopped in ECO 2's
+  route.
+- Commit 2bd2058 copies such a leaf net's wire back from the base; commit
+  1ffe32c runs the flows and parts of ``make signoff`` in one parallel
+  make, each part after the databases and sign-off runs that it reads.
+- ``make signoff`` at commit 1ffe32c, on the same build, routed ECO 1 again
+  (its route script had changed): the same markers in every round, and the
+  same clock wiring report. ECO 2's first route stage routed 149 nets and
+  8 stubs (3 router markers, 43 checker markers), then 7 nets and 3 stubs
+  (0 and 30, 6 keep-outs), and one repair ended with no marker and no clock
+  net moved; the hold repair at FF added no cell, and the second route
+  stage had no net to route. Its parts: slice-signoff (SIGNOFF PASS,
+  ``sae_slice``, 28 checks), slice-checks (3 passed), eco-slice-signoff
+  (SIGNOFF PASS, ``sae_slice_eco1``, 29), eco-slice-checks (3 passed),
+  top-signoff (SIGNOFF PASS, ``sae_top``, 30), top-checks (4 passed), ir,
+  faults (7 passed), eco-top-signoff (SIGNOFF PASS, ``sae_top_eco2``, 30)
+  and eco-ir passed; eco-top-checks had passed its scan shift, flat timing
+  and layout figures and was in its idle power step when this was
+  written.
 
-No release-mode run was made.
+=============================  ==========  ==========  ==========  ==========
+Figure                         ECO 1, 1.0  ECO 1, 1.1  ECO 2, 1.0  ECO 2, 1.1
+                               (r9)        (r11)       (r9)        (r11)
+=============================  ==========  ==========  ==========  ==========
+Sign-off                       PASS (29)   PASS (29)   PASS (30)   PASS (30)
+Setup at SS                    +4.9 ps     +4.8 ps     +26.3 ps    +22.4 ps
+Hold                           +6.8 ps     +6.5 ps     +4.9 ps     +5.3 ps
+Cells added or moved           264 / 290   264 / 290   85 / 165    85 / 165
+Nets with other wiring         330         352         211         89
+Clock nets changed             69          0           143         2 (stubs)
+Rule nets, base / ECO          68 / 0      68 / 68     141 / 0     141 / 141
+DRC                            passed      passed      passed      passed
+IR drop, VDD / VSS             0.36/0.40%  0.36/0.40%  1.91/1.87%  1.91/1.87%
+=============================  ==========  ==========  ==========  ==========
+
+Markers in run r11: ECO 1 ended with no router marker and no new checker
+marker after three rounds and one repair, ECO 2 after two rounds and one
+repair. Hold is sign-off's worst over its corners and modes.
+
+The clock wiring reports (``reports/eco1_wiring.txt`` and
+``reports/eco2_wiring.txt`` of the ECO folders) list the nets with other
+wiring than the base. ECO 2's two listed leaf nets,
+``clknet_1_1__leaf_u_axil_slave.u_write_gate.gated_clk`` (47 base
+statements, none lost) and ``clknet_leaf_3_clk_regs`` (61, none lost),
+changed by their stubs only; no other clock net of either ECO changed.
+
+The release-mode run (``make release`` on the same build) was not made:
+the session's time ended first. Release 1.0 (run r8) stands as the
+declared release.

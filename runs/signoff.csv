@@ -20,13 +20,13 @@ sae_slice_eco1,die_area_um2,14948.6
 sae_slice_eco1,eco_cells_added_moved,264
 sae_slice_eco1,excepted_endpoints,0
 sae_slice_eco1,exceptions,1
-sae_slice_eco1,hold_slack_ns,0.006821
+sae_slice_eco1,hold_slack_ns,0.006517
 sae_slice_eco1,period_ns,1.111
-sae_slice_eco1,power_mw,27.7804
-sae_slice_eco1,setup_slack_ns,0.004871
+sae_slice_eco1,power_mw,27.7857
+sae_slice_eco1,setup_slack_ns,0.004825
 sae_slice_eco1,synth_cells,26277
 sae_slice_eco1,timed_endpoints,26900
-sae_slice_eco1,wire_length_um,204711
+sae_slice_eco1,wire_length_um,204766
 sae_top,bench_cycles_per_row,4
 sae_top,bench_cycles_per_row_random,6.159
 sae_top,cell_area_um2,3215.28
@@ -49,11 +49,11 @@ sae_top_eco2,die_area_um2,82679.9
 sae_top_eco2,eco_cells_added_moved,85
 sae_top_eco2,excepted_endpoints,48
 sae_top_eco2,exceptions,4
-sae_top_eco2,hold_slack_ns,0.004919
+sae_top_eco2,hold_slack_ns,0.005328
 sae_top_eco2,max_delays_ns,1.111
 sae_top_eco2,period_ns,1.111
-sae_top_eco2,power_mw,129.81
-sae_top_eco2,setup_slack_ns,0.026325
+sae_top_eco2,power_mw,129.828
+sae_top_eco2,setup_slack_ns,0.022413
 sae_top_eco2,synth_cells,14829
 sae_top_eco2,timed_endpoints,24184
-sae_top_eco2,wire_length_um,282455
+sae_top_eco2,wire_length_um,282501

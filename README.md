@@ -14,8 +14,12 @@ top's logic and wiring, and the four writeback SRAMs in its eastern part. The ro
 
 ## Status
 
-**Release 1.1 is not declared.** Its ECO route has landed; the run that is to declare it (run r11, below) has not
-ended. What has landed for it:
+**Release 1.1 is not declared: its record run passed, and its release-mode run was not made.** Run r11's `make
+signoff` at commit 1ffe32c gave SIGNOFF PASS for `sae_slice` (28 checks), `sae_top` (30), `sae_slice_eco1` (29)
+and `sae_top_eco2` (30); 10 of its 11 parts had passed, including every planted fault failing its check as it must
+and the own checks of both slices and the base top, and the eleventh, the ECO top's own checks, had passed its scan
+shift, flat timing and layout figures and was in its idle power step when this was written. Its base databases equal
+run r9's byte for byte. The `make release` that is to follow it was not run. What has landed for release 1.1:
 
 - the cause of release 1.0's markers with the clock roots' double-spacing rule kept: read back from the routed
   database, the roots' own wiring at their pins is judged against the rails at the rule's spacing, and the router
@@ -30,21 +34,31 @@ ended. What has landed for it:
 - the clock wiring report, a stage of each ECO, which fails on release 1.0's ECO databases as it must, and on a leaf
   net that is routed again rather than given stubs; it runs on fixtures in CI and in the faults part.
 
-Run r11 began as a clean clone of commit 02fe170 with an empty `build/` and built the base slice, the base top and ECO
-1's patch and repair at that commit, whose base stages have the same inputs as every later commit named here. Every
-base database equals run r9's byte for byte (the slice's and the top's stage databases from floorplan to
-`6_final.odb`, `6_final.def` and `6_final.v`, and the slice's views; the SPEF and GDS files differ in their date lines
-only). Its ECO 1, routed at commit 03493d8, passed sign-off: **SIGNOFF PASS for `sae_slice_eco1`** (29 checks), with
-no clock net changed, all 68 rule nets kept and 352 nets rewired, and its own checks passed. Its ECO 2 route showed
-that the patch's incremental global route leaves the two leaf nets that gain flops without their wires, so that
-they were routed again in full; that `make signoff` was stopped, the route stage now copies such a leaf net's wire
-back from the base (commit 2bd2058), and `make signoff` runs again on the same build at commit 1ffe32c (one parallel
-make of the flows and parts, no stage's inputs changed), ECO 1's route included. In it, every part that has ended
-passed: SIGNOFF PASS for `sae_slice` (28 checks), `sae_top` (30) and `sae_slice_eco1` (29), the IR drop part, both
-slices' and the top's own checks, and the planted faults (7 passed). ECO 1 routed again exactly as before (the same
-marker counts in every round; no clock net changed). ECO 2's first route stage went as on the dev build (149 nets and
-8 stubs, then 7 nets and 3 stubs). Until ECO 2's parts end, no ECO 2 database of release 1.1 has passed sign-off, and
-no release-mode run has been made.
+The ECO revision of run r11 against release 1.0's (run r9), from sign-off and the clock wiring report:
+
+| Figure | ECO 1, slice: 1.0 (r9) | ECO 1: 1.1 (r11) | ECO 2, top: 1.0 (r9) | ECO 2: 1.1 (r11) |
+|---|---|---|---|---|
+| Sign-off | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
+| Setup at SS | +4.9 ps | +4.8 ps | +26.3 ps | +22.4 ps |
+| Hold | +6.8 ps | +6.5 ps | +4.9 ps | +5.3 ps |
+| Cells added or moved, of the ceiling | 264 of 290 | 264 of 290 | 85 of 165 | 85 of 165 |
+| Nets with other wiring than the base | 330 | 352 | 211 | 89 |
+| Clock nets changed | 69 | 0 | 143 | 2 (the listed leaf nets, stubs only) |
+| Rule nets, base / ECO | 68 / 0 | 68 / 68 | 141 / 0 | 141 / 141 |
+| DRC | passed | passed | passed | passed |
+| Static IR drop, VDD / VSS | 0.36% / 0.40% | 0.36% / 0.40% | 1.91% / 1.87% | 1.91% / 1.87% |
+
+Run r11 began as a clean clone of commit 02fe170 with an empty `build/`, and built the base slice, the base top and
+ECO 1's patch and repair there (`make` of those targets); no base stage's inputs differ between 02fe170 and any later
+commit named here. Every base database equals run r9's (the slice's and the top's stage databases from floorplan to
+`6_final.odb`, their `6_final.def` and `6_final.v`, and the slice's views; the SPEF and GDS files differ in their date
+lines only). A first `make signoff`, at 1de50c9 after ECO 1 was routed at 03493d8, showed that the patch's incremental
+global route leaves ECO 2's two leaf nets without their wires, so that they were routed again in full; it was
+stopped in ECO 2's route. Commit 2bd2058 copies such a leaf net's wire back from the base, and commit 1ffe32c runs the
+flows and parts of `make signoff` in one parallel make. The `make signoff` at 1ffe32c, on the same build, routed ECO
+1 again (the same markers in every round and the same clock wiring report) and ECO 2 in full, and ran every part.
+`runs/signoff.csv` is the record that it wrote (`runs/eco_release_1_1.rst`, section 6).
+
 **Release 1.0** (below) stands.
 
 **Release 1.0** is declared at commit 339f04d, from release run r8: one `make release` of both revisions in a clean
@@ -79,8 +93,8 @@ What is closed:
 
 What is open:
 
-- Release 1.1 (above): run r11's `make signoff` at commit 1ffe32c has not ended, ECO 2 of the new route has not
-  passed sign-off, and no release-mode run has been made.
+- Release 1.1 (above): its release-mode run (`make release` after run r11) has not been made, and the ECO top's
+  own checks of run r11 had not ended when this was written.
 
 - Mutants at the release bars (`sae_top` and `sae_top_eco2`). Only the main testbench counts at a release, and it
   catches 25 of the 30 drawn mutants (83.3%, against 85%). With the second testbench, which checks that the slice
