@@ -56,10 +56,9 @@ lines only). A first `make signoff`, at 1de50c9 after ECO 1 was routed at 03493d
 global route leaves ECO 2's two leaf nets without their wires, so that they were routed again in full; it was
 stopped in ECO 2's route. Commit 2bd2058 copies such a leaf net's wire back from the base, and commit 1ffe32c runs the
 flows and parts of `make signoff` in one parallel make. The `make signoff` at 1ffe32c, on the same build, routed ECO
-1 again (the same markers in every round and the same clock wiring report) and ECO 2 in full, and ran every part.
+1 again (the same markers in every round and the same clock wiring report) and every stage of ECO 2, and ran every
+part.
 `runs/signoff.csv` is the record that it wrote (`runs/eco_release_1_1.rst`, section 6).
-
-**Release 1.0** (below) stands.
 
 **Release 1.0** is declared at commit 339f04d, from release run r8: one `make release` of both revisions in a clean
 clone of that commit with an empty `build/` (`runs/release_r8.rst`). At the release bars the design is **not signed
