@@ -324,10 +324,9 @@ the slice's views; the SPEF and GDS files differ in their date lines only.
   ``sae_slice``, 28 checks), slice-checks (3 passed), eco-slice-signoff
   (SIGNOFF PASS, ``sae_slice_eco1``, 29), eco-slice-checks (3 passed),
   top-signoff (SIGNOFF PASS, ``sae_top``, 30), top-checks (4 passed), ir,
-  faults (7 passed), eco-top-signoff (SIGNOFF PASS, ``sae_top_eco2``, 30)
-  and eco-ir passed; eco-top-checks had passed its scan shift, flat timing
-  and layout figures and was in its idle power step when this was
-  written.
+  faults (7 passed), eco-top-signoff (SIGNOFF PASS, ``sae_top_eco2``, 30),
+  eco-top-checks (4 passed) and eco-ir passed, and the summary read
+  ``sign-off parts: all 11 passed``.
 
 =============================  ==========  ==========  ==========  ==========
 Figure                         ECO 1, 1.0  ECO 1, 1.1  ECO 2, 1.0  ECO 2, 1.1

@@ -15,11 +15,10 @@ top's logic and wiring, and the four writeback SRAMs in its eastern part. The ro
 ## Status
 
 **Release 1.1 is not declared: its record run passed, and its release-mode run was not made.** Run r11's `make
-signoff` at commit 1ffe32c gave SIGNOFF PASS for `sae_slice` (28 checks), `sae_top` (30), `sae_slice_eco1` (29)
-and `sae_top_eco2` (30); 10 of its 11 parts had passed, including every planted fault failing its check as it must
-and the own checks of both slices and the base top, and the eleventh, the ECO top's own checks, had passed its scan
-shift, flat timing and layout figures and was in its idle power step when this was written. Its base databases equal
-run r9's byte for byte. The `make release` that is to follow it was not run. What has landed for release 1.1:
+signoff` at commit 1ffe32c ended with all 11 parts passing (`sign-off parts: all 11 passed`): SIGNOFF PASS for
+`sae_slice` (28 checks), `sae_top` (30), `sae_slice_eco1` (29) and `sae_top_eco2` (30), every own check on both
+revisions passing, and every planted fault failing its check as it must. Its base databases equal run r9's byte for
+byte. The `make release` that is to follow it was not run: the session's time ended first. What has landed for release 1.1:
 
 - the cause of release 1.0's markers with the clock roots' double-spacing rule kept: read back from the routed
   database, the roots' own wiring at their pins is judged against the rails at the rule's spacing, and the router
@@ -92,8 +91,7 @@ What is closed:
 
 What is open:
 
-- Release 1.1 (above): its release-mode run (`make release` after run r11) has not been made, and the ECO top's
-  own checks of run r11 had not ended when this was written.
+- Release 1.1 (above): its release-mode run (`make release` after run r11) has not been made.
 
 - Mutants at the release bars (`sae_top` and `sae_top_eco2`). Only the main testbench counts at a release, and it
   catches 25 of the 30 drawn mutants (83.3%, against 85%). With the second testbench, which checks that the slice
