@@ -282,7 +282,9 @@ it again.
 =============
 
 Release 1.1 is not declared: its record run (run r11) gave SIGNOFF PASS
-on all four configurations, and its release-mode run was not made.
+on all four configurations but was not one uninterrupted ``make signoff``
+from an empty build (below), and its release-mode run on r11's build had one
+part ended by the out-of-memory killer and run again.
 
 Run r10 began as a clean clone of commit cd996e5 with an empty ``build/``,
 built the base and ran ``make signoff`` after moving to commit 6c3ca4e; its
@@ -354,6 +356,31 @@ wiring than the base. ECO 2's two listed leaf nets,
 statements, none lost) and ``clknet_leaf_3_clk_regs`` (61, none lost),
 changed by their stubs only; no other clock net of either ECO changed.
 
-The release-mode run (``make release`` on the same build) was not made:
-the session's time ended first. Release 1.0 (run r8) stands as the
-declared release.
+The release-mode run, ``make release`` on run r11's build after its clone
+was moved to commit 1b77078 (which changes documents and the record only),
+began at 11:00 and ended at 12:25 (85 minutes). It built no stage again. A
+clean ``make signoff`` of commit 1b77078 (run r12) ran on the same machine
+at the same time, and the kernel's out-of-memory killer ended the sign-off
+run of ``sae_top_eco2`` at 11:33, after 952 s, when the last check that it
+had printed was ``coverage`` and every printed check had passed::
+
+    scripts/signoff.sh: line 36: 20430 Killed                  signoff run signoff/$name.toml -j "$THREADS" $SIGNOFF_FLAGS 2>&1
+    === sae_top_eco2 sign-off FAILED in 952 s
+
+The part eco-ir, which reads that run, failed with it. Both parts were run
+again after the make had ended, the same command with the same flags, from
+12:10 to 12:49 (``scripts/signoff.sh eco-top-signoff eco-ir`` with
+``SIGNOFF_FLAGS=--release``). The sign-off lines at the release bars::
+
+    SIGNOFF PASS sae_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL sae_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS sae_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL sae_top_eco2 (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+
+Each top fails ``mutants`` alone: 25 of 30 caught (83.333%, against 85%),
+with the survivors 4, 11, 18, 21 and 23 of release 1.0 (``mutants.rst``).
+The ``record`` check, which compares the run's figures with
+``runs/signoff.csv``, passed on all four. Every own check passed:
+slice-checks and eco-slice-checks (3 each), top-checks and eco-top-checks
+(4 each), ir, eco-ir and faults (7). So at the release bars the ECO
+revision of release 1.1 gives the same verdicts as release 1.0's run r8.

@@ -14,11 +14,16 @@ top's logic and wiring, and the four writeback SRAMs in its eastern part. The ro
 
 ## Status
 
-**Release 1.1 is not declared: its record run passed, and its release-mode run was not made.** Run r11's `make
-signoff` at commit 1ffe32c ended with all 11 parts passing (`sign-off parts: all 11 passed`): SIGNOFF PASS for
-`sae_slice` (28 checks), `sae_top` (30), `sae_slice_eco1` (29) and `sae_top_eco2` (30), every own check on both
-revisions passing, and every planted fault failing its check as it must. Its base databases equal run r9's byte for
-byte. The `make release` that is to follow it was not run: the session's time ended first. What has landed for release 1.1:
+**Release 1.1 is not declared yet.** Run r11's `make signoff` at commit 1ffe32c ended with all 11 parts passing
+(`sign-off parts: all 11 passed`): SIGNOFF PASS for `sae_slice` (28 checks), `sae_top` (30), `sae_slice_eco1` (29) and
+`sae_top_eco2` (30), every own check on both revisions passing, and every planted fault failing its check as it must.
+Its base databases equal run r9's byte for byte. It was not one uninterrupted `make signoff` from an empty build
+(below). Its release-mode run, `make release` on the same build at commit 1b77078, gave the verdicts of release 1.0:
+SIGNOFF PASS for `sae_slice` (29) and `sae_slice_eco1` (30); `sae_top` and `sae_top_eco2` fail `mutants` alone (25 of
+30, survivors 4, 11, 18, 21 and 23) and pass the other 30 checks, `record` among them; every own check passed. In that
+run the out-of-memory killer ended `sae_top_eco2`'s sign-off run while a second build shared the machine, and that
+part and the ECO IR split after it were run again once the make had ended (`runs/eco_release_1_1.rst`, section 6).
+What has landed for release 1.1:
 
 - the cause of release 1.0's markers with the clock roots' double-spacing rule kept: read back from the routed
   database, the roots' own wiring at their pins is judged against the rails at the rule's spacing, and the router
@@ -91,7 +96,8 @@ What is closed:
 
 What is open:
 
-- Release 1.1 (above): its release-mode run (`make release` after run r11) has not been made.
+- Release 1.1 (above): one uninterrupted `make signoff` of the head from an empty `build/`, the run that the release
+  is to be declared from, has not ended.
 
 - Mutants at the release bars (`sae_top` and `sae_top_eco2`). Only the main testbench counts at a release, and it
   catches 25 of the 30 drawn mutants (83.3%, against 85%). With the second testbench, which checks that the slice
