@@ -534,6 +534,46 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - not run (incremental)
      - 0 router and 0 checker markers, DRC passed
      - 3,226
+   * - slice-r12
+     - 1b77078
+     - sae_slice, run r12, clean clone, one make signoff
+     - GDS, SIGNOFF PASS (same database as slice-r11 and slice-r9)
+     - +0.0048 (sign-off)
+     - 0
+     - +0.0081 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 4,655
+   * - top-r12
+     - 1b77078
+     - sae_top, run r12, slice-r12 views
+     - GDS, SIGNOFF PASS (same database as top-r11 and top-r9)
+     - +0.0142 (sign-off)
+     - 0
+     - +0.0052 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 3,215
+   * - slice-eco1-r7
+     - 1b77078
+     - sae_slice with ECO 1, run r12, release 1.1
+     - GDS, SIGNOFF PASS (same database as slice-eco1-r6); no clock net changed, 68 of 68 rule nets kept
+     - +0.0048 (sign-off)
+     - 0
+     - +0.0065 (sign-off)
+     - not run (incremental)
+     - 0 router and 0 checker markers, DRC passed
+     - 4,680
+   * - top-eco2-r8
+     - 1b77078
+     - sae_top with ECO 2, run r12, release 1.1
+     - GDS, SIGNOFF PASS (same database as top-eco2-r7); 2 leaf nets changed by stubs only, 141 of 141 rule nets kept
+     - +0.0224 (sign-off)
+     - 0
+     - +0.0053 (sign-off)
+     - not run (incremental)
+     - 0 router and 0 checker markers, DRC passed
+     - 3,226
 
 The records of these runs and of the bench's decisions follow.
 
@@ -556,7 +596,7 @@ The records of these runs and of the bench's decisions follow.
 - ``eco_room.rst``: setup slack and placement density around the ECO cones.
 - ``eco_release_1_1.rst``: the cause of release 1.0's markers with the clock roots' rule kept, the ECO route trials
   slice-eco1-t1 to t8 and top-eco2-t5 to t8 on the dev build, the stubs, the frozen exceptions, the clock
-  wiring report, runs r10 and r11, and the release-mode run on run r11's build.
+  wiring report, runs r10, r11 and r12 (release 1.1), and the release-mode run on run r11's build.
 - ``signoff_paths.rst``: the worst paths of the signed-off runs slice-r5 and top-r5.
 
 The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``.

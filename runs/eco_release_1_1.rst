@@ -281,10 +281,11 @@ it again.
 6 Release 1.1
 =============
 
-Release 1.1 is not declared: its record run (run r11) gave SIGNOFF PASS
-on all four configurations but was not one uninterrupted ``make signoff``
-from an empty build (below), and its release-mode run on r11's build had one
-part ended by the out-of-memory killer and run again.
+Release 1.1 is declared at commit 1b77078 from run r12, one ``make
+signoff`` of that commit from an empty build, run once without a stop
+(296 minutes), whose every part passed. Run r11, whose history follows,
+built the same databases byte for byte; the release-mode run was made on
+its build.
 
 Run r10 began as a clean clone of commit cd996e5 with an empty ``build/``,
 built the base and ran ``make signoff`` after moving to commit 6c3ca4e; its
@@ -332,7 +333,7 @@ the slice's views; the SPEF and GDS files differ in their date lines only.
 
 =============================  ==========  ==========  ==========  ==========
 Figure                         ECO 1, 1.0  ECO 1, 1.1  ECO 2, 1.0  ECO 2, 1.1
-                               (r9)        (r11)       (r9)        (r11)
+                               (r9)        (r11, r12)  (r9)        (r11, r12)
 =============================  ==========  ==========  ==========  ==========
 Sign-off                       PASS (29)   PASS (29)   PASS (30)   PASS (30)
 Setup at SS                    +4.9 ps     +4.8 ps     +26.3 ps    +22.4 ps
@@ -384,3 +385,42 @@ The ``record`` check, which compares the run's figures with
 slice-checks and eco-slice-checks (3 each), top-checks and eco-top-checks
 (4 each), ir, eco-ir and faults (7). So at the release bars the ECO
 revision of release 1.1 gives the same verdicts as release 1.0's run r8.
+
+Run r12 began at 11:00 as a clean clone of commit 1b77078 with an empty
+``build/`` and ran one ``make signoff`` in it, with no stop and no
+restart; it ended after 296 minutes with ``sign-off parts: all 11
+passed``. Each part's last line, as the summary printed it::
+
+    part slice-signoff: 1 passed, 0 failed
+    part slice-checks: 3 passed, 0 failed
+    part eco-slice-signoff: 1 passed, 0 failed
+    part eco-slice-checks: 3 passed, 0 failed
+    part top-signoff: 1 passed, 0 failed
+    part top-checks: 4 passed, 0 failed
+    part ir: 1 passed, 0 failed
+    part faults: 7 passed, 0 failed
+    part eco-top-signoff: 1 passed, 0 failed
+    part eco-top-checks: 4 passed, 0 failed
+    part eco-ir: 1 passed, 0 failed
+    sign-off parts: all 11 passed
+
+The sign-off lines::
+
+    SIGNOFF PASS sae_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sae_slice_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sae_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF PASS sae_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its databases were compared with run r11's and run r9's with ``cmp``: the
+stage databases of the slice, the top and both ECOs, their ``6_final.def``
+and ``6_final.v``, the slices' views, the ECOs' change lists and count and
+clock wiring reports, 89 files in all, equal run r11's byte for byte, and
+the base's 51 equal run r9's. The SPEF files equal with their ``*DATE``
+lines left out, and the four GDS files differ from r11's (and the base's
+from r9's) only in the date fields of their BGNLIB and BGNSTR records, read
+record by record. The ``runs/signoff.csv`` that it wrote equals the
+committed one (``git status`` in its clone was clean). Its figures are
+therefore those of the table above and of run r11.
+
+Run r12 shared the machine with the release-mode run on run r11's
+build from 11:00 to 12:49, and none of r12's processes was killed.

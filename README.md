@@ -14,16 +14,19 @@ top's logic and wiring, and the four writeback SRAMs in its eastern part. The ro
 
 ## Status
 
-**Release 1.1 is not declared yet.** Run r11's `make signoff` at commit 1ffe32c ended with all 11 parts passing
+**Release 1.1** is declared at commit 1b77078, from run r12: one `make signoff` (record mode) of that commit in a
+clean clone with an empty `build/`, run once without a stop, which ended with all 11 parts passing in 296 minutes
 (`sign-off parts: all 11 passed`): SIGNOFF PASS for `sae_slice` (28 checks), `sae_top` (30), `sae_slice_eco1` (29) and
 `sae_top_eco2` (30), every own check on both revisions passing, and every planted fault failing its check as it must.
-Its base databases equal run r9's byte for byte. It was not one uninterrupted `make signoff` from an empty build
-(below). Its release-mode run, `make release` on the same build at commit 1b77078, gave the verdicts of release 1.0:
-SIGNOFF PASS for `sae_slice` (29) and `sae_slice_eco1` (30); `sae_top` and `sae_top_eco2` fail `mutants` alone (25 of
-30, survivors 4, 11, 18, 21 and 23) and pass the other 30 checks, `record` among them; every own check passed. In that
-run the out-of-memory killer ended `sae_top_eco2`'s sign-off run while a second build shared the machine, and that
-part and the ECO IR split after it were run again once the make had ended (`runs/eco_release_1_1.rst`, section 6).
-What has landed for release 1.1:
+Its base databases equal run r9's byte for byte, every database of both revisions equals run r11's, and the
+`runs/signoff.csv` that it wrote equals the committed record. The release-mode run, `make release` at commit 1b77078,
+was made on run r11's build, whose databases are the same byte for byte: SIGNOFF PASS for `sae_slice` (29 checks) and
+`sae_slice_eco1` (30); `sae_top` and `sae_top_eco2` fail `mutants` alone (25 of 30, survivors 4, 11, 18, 21 and 23, as
+in release 1.0) and pass the other 30 checks, `record` among them; every own check passed. In that run the
+out-of-memory killer ended `sae_top_eco2`'s sign-off run while run r12 shared the machine, and that part and the ECO
+IR split after it were run again once the make had ended (`runs/eco_release_1_1.rst`, section 6). As in release 1.0,
+the two tops are therefore not signed off at the release bars (mutants), and all four configurations pass at the
+sign-off bars. What changed since release 1.0:
 
 - the cause of release 1.0's markers with the clock roots' double-spacing rule kept: read back from the routed
   database, the roots' own wiring at their pins is judged against the rails at the rule's spacing, and the router
@@ -38,9 +41,10 @@ What has landed for release 1.1:
 - the clock wiring report, a stage of each ECO, which fails on release 1.0's ECO databases as it must, and on a leaf
   net that is routed again rather than given stubs; it runs on fixtures in CI and in the faults part.
 
-The ECO revision of run r11 against release 1.0's (run r9), from sign-off and the clock wiring report:
+The ECO revision of release 1.1 (run r12; run r11 built the same databases) against release 1.0's (run r9),
+from sign-off and the clock wiring report:
 
-| Figure | ECO 1, slice: 1.0 (r9) | ECO 1: 1.1 (r11) | ECO 2, top: 1.0 (r9) | ECO 2: 1.1 (r11) |
+| Figure | ECO 1, slice: 1.0 (r9) | ECO 1: 1.1 (r12) | ECO 2, top: 1.0 (r9) | ECO 2: 1.1 (r12) |
 |---|---|---|---|---|
 | Sign-off | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
 | Setup at SS | +4.9 ps | +4.8 ps | +26.3 ps | +22.4 ps |
@@ -64,6 +68,12 @@ flows and parts of `make signoff` in one parallel make. The `make signoff` at 1f
 part.
 `runs/signoff.csv` is the record that it wrote (`runs/eco_release_1_1.rst`, section 6).
 
+Run r12 is the release's run: a clean clone of commit 1b77078 with an empty `build/` (a folder under `/var/cache`, not
+committed), and one `make signoff` in it, which built both revisions and ran every part without a stop or a restart in
+296 minutes. Its stage databases, `6_final` files, views, change lists and clock wiring reports equal run r11's byte
+for byte (the SPEF and GDS files differ in their date lines only), and its `runs/signoff.csv` equals the committed
+one, which run r11 wrote.
+
 **Release 1.0** is declared at commit 339f04d, from release run r8: one `make release` of both revisions in a clean
 clone of that commit with an empty `build/` (`runs/release_r8.rst`). At the release bars the design is **not signed
 off**: `sae_top` and `sae_top_eco2` each fail one check, `mutants`, and pass the other 30; `sae_slice` and
@@ -78,6 +88,9 @@ and `sae_top_eco2` end in SIGNOFF PASS with 31 checks each.
 
 What is closed:
 
+- Release 1.1 (run r12, above): both ECO databases keep the base's non-default rule and wiring on every clock net but
+  the two listed leaf nets of ECO 2, which gain stubs only, as the clock wiring report shows; the frozen exceptions come
+  from the patch and repair stages alone.
 - One `make signoff` at the sign-off bars (`--record`), run r9 in a clean clone of commit e233d97 with an empty
   `build/`, ended all 11 of its parts passing in 271 minutes (`runs/closure_r9.rst`): SIGNOFF PASS for `sae_slice`
   (28 checks), `sae_top` (30), `sae_slice_eco1` (29) and `sae_top_eco2` (30), every own check on both revisions, and
@@ -96,8 +109,8 @@ What is closed:
 
 What is open:
 
-- Release 1.1 (above): one uninterrupted `make signoff` of the head from an empty `build/`, the run that the release
-  is to be declared from, has not ended.
+- Release 1.1's release-mode run was made on run r11's build, not on run r12's; the databases of the two builds are
+  equal byte for byte. Release 1.1's hand-off folders (`make handoff`) have not been built.
 
 - Mutants at the release bars (`sae_top` and `sae_top_eco2`). Only the main testbench counts at a release, and it
   catches 25 of the 30 drawn mutants (83.3%, against 85%). With the second testbench, which checks that the slice
@@ -131,8 +144,8 @@ Earlier runs:
 - `runs/README.rst` lists every run behind a figure.
 
 The table below gives each target of the requirements against the figures of run r9 (commit e233d97), which equal
-those of release run r8 (commit 339f04d) and of runs slice-r5 and top-r5, where the pictures and path excerpts come
-from.
+those of release run r8 (commit 339f04d), of runs r11 and r12 (release 1.1, commit 1b77078) and of runs slice-r5 and
+top-r5, where the pictures and path excerpts come from.
 
 | Target | Specification | Measured | Runs |
 |---|---|---|---|
