@@ -596,7 +596,7 @@ The records of these runs and of the bench's decisions follow.
 - ``eco_room.rst``: setup slack and placement density around the ECO cones.
 - ``eco_release_1_1.rst``: the cause of release 1.0's markers with the clock roots' rule kept, the ECO route trials
   slice-eco1-t1 to t8 and top-eco2-t5 to t8 on the dev build, the stubs, the frozen exceptions, the clock
-  wiring report, runs r10, r11 and r12 (release 1.1), and the release-mode run on run r11's build.
+  wiring report, runs r10, r11 and r12 (release 1.1), and the release-mode runs on the builds of r11 and r12.
 - ``signoff_paths.rst``: the worst paths of the signed-off runs slice-r5 and top-r5.
 
 The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``.

@@ -283,9 +283,9 @@ it again.
 
 Release 1.1 is declared at commit 1b77078 from run r12, one ``make
 signoff`` of that commit from an empty build, run once without a stop
-(296 minutes), whose every part passed. Run r11, whose history follows,
-built the same databases byte for byte; the release-mode run was made on
-its build.
+(296 minutes), whose every part passed, and the release-mode run on its
+build. Run r11, whose history follows, built the same databases byte for
+byte, and a first release-mode run was made on its build.
 
 Run r10 began as a clean clone of commit cd996e5 with an empty ``build/``,
 built the base and ran ``make signoff`` after moving to commit 6c3ca4e; its
@@ -424,3 +424,20 @@ therefore those of the table above and of run r11.
 
 Run r12 shared the machine with the release-mode run on run r11's
 build from 11:00 to 12:49, and none of r12's processes was killed.
+
+The release-mode run, ``make release`` in run r12's clone right after its
+``make signoff``, began at 15:57 and ended at 16:49 (52 minutes), with no
+stage built again and no process killed. Its verdicts equal those of the
+release-mode run on run r11's build and of release 1.0's run r8::
+
+    SIGNOFF PASS sae_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL sae_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS sae_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL sae_top_eco2 (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+
+Both tops fail ``mutants`` alone, 25 of 30 caught (83.333%, against 85%),
+survivors 4, 11, 18, 21 and 23; ``record`` passed on all four; the summary
+read ``sign-off parts: 2 of 11 failed or did not run`` (top-signoff and
+eco-top-signoff), and every own check and planted fault passed:
+slice-checks and eco-slice-checks (3 each), top-checks and eco-top-checks
+(4 each), ir, eco-ir and faults (7).

@@ -19,14 +19,14 @@ clean clone with an empty `build/`, run once without a stop, which ended with al
 (`sign-off parts: all 11 passed`): SIGNOFF PASS for `sae_slice` (28 checks), `sae_top` (30), `sae_slice_eco1` (29) and
 `sae_top_eco2` (30), every own check on both revisions passing, and every planted fault failing its check as it must.
 Its base databases equal run r9's byte for byte, every database of both revisions equals run r11's, and the
-`runs/signoff.csv` that it wrote equals the committed record. The release-mode run, `make release` at commit 1b77078,
-was made on run r11's build, whose databases are the same byte for byte: SIGNOFF PASS for `sae_slice` (29 checks) and
+`runs/signoff.csv` that it wrote equals the committed record. Its release-mode run, `make release` on the same build
+right after it (52 minutes), gave the verdicts of release 1.0: SIGNOFF PASS for `sae_slice` (29 checks) and
 `sae_slice_eco1` (30); `sae_top` and `sae_top_eco2` fail `mutants` alone (25 of 30, survivors 4, 11, 18, 21 and 23, as
-in release 1.0) and pass the other 30 checks, `record` among them; every own check passed. In that run the
-out-of-memory killer ended `sae_top_eco2`'s sign-off run while run r12 shared the machine, and that part and the ECO
-IR split after it were run again once the make had ended (`runs/eco_release_1_1.rst`, section 6). As in release 1.0,
-the two tops are therefore not signed off at the release bars (mutants), and all four configurations pass at the
-sign-off bars. What changed since release 1.0:
+in release 1.0) and pass the other 30 checks, `record` among them; every own check passed. An earlier release-mode run
+on run r11's build, whose databases are the same, gave the same verdicts, with one part ended by the out-of-memory
+killer while run r12 shared the machine and run again (`runs/eco_release_1_1.rst`, section 6). As in release 1.0, the
+two tops are therefore not signed off at the release bars (mutants), and all four configurations pass at the sign-off
+bars. What changed since release 1.0:
 
 - the cause of release 1.0's markers with the clock roots' double-spacing rule kept: read back from the routed
   database, the roots' own wiring at their pins is judged against the rails at the rule's spacing, and the router
@@ -109,8 +109,7 @@ What is closed:
 
 What is open:
 
-- Release 1.1's release-mode run was made on run r11's build, not on run r12's; the databases of the two builds are
-  equal byte for byte. Release 1.1's hand-off folders (`make handoff`) have not been built.
+- Release 1.1's hand-off folders (`make handoff`) have not been built.
 
 - Mutants at the release bars (`sae_top` and `sae_top_eco2`). Only the main testbench counts at a release, and it
   catches 25 of the 30 drawn mutants (83.3%, against 85%). With the second testbench, which checks that the slice
