@@ -441,3 +441,10 @@ read ``sign-off parts: 2 of 11 failed or did not run`` (top-signoff and
 eco-top-signoff), and every own check and planted fault passed:
 slice-checks and eco-slice-checks (3 each), top-checks and eco-top-checks
 (4 each), ir, eco-ir and faults (7).
+
+After it, ``make -j4 handoff`` in the same clone built the hand-off folders
+of both levels and both revisions in 23 minutes, with exit status 0 and no
+flow stage built again. Each of ``build/handoff/sae_slice_base``,
+``sae_top_base``, ``sae_slice_eco`` and ``sae_top_eco`` lists 24 files in
+its manifest. The ECO top's ``sae_top.v`` there equals its ``6_final.v``
+(SHA-256 54692e0c...).

@@ -91,6 +91,9 @@ What is closed:
 - Release 1.1 (run r12, above): both ECO databases keep the base's non-default rule and wiring on every clock net but
   the two listed leaf nets of ECO 2, which gain stubs only, as the clock wiring report shows; the frozen exceptions come
   from the patch and repair stages alone.
+- Release 1.1's hand-off: `make -j4 handoff` in run r12's clone after its release-mode run, with no flow stage built
+  again, built all four folders of `build/handoff/` (24 files each, every manifest complete) in 23 minutes; the ECO
+  top's netlist there equals its signed database's (SHA-256 54692e0c...).
 - One `make signoff` at the sign-off bars (`--record`), run r9 in a clean clone of commit e233d97 with an empty
   `build/`, ended all 11 of its parts passing in 271 minutes (`runs/closure_r9.rst`): SIGNOFF PASS for `sae_slice`
   (28 checks), `sae_top` (30), `sae_slice_eco1` (29) and `sae_top_eco2` (30), every own check on both revisions, and
@@ -108,8 +111,6 @@ What is closed:
   four folders of `build/handoff/` (24 files each, every manifest complete) in 26 minutes (`runs/release_r8.rst`).
 
 What is open:
-
-- Release 1.1's hand-off folders (`make handoff`) have not been built.
 
 - Mutants at the release bars (`sae_top` and `sae_top_eco2`). Only the main testbench counts at a release, and it
   catches 25 of the 30 drawn mutants (83.3%, against 85%). With the second testbench, which checks that the slice
