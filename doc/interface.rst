@@ -209,6 +209,12 @@ Register          Bits   Field             Reset  Function
 ``STATUS``        12:8   ``WB_FREE_ROWS``  16     free writeback rows, 0 to 16
 ``ERROR``         0      ``FRAMING``       0      set by an ``in_last``
                                                   mismatch, write 1 to clear
+``ERROR``         1      ``DRAIN_IGNORED`` 0      set by a write of 1 to
+                                                  ``DRAIN_START`` while
+                                                  ``DRAIN_BUSY`` is 1, write
+                                                  1 to clear (ECO 3 revision,
+                                                  in earlier revisions it
+                                                  reads 0 and ignores writes)
 ``WB_THRESHOLD``  4:0    ``THRESHOLD``     0      free writeback rows below
                                                   which ``in_ready`` falls at
                                                   a row boundary, 0 disables

@@ -924,6 +924,22 @@ register word on ``core_clk`` and leaves setup slack on the input cone of the
 ``in_ready`` register. Placement density near the lanes' last stage and near
 the ingress ready logic is kept below 65%, so that the new cells fit.
 
+*ECO 3 (top, metal only).* A new sticky flag ``ERROR[1]``, ``DRAIN_IGNORED``,
+records a batch-end drain start that had no effect. It is set at the edge at
+which a write of 1 to ``CTRL.DRAIN_START`` reaches ``CTRL`` (edge E+2 for an
+AXI write handshake at ``axi_clk`` edge E) when ``STATUS.DRAIN_BUSY`` is 1 in
+the cycle before that edge, which is exactly the start that section 4.4 says has
+no effect. It resets to 0 with the core reset and is cleared by a write of 1
+to ``ERROR`` bit 1, which reaches ``ERROR`` at edge E+2 like any register
+write; a write of 0 leaves it. A set and a clear that reach the flag at one
+edge follow the rule of ``FRAMING``: the set wins and the flag stays 1. Since
+one core edge lands at most one register write, and the set comes from a
+``CTRL`` write and the clear from an ``ERROR`` write, the two never meet in
+this design; the rule is stated for completeness. ``ERROR`` reads the flag in
+bit 1, beside ``FRAMING`` in bit 0. ECO 3 starts from the ECO 2 revision and
+is made in metal alone: every base layer keeps the same cells in the same
+places, and the change uses the spare cells of section 15.1 only.
+
 16 Verification
 ===============
 
