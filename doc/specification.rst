@@ -940,6 +940,66 @@ bit 1, beside ``FRAMING`` in bit 0. ECO 3 starts from the ECO 2 revision and
 is made in metal alone: every base layer keeps the same cells in the same
 places, and the change uses the spare cells of section 15.1 only.
 
+15.1 Spare Cells
+----------------
+
+Both levels carry spare cells, so that a late fix can be made in metal alone.
+They are placed after global placement in clusters of 16 cells. Each cluster
+holds the cells in the following table, whose mix follows the gates that ECO 1
+and ECO 2 used. The kit has no multiplexer cell, so the XOR and the AOI and
+OAI gates stand in for one.
+
+==============  =====  ==============================================
+Cell            Count  Use
+==============  =====  ==============================================
+``INVx1``       2      inversion, the scan flop's Q
+``NAND2x1``     2      general logic
+``NOR2x1``      2      general logic
+``AOI21x1``     1      set and hold terms of a register, multiplexing
+``OAI21x1``     1      set and hold terms of a register, multiplexing
+``AO21x1``      1      read multiplexer terms
+``OA21x2``      1      enable and clear terms
+``AND2x2``      1      decoding
+``OR2x2``       1      merging
+``XOR2x2``      1      parity and compare
+``TIEHIx1``     1      a constant 1
+``SDFHx1``      1      a register
+``TIELOx1``     1      ties every spare input of the cluster
+==============  =====  ==============================================
+
+The cells are placed from the standard cells' primary flavour. Every
+combinational spare and the tie cells are ``dont_touch``, their inputs are on
+the cluster's tie-low net and their outputs are open. The spare register has
+its data input on the tie-low net, its scan input and inverted output in a
+scan chain, its scan enable on the level's scan enable tree, and its clock
+pin on the level's root clock ``clk``. It is not ``dont_touch``, because the
+clock tree builder stops on such a sink. The tree therefore puts it on a leaf
+of the ungated core clock, next to the registers of its area. An ungated
+register can take any function, with its enable and reset built from spare
+gates, whereas one behind a clock gate would hold only registers of that
+gate's enable.
+
+Each level has a few clusters at its hotspots, where late fixes are likeliest,
+and a grid of clusters over the rest of the core. A hotspot is the centroid
+of its registers after global placement, and each cluster is moved to the
+nearest placed standard cell, so that none lands on a macro or its halo. The
+counts are given in the following table.
+
+=========  ========  =====================================================  ====  =====
+Level      Clusters  Hotspots (clusters)                                    Grid  Cells
+=========  ========  =====================================================  ====  =====
+Slice      21        each lane's last adder stage (1 each), tag array and   4x3   336
+                     LRU (3), control (2)
+Top        13        register file (2), ingress (2), drain control (2)      7x1   208
+=========  ========  =====================================================  ====  =====
+
+That is about 1% of each level's routed cells (33,096 in the slice and 21,309
+at the top before the spares were added). A metal-only
+change must take its cells from the nearest clusters, take a spare's inputs
+off the tie-low net, keep the used register in its scan chain, and change no
+base layer. Its placement figure is the largest distance from any standard
+cell to the nearest cluster centre, which the spare map gives for each level.
+
 16 Verification
 ===============
 

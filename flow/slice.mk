@@ -78,7 +78,7 @@ $(SLICE_DIR)/2_2_scan.odb: $(SLICE_DIR)/stamps/scan
 # Placement
 # -----------------------------------------------------------------------------
 
-$(SLICE_DIR)/stamps/gpl: $(SLICE_DIR)/2_2_scan.odb flow/slice_global_place.tcl $(SLICE_SCRIPTS) \
+$(SLICE_DIR)/stamps/gpl: $(SLICE_DIR)/2_2_scan.odb flow/slice_global_place.tcl flow/spares.tcl $(SLICE_SCRIPTS) \
         $(SLICE_SDC) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 

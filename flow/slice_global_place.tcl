@@ -32,6 +32,17 @@ global_placement -timing_driven -routability_driven -density $place_density
 unset_dont_touch [get_nets $scan_enable_port]
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/spares.tcl
+set spare_report [insert_spares [spare_cluster_centres $spare_plan(slice)] \
+    [[$block findBTerm clk] getNet] [$block findNet $scan_enable_port] $primary_vt]
+set report [open $out_dir/reports/spares.txt w]
+puts $report [join $spare_report \n]
+close $report
+
+# -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
 

@@ -62,7 +62,7 @@ $(TOP_DIR)/2_2_scan.odb: $(TOP_DIR)/stamps/scan
 # Placement
 # -----------------------------------------------------------------------------
 
-$(TOP_DIR)/stamps/place: $(TOP_DIR)/2_2_scan.odb flow/top_place.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
+$(TOP_DIR)/stamps/place: $(TOP_DIR)/2_2_scan.odb flow/top_place.tcl flow/spares.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
         $(TOP_SLICE_VIEWS)/sae_slice_slow.lib $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 

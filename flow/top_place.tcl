@@ -28,6 +28,17 @@ set_flow_layers $max_signal_layer_top
 
 global_placement -timing_driven -density $place_density
 
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/spares.tcl
+set spare_report [insert_spares [spare_cluster_centres $spare_plan(top)] \
+    [[$block findBTerm clk] getNet] [$block findNet $scan_enable_port] $primary_vt]
+set report [open $out_dir/reports/spares.txt w]
+puts $report [join $spare_report \n]
+close $report
+
 # =============================================================================
 # Scan chains
 # =============================================================================

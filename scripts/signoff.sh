@@ -104,12 +104,14 @@ slice-checks)
     step "four-state reset simulation" bash scripts/reset_xcheck.sh build/signoff_checks/xcheck
     step "scan shift, slice" bash scripts/scan_shift.sh slice
     step "layout figures, slice" bash scripts/layout_figures.sh slice
+    step "spare map, slice" bash scripts/spare_map.sh slice
     ;;
 top-checks)
     step "scan shift, top" bash scripts/scan_shift.sh top
     step "flat timing" bash scripts/flat_timing.sh
     step "layout figures, top" bash scripts/layout_figures.sh top
     step "idle power" bash scripts/idle_power.sh
+    step "spare map, top" bash scripts/spare_map.sh top
     ;;
 # The IR split reads both levels' sign-off reports.
 ir) step "IR split" python3 scripts/ir_split.py ;;
@@ -147,6 +149,7 @@ faults)
     step "layout figures fail on bad inputs" bash scripts/layout_figures.sh faults
     step "idle power fails on bad inputs" bash tests/power/run_faults.sh
     step "IR split fails on bad inputs" python3 scripts/ir_split.py --fixtures
+    step "spare map fails on a missing spare" bash scripts/spare_map.sh fault
     step "four-state reset simulation, ECO, fails on a bad input" planted_eco_xcheck
     step "ECO clock wiring report fails on bad inputs" bash tests/eco_wiring_fixtures.sh build/signoff_checks/eco_wiring
     ;;

@@ -200,22 +200,24 @@ writes sign-off's [frozen] exceptions from those lists. The clock wiring report 
 each ECO) compares every net of the final DEF with the base's and fails on a clock net that changed and is not a leaf
 net to which ECO 2 adds a flop, and on such a leaf net that lost any of its base wiring.
 
-The following table gives the figures of release 1.0's ECO revision, whose route took the clock roots' rule off.
-The route of release 1.1 has not yet passed sign-off (`runs/eco_release_1_1.rst`).
+The following table gives the figures of release 1.1's ECO revision: run r12 (`make signoff`, record mode) and the
+release-mode run on its build. Release 1.0's figures (runs slice-eco1-r3 and top-eco2-r4, release run r8) are in
+the status section's comparison and in `runs/release_r8.rst`.
 
-| Item | Target | ECO 1, slice (slice-eco1-r3; r8) | ECO 2, top (top-eco2-r4; r8) |
+| Item | Target | ECO 1, slice (r12) | ECO 2, top (r12) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks |
-| Sign-off at the release bars (r8) | SIGNOFF PASS | PASS, 30 checks | FAIL: mutants (25 of 30 by the main bench); 30 other checks pass |
-| Setup at SS | >= 0 | +4.9 ps | +26.3 ps |
-| Hold at FF | >= 0 | +6.8 ps | +4.9 ps |
+| Sign-off at the release bars | SIGNOFF PASS | PASS, 30 checks | FAIL: mutants (25 of 30 by the main bench); 30 other checks pass |
+| Setup at SS | >= 0 | +4.8 ps | +22.4 ps |
+| Hold at FF | >= 0 | +6.5 ps | +5.3 ps |
 | Cells added or moved | 1% (290 slice, 165 top) | 264 | 85 (8 flops) |
 | Equivalence to the ECO netlist | proved | 5,988 registers, 289 outputs | 5,125 registers, 325 outputs |
 | Frozen layout | unchanged but the listed cells | passed | passed |
+| Clock nets changed (clock wiring report) | none but ECO 2's listed leaf nets | 0 | 2 leaf nets, stubs only |
 | Static IR drop | slice 1.0%, top 2.0% | 0.36% VDD, 0.40% VSS | 1.91% VDD, 1.87% VSS; sum with the slice 2.28% |
 | DRC and LVS | passed | passed | passed |
-| Mutants, coverage of lines | sign-off's bars | 29 of 30, 99.3% | 26 of 30, 99.7% |
-| Clock slew at TT | 60 ps | passed | passed (156 ps in runs r1 and r2) |
+| Mutants, coverage of lines | sign-off's bars | 29 of 30, 99.3% | 26 of 30 with the second bench, 99.7% |
+| Clock slew at TT | 60 ps | passed | passed |
 
 ECO 2's first pass (top-eco2-r1) missed hold at FF by 3.1 ps on four scan inputs of the new flops; a hold repair at
 FF on the routed database's SPEF and a second route of the new nets closed it in run top-eco2-r2. Both runs failed
@@ -229,7 +231,8 @@ flops in 40 chains at the top, the 8 new flops in chain 3), both levels' layout 
 IR split (2.28% per rail). The four-state reset simulation reads the patched RTL, which is unchanged since run
 top-eco2-r2. The planted faults were run on the base revision only.
 
-The release run r8 repeated these checks on the same databases, and each passed (`runs/release_r8.rst`).
+The release run r8 repeated these checks on the same databases, and each passed (`runs/release_r8.rst`). Run r12 ran them again on release 1.1's ECO databases, and each passed
+(`runs/eco_release_1_1.rst`, section 6).
 
 ### RTL freeze
 
