@@ -313,18 +313,21 @@ ADDRESS_MASK = 0xFFC
 # =============================================================================
 
 class EngineModel:
-    """The base revision by default. saturate selects ECO 1 and
-    writeback_threshold the WB_THRESHOLD field of ECO 2."""
+    """The base revision by default. saturate selects ECO 1,
+    writeback_threshold the WB_THRESHOLD field of ECO 2 and drain_ignored the
+    ERROR.DRAIN_IGNORED flag of ECO 3."""
 
-    def __init__(self, saturate=False, writeback_threshold=False):
+    def __init__(self, saturate=False, writeback_threshold=False, drain_ignored=False):
         self.saturate = saturate
         self.writeback_threshold = writeback_threshold
+        self.drain_ignored = drain_ignored
         self.core_reset()
 
     def core_reset(self):
         self.slices = [SliceModel(s, self.saturate) for s in range(SLICES)]
         self.clear_counters()
         self.threshold = 0
+        self.drain_ignored_flag = False
 
     # The AXI reset returns only the slave to idle. Every register, the
     # threshold among them, keeps its value.
@@ -372,11 +375,13 @@ class EngineModel:
 
     # Rows leave the writeback buffer as soon as they are released here, so an
     # idle engine has every row free and no drain running. The model sends no
-    # framing errors, so ERROR reads 0.
+    # framing errors, so ERROR bit 0 reads 0.
     def read_register(self, address, free_rows=WRITEBACK_ROWS, drain_busy=False):
         offset = address & ADDRESS_MASK
         if offset == REGISTER_OFFSETS["STATUS"]:
             return (free_rows << 8) | int(drain_busy)
+        if offset == REGISTER_OFFSETS["ERROR"]:
+            return int(self.drain_ignored_flag) << 1
         if offset == REGISTER_OFFSETS["WB_THRESHOLD"]:
             return self.threshold
         counters = self.counters()
@@ -386,8 +391,12 @@ class EngineModel:
         return 0
 
     # Every writable bit is in byte 0, so the other strobes change nothing.
-    # A drain start returns the drained rows.
-    def write_register(self, address, data, strobe=0xF):
+    # A drain start returns the drained rows. drain_busy is STATUS.DRAIN_BUSY
+    # in the cycle before the write reaches the register. A start that finds
+    # it set has no effect, since the running drain's rows were returned by
+    # the call that started it. The set of DRAIN_IGNORED comes from a CTRL
+    # write and its clear from an ERROR write, so the two never meet.
+    def write_register(self, address, data, strobe=0xF, drain_busy=False):
         offset = address & ADDRESS_MASK
         if not strobe & 0x1:
             return []
@@ -396,7 +405,13 @@ class EngineModel:
             if data & 0x2:
                 self.clear_counters()
             if data & 0x1:
-                drained = self.drain()
+                if not drain_busy:
+                    drained = self.drain()
+                elif self.drain_ignored:
+                    self.drain_ignored_flag = True
+        elif offset == REGISTER_OFFSETS["ERROR"]:
+            if self.drain_ignored and data & 0x2:
+                self.drain_ignored_flag = False
         elif offset == REGISTER_OFFSETS["WB_THRESHOLD"]:
             if self.writeback_threshold:
                 self.threshold = data & THRESHOLD_MASK

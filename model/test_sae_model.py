@@ -558,6 +558,11 @@ NEGATIVE_INFINITY = POSITIVE_INFINITY | SIGN_BIT
 NEGATIVE_LARGEST = LARGEST_FINITE | SIGN_BIT
 TOP_ULP = 0x73800000
 WB_THRESHOLD = sae_model.REGISTER_OFFSETS["WB_THRESHOLD"]
+CTRL = sae_model.REGISTER_OFFSETS["CTRL"]
+ERROR = sae_model.REGISTER_OFFSETS["ERROR"]
+DRAIN_START = 0x1
+COUNT_CLEAR = 0x2
+DRAIN_IGNORED = 0x2
 
 
 class Eco1Test(unittest.TestCase):
@@ -718,6 +723,105 @@ class Eco2Test(unittest.TestCase):
             self.assertEqual(len(drained), 1)
             self.assertEqual(revision.read_register(offsets["ROWS_OUT"]), 1)
             self.assertEqual(revision.read_register(offsets["ROWS_IN"]), 0)
+
+
+class Eco3Test(unittest.TestCase):
+
+    def loaded(self, **revision):
+        engine = EngineModel(**revision)
+        for index in (0x000010, 0x000011, 0x000012):
+            engine.send_row(index, row_of(ONE))
+        return engine
+
+    def test_base_start_while_busy_has_no_effect(self):
+        engine = self.loaded()
+        self.assertEqual(engine.write_register(CTRL, DRAIN_START, drain_busy=True), [])
+        self.assertEqual(engine.read_register(ERROR), 0)
+        self.assertEqual(sum(len(part.resident()) for part in engine.slices), 3)
+        self.assertEqual(len(engine.write_register(CTRL, DRAIN_START)), 3)
+        self.assertEqual(engine.read_register(ERROR), 0)
+
+    def test_flag_set_only_by_ignored_start(self):
+        engine = self.loaded(drain_ignored=True)
+        self.assertEqual(engine.read_register(ERROR), 0)
+        self.assertEqual(len(engine.write_register(CTRL, DRAIN_START)), 3)
+        self.assertEqual(engine.read_register(ERROR), 0)
+        engine.write_register(CTRL, COUNT_CLEAR, drain_busy=True)
+        engine.write_register(CTRL, 0x0, drain_busy=True)
+        engine.write_register(CTRL, DRAIN_START, strobe=0xE, drain_busy=True)
+        engine.write_register(WB_THRESHOLD, DRAIN_START, drain_busy=True)
+        engine.write_register(ERROR, 0xFFFFFFFF, drain_busy=True)
+        self.assertEqual(engine.read_register(ERROR), 0)
+        self.assertEqual(engine.write_register(CTRL, DRAIN_START, drain_busy=True), [])
+        self.assertEqual(engine.read_register(ERROR), DRAIN_IGNORED)
+
+    def test_ignored_start_drains_nothing(self):
+        engine = self.loaded(drain_ignored=True)
+        self.assertEqual(engine.write_register(CTRL, DRAIN_START, drain_busy=True), [])
+        self.assertEqual(engine.counters()["ROWS_OUT"], 0)
+        drained = engine.write_register(CTRL, DRAIN_START)
+        self.assertEqual(sorted(row.index for row in drained), [0x000010, 0x000011, 0x000012])
+        self.assertEqual(engine.read_register(ERROR), DRAIN_IGNORED)
+
+    def test_flag_is_sticky(self):
+        engine = self.loaded(drain_ignored=True)
+        engine.write_register(CTRL, DRAIN_START, drain_busy=True)
+        engine.write_register(CTRL, DRAIN_START)
+        engine.write_register(CTRL, DRAIN_START, drain_busy=True)
+        engine.write_register(ERROR, 0x0)
+        engine.write_register(ERROR, 0x1)
+        engine.write_register(ERROR, 0xFFFFFFFD)
+        engine.write_register(ERROR, DRAIN_IGNORED, strobe=0xE)
+        engine.send_row(0x000013, row_of(ONE))
+        engine.axi_reset()
+        self.assertEqual(engine.read_register(ERROR), DRAIN_IGNORED)
+
+    def test_write_one_clears(self):
+        for data, drain_busy in ((DRAIN_IGNORED, False), (0x3, True), (0xFFFFFFFF, False)):
+            engine = self.loaded(drain_ignored=True)
+            engine.write_register(CTRL, DRAIN_START, drain_busy=True)
+            engine.write_register(ERROR | 0x3, data, strobe=0x1, drain_busy=drain_busy)
+            self.assertEqual(engine.read_register(ERROR), 0, f"data 0x{data:08x}")
+            engine.write_register(CTRL, DRAIN_START, drain_busy=True)
+            self.assertEqual(engine.read_register(ERROR), DRAIN_IGNORED)
+
+    def test_clear_and_start_in_one_write(self):
+        engine = self.loaded(drain_ignored=True)
+        drained = engine.write_register(CTRL, DRAIN_START | COUNT_CLEAR, drain_busy=True)
+        self.assertEqual(drained, [])
+        self.assertEqual(engine.counters(),
+                         {"ROWS_IN": 0, "HITS": 0, "MISSES": 0, "ROWS_OUT": 0})
+        self.assertEqual(engine.read_register(ERROR), DRAIN_IGNORED)
+
+    def test_resets(self):
+        engine = EngineModel(saturate=True, writeback_threshold=True, drain_ignored=True)
+        engine.write_register(CTRL, DRAIN_START, drain_busy=True)
+        engine.axi_reset()
+        self.assertEqual(engine.read_register(ERROR), DRAIN_IGNORED)
+        engine.core_reset()
+        self.assertEqual(engine.read_register(ERROR), 0)
+        engine.write_register(CTRL, DRAIN_START, drain_busy=True)
+        engine.axi_reset()
+        engine.core_reset()
+        self.assertEqual(engine.read_register(ERROR), 0)
+
+    def test_other_registers_unchanged(self):
+        offsets = sae_model.REGISTER_OFFSETS
+        revisions = (self.loaded(writeback_threshold=True),
+                     self.loaded(saturate=True, writeback_threshold=True, drain_ignored=True))
+        for engine in revisions:
+            engine.write_register(WB_THRESHOLD, 6)
+            engine.write_register(CTRL, DRAIN_START, drain_busy=True)
+        for name, offset in offsets.items():
+            for free_rows, drain_busy in ((16, False), (2, True)):
+                reads = [engine.read_register(offset, free_rows, drain_busy)
+                         for engine in revisions]
+                if name == "ERROR":
+                    self.assertEqual(reads, [0, DRAIN_IGNORED])
+                else:
+                    self.assertEqual(reads[0], reads[1], name)
+        self.assertEqual(revisions[1].read_register(0x020), 0)
+        self.assertEqual(revisions[1].read_register(WB_THRESHOLD), 6)
 
 
 # =============================================================================
