@@ -141,10 +141,13 @@ class Level:
             elif PLAIN_STATE.match(cell):
                 self.plain_state.append(instance)
             elif BUFFER.match(cell) or INVERTER.match(cell):
+                # A spare inverter has its output open and cannot carry a chain.
                 inverting = bool(INVERTER.match(cell))
+                if not pins.get("Y"):
+                    continue
                 for net in pins.get("A", []):
                     self.loads.setdefault(net, []).append(("gate", instance, (pins["Y"][0], inverting)))
-                if pins.get("A") and pins.get("Y"):
+                if pins.get("A"):
                     self.drivers[pins["Y"][0]] = (pins["A"][0], inverting)
             elif cell in modules:
                 self.children[instance] = (cell, pins)
