@@ -274,7 +274,54 @@ rules. The findings are listed in the following table.
        queue full and the last beat taken in each phase of the slice's beat
        rate (at most 48 cycles, against 52 and the rule's 64)
 
-4 Checked and Found Sound
+4 Review of Release 1.1
+=======================
+
+Release 1.1 was read again as a block handed off for tapeout, after its four
+configurations had passed sign-off. The findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Neither level holds a spare gate or register. A fix found after the
+       base layers are made cannot be done in metal alone, and both ECOs
+       add cells on every layer.
+     - high
+     - Spare clusters in both levels, placed after global placement at the
+       hotspots and on a grid (specification, section 15.1), and ECO 3 as a
+       metal-only change on them.
+     - the spare map (``scripts/spare_map.sh``, a step of the slice's and
+       the top's own checks, with a planted fault), sign-off of both bases
+       with the spares, and the ECO 3 sign-off with ``base_layers`` frozen
+   * - T2
+     - A new ECO wire may run beside a held clock root at the kit's spacing,
+       where the root's non-default rule asks for double spacing. Neither
+       the router with the rule off nor sign-off's routing check judges it.
+       Release 1.1's ECO databases hold 3 such places (ECO 1) and 14 (ECO 2),
+       all on M3 at 18 of the rule's 36 nm.
+     - medium
+     - The ECO route routes every net with such a wire again beside a
+       keep-out along the root, until none is left, and the clock wiring
+       report fails on any place that is left.
+     - the clock wiring report of each ECO (``scripts/eco_wiring.py``) and
+       its fixtures in CI, which include a place at single spacing
+   * - T3
+     - The README's ECO revision section gave release 1.0's figures and said
+       that release 1.1's route had not passed sign-off, while its status
+       section declared release 1.1.
+     - low
+     - The section gives release 1.1's figures from its run.
+     - README, section ECO revision
+
+5 Checked and Found Sound
 =========================
 
 The review also worked through the following and found no fault: the data

@@ -20,6 +20,7 @@ ECO2_CEILING  := 165
 
 ECO_OPENROAD  := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_SCRIPTS   := flow/platform.tcl flow/procedures.tcl
+ECO_TECH_LEF  := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
 
 # Stage commands live in this file, so each stage's stamp reads it too.
 ECO_RECIPES   := flow/eco.mk
@@ -79,7 +80,8 @@ $(ECO1_DIR)/5_2_repair.odb $(ECO1_DIR)/5_2_repair_changes.txt &: $(ECO1_DIR)/sta
 	    $(ECO_OPENROAD) flow/eco_stage_changes.tcl)
 
 $(ECO1_DIR)/stamps/route: $(ECO_RECIPES) $(ECO1_DIR)/5_2_repair.odb $(ECO1_DIR)/eco1_patch_changes.txt flow/eco_route.tcl \
-        flow/eco_route_scratch.tcl flow/eco_route_check.tcl scripts/eco_wiring.py flow/eco_route_report.tcl $(SLICE_SCRIPTS) $(SLICE_SDC) $(SRAM_VIEW) content-stamp
+        flow/eco_route_scratch.tcl flow/eco_route_check.tcl scripts/eco_wiring.py scripts/eco_root_spacing.py \
+        flow/eco_route_report.tcl $(SLICE_SCRIPTS) $(SLICE_SDC) $(SRAM_VIEW) content-stamp
 	$(content_stamp)
 
 $(ECO1_DIR)/5_3_route.odb: $(ECO1_DIR)/stamps/route
@@ -130,11 +132,12 @@ $(ECO1_DIR)/reports/eco1_count.txt: $(ECO1_DIR)/6_final.odb $(ECO1_CHANGES) flow
 
 # The clock wiring report compares every net of the final DEF with the
 # base's, and fails on a clock net whose rule or wiring changed and that is
-# not a leaf net to which the patch adds a flop (scripts/eco_wiring.py).
+# not a leaf net to which the patch adds a flop, and on a new wire within a
+# clock root's rule spacing (scripts/eco_wiring.py).
 $(ECO1_DIR)/reports/eco1_wiring.txt: $(ECO1_DIR)/6_final.def $(SLICE_DIR)/6_final.def \
-        $(ECO1_DIR)/eco1_patch_changes.txt scripts/eco_wiring.py
+        $(ECO1_DIR)/eco1_patch_changes.txt scripts/eco_wiring.py $(ECO_TECH_LEF)
 	$(PYTHON) scripts/eco_wiring.py --title "ECO 1, slice" --base $(SLICE_DIR)/6_final.def \
-	    --eco $(ECO1_DIR)/6_final.def --changes $(ECO1_DIR)/eco1_patch_changes.txt --report $@.new
+	    --eco $(ECO1_DIR)/6_final.def --lef $(ECO_TECH_LEF) --changes $(ECO1_DIR)/eco1_patch_changes.txt --report $@.new
 	mv $@.new $@
 
 # The count must fail on the ECO database with 300 more cells moved.
@@ -229,7 +232,8 @@ $(ECO2_DIR)/5_2_repair_fast.odb $(ECO2_DIR)/5_2_repair_fast_changes.txt &: $(ECO
 	    $(ECO_OPENROAD) flow/eco_stage_changes.tcl)
 
 $(ECO2_DIR)/stamps/route: $(ECO_RECIPES) $(ECO2_DIR)/5_2_repair_fast.odb $(ECO2_DIR)/eco2_patch_changes.txt flow/eco_route.tcl \
-        flow/eco_route_scratch.tcl flow/eco_route_check.tcl scripts/eco_wiring.py flow/eco_route_report.tcl $(ECO2_REPAIR_IN) content-stamp
+        flow/eco_route_scratch.tcl flow/eco_route_check.tcl scripts/eco_wiring.py scripts/eco_root_spacing.py \
+        flow/eco_route_report.tcl $(ECO2_REPAIR_IN) content-stamp
 	$(content_stamp)
 
 $(ECO2_DIR)/5_3_route.odb: $(ECO2_DIR)/stamps/route
@@ -268,7 +272,8 @@ $(ECO2_DIR)/5_5_hold_fast.odb $(ECO2_DIR)/5_5_hold_fast_changes.txt &: $(ECO2_DI
 	    $(ECO_OPENROAD) flow/eco_stage_changes.tcl)
 
 $(ECO2_DIR)/stamps/route_fast: $(ECO_RECIPES) $(ECO2_DIR)/5_5_hold_fast.odb $(ECO2_DIR)/eco2_patch_changes.txt flow/eco_route.tcl \
-        flow/eco_route_scratch.tcl flow/eco_route_check.tcl scripts/eco_wiring.py flow/eco_route_report.tcl $(ECO2_REPAIR_IN) content-stamp
+        flow/eco_route_scratch.tcl flow/eco_route_check.tcl scripts/eco_wiring.py scripts/eco_root_spacing.py \
+        flow/eco_route_report.tcl $(ECO2_REPAIR_IN) content-stamp
 	$(content_stamp)
 
 $(ECO2_DIR)/5_6_route.odb: $(ECO2_DIR)/stamps/route_fast
@@ -309,9 +314,9 @@ $(ECO2_DIR)/reports/eco2_count.txt: $(ECO2_DIR)/6_final.odb $(ECO2_CHANGES) flow
 	    CHANGE_LISTS="$(ECO2_CHANGES)" CEILING=$(ECO2_CEILING) $(ECO_OPENROAD) flow/eco_count.tcl)
 
 $(ECO2_DIR)/reports/eco2_wiring.txt: $(ECO2_DIR)/6_final.def $(TOP_DIR)/6_final.def \
-        $(ECO2_DIR)/eco2_patch_changes.txt scripts/eco_wiring.py
+        $(ECO2_DIR)/eco2_patch_changes.txt scripts/eco_wiring.py $(ECO_TECH_LEF)
 	$(PYTHON) scripts/eco_wiring.py --title "ECO 2, top" --base $(TOP_DIR)/6_final.def \
-	    --eco $(ECO2_DIR)/6_final.def --changes $(ECO2_DIR)/eco2_patch_changes.txt --report $@.new
+	    --eco $(ECO2_DIR)/6_final.def --lef $(ECO_TECH_LEF) --changes $(ECO2_DIR)/eco2_patch_changes.txt --report $@.new
 	mv $@.new $@
 
 eco2-count-fault: $(ECO2_DIR)/6_final.odb $(ECO2_CHANGES)

@@ -157,9 +157,13 @@ close $handle
 # -----------------------------------------------------------------------------
 
 # Registers keep their names through synthesis and the flow. The few that
-# synthesis leaves unnamed (_NNN_) are paired in netlist order.
+# synthesis leaves unnamed (_NNN_) are paired in netlist order. Spare flops
+# belong to no netlist and are left as they are.
 set base_state {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[is_state [[$inst getMaster] getName]]} {
         dict set base_state [$inst getName] $inst
     }
@@ -670,9 +674,9 @@ foreach eco_name $new_state {
     [$inst findITerm SE] connect [$block findNet $scan_enable_port]
     lappend new_cells $inst
     lappend new_flops $inst
-    # The leaf net keeps its wire, which the base's tree routed: the route
-    # stage (flow/eco_route.tcl) adds only a stub from it to the new flop's
-    # clock pin.
+    # The incremental global route at the end drops the leaf net's wire. The
+    # route stage (flow/eco_route.tcl) copies it back from the base and adds
+    # only a stub from it to the new flop's clock pin.
     dict set leaf_nets $leaf_name 1
 
     # The flop takes the free site nearest to its leaf's driver, so that the
@@ -1198,8 +1202,8 @@ proc destroy_wires {nets} {
 # Every wired net whose connections the patch changed is touched, also one
 # that only gained pins, such as the scan enable that new flops join: the
 # detailed router adds no stub to a net that keeps its wire. The clock leaf
-# nets that gain flops are the exception: they keep their wires, and the
-# route stage adds the stubs.
+# nets that gain flops are left out: the route stage restores their base
+# wires and adds the stubs.
 foreach net [$block getNets] {
     set name [$net getName]
     if {[dict exists $base_terms $name] && ![dict exists $touched $name] && ![dict exists $leaf_nets $name] &&

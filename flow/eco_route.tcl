@@ -39,10 +39,19 @@
 # rail or a stub's leaf net routes the routed nets that it names again,
 # beside a keep-out (an obstruction on the marker's layer over the marker's
 # box) in every later round. Markers between signal nets only are repaired
-# after the rounds by the detailed router in this session, where every net
-# is regular (see 'Repair', below). Routing again only the nets that such
-# markers name, in further rounds, did not settle: ECO 1 went from 158 to
-# 108 to 93 checker markers in three rounds, and ECO 2 from 43 to 30 to 23.
+# by the detailed router in this session, where every net is regular, once
+# a round leaves no other marker (see 'Repair', below). Routing again only
+# the nets that such markers name, in further rounds, did not settle: ECO 1
+# went from 158 to 108 to 93 checker markers in three rounds, and ECO 2
+# from 43 to 30 to 23.
+#
+# A clock root's non-default rule asks for twice the kit's spacing. Beside
+# a held root the router keeps only the kit's, and the checker does not
+# judge the rule: read with the rule kept, it found none of the three new
+# wires at the kit's spacing beside roots in release 1.1's ECO 1. After each
+# round and each repair, scripts/eco_root_spacing.py compares the spliced
+# DEF with the base's, and a net whose new wire lies within a root's rule
+# spacing is routed again beside a keep-out along the root.
 #
 # A listed leaf net (ECO 2's clock leaf nets that gain flops) keeps its
 # wire, and each new flop on it that the wire does not reach gets a stub
@@ -341,6 +350,37 @@ proc check_round {dir {def spliced.def}} {
     return $new
 }
 
+# New wires of the round's spliced DEF within a clock root's rule spacing
+# (scripts/eco_root_spacing.py against the base's DEF): the count of places
+# and, for each keep-out, {net layer x1 y1 x2 y2} in database units.
+proc root_check {dir} {
+    set command [list python3 $::env(FLOW_DIR)/../scripts/eco_root_spacing.py --base $::base_def \
+        --eco $dir/spliced.def --lef $::tech_lef --report $dir/root_spacing.txt --keepouts $dir/root_keepouts.txt]
+    if {[catch {exec {*}$command > $dir/root_spacing.log 2>@1} message options]} {
+        set code [dict get $options -errorcode]
+        if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 1} {
+            error "ECO: the clock roots' spacing of [file tail $dir] was not checked: $message (see $dir/root_spacing.log)"
+        }
+    }
+    if {![regexp -line {^places\s+(\d+)$} [exec cat $dir/root_spacing.txt] -> count]} {
+        error "ECO: $dir/root_spacing.txt gives no count of places"
+    }
+    set keepouts {}
+    set handle [open $dir/root_keepouts.txt]
+    while {[gets $handle line] >= 0} {
+        if {[llength $line] != 6} {
+            error "ECO: unreadable line of $dir/root_keepouts.txt: $line"
+        }
+        lassign $line layer x1 y1 x2 y2 name
+        lappend keepouts [list $name $layer $x1 $y1 $x2 $y2]
+    }
+    close $handle
+    if {!$count != ![llength $keepouts]} {
+        error "ECO: $dir/root_spacing.txt gives $count places and [llength $keepouts] keep-outs"
+    }
+    return [list $count $keepouts]
+}
+
 # A new checker marker's nets: {routed leafs held_fixed held_signal}, where
 # held_fixed are held clock nets and supply rails, and leafs the leaf nets
 # that carry stubs.
@@ -404,7 +444,7 @@ proc check_base {} {
     foreach entry [marker_entries $dir/check.rpt] {
         dict set markers [marker_key $entry] 1
     }
-    file delete $dir/base.def
+    set ::base_def $dir/base.def
     return $markers
 }
 
@@ -825,6 +865,88 @@ proc restore_leaf {name} {
     }
 }
 
+# -----------------------------------------------------------------------------
+# Repair of the checker's markers between signal nets
+# -----------------------------------------------------------------------------
+
+# The router judges corner spacing between regular nets. Checker markers
+# between signal nets that the rounds leave are repaired here by the
+# detailed router in this session, where every net is regular and keeps
+# its wire, and the router reroutes only around its markers: on the dev
+# build's ECO 1 (a round that left 158 checker markers, 140 of them corner
+# spacings), it ended with no marker, and the checker then found none. The
+# non-default rule is off for the router, as the base's tapered pin wiring
+# of the rule nets is judged at the rule's spacing when read back from the
+# database (run record, section 1). The router also writes the clock nets
+# back, the rule nets with every statement tapered, and may move a clock
+# net beside a marker: every clock net's wire is therefore copied back from
+# the database as it stood before the repair, and the checker runs again.
+# A round that leaves no other marker calls the repair, whose result is then
+# checked for new wires within a clock root's rule spacing: their nets are
+# routed again in the next round.
+set repair_lines {}
+set repairs 0
+proc repair_markers {} {
+    global out_dir stage block round_iterations check_markers repair_lines repairs
+    for {set pass 1} {$check_markers && $pass <= 3} {incr pass} {
+        incr repairs
+        set dir $out_dir/${stage}_repair$repairs
+        file delete -force $dir
+        file mkdir $dir
+        write_db $dir/before.odb
+        set rules {}
+        foreach net [$block getNets] {
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                lappend rules $net [$net getNonDefaultRule]
+                $net setNonDefaultRule NULL
+            }
+        }
+        detailed_route -output_drc $dir/drc.rpt -verbose 1 -droute_end_iter $round_iterations
+        foreach {net rule} $rules {
+            $net setNonDefaultRule $rule
+        }
+        set before_db [odb::dbDatabase_create]
+        odb::read_db $before_db $dir/before.odb
+        set before_block [[$before_db getChip] getBlock]
+        set moved_clocks {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || ![is_clock $net]} {
+                continue
+            }
+            set before_net [$before_block findNet [$net getName]]
+            if {$before_net eq "NULL"} {
+                error "ECO: the clock net [$net getName] is not in the database before the repair"
+            }
+            set now [expr {[$net getWire] eq "NULL" ? {} : [lsort [wire_boxes [$net getWire]]]}]
+            set was [expr {[$before_net getWire] eq "NULL" ? {} : [lsort [wire_boxes [$before_net getWire]]]}]
+            if {$now ne $was} {
+                lappend moved_clocks [$net getName]
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            if {[$before_net getWire] ne "NULL"} {
+                set wire [odb::dbWire_create $net]
+                $wire append [$before_net getWire]
+            }
+        }
+        odb::dbDatabase_destroy $before_db
+        file delete $dir/before.odb
+        write_def $dir/spliced.def
+        set check_markers [check_round $dir]
+        lappend repair_lines [format "repair %d: %d router markers, %d clock nets the router moved (copied back), %d checker markers" \
+            $repairs [router_markers $dir/drc.rpt] [llength $moved_clocks] $check_markers]
+        puts "ECO: [lindex $repair_lines end]"
+        if {[llength $moved_clocks]} {
+            puts "ECO: clock nets moved by the repair and copied back: $moved_clocks"
+        }
+    }
+    if {$check_markers} {
+        error "ECO: $check_markers checker markers remain after the repair, see $dir/check.rpt"
+    }
+    return [root_check $dir]
+}
+
 # A round's router stops after six iterations. On ECO 1 the markers stayed
 # at 16 from the fifth iteration to the tenth, while the seventh to tenth
 # took minutes each: every one lay against a held net that only the next
@@ -841,6 +963,8 @@ set keepouts {}
 set keepout_lines {}
 set round_lines {}
 set markers 0
+set place_count 0
+set places {}
 set moved_cells {}
 set released {}
 set pin_lines {}
@@ -939,16 +1063,22 @@ for {set round 1} {1} {incr round} {
         error "ECO: [router_markers $dir/drc.rpt] router markers in $dir/drc.rpt, [expr {$markers + $own_leaf}] read"
     }
     set check_markers [check_round $dir]
-    lappend round_lines [format "round %d: %d nets and %d stubs routed, %d router markers (and %d between stubs and their own leaf nets), %d checker markers, %d keep-outs" \
-        $round [dict size $names] $round_stubs $markers $own_leaf $check_markers [llength $keepouts]]
-    puts "ECO: round $round ended with $markers router markers and $check_markers checker markers"
+    lassign [root_check $dir] place_count places
+    lappend round_lines [format "round %d: %d nets and %d stubs routed, %d router markers (and %d between stubs and their own leaf nets), %d checker markers, %d new wires within a clock root's rule spacing, %d keep-outs" \
+        $round [dict size $names] $round_stubs $markers $own_leaf $check_markers $place_count [llength $keepouts]]
+    puts "ECO: round $round ended with $markers router markers, $check_markers checker markers and $place_count\
+        new wires within a clock root's rule spacing"
     set fixed_count [fixed_markers $dir/check.rpt]
-    if {!$markers && !$fixed_count} {
+    if {!$markers && !$fixed_count && !$place_count && $check_markers} {
+        lassign [repair_markers] place_count places
+        lappend round_lines "repair after round $round: $place_count new wires within a clock root's rule spacing"
+    }
+    if {!$markers && !$fixed_count && !$place_count} {
         break
     }
     if {$round >= 6} {
-        error "ECO: $markers router markers and $fixed_count checker markers at held clock nets, rails or stubs\
-            remain after round $round, see $dir/drc.rpt and $dir/check.rpt"
+        error "ECO: $markers router markers, $fixed_count checker markers at held clock nets, rails or stubs and\
+            $place_count new wires within a clock root's rule spacing remain after round $round, see $dir"
     }
 
     # The nets of the next round, and the added cells to move.
@@ -987,6 +1117,40 @@ for {set round 1} {1} {incr round} {
         lappend keepouts $box
         lappend keepout_lines "round $round: $box, [join $marker_nets { and }]"
     }
+    # A new wire within a clock root's rule spacing routes its net again
+    # beside a keep-out: a band along the root, as wide as the rule's
+    # spacing less the kit's, since the router keeps the kit's spacing from
+    # a held wire whatever its rule. A stub's leaf net gets its stubs routed
+    # again.
+    set root_boxes 0
+    foreach place $places {
+        lassign $place name layer x1 y1 x2 y2
+        set net [find_net $name]
+        if {$net eq "NULL"} {
+            error "ECO: the new wire of $name beside a clock root is not in the database"
+        }
+        if {[dict exists $stub_leaves [$net getName]]} {
+            dict set redo_leafs [$net getName] 1
+        } elseif {[is_clock $net]} {
+            error "ECO: the clock net $name has a new wire within a clock root's rule spacing"
+        } else {
+            dict set next [$net getName] 1
+            if {![dict exists $ever_routed [$net getName]]} {
+                lappend released [$net getName]
+            }
+        }
+        set box [list $layer $x1 $y1 $x2 $y2]
+        if {$box ni $keepouts} {
+            lappend keepouts $box
+            lappend keepout_lines "round $round: $box, $name beside a clock root"
+            incr root_boxes
+        }
+    }
+    if {$place_count && !$root_boxes} {
+        error "ECO: every new wire within a clock root's rule spacing after round $round is again at a keep-out,\
+            see $dir/root_spacing.txt"
+    }
+
     foreach entry [marker_entries $dir/drc.rpt] {
         lassign $entry marker_nets x1 y1 x2 y2 layer marker_insts
         if {[own_leaf_marker $marker_nets]} {
@@ -1125,79 +1289,6 @@ for {set round 1} {1} {incr round} {
     set names $next
 }
 
-# -----------------------------------------------------------------------------
-# Repair of the checker's markers between signal nets
-# -----------------------------------------------------------------------------
-
-# The router judges corner spacing between regular nets. Checker markers
-# between signal nets that the rounds leave are repaired here by the
-# detailed router in this session, where every net is regular and keeps
-# its wire, and the router reroutes only around its markers: on the dev
-# build's ECO 1 (a round that left 158 checker markers, 140 of them corner
-# spacings), it ended with no marker, and the checker then found none. The
-# non-default rule is off for the router, as the base's tapered pin wiring
-# of the rule nets is judged at the rule's spacing when read back from the
-# database (run record, section 1). The router also writes the clock nets
-# back, the rule nets with every statement tapered, and may move a clock
-# net beside a marker: every clock net's wire is therefore copied back from
-# the database as it stood before the repair, and the checker runs again.
-set repair_lines {}
-for {set pass 1} {$check_markers && $pass <= 3} {incr pass} {
-    set dir $out_dir/${stage}_repair$pass
-    file delete -force $dir
-    file mkdir $dir
-    write_db $dir/before.odb
-    set rules {}
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            lappend rules $net [$net getNonDefaultRule]
-            $net setNonDefaultRule NULL
-        }
-    }
-    detailed_route -output_drc $dir/drc.rpt -verbose 1 -droute_end_iter $round_iterations
-    foreach {net rule} $rules {
-        $net setNonDefaultRule $rule
-    }
-    set before_db [odb::dbDatabase_create]
-    odb::read_db $before_db $dir/before.odb
-    set before_block [[$before_db getChip] getBlock]
-    set moved_clocks {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || ![is_clock $net]} {
-            continue
-        }
-        set before_net [$before_block findNet [$net getName]]
-        if {$before_net eq "NULL"} {
-            error "ECO: the clock net [$net getName] is not in the database before the repair"
-        }
-        set now [expr {[$net getWire] eq "NULL" ? {} : [lsort [wire_boxes [$net getWire]]]}]
-        set was [expr {[$before_net getWire] eq "NULL" ? {} : [lsort [wire_boxes [$before_net getWire]]]}]
-        if {$now ne $was} {
-            lappend moved_clocks [$net getName]
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        if {[$before_net getWire] ne "NULL"} {
-            set wire [odb::dbWire_create $net]
-            $wire append [$before_net getWire]
-        }
-    }
-    odb::dbDatabase_destroy $before_db
-    file delete $dir/before.odb
-    write_def $dir/spliced.def
-    set check_markers [check_round $dir]
-    lappend repair_lines [format "repair %d: %d router markers, %d clock nets the router moved (copied back), %d checker markers" \
-        $pass [router_markers $dir/drc.rpt] [llength $moved_clocks] $check_markers]
-    puts "ECO: [lindex $repair_lines end]"
-    if {[llength $moved_clocks]} {
-        puts "ECO: clock nets moved by the repair and copied back: $moved_clocks"
-    }
-}
-if {$check_markers} {
-    error "ECO: $check_markers checker markers remain after the repair, see $dir/check.rpt"
-}
-
 set special 0
 foreach net [$block getNets] {
     if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -1212,6 +1303,7 @@ if {$special} {
 # (flow/eco_route_report.tcl): in this one, timing after extraction stopped
 # on ORD-2018.
 write_db $::env(OUT_DB)
+file delete $base_def
 
 set summary [open $reports/${stage}_route.txt w]
 puts $summary [format "%-22s %d" nets_without_wires $unrouted]
@@ -1222,6 +1314,7 @@ puts $summary [format "%-22s %d" ndr_nets_kept $ndr_nets]
 puts $summary [format "%-22s %d" router_markers $markers]
 puts $summary [format "%-22s %d" checker_markers $check_markers]
 puts $summary [format "%-22s %d" checker_base_markers [dict size $base_markers]]
+puts $summary [format "%-22s %d" root_spacing_places $place_count]
 puts $summary [format "%-22s %d" keep_outs [llength $keepouts]]
 puts $summary [join $round_lines \n]
 puts $summary [join $repair_lines \n]

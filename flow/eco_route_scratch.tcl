@@ -27,8 +27,9 @@
 # takes the flop's clock pin, and which the router routes. Each line of
 # keepout.txt (a layer and a box in database units, where
 # flow/eco_route_check.tcl found a routed wire too near a held clock wire or
-# rail) stands as an obstruction. flow/eco_route.tcl copies the routed nets'
-# wires back into the database.
+# rail, or scripts/eco_root_spacing.py one within a clock root's rule
+# spacing) stands as an obstruction. flow/eco_route.tcl copies the routed
+# nets' wires back into the database.
 
 source $::env(FLOW_DIR)/platform.tcl
 foreach name {LEVEL SCRATCH_DIR CORNERS THREADS} {
