@@ -40,6 +40,7 @@ model:
 -include flow/top_backend.mk
 -include eco/eco.mk
 -include flow/eco.mk
+-include flow/eco3.mk
 -include flow/handoff.mk
 
 clean:
