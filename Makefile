@@ -64,14 +64,15 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_RUN   := THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
 SIGNOFF_CHECKS := $(BUILD)/signoff_checks
 SIGNOFF_PARTS   := slice-signoff slice-checks eco-slice-signoff eco-slice-checks \
-                   top-signoff top-checks ir faults eco-top-signoff eco-top-checks eco-ir
+                   top-signoff top-checks ir faults eco-top-signoff eco-top-checks eco-ir \
+                   eco3-top-signoff eco3-top-checks
 
 signoff:
 	@mkdir -p $(SIGNOFF_CHECKS)
 	rm -f $(SIGNOFF_CHECKS)/part_*.status
 	$(MAKE) slice-final slice-views
-	$(MAKE) eco1-synth eco2-synth
-	$(MAKE) -k -j5 top-final eco2-final $(addprefix signoff-part-,$(SIGNOFF_PARTS)); \
+	$(MAKE) eco1-synth eco2-synth eco3-synth
+	$(MAKE) -k -j5 top-final eco2-final eco3-final $(addprefix signoff-part-,$(SIGNOFF_PARTS)); \
 	    bash scripts/signoff_summary.sh $(SIGNOFF_CHECKS) $(SIGNOFF_PARTS)
 
 # A part's status is its exit code, written whether it passes or not. A
@@ -95,6 +96,8 @@ signoff-part-ir: signoff-part-top-signoff
 signoff-part-eco-top-signoff: eco2-final signoff-part-eco-slice-signoff
 signoff-part-eco-top-checks: eco2-final signoff-part-eco-slice-checks
 signoff-part-eco-ir: signoff-part-eco-top-signoff
+signoff-part-eco3-top-signoff: eco3-final signoff-part-eco-top-signoff
+signoff-part-eco3-top-checks: eco3-final signoff-part-eco-top-checks
 # The idle power faults share the base revision's gate-level model with the
 # idle power check, so they wait for the top's checks.
 signoff-part-faults: signoff-part-top-checks

@@ -21,7 +21,7 @@ ECO3_ENV          := env $(TOP_ENV) OUT_DIR=$(ECO3_DIR) SLICE_VIEWS=$(ECO3_SLICE
 
 eco3-patch: $(ECO3_DIR)/5_1_patch.odb
 eco3-route: $(ECO3_DIR)/5_2_route.odb
-eco3-final: $(ECO3_DIR)/6_final.gds
+eco3-final: $(ECO3_DIR)/6_final.gds $(ECO3_DIR)/reports/eco3_wiring.txt
 
 # -----------------------------------------------------------------------------
 # Netlist and patch
@@ -81,3 +81,17 @@ $(ECO3_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt $(ECO3_SLICE_VIEWS)/sae_sl
 
 $(ECO3_DIR)/6_final.gds: $(ECO3_DIR)/6_final.def $(ECO3_DIR)/klayout.lyt $(ECO3_SLICE_GDS)
 	$(call stream_gds,sae_top,$(ECO3_DIR),$(ECO3_DIR)/klayout.lyt,$(ECO3_SLICE_GDS))
+
+# -----------------------------------------------------------------------------
+# Clock wiring report
+# -----------------------------------------------------------------------------
+
+# Against ECO 2's final top. ECO 3 adds no flop on a clock leaf, so its leaf
+# list is empty and any clock net that changes fails the report.
+$(ECO3_DIR)/reports/eco3_wiring.txt: $(ECO3_DIR)/6_final.def $(ECO2_DIR)/6_final.def \
+        $(ECO3_DIR)/eco3_patch_changes.txt scripts/eco_wiring.py $(ECO_TECH_LEF)
+	@mkdir -p $(@D)
+	grep '^leaf_net ' $(ECO3_DIR)/eco3_patch_changes.txt > $(ECO3_DIR)/eco3_leaf_nets.txt || true
+	$(PYTHON) scripts/eco_wiring.py --title "ECO 3, top" --base $(ECO2_DIR)/6_final.def \
+	    --eco $(ECO3_DIR)/6_final.def --lef $(ECO_TECH_LEF) --changes $(ECO3_DIR)/eco3_leaf_nets.txt --report $@.new
+	mv $@.new $@

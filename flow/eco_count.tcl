@@ -131,6 +131,9 @@ close $summary
 # check prints them.
 set listed [dict create]
 set excepted [dict create]
+set created [dict create]
+set moved_only [dict create]
+set kept_kinds [dict create]
 set kinds [dict create]
 foreach list_file $::env(CHANGE_LISTS) {
     set handle [open $list_file]
@@ -147,11 +150,19 @@ foreach list_file $::env(CHANGE_LISTS) {
             added - rewired - created - resized {
                 dict set listed $plain 1
                 dict incr kinds $kind
+                if {$kind in {added created}} {
+                    dict set created $plain 1
+                }
             }
             removed - leaf_flop - moved {
                 dict set listed $plain 1
                 dict set excepted $plain 1
                 dict incr kinds $kind
+                if {$kind eq "moved"} {
+                    dict set moved_only $plain 1
+                } else {
+                    dict set kept_kinds $plain 1
+                }
             }
             leaf_net {
             }
@@ -162,6 +173,14 @@ foreach list_file $::env(CHANGE_LISTS) {
     }
     close $handle
 }
+# A cell that a stage created and a later repair moved was never in the
+# base, so the frozen check sees no move of it and refuses the exception.
+foreach name [dict keys $moved_only] {
+    if {[dict exists $created $name] && ![dict exists $kept_kinds $name]} {
+        dict unset excepted $name
+    }
+}
+
 set unlisted {}
 foreach name [concat $moved $removed $flops] {
     if {![dict exists $excepted [string map {\\ ""} $name]]} {

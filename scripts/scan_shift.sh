@@ -37,7 +37,10 @@ case ${REVISION:-base} in
     eco)  slice_netlist=${SCAN_SLICE_NETLIST:-${ECO1_DIR:-build/eco/sae_slice}/6_final.v}
           top_netlist=${SCAN_TOP_NETLIST:-${ECO2_DIR:-build/eco/sae_top}/6_final.v}
           out_root=build/scan_shift/eco ;;
-    *)    echo "scan_shift: REVISION must be base or eco"; exit 2 ;;
+    eco3) slice_netlist=${SCAN_SLICE_NETLIST:-${ECO1_DIR:-build/eco/sae_slice}/6_final.v}
+          top_netlist=${SCAN_TOP_NETLIST:-${ECO3_DIR:-build/eco3/sae_top}/6_final.v}
+          out_root=build/scan_shift/eco3 ;;
+    *)    echo "scan_shift: REVISION must be base, eco or eco3"; exit 2 ;;
 esac
 out=${SCAN_OUT:-$out_root/$level}
 if [[ -n $fault ]]; then

@@ -68,7 +68,7 @@ planted_eco_xcheck() {
 # The parts run in the order given, all of them by default. base and eco
 # name the parts of one revision. make runs several parts side by side, each
 # with its own log, once the databases that it reads are built.
-all_parts="slice-signoff top-signoff slice-checks top-checks ir eco-slice-signoff eco-top-signoff eco-slice-checks eco-top-checks eco-ir faults"
+all_parts="slice-signoff top-signoff slice-checks top-checks ir eco-slice-signoff eco-top-signoff eco-slice-checks eco-top-checks eco-ir eco3-top-signoff eco3-top-checks faults"
 base_parts="slice-signoff top-signoff slice-checks top-checks ir"
 eco_parts="eco-slice-signoff eco-top-signoff eco-slice-checks eco-top-checks eco-ir"
 parts=""
@@ -134,6 +134,14 @@ eco-top-checks)
     step "idle power, ECO" env REVISION=eco bash scripts/idle_power.sh
     ;;
 eco-ir) step "IR split, ECO" env REVISION=eco python3 scripts/ir_split.py ;;
+
+# ECO 3 is made in metal alone on ECO 2's top, so its own checks are the scan
+# shift through the spare register and the clock wiring report.
+eco3-top-signoff) step "sae_top_eco3 sign-off" signoff_pass sae_top_eco3 ;;
+eco3-top-checks)
+    step "scan shift, ECO 3 top" env REVISION=eco3 bash scripts/scan_shift.sh top
+    step "clock wiring report, ECO 3" test -s build/eco3/sae_top/reports/eco3_wiring.txt
+    ;;
 
 # -----------------------------------------------------------------------------
 # Own checks on bad inputs
