@@ -72,6 +72,13 @@ eco_bench() {
     verdict build/ci/eco_bench.log build/ci/sae_top_eco2_rtl.toml --only design,bench
 }
 step "ECO revision bench" eco_bench
+
+# The ECO 3 revision's bench, whose run drain_ignored fails on ECO 2's RTL
+eco3_bench() {
+    make eco3-rtl || return 1
+    verdict build/ci/eco3_bench.log signoff/sae_top_eco3.toml --only design,bench
+}
+step "ECO 3 revision bench" eco3_bench
 step "ECO clock wiring report on fixtures" bash tests/eco_wiring_fixtures.sh build/ci/eco_wiring
 step "slice function" verdict build/ci/slice_function.log signoff/sae_slice.toml --only lock,design,coverage
 step "slice global placement" make slice-gpl THREADS="$THREADS"
