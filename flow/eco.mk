@@ -11,7 +11,7 @@ ECO2_DIR      ?= $(BUILD)/eco/sae_top
 ECO1_NETLIST  ?= $(ECO1_DIR)/1_synth.v
 ECO2_NETLIST  ?= $(ECO2_DIR)/1_synth.v
 ECO1_BASE_DB  ?= $(SLICE_DIR)/5_eco.odb
-ECO2_BASE_DB  ?= $(TOP_DIR)/5_5_vt_swap.odb
+ECO2_BASE_DB  ?= $(TOP_DIR)/5_6_slew_slow.odb
 ECO1_VIEWS    := $(ECO1_DIR)/views
 
 # The specification's ceiling: 1% of each level's placed cells.

@@ -122,6 +122,21 @@ $(TOP_DIR)/5_5_vt_swap.odb: $(TOP_DIR)/stamps/vt_swap
 	    IN_DB=$(TOP_DIR)/5_eco.odb SPEF=$(TOP_DIR)/5_4_eco_fast.spef OUT_DB=$@ \
 	    $(TOP_OPENROAD) flow/top_vt_swap.tcl)
 
+# The hold patch at FF puts its delay buffer beside the endpoint, so that a
+# long net from a port buffer can end on the patch's input, whose SS slew
+# limit then binds (355 ps against 320 ps at one such input in run r13). A
+# last electrical repair at SS on the extracted wires mends such nets. The
+# level is routed again in full, as in the stages above, because the router
+# stopped on the old guides of untouched nets with only the touched ones
+# unrouted (418,500 markers halfway through its first pass).
+$(TOP_DIR)/stamps/slew_slow: $(TOP_DIR)/5_5_vt_swap.odb $(TOP_ECO) content-stamp
+	$(content_stamp)
+
+$(TOP_DIR)/5_6_slew_slow.odb: $(TOP_DIR)/stamps/slew_slow
+	$(call run_stage,5_6_slew_slow,$(TOP_DIR),$(TOP_ECO_ENV) STAGE=5_6_slew_slow \
+	    IN_DB=$(TOP_DIR)/5_5_vt_swap.odb OUT_DB=$@ CORNERS=slow STEPS=design \
+	    $(TOP_OPENROAD) flow/eco_repair.tcl)
+
 # -----------------------------------------------------------------------------
 # Fill, final views and GDS
 # -----------------------------------------------------------------------------
@@ -131,12 +146,13 @@ $(TOP_LYT): $(KIT_DIR)/KLayout/asap7.lyt $(TOP_SLICE_VIEWS)/sae_slice.lef
 
 # The final views are written in func, and the last report times every mode
 # of REPAIR_MODES on the final SPEF.
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/5_5_vt_swap.odb flow/top_final.tcl $(TOP_REPAIR) \
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/5_6_slew_slow.odb flow/top_final.tcl $(TOP_REPAIR) \
         $(TOP_SLICE_VIEWS)/sae_slice_typical.lib content-stamp
 	$(content_stamp)
 
 $(TOP_FINAL_FILES) &: $(TOP_DIR)/stamps/final
-	$(call run_stage,6_final,$(TOP_DIR),env $(TOP_ENV) MODE=func $(TOP_OPENROAD) flow/top_final.tcl)
+	$(call run_stage,6_final,$(TOP_DIR),env $(TOP_ENV) MODE=func IN_DB=$(TOP_DIR)/5_6_slew_slow.odb \
+	    $(TOP_OPENROAD) flow/top_final.tcl)
 	$(call top_repair,6_report_fast,$(TOP_DIR)/6_final.odb,,fast,,spef)
 
 # The slices' own GDS is merged into the stream.
