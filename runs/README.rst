@@ -574,6 +574,47 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - not run (incremental)
      - 0 router and 0 checker markers, DRC passed
      - 3,226
+   * - slice-r13
+     - 31ef806
+     - sae_slice with spare cells, run r13, dev build from global placement
+     - GDS, SIGNOFF PASS (28 checks)
+     - +0.0032 (sign-off)
+     - 0
+     - +0.0078 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 4,697
+   * - top-r13
+     - 3636b08
+     - sae_top with spare cells, run r13, slice-r13 views
+     - GDS, SIGNOFF PASS (30 checks), with the last SS electrical repair
+     - +0.0128 (sign-off)
+     - 0
+     - +0.0058 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 3,225
+   * - slice-eco1-r8
+     - a2b997a
+     - sae_slice with ECO 1, run r13, on slice-r13, the route that keeps new wires off the roots' rule spacing
+     - GDS, SIGNOFF PASS (29 checks); no clock net changed, 68 of 68 rule nets kept, no new wire within a root's rule
+       spacing
+     - +0.0032 (sign-off)
+     - 0
+     - +0.0047 (sign-off)
+     - not run (incremental)
+     - 0 router and 0 checker markers, DRC passed
+     - 4,723
+   * - top-eco2-r9
+     - a2b997a
+     - sae_top with ECO 2, run r13, on the first top-r13 route (before the SS electrical repair)
+     - route stage stopped: 1 router marker (a short with a clock-root keep-out on M2) after 6 rounds
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1 router marker
+     - not run
 
 The records of these runs and of the bench's decisions follow.
 
@@ -594,9 +635,11 @@ The records of these runs and of the bench's decisions follow.
 - ``release_r8.rst``: release run r8 (slice-r8, top-r8, slice-eco1-r4, top-eco2-r5), ``make release`` from an empty build folder.
 - ``closure_r9.rst``: run r9 (slice-r9, top-r9, slice-eco1-r5, top-eco2-r6), ``make signoff`` from an empty build folder, every part passed.
 - ``eco_room.rst``: setup slack and placement density around the ECO cones.
+- ``spares.rst``: run r13, the spare cells of both levels, the base signed off again, and what was left.
 - ``eco_release_1_1.rst``: the cause of release 1.0's markers with the clock roots' rule kept, the ECO route trials
   slice-eco1-t1 to t8 and top-eco2-t5 to t8 on the dev build, the stubs, the frozen exceptions, the clock
   wiring report, runs r10, r11 and r12 (release 1.1), and the release-mode runs on the builds of r11 and r12.
 - ``signoff_paths.rst``: the worst paths of the signed-off runs slice-r5 and top-r5.
 
-The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``.
+The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``, and the spare maps
+``sae_slice_spares.png`` and ``sae_top_spares.png`` (run r13).

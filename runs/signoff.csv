@@ -1,47 +1,47 @@
 name,figure,value
 sae_slice,bench_cycles_per_row,4
 sae_slice,bench_cycles_per_row_random,6.159
-sae_slice,cell_area_um2,4655.29
+sae_slice,cell_area_um2,4697.49
 sae_slice,core_area_um2,14417.9
 sae_slice,die_area_um2,14948.6
 sae_slice,excepted_endpoints,0
 sae_slice,exceptions,1
-sae_slice,hold_slack_ns,0.008134
+sae_slice,hold_slack_ns,0.007808
 sae_slice,period_ns,1.111
-sae_slice,power_mw,27.736
-sae_slice,setup_slack_ns,0.004825
+sae_slice,power_mw,27.8741
+sae_slice,setup_slack_ns,0.003153
 sae_slice,synth_cells,26051
-sae_slice,timed_endpoints,26900
-sae_slice,wire_length_um,203409
+sae_slice,timed_endpoints,26942
+sae_slice,wire_length_um,204902
 sae_slice_eco1,bench_cycles_per_row,4
-sae_slice_eco1,cell_area_um2,4680.37
+sae_slice_eco1,cell_area_um2,4722.55
 sae_slice_eco1,core_area_um2,14417.9
 sae_slice_eco1,die_area_um2,14948.6
 sae_slice_eco1,eco_cells_added_moved,264
 sae_slice_eco1,excepted_endpoints,0
 sae_slice_eco1,exceptions,1
-sae_slice_eco1,hold_slack_ns,0.006517
+sae_slice_eco1,hold_slack_ns,0.004717
 sae_slice_eco1,period_ns,1.111
-sae_slice_eco1,power_mw,27.7857
-sae_slice_eco1,setup_slack_ns,0.004825
+sae_slice_eco1,power_mw,27.9238
+sae_slice_eco1,setup_slack_ns,0.003153
 sae_slice_eco1,synth_cells,26277
-sae_slice_eco1,timed_endpoints,26900
-sae_slice_eco1,wire_length_um,204766
+sae_slice_eco1,timed_endpoints,26942
+sae_slice_eco1,wire_length_um,206251
 sae_top,bench_cycles_per_row,4
 sae_top,bench_cycles_per_row_random,6.159
-sae_top,cell_area_um2,3215.28
+sae_top,cell_area_um2,3224.83
 sae_top,core_area_um2,81440.8
 sae_top,die_area_um2,82679.9
 sae_top,excepted_endpoints,48
 sae_top,exceptions,4
-sae_top,hold_slack_ns,0.005174
+sae_top,hold_slack_ns,0.005836
 sae_top,max_delays_ns,1.111
 sae_top,period_ns,1.111
-sae_top,power_mw,129.619
-sae_top,setup_slack_ns,0.014233
+sae_top,power_mw,130.163
+sae_top,setup_slack_ns,0.012764
 sae_top,synth_cells,14812
-sae_top,timed_endpoints,24152
-sae_top,wire_length_um,280578
+sae_top,timed_endpoints,24178
+sae_top,wire_length_um,283353
 sae_top_eco2,bench_cycles_per_row,4
 sae_top_eco2,cell_area_um2,3225.52
 sae_top_eco2,core_area_um2,81440.8

@@ -14,6 +14,43 @@ top's logic and wiring, and the four writeback SRAMs in its eastern part. The ro
 
 ## Status
 
+**Toward release 2.0** (run r13, a build of this session in the dev folder; not a release). Both levels now carry
+spare cells (specification, section 15.1): 21 clusters of 16 cells in the slice (336 cells) and 13 at the top (208),
+with a spare scan flop on the root clock in each cluster. What stands:
+
+- `sae_slice` with the spares: SIGNOFF PASS (28 checks) with every own check passing; setup +3.2 ps at SS (+4.8 in
+  release 1.1), hold +7.8 ps at FF, every standard cell within 24.5 um of a cluster (`runs/spares.rst`).
+- `sae_top` with the spares: SIGNOFF PASS (30 checks) with every own check passing; setup +12.8 ps at SS (+14.2 in
+  release 1.1), hold +5.8 ps at FF, after a new last electrical repair at SS (stage `5_6_slew_slow`) that mends a
+  long port net which the FF hold patch had left 35 ps over its slew limit; the largest distance from a standard cell
+  to a cluster is 143 um (below).
+- ECO 1 rebuilt on the spare-carrying slice: SIGNOFF PASS (29 checks), its own checks passing, no clock net changed,
+  no new wire within a clock root's rule spacing.
+- The ECO route now routes every net with a new wire within a clock root's rule spacing again beside a keep-out, and
+  the clock wiring report fails on any such place (its fixtures include one at single spacing). Release 1.1's ECO
+  databases hold 3 such places (ECO 1) and 14 (ECO 2); ECO 1 rebuilt on release 1.1's base and on run r13's slice
+  holds none, and so does ECO 2 rebuilt on release 1.1's top.
+- ECO 3 (`ERROR.DRAIN_IGNORED`, specification section 15): RTL patch, reference model, the revision's bench run
+  `drain_ignored` (fails on ECO 2's RTL, passes on ECO 3's, in CI), and a metal-only flow (`flow/eco3.mk`): a patch
+  that maps the changed cone onto the nearest free spares and a route on M2 to M4 with every other net and layer held,
+  with `signoff/sae_top_eco3.toml` (`[frozen]` keeps `base_layers` and the layers from V4 up). On a stand-in database
+  (release 1.1's ECO 2 top with spares added) it passed design, equivalence and frozen; it has not been run on the
+  real ECO 2 top.
+
+Open toward release 2.0:
+
+- ECO 2 on the spare-carrying top stopped in its route stage with one router marker left after six rounds: a short
+  on M2 between a routed net and a clock-root keep-out that overlaps the net's own pin access by 2 nm. ECO 3 waits on
+  it.
+- The top's largest distance from a standard cell to a spare cluster is 143 um, at the south edge of the channel
+  between the southern slices, where the plan puts no cluster.
+- The release run: one `make signoff` over all five configurations from an empty `build/`, and its release-mode run.
+  Until then `runs/signoff.csv` holds run r13's figures for `sae_slice`, `sae_top` and `sae_slice_eco1`, release
+  1.1's (run r12) for `sae_top_eco2`, and none for `sae_top_eco3`.
+
+Release 1.1 is built from its commit: a clean clone checked out at 1b77078, with an empty `build/`, and `make
+signoff` in it (296 minutes in run r12), then `make release` for the release bars.
+
 **Release 1.1** is declared at commit 1b77078, from run r12: one `make signoff` (record mode) of that commit in a
 clean clone with an empty `build/`, run once without a stop, which ended with all 11 parts passing in 296 minutes
 (`sign-off parts: all 11 passed`): SIGNOFF PASS for `sae_slice` (28 checks), `sae_top` (30), `sae_slice_eco1` (29) and
@@ -123,13 +160,12 @@ What is open:
   held nets' pins nor at corner spacing from held wires; the stage makes up for the first with obstructions and a
   check of changed cells' pins and obstructions against held wires before each round, and for the second with its
   checker and repair, in which signal nets beside the changed ones may be routed again (in run r11's ECO 1, 352
-  nets that the base has too carry other wiring, the changed ones included; 330 in release 1.0). New
-  wires beside a held clock root are kept at the kit's spacing, not at the root's double spacing, which neither the
-  router with the rule off nor sign-off's routing check judges there. The repair's router writes the clock nets back
-  (the rule nets' statements all tapered) and may move a clock net; the stage copies every clock net's wire back and
-  checks again, and on the dev build and run r11's ECO 1 it moved none. The patch stage's comment says that a leaf net
-  keeps its wire; its incremental global route drops it, and the route stage restores it (its script was left
-  unchanged, since a change would rebuild ECO 1 from its patch).
+  nets that the base has too carry other wiring, the changed ones included; 330 in release 1.0; 362 in run r13).
+  The repair's router writes the clock nets back (the rule nets' statements all tapered) and may move a clock net;
+  the stage copies every clock net's wire back and checks again, and on the dev build and runs r11 and r13 it moved
+  none. Release 1.1's ECO databases hold new wires beside a held clock root at the kit's spacing, not at the root's
+  double spacing (3 places in ECO 1 and 14 in ECO 2, all on M3); the ECO route now routes such nets again beside a
+  keep-out and the clock wiring report fails on any that is left (below).
 
 Earlier runs:
 
@@ -293,17 +329,18 @@ Other targets:
 | `make slice-place`, `make top-place` | each level through detailed placement |
 | `make slice-final`, `make top-final` | each level's clock tree, routing, repair after routing, fill and GDS (about 1.5 hours each on 8 threads) |
 | `make slice-views` | the slice's abstract and one Liberty view a corner for the top |
-| `make signoff` | both levels and both ECOs to GDS, then `signoff run` on the four configurations and the project's own checks on both revisions (`scripts/signoff.sh`), in eleven parts that start as soon as their databases are built; each part's log and status go to `build/signoff_checks/part_NAME.*`, and the summary at the end fails on any part that failed or did not run |
+| `make signoff` | both levels and the three ECOs to GDS, then `signoff run` on the five configurations and the project's own checks on every revision (`scripts/signoff.sh`), in thirteen parts that start as soon as their databases are built; each part's log and status go to `build/signoff_checks/part_NAME.*`, and the summary at the end fails on any part that failed or did not run |
 | `make release` | `make signoff` with `signoff run --release`: the release bars, and the figures compared with `runs/signoff.csv` |
 | `make scan-shift`, `flat-timing`, `layout-figures`, `idle-power`, `ir-split` | each own check alone |
 | `make eco-room` | setup slack and placement density around the two ECO cones of the final databases |
 | `make eco-rtl` | the ECO revision's sources under `build/eco/src/`, with every patch in `eco/` applied |
 | `make eco1-final`, `make eco2-final` | the ECO stages on the routed base databases |
+| `make eco3-rtl`, `make eco3-synth`, `make eco3-final` | ECO 3's sources under `build/eco3/src/`, its netlist, and its metal-only stages on ECO 2's final top |
 | `make handoff-base`, `make handoff` | the hand-off views and reports of each level, base revision or both revisions, in `build/handoff/LEVEL_REVISION/` (integration notes, section 9) |
 
 The own checks cover what the sign-off command does not measure: a gate-level shift through every scan chain of both
 levels, flat timing of the whole hierarchy in OpenSTA with each copy's SPEF, utilization, aspect, channels, SLVT share
 and clock insertion per level, idle against sustained standard-cell power at SS and TT, and the IR drop of the two
-levels against their shares. Each one is also run on planted faults in `scripts/signoff.sh`.
+levels against their shares, and each level's spare map with its largest distance to a spare cluster. Each one is also run on planted faults in `scripts/signoff.sh`.
 
 Build results go to `build/`, which is never committed, and every stage reruns when the content of its inputs changes.
