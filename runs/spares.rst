@@ -33,8 +33,11 @@ The slice was built again from global placement (commit 31ef806) and the top
 from its floorplan, since the slice's views changed. Stages before those were
 those of release 1.1, whose inputs are unchanged.
 
-The following table compares the figures of sign-off and the own checks with
-release 1.1 (run r12).
+The base's six parts of ``make signoff`` (both sign-off runs, both levels'
+own checks, the IR split and the planted faults) ran on the final databases
+and ended ``sign-off parts: all 6 passed``, the planted faults 8 of 8 as
+expected, the spare map's among them. The following table compares the
+figures of sign-off and the own checks with release 1.1 (run r12).
 
 ========================================  ===================  ===================
 Figure                                    Release 1.1 (r12)    r13
