@@ -89,17 +89,18 @@ beat.
 A beat counter in the block owns framing, and every row is taken as four
 beats. ``in_last`` must be 1 on beat 3 and 0 on beats 0 to 2. A mismatch on
 any beat sets the sticky flag ``ERROR.FRAMING`` and does not change the
-framing. ``ROWS_IN`` counts each accepted beat 3.
+framing. The row is staged and added as usual. ``ROWS_IN`` counts each
+accepted beat 3.
 
 3 Drain Stream
 ==============
 
 A beat is taken at a rising edge of ``clk`` at which ``out_valid`` and
 ``out_ready`` are both 1. ``out_valid`` is a register output and does not
-depend on ``out_ready``. While ``out_valid`` is 1 and ``out_ready`` is 0,
-``out_data``, ``out_index`` and ``out_last`` hold their values. A row is eight
-beats, and the beats of one row are sent before any beat of the next.
-``out_valid`` can be 0 between two beats of a row. ``out_index`` is the full
+depend on ``out_ready``. Once ``out_valid`` is 1, it stays 1 with the beat's
+values until the beat is taken, except in a core reset. A row is eight beats,
+and the beats of one row are sent before any beat of the next. ``out_valid``
+can be 0 between two beats of a row. ``out_index`` is the full
 24-bit index and is constant over the row. The beat layout is given in the
 following table, where element ``j`` of a beat is in ``out_data[32j+31:32j]``
 (``j`` = 0 to 7).
@@ -197,35 +198,35 @@ The fields are given in the following table. Bits not listed read 0 and ignore
 writes. All state is on ``core_clk`` and takes its reset value with the core
 reset.
 
-================  =====  ================  =====  =============================
-Register          Bits   Field             Reset  Function
-================  =====  ================  =====  =============================
-``CTRL``          0      ``DRAIN_START``   0      write 1 to start a batch-end
-                                                  drain
-``CTRL``          1      ``COUNT_CLEAR``   0      write 1 to zero the four
-                                                  counters
-``STATUS``        0      ``DRAIN_BUSY``    0      1 while a drain is pending or
-                                                  running
-``STATUS``        12:8   ``WB_FREE_ROWS``  16     free writeback rows, 0 to 16
-``ERROR``         0      ``FRAMING``       0      set by an ``in_last``
-                                                  mismatch, write 1 to clear
-``ERROR``         1      ``DRAIN_IGNORED`` 0      set by a write of 1 to
-                                                  ``DRAIN_START`` while
-                                                  ``DRAIN_BUSY`` is 1, write
-                                                  1 to clear (ECO 3 revision,
-                                                  in earlier revisions it
-                                                  reads 0 and ignores writes)
-``WB_THRESHOLD``  4:0    ``THRESHOLD``     0      free writeback rows below
-                                                  which ``in_ready`` falls at
-                                                  a row boundary, 0 disables
-                                                  (ECO 2 revision, in the base
-                                                  revision it reads 0 and
-                                                  ignores writes)
-``ROWS_IN``       31:0   count             0      accepted beat 3
-``HITS``          31:0   count             0      slice lookup that hit
-``MISSES``        31:0   count             0      slice lookup that missed
-``ROWS_OUT``      31:0   count             0      drain beat 7 taken
-================  =====  ================  =====  =============================
+================  =====  =================  =====  =============================
+Register          Bits   Field              Reset  Function
+================  =====  =================  =====  =============================
+``CTRL``          0      ``DRAIN_START``    0      write 1 to start a batch-end
+                                                   drain
+``CTRL``          1      ``COUNT_CLEAR``    0      write 1 to zero the four
+                                                   counters
+``STATUS``        0      ``DRAIN_BUSY``     0      1 while a drain is pending or
+                                                   running
+``STATUS``        12:8   ``WB_FREE_ROWS``   16     free writeback rows, 0 to 16
+``ERROR``         0      ``FRAMING``        0      set by an ``in_last``
+                                                   mismatch, write 1 to clear
+``ERROR``         1      ``DRAIN_IGNORED``  0      set by a write of 1 to
+                                                   ``DRAIN_START`` while
+                                                   ``DRAIN_BUSY`` is 1, write
+                                                   1 to clear (ECO 3 revision,
+                                                   in earlier revisions it
+                                                   reads 0 and ignores writes)
+``WB_THRESHOLD``  4:0    ``THRESHOLD``      0      free writeback rows below
+                                                   which ``in_ready`` falls at
+                                                   a row boundary, 0 disables
+                                                   (ECO 2 revision, in the base
+                                                   revision it reads 0 and
+                                                   ignores writes)
+``ROWS_IN``       31:0   count              0      accepted beat 3
+``HITS``          31:0   count              0      slice lookup that hit
+``MISSES``        31:0   count              0      slice lookup that missed
+``ROWS_OUT``      31:0   count              0      drain beat 7 taken
+================  =====  =================  =====  =============================
 
 The counters are 32 bits wide and wrap. Each adds 0 to 4 events a cycle,
 because the four slices can report in one cycle. A read returns all 32 bits
@@ -328,6 +329,11 @@ first applies when edge P+2 or Q+4 is an ``axi_clk`` edge.
      - AXI
      - cycle P+4 or P+5 (P+6 or P+7 after a read taken at edge P+2 or P+3)
      - cycle Q+4 or Q+5
+   * - ``axil_bvalid``, ``axil_rvalid``, ``axil_rdata``, ``axil_bresp``,
+       ``axil_rresp``
+     - both
+     - cycle P+4 (P+5 after a read taken at edge P+3)
+     - cycle Q+4 or Q+5
 
 The port registers are cleared ahead of the core reset, so the ports are 0 in
 every cycle of it (cycles P+3 to Q+2). The last ingress beat before a core
@@ -349,10 +355,13 @@ edge. A read taken at the last edge loads ``axil_rvalid`` and ``axil_rdata`` at
 that edge, because the load wins over the reset, and the next ``axi_clk``
 edge clears them. Every handshake thus gives exactly one strobe for a write
 and presents its response for at least one ``axi_clk`` cycle. A response that
-the master has not taken by the edge that clears it is lost. The following
-table shows the last write and the last read for a reset where edge P+2 is an
-``axi_clk`` edge, with the valids held from before edge P and ``axil_bready``
-and ``axil_rready`` at 1.
+the master has not taken by the edge that clears it is lost. Counted from the
+pin, ``axil_bvalid`` and ``axil_rvalid`` can be 1 up to cycle P+6 of an AXI
+reset, unlike AXI4's rule for a slave in reset (AMBA AXI protocol
+specification, section A3.1.2), so the master, reset with the slave, must
+ignore them in its own reset. The following table shows the last write and
+the last read for a reset where edge P+2 is an ``axi_clk`` edge, with the
+valids held from before edge P and ``axil_bready`` and ``axil_rready`` at 1.
 
 =========================================  ===  ===  ===  ===  ===  ===  ===  ===
 Core cycle                                 P    P+1  P+2  P+3  P+4  P+5  P+6  P+7
@@ -390,7 +399,11 @@ slave's state takes the reset. In a reset of both domains the divider hold
 starts at cycle P+2 (section 4.3). A write taken at the last edge before both
 resets can then lose its strobe, but only where the write would have reached
 its register at a core reset edge, so the result is the same. Its response is
-still given.
+still given. When both pins are sampled asserted from the same edge P,
+``axi_clk`` rises at every core edge from edge P+3, and the AXI-domain reset
+clears both responses at edge P+4, or at P+5 for a read taken at edge P+3. A
+read taken at the last handshake edge E is therefore answered in cycle E+1
+alone.
 
 7 Ordering and Collisions
 =========================
@@ -443,7 +456,11 @@ given in the following table.
    * - ``DRAIN_START`` while a drain is pending or running
      - No effect. No second drain is queued.
    * - ``DRAIN_START`` with nothing staged
-     - The drain completes once the writeback buffer is empty.
+     - The drain completes once the writeback buffer is empty. With the
+       buffer already empty and the ingress idle, ``DRAIN_BUSY`` reads 0
+       from cycle E+12 for a handshake at edge E, and ``in_ready`` rises in
+       cycle E+13. In the ECO 2 revision with ``THRESHOLD`` above 16,
+       ``DRAIN_BUSY`` reads 0 from cycle E+11 and ``in_ready`` stays 0.
    * - ``COUNT_CLEAR`` and events reaching a counter at the same edge
      - The counter becomes the number of those events. For a handshake at
        edge E these are a beat 3 or a drain beat 7 taken at edge E+1, and

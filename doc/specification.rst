@@ -190,11 +190,11 @@ On ``drain_req`` the slice first finishes every beat in its input register and
 queue, up to two rows, and waits until its pipeline is empty. It then reads
 every valid slot in order from slot 0 to slot 31, four victim reads a slot,
 and invalidates the slot. Once every eviction beat has been granted, it pulses
-``drain_done``. A slice with no valid slot pulses ``drain_done`` a few cycles
-after ``drain_req``, and a slice that has pulsed ``drain_done`` accepts the
-next ``drain_req``. Stopping the queue at ``drain_req`` would deadlock,
-because a queued row could never be staged and the slice would never become
-idle.
+``drain_done``. A slice with no valid slot and no pending work pulses
+``drain_done`` in cycle k+5 for a ``drain_req`` in cycle k, and a slice that
+has pulsed ``drain_done`` accepts the next ``drain_req``. Stopping the queue
+at ``drain_req`` would deadlock, because a queued row could never be staged
+and the slice would never become idle.
 
 4 Top Level
 ===========
@@ -258,17 +258,20 @@ eviction of that index, because both come from the same slice in order.
 4.4 Batch-end drain
 -------------------
 
-A write of 1 to ``CTRL.DRAIN_START`` sets the drain pending. ``in_ready`` falls
-only at a row boundary (ingress beat counter 0). ``drain_req`` is sent to all
-four slices only once the ingress stage, the router stages and the boundary
-registers hold no beat, so no row can reach a slice after its drain. The drain
-is complete when every slice's ``drain_done`` has been captured, the free-row
-count is 16 and the drain output stage is empty. A row opened by a grant whose
-beats have not yet arrived counts as busy, so a ``drain_done`` that arrives
-ahead of the last eviction beats does not end the drain. ``STATUS.DRAIN_BUSY``
-then clears and ``in_ready`` may rise again. A drain start while a drain is
-pending or running has no effect, and a drain started directly after another
-one completes.
+A write of 1 to ``CTRL.DRAIN_START`` sets the drain pending at the edge at
+which it reaches ``CTRL``, which is edge E+2 for a handshake at ``axi_clk``
+edge E. From cycle E+3 on, ``in_ready`` is held at 0 at every row boundary
+(ingress beat counter 0), so a row can still start at edge E+3. ``drain_req``
+is sent to all four slices only once the ingress stage, the router stages and
+the boundary registers hold no beat, so no row can reach a slice after its
+drain. The drain is complete when every slice's ``drain_done`` has been
+captured, the free-row count is 16 and the drain output stage is empty. A row
+opened by a grant whose beats have not yet arrived counts as busy, so a
+``drain_done`` that arrives ahead of the last eviction beats does not end the
+drain. ``STATUS.DRAIN_BUSY`` then clears, and ``in_ready`` can rise again from
+the cycle after the first cycle in which ``DRAIN_BUSY`` reads 0. A drain start
+while a drain is pending or running has no effect, and a drain started
+directly after another one completes.
 
 5 Performance
 =============
@@ -850,15 +853,16 @@ Ports                   Clock       Period    External     Uncertainty  Inside
 ``in_*`` in and out     core_clk    1,111 ps  555 ps       33 ps        523 ps
 ``out_*`` in and out    core_clk    1,111 ps  500 ps       33 ps        578 ps
 ``axil_*`` in and out   axi_clk     2,222 ps  890 ps       67 ps        1,265 ps
-``axil_phase``          core_clk    1,111 ps  890 ps       33 ps        188 ps
+``axil_phase``          core_clk    1,111 ps  890 ps       67 ps        154 ps
 ======================  ==========  ========  ===========  ===========  ========
 
 ``axil_phase`` is sampled by the AXI4-Lite master at every core edge, so it
 must be valid one core period after each launch, and its register sits at the
-north pins to fit the 188 ps. The SDC refers it to ``axi_clk`` like the other
-AXI4-Lite outputs, and since its ``core_clk`` register launches at every core
-edge, the tightest pair of launch and ``axi_clk`` capture edges is one core
-period apart, which gives the budget of the table. Scan ports are budgeted against ``scan_clk`` in ``shift``.
+north pins to fit the 154 ps. The SDC refers it to ``axi_clk`` like the other
+AXI4-Lite outputs, so the setup uncertainty of ``axi_clk`` applies. Its
+``core_clk`` register launches at every core edge, so the tightest pair of
+launch and ``axi_clk`` capture edges is one core period apart, which gives the
+budget of the table. Scan ports are budgeted against ``scan_clk`` in ``shift``.
 
 Inside the engine, each slice boundary gives half the period (555 ps) to each
 side. Every boundary signal is registered on both sides, and flat timing across
