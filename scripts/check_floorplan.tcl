@@ -56,9 +56,9 @@ foreach inst [$block getInsts] {
     set used_area [expr {$used_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used_area / $core_area}]
-set tolerance 0.03
+set tolerance 0.015
 if {abs($utilization - $target_utilization) > $tolerance} {
-    miss [format "utilization %.1f%%, target %.0f%% within %.0f points" \
+    miss [format "utilization %.1f%%, target %.0f%% within %.1f points" \
         [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $tolerance}]]
 }
 set ratio [expr {double([$core dx]) / [$core dy]}]
