@@ -984,7 +984,10 @@ gates, whereas one behind a clock gate would hold only registers of that
 gate's enable.
 
 Each level has a few clusters at its hotspots, where late fixes are likeliest,
-and a grid of clusters over the rest of the core. A hotspot is the centroid
+and a grid of clusters over the rest of the core. The top's grid row lies
+in the spine, so each channel between the slices holds two clusters of its
+own, at a tenth and at 28% of the core height from its end of the die. A
+hotspot is the centroid
 of its registers after global placement, and each cluster is moved to the
 nearest placed standard cell, so that none lands on a macro or its halo. The
 counts are given in the following table.
@@ -994,7 +997,8 @@ Level      Clusters  Hotspots (clusters)                                    Grid
 =========  ========  =====================================================  ====  =====
 Slice      21        each lane's last adder stage (1 each), tag array and   4x3   336
                      LRU (3), control (2)
-Top        13        register file (2), ingress (2), drain control (2)      7x1   208
+Top        17        register file (2), ingress (2), drain control (2)      7x1   272
+                     and 2 in each channel between the slices
 =========  ========  =====================================================  ====  =====
 
 That is about 1% of each level's routed cells (33,096 in the slice and 21,309

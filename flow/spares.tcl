@@ -30,6 +30,8 @@ set spare_mix {
 
 # Each hotspot is the centroid of the registers that match its pattern, and
 # gets the given number of clusters. The grid spreads the rest over the core.
+# At the top the grid row lies in the spine, so the channels between the
+# slices get points of their own, as fractions of the core.
 set spare_plan(slice) {
     hotspots {
         lane0    {{gen_lane\[0\].u_add.round_sum_q*}} 1
@@ -48,6 +50,12 @@ set spare_plan(top) {
         drain    {u_drain.* u_batch_drain.*}         2
     }
     grid {7 1}
+    points {
+        south_far   0.5 0.10
+        south_near  0.5 0.28
+        north_near  0.5 0.72
+        north_far   0.5 0.90
+    }
 }
 
 # Clusters that share a hotspot stand this far apart in x, in microns.
@@ -124,6 +132,13 @@ proc spare_cluster_centres {plan} {
             set x [expr {([$core xMin] + ($column + 0.5) * [$core dx] / $columns) / double($dbu)}]
             set y [expr {([$core yMin] + ($row + 0.5) * [$core dy] / $rows) / double($dbu)}]
             lappend centres [list grid$row$column {*}[spare_nearest_row_point $cells $x $y]]
+        }
+    }
+    if {[dict exists $plan points]} {
+        foreach {label fraction_x fraction_y} [dict get $plan points] {
+            set x [expr {([$core xMin] + $fraction_x * [$core dx]) / double($dbu)}]
+            set y [expr {([$core yMin] + $fraction_y * [$core dy]) / double($dbu)}]
+            lappend centres [list $label {*}[spare_nearest_row_point $cells $x $y]]
         }
     }
     return $centres

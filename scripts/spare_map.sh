@@ -21,7 +21,7 @@ case $level in
     slice) def=build/sae_slice/6_final.def
            expected=(--expect-clusters 21 --expect-cells 336) ;;
     top)   def=build/sae_top/6_final.def
-           expected=(--expect-clusters 13 --expect-cells 208)
+           expected=(--expect-clusters 17 --expect-cells 272)
            lefs+=(--lef build/sae_slice/views/sae_slice.lef) ;;
     fault) def=build/sae_slice/6_final.def
            expected=(--expect-clusters 21 --expect-cells 337) ;;
