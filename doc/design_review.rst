@@ -29,7 +29,8 @@ coverage that does not exist yet.
        a row (4.63 in blocks of four).
      - high
      - Eviction buffer of four beats, with a victim read launched only
-       against free space that counts reads in flight.
+       against free space that counts reads in flight (six beats with
+       largest-backlog grants after finding T4).
      - ``+test=workload`` (``cycles_per_row`` 4.000 at ``LANES`` = 4),
        ``+test=evict_storm``, ``make model``
    * - R2
@@ -320,6 +321,30 @@ table.
      - low
      - The section gives release 1.1's figures from its run.
      - README, section ECO revision
+   * - T4
+     - The rate was measured only on three placements that line the misses
+       up across the slices. With a full tag array, rows in rotation and the
+       misses placed otherwise, three or four slices evict in one window and
+       offer up to 2 beats a cycle to a port that takes one. The four-beat
+       buffers fill, a slice stalls, and with 4 lanes it never catches up:
+       five misses in twenty rows ran at 4.252 cycles a row, blocks of eight
+       at 4.439 and blocks of four in shuffled slice order at 4.45.
+     - high
+     - Six-beat eviction buffers and grants to the slice with the most beats
+       waiting (specification, sections 3.3, 4.2 and 5). Eight beats with
+       round-robin grants also held the rate but do not fit the slice's die
+       area limit at 45% utilization. The specification claims 4.0 only for
+       the placements measured to hold it, and blocks of eight at exactly
+       half hits only when they start with no beat waiting.
+     - ``+test=workload`` (six placements, 4.445 before the change, 4.000
+       after), ``rate_study`` figures in the specification, section 5
+   * - T5
+     - The floorplan check in CI accepted a slice utilization within 3
+       points of 45%, where the specification allows 1.5.
+     - low
+     - The check uses the specification's band.
+     - ``make slice-check-floorplan`` (failed at 49.2% on an eight-beat
+       buffer trial)
 
 5 Checked and Found Sound
 =========================

@@ -432,7 +432,8 @@ given in the following table.
      - The row in the pipeline is the most recently used of its set and is
        never the victim.
    * - Evictions from several slices
-     - One beat is granted a cycle, round robin. Rows of different slices
+     - One beat is granted a cycle, to the slice with the most eviction
+       beats waiting, round robin among equals. Rows of different slices
        leave in an order that is free. Rows of one slice leave in eviction
        order.
    * - No free writeback row

@@ -32,12 +32,12 @@ Core clock                     900 MHz (1.111 ns)
 AXI4-Lite clock                450 MHz, divided from the core clock
 Scan shift clock               100 MHz
 Sustained rate                 one row every 4 core cycles, indices spread
-                               evenly over the slices
+                               evenly over the slices (section 5)
 Slices                         4, each 8 sets of 4 ways (32 rows)
 Writeback buffer               16 rows
 Accumulator lanes per slice    4 (parameter ``LANES``, 8 also supported)
 SRAM macros                    36 ``fakeregfile_128x64``
-Size at synthesis              26,160 cells a slice, 14,785 in the top's own
+Size at synthesis              28,065 cells a slice, 15,015 in the top's own
                                logic (section 14)
 Process and corner             ASAP7, SS 0.63 V 100 C (hold also at FF)
 =============================  ==============================================
@@ -156,7 +156,7 @@ write at R+8 would meet the reread at one edge.
 
 On a miss with a valid victim, each beat's read returns the victim's words
 instead of partial sums. The adders start from -0.0, and the words read go to
-an eviction buffer of four beats. One read gives two eviction beats, ``2b``
+an eviction buffer of six beats. One read gives two eviction beats, ``2b``
 from the low halves and ``2b+1`` from the high halves, so a victim row leaves
 as eight beats. Beat ``2b`` lands in the buffer at edge R+2 and beat ``2b+1``
 at R+3.
@@ -166,7 +166,7 @@ beats in flight are those of launched victim reads that have not yet landed,
 and ``grant_captured`` is 1 when the slice's grant capture register holds a
 grant in that cycle::
 
-    buffer_beats + beats_in_flight - grant_captured + 2 <= 4
+    buffer_beats + beats_in_flight - grant_captured + 2 <= 6
 
 A captured grant frees its place in the same cycle, because the granted beat
 leaves its entry at the next edge, two edges before a read launched in that
@@ -179,7 +179,7 @@ the top captures it at R+1, and its first grant for these beats reaches the
 slice's capture register at R+3 at the earliest, after the low beat has
 landed. The grant for the high beat comes at least one cycle later, after that
 beat has landed. The count wraps at 16, which must exceed the buffer depth of
-4. The top's figure of available beats may lag the published count but is
+6. The top's figure of available beats may lag the published count but is
 never ahead of it. Eviction beats leave the buffer when the top grants them
 (interface specification, section 8.3).
 
@@ -208,7 +208,8 @@ Unit               Contents
 Ingress stage      port registers with a skid buffer, beat counter, framing
 Router             one ingress bus along the spine, a credit counter and an
                    output register stage per slice at that slice's pins
-Eviction arbiter   one grant a cycle, round robin, writeback row allocation
+Eviction arbiter   one grant a cycle, largest backlog first, writeback row
+                   allocation
 Writeback buffer   16 rows in four SRAMs, index table, free-row count,
                    completion FIFO
 Drain stage        read sequencer, output registers with a skid buffer
@@ -230,8 +231,10 @@ behind it.
 4.2 Eviction arbiter and writeback buffer
 -----------------------------------------
 
-The arbiter gives at most one grant a cycle, round robin over the slices that
-have eviction beats available. It finds beat 0 of a victim by counting its
+The arbiter gives at most one grant a cycle. Of the slices that have eviction
+beats available, it grants the one with the most beats published and not yet
+granted, and among equals the first after the last grant in round-robin
+order. It finds beat 0 of a victim by counting its
 grants to each slice modulo 8, because ``ev_last`` arrives only three cycles
 after the grant. The beat that arrives for grant 7 carries ``ev_last``. Beat 0
 of a victim is granted only when a writeback row is free, and the row is
@@ -277,12 +280,19 @@ directly after another one completes.
 =============
 
 The engine sustains one row every 4 cycles when the indices are spread evenly
-over the slices and at least half the rows hit. The sizes that set this rate
-are derived below.
+over the slices and at least half the rows hit, with the hits placed as in
+the first part of the table at the end of this section. The indices are
+spread evenly when each aligned group of four rows holds one row of each
+slice, in any order, or when the rows come in pairs of one slice
+(``index[1:0]`` = 0, 0, 1, 1, 2, 2, 3, 3) with the hits alternating. With
+exactly half the rows hitting, blocks of eight misses and eight hits hold the
+rate only when they start with no eviction beat waiting. Other placements at
+that share, and hits at random, are slower, as the table gives. The sizes
+that set this rate are derived below.
 
 *Slice rate.* With 4 lanes a beat takes 4 cycles and a row 16. An even spread
-gives each slice one row in 16 cycles, which is exactly its capacity, so the
-engine rate holds only with an even spread. With a uniformly random
+gives each slice one row in 16 cycles, which is exactly its capacity, so a
+cycle that a slice stalls is never won back. With a uniformly random
 ``index[1:0]`` a slice receives runs of rows above its rate, and the in-order
 router passes the stall back to the ingress. With 8 lanes a row takes 8
 cycles, and the slice runs at half its capacity at the engine rate.
@@ -291,22 +301,40 @@ cycles, and the slice runs at half its capacity at the engine rate.
 8 cycles, which is one writeback write a cycle, the full capacity of the port.
 The eviction streams must therefore not lose cycles to handshakes, which is why
 the top pulls beats by grant at a fixed latency instead of a registered
-ready.
+ready. At that share the port has no spare cycle, so a backlog that a burst of
+misses leaves is never drained.
 
 *Eviction loop.* A missing row launches a victim read with every beat, one
-every 4 cycles. The buffer holds the beats of two reads, so the space of a
-read must be free again 8 cycles after its launch. Counted from a launch in
-cycle L, the beats are published at L+1, captured by the top at L+2 and
-granted from L+3, and the two grants are captured at L+4 and L+5, where they
-free their places. The loop is 5 cycles, or 6 when two slices compete for the
-writeback port. The first RTL counted a beat only once it was in the buffer
-and freed its place one edge after the capture, a loop of 8 to 9 cycles, and
-lost one grant slot in nine (design review, L5).
+every 4 cycles. Counted from a launch in cycle L, the beats are published at
+L+1, captured by the top at L+2 and granted from L+3, and the two grants are
+captured at L+4 and L+5, where they free their places. The loop is 5 cycles,
+or 6 when two slices compete for the writeback port, so a slice that misses
+alone never fills its buffer.
 
-*Eviction buffer.* Two slices can evict in phase. With two beats a victim read
-could be launched only into an empty buffer, and a miss row would take 20
-cycles (5.0 cycles a row for the engine). With four beats and the launch rule
-of section 3.3, a second read overlaps the drain of the first.
+*Eviction buffer and grant order.* With rows in rotation, a group of four
+misses makes all four slices launch victim reads in one 16-cycle window. They
+offer 32 beats, and the port writes 16 of them, so 16 beats wait, four in
+each slice. Blocks of eight misses give two such windows in a row. A slice
+whose buffer cannot take a read stalls, and with 4 lanes that cycle is lost
+for good. The arbiter therefore grants the slice with the most beats waiting,
+which spreads the backlog evenly over the four buffers, and each buffer holds
+six beats, the beats of three reads. The cycles a row that the testbench's
+``rate_study`` test gives for other choices (2,000 rows from a full tag array,
+seeds 1 to 4) are given in the following table.
+
+==========================  =============  ================  =========  =====================
+Eviction buffer             Grant order    Five misses in    Blocks of  Blocks of four,
+                                           twenty            eight      shuffled
+==========================  =============  ================  =========  =====================
+4 beats                     round robin    4.252             4.439      4.453 to 4.458
+6 beats                     round robin    4.098             4.189      4.000
+8 beats                     round robin    4.000             4.000      4.000
+6 beats (as built)          most waiting   4.000             4.000      4.000
+==========================  =============  ================  =========  =====================
+
+Eight beats fill the 142.0 x 101.5 um core of the four-beat slice to 49.2%
+after global placement, and a core that brings that back to 45% needs a die
+above the slice's area limit of 15,400 um2.
 
 *Input queue.* A one-row queue behind the in-order router loses 3 cycles
 whenever two rows for one slice are followed by a row for another. The design
@@ -314,23 +342,43 @@ review's cycle model of the router and slices gave 5.5 cycles a row for indices
 in pairs with one row of queue, and 4.0 with 6 or 8 beats. The queue holds 8
 beats.
 
-The sustained rate is measured by the testbench on a workload that sends rows
-to the slices in rotation with exactly half of them hitting, first alternating
-hit and miss, then in blocks of four misses and four hits, then with indices in
-pairs (``index[1:0]`` = 0, 0, 1, 1, 2, 2, 3, 3), with ``out_ready`` held at 1.
-It prints ``FIGURE cycles_per_row``, which is the number of cycles from the
-first to the last accepted beat of the steady window, plus one, divided by the
-rows in the window. The figure must be 4.0. A second run with a uniformly
-random ``index[1:0]`` prints ``FIGURE cycles_per_row_random`` for the record
-only. The measured figures are given in the following table.
+The sustained rate is measured by the testbench with the slices' tag arrays
+full and ``out_ready`` held at 1. The workload run sends six placements of
+320 rows each, back to back: hits alternating, blocks of four misses and four
+hits, indices in pairs with hits alternating, five misses and fifteen hits,
+blocks of eight misses and eight hits, and blocks of four with each group of
+four rows sent to the slices in a shuffled order. Blocks of eight follow the
+five-and-fifteen placement, which leaves no backlog. For each placement it
+counts the cycles from the first to the last accepted beat of its last 256
+rows, plus one, and divides by 256. It prints ``FIGURE cycles_per_row``, the
+largest of the six, which must be 4.0. A second run with a uniformly random
+``index[1:0]`` prints ``FIGURE cycles_per_row_random`` for the record only. The
+figures for other placements, for the record, come from the testbench's
+``rate_study`` test, which measures 2,000 rows after 32 rows of warm-up from
+a full tag array, and blocks of eight after other traffic from runs of 320
+rows a placement. The measured figures are given in the following table, with
+the range over seeds 1 to 4 where the placement draws from the random source.
 
-==========================  ======  ==========  ==============
-Run                         LANES   Workload    Random spread
-==========================  ======  ==========  ==============
-Testbench, RTL as built     4       4.000       6.159
-Testbench, RTL as built     8       4.000       4.628
-Testbench, first RTL        8       4.164       5.117
-==========================  ======  ==========  ==============
+====================================================  =====  ================
+Placement, rows in rotation unless stated             Hits   Cycles a row
+====================================================  =====  ================
+Hits alternating                                      50%    4.000
+Blocks of four misses and four hits                   50%    4.000
+Indices in pairs, hits alternating                    50%    4.000
+Groups of four in shuffled slice order, alternating   50%    4.000
+Blocks of four, groups in shuffled slice order        50%    4.000
+Five misses and fifteen hits                          75%    4.000
+Blocks of eight misses and eight hits                 50%    4.000
+Blocks of eight, after random hits at 50% or 75%      50%    4.125 to 4.25
+Blocks of eight, after shuffled blocks of four        50%    4.75
+At random                                             75%    4.000 to 4.008
+At random                                             62.5%  4.027 to 4.063
+At random                                             50%    4.308 to 4.391
+Blocks of sixteen misses and sixteen hits             50%    4.907
+Indices in pairs, blocks of eight                     50%    4.125
+Indices in pairs, hits at random                      75%    4.000 to 4.009
+Uniformly random ``index[1:0]``, hits alternating     50%    6.115
+====================================================  =====  ================
 
 6 Memories
 ==========
@@ -650,8 +698,9 @@ Top ports               Chains
 
 In the RTL each slice ties its ``scan_out`` to 0 and the top ties
 ``scan_out[7:0]`` to 0. The flow substitutes scan flops and stitches the chains
-after placement. The slice's 5,986 flops (slice scan step, ``LANES`` = 4) give
-chains of about 748 flops, which shift in 7.5 us at 100 MHz. The top's 5,111
+after placement. The slice's 6,547 flops (slice scan step, ``LANES`` = 4) and
+its 21 spare flops give chains of 821 flops, which shift in 8.2 us at
+100 MHz. The top's 5,111
 flops (top scan step) give chains of 638 or 639. Flops added by an ECO join
 existing chains.
 
@@ -668,17 +717,19 @@ on the frozen netlist and must lie within 1.5 points of 45% (43.5% to 46.5%).
 The routed figure also holds the clock tree and the buffers of repair, so it
 is recorded only. The placed slice with ``LANES`` = 4 gives::
 
-    standard cells, 29,059 placed        = 4,141 um2
-    8 macros x 8.36 x 33.6 um            = 2,247 um2
-    core area = (4,141 + 2,247) / 0.45   = 14,200 um2
+    standard cells with scan flops, synthesized    = 4,339 um2
+    8 macros x 8.36 x 33.6 um                      = 2,247 um2
+    core area = (4,339 + 2,247) / 0.45             = 14,640 um2
 
-At 1.4:1 this is about 141 x 101 um. The flow sets a core of 142.0 x 101.4 um,
-which the row and site grid make 142.02 x 101.52 um (die 144.18 x 103.68 um).
-The placed utilization is 44.3%, and 43.2% with the synthesized cells alone.
+At 1.4:1 this is about 143 x 102 um. Taps and the spare cells of section 15.1
+add about 1 point after placement, so the flow sets a core of 144.1 x 102.9
+um, which the row and site grid make 144.13 x 102.87 um (die 146.29 x
+105.03 um, 15,365 um2). The placed utilization is 45.5%, and 44.4% with the
+synthesized cells alone.
 
 The eight SRAMs stand in one row along the edge away from the spine, as four
 pairs with their pin edges facing a channel of 18 um. The row is
-4 x (2 x 8.36 + 18) = 139 um wide, which fits the 142 um edge. Each channel
+4 x (2 x 8.36 + 18) = 139 um wide, which fits the 144 um edge. Each channel
 holds the read and write registers of its two macros' lanes, and the adders
 sit just below. The tag array is placed centrally below the lanes, because its
 read address fans out to all eight SRAMs in the lookup cycle. The input queue,
@@ -891,9 +942,9 @@ following table, each with the run it comes from.
 Run                               Cells    Flops  Cell area (um2)     Utilization
 ================================  =======  =====  ==================  =================
 Slice synthesis, LANES = 8        31,129   6,547  4,642               not placed
-Slice synthesis, LANES = 4        26,160   5,986  3,987               43.2%
-Placed slice, LANES = 4           29,059   5,986  4,141               44.3%
-Top synthesis, own logic          14,785   5,111  2,763               not applicable
+Slice synthesis, LANES = 4        28,065   6,547  4,339               44.4%
+Placed slice, LANES = 4           28,057   6,547  4,693               45.5%
+Top synthesis, own logic          15,015   5,111  2,763               not applicable
 Placed top, 8-lane slice views    16,564   5,111  2,827               15.6% of rows
 ================================  =======  =====  ==================  =================
 

@@ -13,8 +13,8 @@ set design             sae_slice
 # which is 1.4 times as wide as it is tall.
 set target_utilization 0.45
 set aspect_ratio       1.4
-set core_width         142.0
-set core_height        101.4
+set core_width         144.1
+set core_height        102.9
 set core_margin        1.08
 set row_height         0.27
 set site_width         0.054

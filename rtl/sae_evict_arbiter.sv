@@ -1,6 +1,6 @@
 // =============================================================================
 // sae_evict_arbiter.sv
-// Round-robin eviction grants and writeback row allocation
+// Eviction grants and writeback row allocation
 // =============================================================================
 
 module sae_evict_arbiter (
@@ -44,21 +44,30 @@ module sae_evict_arbiter (
     end
 
     // -------------------------------------------------------------------------
-    // Round robin
+    // Largest backlog first
     // -------------------------------------------------------------------------
+    // The grant goes to the eligible slice with the most beats published and
+    // not yet granted, and among equals to the first after the last grant.
+    // Draining the fullest buffer first keeps every slice's buffer from
+    // filling while three or four slices evict at once.
     logic [1:0] last_q;
     logic [1:0] pick;
     logic [1:0] candidate;
+    logic [3:0] backlog;
+    logic [3:0] pick_backlog;
     logic       pick_valid;
 
     always_comb begin
-        pick_valid = 1'b0;
-        pick       = last_q;
-        for (int offset = 4; offset >= 1; offset--) begin
+        pick_valid   = 1'b0;
+        pick         = last_q;
+        pick_backlog = 4'd0;
+        for (int offset = 1; offset <= 4; offset++) begin
             candidate = last_q + offset[1:0];
-            if (eligible[candidate]) begin
-                pick_valid = 1'b1;
-                pick       = candidate;
+            backlog   = ev_count_q[candidate] - granted_q[candidate];
+            if (eligible[candidate] && (!pick_valid || backlog > pick_backlog)) begin
+                pick_valid   = 1'b1;
+                pick         = candidate;
+                pick_backlog = backlog;
             end
         end
     end

@@ -1,6 +1,6 @@
 // =============================================================================
 // sae_evict_buffer.sv
-// Four-beat eviction buffer with grant-driven output
+// Six-beat eviction buffer with grant-driven output
 // =============================================================================
 
 module sae_evict_buffer (
@@ -26,7 +26,7 @@ module sae_evict_buffer (
     output logic         active_next
 );
 
-    localparam int DEPTH = 4;
+    localparam int DEPTH = 6;
 
     // -------------------------------------------------------------------------
     // Space
@@ -36,21 +36,21 @@ module sae_evict_buffer (
     // held in the capture register already counts as free space, so a read
     // can be launched in that cycle. Its first beat lands three edges later,
     // after the granted beat has left its entry.
-    logic [2:0] reserved_q;
-    logic [2:0] reserved_next;
+    logic [3:0] reserved_q;
+    logic [3:0] reserved_next;
 
-    assign reserved_next = reserved_q + {1'b0, reserve, 1'b0} - {2'd0, grant};
+    assign reserved_next = reserved_q + {2'd0, reserve, 1'b0} - {3'd0, grant};
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            reserved_q <= 3'd0;
+            reserved_q <= 4'd0;
         end else begin
             reserved_q <= reserved_next;
         end
     end
 
-    assign space_available = (reserved_q <= 3'd2) | ((reserved_q == 3'd3) & grant);
-    assign idle            = reserved_q == 3'd0;
+    assign space_available = (reserved_q <= 4'd4) | ((reserved_q == 4'd5) & grant);
+    assign idle            = reserved_q == 4'd0;
 
     // -------------------------------------------------------------------------
     // Published count
@@ -74,11 +74,10 @@ module sae_evict_buffer (
     // -------------------------------------------------------------------------
     // Entries
     // -------------------------------------------------------------------------
-    // The pointers carry one bit above the entry number, so that a full
-    // buffer and an empty one differ.
+    // The pointers wrap at the depth, which is not a power of two. The
+    // reservation count keeps a full buffer from being written.
     logic [2:0]   write_pointer_q;
     logic [2:0]   read_pointer_q;
-    logic [2:0]   held;
     logic [255:0] entry_data  [DEPTH];
     logic [21:0]  entry_index [DEPTH];
     logic         entry_last  [DEPTH];
@@ -89,15 +88,13 @@ module sae_evict_buffer (
             read_pointer_q  <= 3'd0;
         end else begin
             if (write_valid) begin
-                write_pointer_q <= write_pointer_q + 3'd1;
+                write_pointer_q <= (write_pointer_q == 3'(DEPTH - 1)) ? 3'd0 : write_pointer_q + 3'd1;
             end
             if (grant) begin
-                read_pointer_q <= read_pointer_q + 3'd1;
+                read_pointer_q <= (read_pointer_q == 3'(DEPTH - 1)) ? 3'd0 : read_pointer_q + 3'd1;
             end
         end
     end
-
-    assign held = write_pointer_q - read_pointer_q;
 
     for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
         logic         entry_clk;
@@ -107,7 +104,7 @@ module sae_evict_buffer (
 
         sae_clock_gate u_gate (
             .clk         (clk),
-            .enable      (write_valid & (write_pointer_q[1:0] == 2'(entry))),
+            .enable      (write_valid & (write_pointer_q == 3'(entry))),
             .scan_enable (scan_en),
             .gated_clk   (entry_clk)
         );
@@ -138,7 +135,7 @@ module sae_evict_buffer (
             ev_last_q  <= 1'b0;
         end else begin
             ev_valid_q <= grant;
-            ev_last_q  <= grant & entry_last[read_pointer_q[1:0]];
+            ev_last_q  <= grant & entry_last[read_pointer_q];
         end
     end
 
@@ -150,8 +147,8 @@ module sae_evict_buffer (
     );
 
     always_ff @(posedge output_clk) begin
-        ev_index_q <= entry_index[read_pointer_q[1:0]];
-        ev_data_q  <= entry_data[read_pointer_q[1:0]];
+        ev_index_q <= entry_index[read_pointer_q];
+        ev_data_q  <= entry_data[read_pointer_q];
     end
 
     assign ev_count    = ev_count_q;
@@ -159,7 +156,7 @@ module sae_evict_buffer (
     assign ev_last     = ev_last_q;
     assign ev_index    = ev_index_q;
     assign ev_data     = ev_data_q;
-    assign active_next = (reserved_next != 3'd0) | grant;
+    assign active_next = (reserved_next != 4'd0) | grant;
 
     // -------------------------------------------------------------------------
     // Checks
@@ -173,6 +170,15 @@ module sae_evict_buffer (
     // the arbiter that drives grant.
     int unsigned reset_cycles = 0;
     bit          checking     = 1'b0;
+    int          held         = 0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            held <= 0;
+        end else begin
+            held <= held + int'(write_valid) - int'(grant);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -185,9 +191,9 @@ module sae_evict_buffer (
         end else begin
             reset_cycles <= 0;
             if (checking) begin
-                a_granted_beat_present : assert (!grant || held != 3'd0);
-                a_no_overflow          : assert (!write_valid || held < 3'(DEPTH));
-                a_reservation_bound    : assert (reserved_q <= 3'(DEPTH));
+                a_granted_beat_present : assert (!grant || held != 0);
+                a_no_overflow          : assert (!write_valid || held < DEPTH);
+                a_reservation_bound    : assert (reserved_q <= 4'(DEPTH));
             end
         end
     end

@@ -57,12 +57,14 @@ fi
 # Verilator's SAIF wraps the bench in a TOP scope
 scope=TOP/sae_tb/dut
 
+# The lazy fault starts the sustained window 48 rows before the workload run
+# ends (2,048 rows with the fill), so that it takes too few rows.
 case $fault in
     "")             sim_fault="" ;;
     unannotated)    sim_fault=""; scope=TOP/sae_tb ;;
     gates_open)     sim_fault=+power_fault_gates_open ;;
     busy_idle)      sim_fault=+power_fault_busy_idle ;;
-    lazy_sustained) sim_fault=+power_start_row=500 ;;
+    lazy_sustained) sim_fault=+power_start_row=2000 ;;
     *) echo "idle_power: unknown fault $fault"; exit 2 ;;
 esac
 
@@ -229,8 +231,9 @@ fi
 # -----------------------------------------------------------------------------
 
 # The sustained window lies inside the workload run's steady rows, after the
-# 128 rows that fill the slices. The idle window is the first quiet stretch of
-# the clock-gating run after traffic, once every port has been quiet a while.
+# 128 rows that fill the slices, in its first placement (alternating hits).
+# The idle window is the first quiet stretch of the clock-gating run after
+# traffic, once every port has been quiet a while.
 # A first idle run only finds that stretch, because the SAIF writer cannot
 # drop a window that traffic cuts short.
 declare -A bench_test=([sustained]=workload [idle]=gate_idle)
