@@ -345,6 +345,21 @@ table.
      - The check uses the specification's band.
      - ``make slice-check-floorplan`` (failed at 49.2% on an eight-beat
        buffer trial)
+   * - T6
+     - Review of the change for T4: with grants to the largest backlog, a
+       slice with few beats waiting is not granted while the others keep
+       missing. With slices 0 to 2 missing on every row and slice 3 missing
+       once, slice 3's last four beats waited 2,324 cycles over 400 rows,
+       and its row left only after the ingress stopped. No beat was lost.
+     - medium
+     - A slice eligible for 31 cycles without a grant takes the next grant
+       (specification, section 4.2). The review's further cases (counters
+       and pointers at their bounds, no free writeback row, drain, resets,
+       ``LANES`` = 8) found no fault, and it corrected two statements of
+       the eviction buffer's depth (interface, section 8.3, and the
+       pipeline model).
+     - ``+test=evict_storm`` (a row of a slice that stops missing leaves
+       within a bound), ``make model``
 
 5 Checked and Found Sound
 =========================

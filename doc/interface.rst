@@ -433,7 +433,8 @@ given in the following table.
        never the victim.
    * - Evictions from several slices
      - One beat is granted a cycle, to the slice with the most eviction
-       beats waiting, round robin among equals. Rows of different slices
+       beats waiting, round robin among equals, and a slice waits at most 34
+       cycles for a grant. Rows of different slices
        leave in an order that is free. Rows of one slice leave in eviction
        order.
    * - No free writeback row
@@ -561,7 +562,7 @@ victim read that the slice has launched since reset. It steps by 2 at the edge
 after each launch, ahead of the beats, which land in the buffer two and three
 edges after that (specification, section 3.3). The top keeps a wrapping count
 of the grants it has sent to that slice, and the beats available are the
-difference modulo 16, which is 0 to 4. The top's copy of ``ev_count`` lags by
+difference modulo 16, which is 0 to 6. The top's copy of ``ev_count`` lags by
 one cycle, so the figure can be low but is never ahead of the published beats.
 The first grant for a read's beats reaches the slice after the low beat has
 landed, and the second after the high beat. The top grants at most one beat a

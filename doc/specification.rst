@@ -208,8 +208,8 @@ Unit               Contents
 Ingress stage      port registers with a skid buffer, beat counter, framing
 Router             one ingress bus along the spine, a credit counter and an
                    output register stage per slice at that slice's pins
-Eviction arbiter   one grant a cycle, largest backlog first, writeback row
-                   allocation
+Eviction arbiter   one grant a cycle, largest backlog first with a wait
+                   limit, writeback row allocation
 Writeback buffer   16 rows in four SRAMs, index table, free-row count,
                    completion FIFO
 Drain stage        read sequencer, output registers with a skid buffer
@@ -234,7 +234,9 @@ behind it.
 The arbiter gives at most one grant a cycle. Of the slices that have eviction
 beats available, it grants the one with the most beats published and not yet
 granted, and among equals the first after the last grant in round-robin
-order. It finds beat 0 of a victim by counting its
+order. A slice that has been eligible for 31 cycles without a grant is
+overdue and takes the grant ahead of that order, round robin among overdue
+slices, so an eligible slice waits at most 34 cycles for a grant. It finds beat 0 of a victim by counting its
 grants to each slice modulo 8, because ``ev_last`` arrives only three cycles
 after the grant. The beat that arrives for grant 7 carries ``ev_last``. Beat 0
 of a victim is granted only when a writeback row is free, and the row is
@@ -318,7 +320,10 @@ each slice. Blocks of eight misses give two such windows in a row. A slice
 whose buffer cannot take a read stalls, and with 4 lanes that cycle is lost
 for good. The arbiter therefore grants the slice with the most beats waiting,
 which spreads the backlog evenly over the four buffers, and each buffer holds
-six beats, the beats of three reads. The cycles a row that the testbench's
+six beats, the beats of three reads. The wait limit of section 4.2 keeps a
+slice with a small backlog from waiting while the others keep missing. A
+limit of 15 cycles took blocks of eight to 4.094 cycles a row, and 31 keeps
+every figure of the table below. The cycles a row that the testbench's
 ``rate_study`` test gives for other choices (2,000 rows from a full tag array,
 seeds 1 to 4) are given in the following table.
 

@@ -44,12 +44,28 @@ module sae_evict_arbiter (
     end
 
     // -------------------------------------------------------------------------
-    // Largest backlog first
+    // Largest backlog first, with a wait limit
     // -------------------------------------------------------------------------
     // The grant goes to the eligible slice with the most beats published and
     // not yet granted, and among equals to the first after the last grant.
     // Draining the fullest buffer first keeps every slice's buffer from
-    // filling while three or four slices evict at once.
+    // filling while three or four slices evict at once. A slice with a small
+    // backlog could then wait as long as the others keep missing, so a slice
+    // that has been eligible for WAIT_LIMIT cycles without a grant is overdue
+    // and takes the grant ahead of the backlog order. A limit of 15 cycles
+    // cost blocks of eight their 4.0 cycles a row; 31 keeps it.
+    localparam int WAIT_LIMIT = 31;
+
+    logic [3:0][4:0] waited_q;
+    logic [3:0]      overdue;
+    logic            any_overdue;
+
+    for (genvar s = 0; s < 4; s++) begin : gen_overdue
+        assign overdue[s] = eligible[s] & (waited_q[s] == 5'(WAIT_LIMIT));
+    end
+
+    assign any_overdue = |overdue;
+
     logic [1:0] last_q;
     logic [1:0] pick;
     logic [1:0] candidate;
@@ -64,10 +80,30 @@ module sae_evict_arbiter (
         for (int offset = 1; offset <= 4; offset++) begin
             candidate = last_q + offset[1:0];
             backlog   = ev_count_q[candidate] - granted_q[candidate];
-            if (eligible[candidate] && (!pick_valid || backlog > pick_backlog)) begin
+            if (any_overdue) begin
+                if (overdue[candidate] && !pick_valid) begin
+                    pick_valid = 1'b1;
+                    pick       = candidate;
+                end
+            end else if (eligible[candidate] && (!pick_valid || backlog > pick_backlog)) begin
                 pick_valid   = 1'b1;
                 pick         = candidate;
                 pick_backlog = backlog;
+            end
+        end
+    end
+
+    // Cycles eligible without a grant, held at the limit
+    always_ff @(posedge clk) begin
+        if (core_rst) begin
+            waited_q <= '0;
+        end else begin
+            for (int s = 0; s < 4; s++) begin
+                if (!eligible[s] || (pick_valid && pick == 2'(s))) begin
+                    waited_q[s] <= 5'd0;
+                end else if (waited_q[s] != 5'(WAIT_LIMIT)) begin
+                    waited_q[s] <= waited_q[s] + 5'd1;
+                end
             end
         end
     end

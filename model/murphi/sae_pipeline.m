@@ -12,7 +12,7 @@ const
   WAYS        : 2;
   BEATS       : 4;
   QUEUE_DEPTH : 8;
-  EVICT_DEPTH : 4;
+  EVICT_DEPTH : 6;
   WRITE_LOW   : 5;
   WRITE_HIGH  : 6;
   PIPE_AGES   : WRITE_HIGH;
