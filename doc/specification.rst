@@ -361,7 +361,7 @@ largest of the six, which must be 4.0. A second run with a uniformly random
 figures for other placements, for the record, come from the testbench's
 ``rate_study`` test, which measures 2,000 rows after 32 rows of warm-up from
 a full tag array, and blocks of eight after other traffic from runs of 320
-rows a placement. The measured figures are given in the following table, with
+rows of each placement (seeds 1 to 4 for each of 50%, 62.5% and 75%). The measured figures are given in the following table, with
 the range over seeds 1 to 4 where the placement draws from the random source.
 
 ====================================================  =====  ================
@@ -374,14 +374,14 @@ Groups of four in shuffled slice order, alternating   50%    4.000
 Blocks of four, groups in shuffled slice order        50%    4.000
 Five misses and fifteen hits                          75%    4.000
 Blocks of eight misses and eight hits                 50%    4.000
-Blocks of eight, after random hits at 50% or 75%      50%    4.125 to 4.25
-Blocks of eight, after shuffled blocks of four        50%    4.75
+Blocks of eight, after random hits at 50% to 75%      50%    4.000 to 4.812
+Blocks of eight, after shuffled blocks of four        50%    4.750
 At random                                             75%    4.000 to 4.008
-At random                                             62.5%  4.027 to 4.063
-At random                                             50%    4.308 to 4.391
+At random                                             62.5%  4.028 to 4.064
+At random                                             50%    4.316 to 4.388
 Blocks of sixteen misses and sixteen hits             50%    4.907
 Indices in pairs, blocks of eight                     50%    4.125
-Indices in pairs, hits at random                      75%    4.000 to 4.009
+Indices in pairs, hits at random                      75%    4.000 to 4.010
 Uniformly random ``index[1:0]``, hits alternating     50%    6.115
 ====================================================  =====  ================
 
@@ -1095,19 +1095,20 @@ Sets x ways                    1 x 2               1 x 2
 Row indices                    3                   3
 Beats per row                  2                   4
 Slice queue (beats)            4                   8
-Eviction buffer (beats)        2                   4
+Eviction buffer (beats)        2                   6
 Writeback rows                 2                   not modelled
 Lanes                          no cycle timing     8
-States                         632,226             989,369
-Rules fired                    2,079,918           3,659,479
-Run time                       40 s                71 s
+States                         632,226             1,334,105
+Rules fired                    2,079,918           5,099,718
+Run time                       40 s                100 s
 =============================  ==================  ==================
 
 The models leave out resets, framing errors, clock gating, ``busy``, the
 counters, the AXI4-Lite registers and the ECO 2 threshold. Sums are counts, so
 FP32 rounding is left to the reference model, and one set stands for eight,
 because sets are independent. The message model has one slice, so several
-slices competing for writeback rows are not covered there. The pipeline model
+slices competing for writeback rows are not covered there, and neither model
+covers the order of grants between slices. The pipeline model
 runs at 8 lanes, which is the tighter case for the reread, and the 4-lane
 timing of section 3.2 is checked only by the testbench. It sends the beats of
 a row back to back while credits last, so gaps inside a row are not covered.
