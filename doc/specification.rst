@@ -360,8 +360,8 @@ largest of the six, which must be 4.0. A second run with a uniformly random
 ``index[1:0]`` prints ``FIGURE cycles_per_row_random`` for the record only. The
 figures for other placements, for the record, come from the testbench's
 ``rate_study`` test, which measures 2,000 rows after 32 rows of warm-up from
-a full tag array, and blocks of eight after other traffic from runs of 320
-rows of each placement (seeds 1 to 4 for each of 50%, 62.5% and 75%). The measured figures are given in the following table, with
+a full tag array, for blocks of eight after other traffic behind a lead-in
+of 320 rows of that traffic (seeds 1 to 4 for each of 50%, 62.5% and 75%). The measured figures are given in the following table, with
 the range over seeds 1 to 4 where the placement draws from the random source.
 
 ====================================================  =====  ================

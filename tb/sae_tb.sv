@@ -1545,11 +1545,14 @@ module sae_tb;
     final_check();
   endtask
 
-  // Rate of one placement over a long window, for the record only
+  // Rate of one placement over a long window, for the record only. A lead-in
+  // placement of 320 rows can go first, to start behind its backlog.
   task automatic test_rate_study();
+    localparam int LEAD_ROWS   = 320;
     localparam int WARM_ROWS   = 32;
     localparam int WINDOW_ROWS = 2000;
     string  placement;
+    string  lead_in;
     int     first;
     longint cycles;
 
@@ -1557,6 +1560,8 @@ module sae_tb;
       placement = "random_50";
     out_ready_mode = 0;
     fill_slices();
+    if ($value$plusargs("lead_in=%s", lead_in))
+      queue_placement(lead_in, LEAD_ROWS);
     queue_placement(placement, WARM_ROWS + WINDOW_ROWS);
     first = rows_queued - WINDOW_ROWS;
     wait_rows();
@@ -1684,10 +1689,53 @@ module sae_tb;
     wait_quiet();
   endtask
 
+  // Slices 0 to 2 miss on every row and keep the writeback port busy, while
+  // slice 3 misses on its first row and hits from then on. The victim of that
+  // one miss must still leave while the others miss.
+  task automatic lone_victim(input int rows);
+    // Eight grants of at most 34 cycles each, then the write and the drain.
+    // The victim took 170 cycles with the arbiter's wait limit and 1,214
+    // without it, when it left only after the ingress stopped.
+    localparam int VICTIM_BOUND = 300;
+    int          first;
+    int          set;
+    int          slot;
+    logic [23:0] victim;
+    longint      miss_done;
+    bit          seen;
+
+    // Victim of slice 3's miss
+    set = m.next_set[3];
+    slot = m.slot_of(set, m.victim_way(3, set));
+    if (!m.stage_valid[3][slot])
+      m.fail("slice 3 has no row to evict");
+    victim = m.slot_index(3, slot);
+
+    first = rows_queued;
+    for (int n = 0; n < rows; n++)
+      send_kind((n % 4 == 3 && n != 3) ? ROW_HIT : ROW_MISS, n % 4);
+
+    // Cycles from the miss row's last beat to the victim's beat 7
+    wait (rows_finished > first + 3);
+    miss_done = row_last_beat[first + 3];
+    seen = 1'b0;
+    while (!seen && cycle < miss_done + VICTIM_BOUND) begin
+      @(negedge clk);
+      seen = out_valid && out_ready && out_last && out_index == victim;
+    end
+    if (seen)
+      $display("lone victim %h drained %0d cycles after its miss row", victim, cycle + 1 - miss_done);
+    else
+      m.fail($sformatf("slice 3 victim %h not drained within %0d cycles of its miss row", victim,
+                       VICTIM_BOUND));
+    wait_quiet();
+  endtask
+
   task automatic test_evict_storm();
     out_ready_mode = 0;
     fill_slices();
     wait_idle(100);
+    lone_victim(200);
     stall_and_release(160, 0);
     m.quiet = 1'b1;
     read_all();
