@@ -260,13 +260,16 @@ Software must keep to the following rules:
 9 Hand-off Files
 ================
 
-``make handoff`` writes the views and reports of both levels and both
-revisions under ``build/handoff/``, in the folders ``sae_slice_base``,
-``sae_top_base``, ``sae_slice_eco`` and ``sae_top_eco``. ``make handoff-base``
-and ``make handoff-eco`` build one revision, and ``make
-handoff-sae_top-base`` and the like one folder. The base revision is read from
-``build/sae_slice`` and ``build/sae_top``, and the ECO revision from
-``build/eco/sae_slice`` and ``build/eco/sae_top``. Every file is rebuilt when
+``make handoff`` writes the views and reports of every level and revision
+under ``build/handoff/``, in the folders ``sae_slice_base``,
+``sae_top_base``, ``sae_slice_eco``, ``sae_top_eco`` and ``sae_top_eco3``.
+``make handoff-base``, ``make handoff-eco`` and ``make handoff-eco3`` build
+one revision, and ``make handoff-sae_top-base`` and the like one folder. The
+base revision is read from ``build/sae_slice`` and ``build/sae_top``, the ECO
+revision from ``build/eco/sae_slice`` and ``build/eco/sae_top``, and the
+ECO 3 revision from ``build/eco3/sae_top``. ECO 3 changes the top alone, so
+its revision has no slice folder of its own. Its top is built on ECO 1's
+slice, whose views are those in ``sae_slice_eco``. Every file is rebuilt when
 the content of its inputs changes, and none is committed. The files of each
 folder are given in the following table, with ``L`` the level's name.
 
@@ -309,7 +312,9 @@ The IR report is taken from the sign-off run of the same database
 (``build/signoff/NAME/``, written by ``make signoff``) and is refused when
 that run judged another one. The power reports take their activity from the
 idle power check's simulation of the same netlists, which ``make handoff``
-runs again when a netlist or its parasitics change.
+runs again when a netlist or its parasitics change. In the ECO 3 revision the
+report of each slice instance is kept in ``sae_top_eco3/logs/``, so that the
+shared ``sae_slice_eco`` folder keeps the ECO revision's.
 
 10 Open Items
 =============

@@ -51,9 +51,12 @@ $(ECO3_DIR)/5_1_patch.odb $(ECO3_DIR)/eco3_patch_changes.txt &: $(ECO3_DIR)/stam
 # -----------------------------------------------------------------------------
 
 # Only the listed nets and stubs are routed, on M2 to M4, with every other
-# net held in the scratch session of the ECO route.
+# net held in the scratch session of the ECO route. Rounds repeat, four at
+# most, while the router's checker finds a new marker or a new wire lies
+# within a clock root's rule spacing.
 $(ECO3_DIR)/stamps/route: $(ECO3_RECIPES) $(ECO3_DIR)/5_1_patch.odb $(ECO3_DIR)/eco3_patch_changes.txt \
         $(ECO3_BASE_DB) flow/eco3_route.tcl flow/eco_route_scratch.tcl flow/eco_route_check.tcl \
+        scripts/eco_root_spacing.py scripts/eco_wiring.py $(ECO_TECH_LEF) \
         $(TOP_SCRIPTS) $(TOP_SDC) $(SRAM_VIEW) $(ECO3_VIEW_FILES) content-stamp
 	$(content_stamp)
 

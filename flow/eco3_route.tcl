@@ -330,6 +330,12 @@ proc reset_changed_wiring {} {
 # router's checker (flow/eco_route_check.tcl) reads the result with every
 # net regular. A new checker marker routes the round's nets again beside a
 # keep-out over its box.
+#
+# Beside a held clock root the router keeps only the kit's spacing, and the
+# checker does not judge the root's non-default rule. Each round's spliced
+# DEF is therefore also compared with ECO 2's by scripts/eco_root_spacing.py,
+# and a new wire within a root's rule spacing routes the round's nets again
+# beside a band along the root.
 set die [$block getDieArea]
 set keepouts {}
 foreach layer $held_routing_layers {
@@ -466,6 +472,40 @@ proc check_def {dir def box} {
     return $entries
 }
 
+# New wires within a clock root's rule spacing: the count of places and a
+# band {net layer x1 y1 x2 y2} for each, in database units.
+proc root_check {dir base_def} {
+    set command [list python3 $::env(FLOW_DIR)/../scripts/eco_root_spacing.py --title "ECO 3, top" \
+        --base $base_def --eco $dir/spliced.def --lef $::tech_lef --report $dir/root_spacing.txt \
+        --keepouts $dir/root_keepouts.txt]
+    if {[catch {exec {*}$command > $dir/root_spacing.log 2>@1} message options]} {
+        set code [dict get $options -errorcode]
+        if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 1} {
+            error "ECO 3 route: the clock roots' spacing in $dir was not checked: $message (see $dir/root_spacing.log)"
+        }
+    }
+    set handle [open $dir/root_spacing.txt]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^places\s+(\d+)$} $text -> count]} {
+        error "ECO 3 route: $dir/root_spacing.txt gives no count of places"
+    }
+    set bands {}
+    set handle [open $dir/root_keepouts.txt]
+    while {[gets $handle line] >= 0} {
+        if {[llength $line] != 6} {
+            error "ECO 3 route: unreadable line of $dir/root_keepouts.txt: $line"
+        }
+        lassign $line layer x1 y1 x2 y2 name
+        lappend bands [list $name $layer $x1 $y1 $x2 $y2]
+    }
+    close $handle
+    if {!$count != ![llength $bands]} {
+        error "ECO 3 route: $dir/root_spacing.txt gives $count places and [llength $bands] keep-outs"
+    }
+    return [list $count $bands]
+}
+
 # The base's markers in the same box are left alone.
 reset_changed_wiring
 set box [change_box]
@@ -491,6 +531,7 @@ foreach stub $stubs {
 }
 
 set round_lines {}
+set keepout_lines {}
 for {set round 1} {1} {incr round} {
     set dir $out_dir/${stage}_round$round
     reset_changed_wiring
@@ -503,16 +544,18 @@ for {set round 1} {1} {incr round} {
             lappend new $entry
         }
     }
-    lappend round_lines [format "round %d: %d nets and %d stubs routed, %d router markers, %d new checker markers, %d keep-outs" \
-        $round [llength $route_nets] [llength $stubs] $router [llength $new] [llength $keepouts]]
+    lassign [root_check $dir $base_dir/base.def] place_count places
+    lappend round_lines [format "round %d: %d nets and %d stubs routed, %d router markers, %d new checker markers, %d new wires within a clock root's rule spacing, %d keep-outs" \
+        $round [llength $route_nets] [llength $stubs] $router [llength $new] $place_count [llength $keepouts]]
     puts "ECO 3 route: [lindex $round_lines end]"
     # The checker reads every net as regular and judges the spliced result,
     # so its markers decide; the router's own are reported.
-    if {![llength $new]} {
+    if {![llength $new] && !$place_count} {
         break
     }
     if {$round >= 4} {
-        error "ECO 3 route: $router router markers and [llength $new] checker markers remain after round $round, see $dir"
+        error "ECO 3 route: [llength $new] checker markers and $place_count new wires within a clock root's rule\
+            spacing remain after round $round ($router router markers), see $dir"
     }
     # A keep-out stands 50 nm beyond each new marker's box. One that an
     # earlier round placed already means the router made no progress there.
@@ -534,6 +577,30 @@ for {set round 1} {1} {incr round} {
             error "ECO 3 route: a checker marker is again at a keep-out: $entry"
         }
         dict set placed $keepout 1
+        lappend keepout_lines "round $round: $keepout, checker marker $type on [join $nets { and }]"
+    }
+
+    # A band along the root, as wide as the rule's spacing less the kit's.
+    # Only a changed net can have a new wire, since every other net, clock
+    # nets included, is held. A band that an earlier round placed is kept,
+    # but each round must add one.
+    set root_boxes 0
+    foreach place $places {
+        lassign $place name layer x1 y1 x2 y2
+        if {![dict exists $changed_names [plain $name]]} {
+            error "ECO 3 route: $name, which the change does not route, has a new wire within a clock root's\
+                rule spacing on $layer"
+        }
+        set keepout [list $layer $x1 $y1 $x2 $y2]
+        if {$keepout ni $keepouts && ![dict exists $placed $keepout]} {
+            dict set placed $keepout 1
+            lappend keepout_lines "round $round: $keepout, $name beside a clock root"
+            incr root_boxes
+        }
+    }
+    if {$place_count && !$root_boxes} {
+        error "ECO 3 route: every new wire within a clock root's rule spacing after round $round is again at a\
+            keep-out, see $dir/root_spacing.txt"
     }
     lappend keepouts {*}[dict keys $placed]
 }
@@ -612,10 +679,14 @@ puts $summary [format "%-22s %d" nets_routed [llength $route_nets]]
 puts $summary [format "%-22s %d" stubs_routed [llength $stubs]]
 puts $summary [format "%-22s %d" rounds [llength $round_lines]]
 puts $summary [format "%-22s %d" base_markers_in_box [dict size $base_markers]]
+puts $summary [format "%-22s %d" root_spacing_places $place_count]
+puts $summary [format "%-22s %d" keep_outs [llength $keepouts]]
 puts $summary [format "%-22s %d" antenna_nets_design $antenna_count]
 puts $summary [format "%-22s %s" change_layers $change_layers]
 puts $summary [format "%-22s %s" held_routing_layers "$held_routing_layers M8 M9 and their vias"]
 puts $summary [join $round_lines \n]
+puts $summary "\nKeep-outs (layer and box in database units)"
+puts $summary [join $keepout_lines \n]
 puts $summary "\nNew shapes by layer"
 dict for {layer count} $layer_shapes {
     puts $summary [format "%-6s %d" $layer $count]

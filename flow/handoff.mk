@@ -9,8 +9,7 @@ HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_THREADS   ?= 2
 HANDOFF_OPENROAD  := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA       := sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
-HANDOFF_REVISIONS := base eco
-HANDOFF_LEVELS    := sae_slice sae_top
+HANDOFF_REVISIONS := base eco eco3
 HANDOFF_CORNERS   := slow typical fast
 HANDOFF_MODES     := func shift
 HANDOFF_PLATFORM  := flow/platform.tcl $(wildcard flow/procedures.tcl)
@@ -19,31 +18,44 @@ HANDOFF_PLATFORM  := flow/platform.tcl $(wildcard flow/procedures.tcl)
 # Sources of each revision
 # -----------------------------------------------------------------------------
 
+# Levels of each revision, and the revision of the slice that its top is
+# built on. ECO 3 changes the top alone, so its revision is ECO 2's top with
+# ECO 3 on ECO 1's slice, whose folder is the ECO revision's.
+HANDOFF_LEVELS_base := sae_slice sae_top
+HANDOFF_LEVELS_eco  := sae_slice sae_top
+HANDOFF_LEVELS_eco3 := sae_top
+HANDOFF_SLICE_base  := base
+HANDOFF_SLICE_eco   := eco
+HANDOFF_SLICE_eco3  := eco
+
 # Final databases, DEF, netlists, GDS and corner SPEF of each level
 HANDOFF_sae_slice_base ?= $(BUILD)/sae_slice
 HANDOFF_sae_top_base   ?= $(BUILD)/sae_top
 HANDOFF_sae_slice_eco  ?= $(BUILD)/eco/sae_slice
 HANDOFF_sae_top_eco    ?= $(BUILD)/eco/sae_top
+HANDOFF_sae_top_eco3   ?= $(BUILD)/eco3/sae_top
 
 # Sign-off results that hold the static IR drop of each final database
 HANDOFF_SIGNOFF_sae_slice_base ?= $(BUILD)/signoff/sae_slice
 HANDOFF_SIGNOFF_sae_top_base   ?= $(BUILD)/signoff/sae_top
 HANDOFF_SIGNOFF_sae_slice_eco  ?= $(BUILD)/signoff/sae_slice_eco1
 HANDOFF_SIGNOFF_sae_top_eco    ?= $(BUILD)/signoff/sae_top_eco2
+HANDOFF_SIGNOFF_sae_top_eco3   ?= $(BUILD)/signoff/sae_top_eco3
 
 # Activity of the sustained and idle windows on the final netlists, from
 # scripts/idle_power.sh. The base revision's run is the idle power check's.
 HANDOFF_ACTIVITY_base ?= $(BUILD)/idle_power
 HANDOFF_ACTIVITY_eco  ?= $(HANDOFF_DIR)/activity_eco
+HANDOFF_ACTIVITY_eco3 ?= $(HANDOFF_DIR)/activity_eco3
 HANDOFF_POWER_BENCH   := scripts/idle_power.sh scripts/idle_power.tcl tb/sae_tb.sv sim/fakeregfile_128x64.sv \
                          $(wildcard tests/power/*.sv tests/power/*.cpp)
 
 HANDOFF_SDC_sae_slice := constraints/sae_slice.sdc
 HANDOFF_SDC_sae_top   := constraints/sae_top.sdc
 
-.PHONY: handoff handoff-base handoff-eco handoff-check-fault
+.PHONY: handoff handoff-base handoff-eco handoff-eco3 handoff-check-fault
 
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-eco3
 
 # -----------------------------------------------------------------------------
 # One level of one revision
@@ -104,7 +116,7 @@ endef
 define handoff_timing
 $(eval handoff_out := $(HANDOFF_DIR)/$(1)_$(2))
 $(eval handoff_source := $(HANDOFF_$(1)_$(2)))
-$(eval handoff_slice_lib := $(if $(filter sae_top,$(1)),$(HANDOFF_DIR)/sae_slice_$(2)/sae_slice_$(3).lib))
+$(eval handoff_slice_lib := $(if $(filter sae_top,$(1)),$(HANDOFF_DIR)/sae_slice_$(HANDOFF_SLICE_$(2))/sae_slice_$(3).lib))
 $(eval handoff_writes := timing $(if $(filter slow,$(3)),sdc))
 $(eval handoff_outputs := $(handoff_out)/reports/timing_$(4)_$(3).txt \
     $(if $(filter slow,$(3)),$(handoff_out)/$(1)_$(4).sdc))
@@ -131,7 +143,7 @@ endef
 define handoff_top_model
 $(eval handoff_out := $(HANDOFF_DIR)/sae_top_$(1))
 $(eval handoff_source := $(HANDOFF_sae_top_$(1)))
-$(eval handoff_slice_lib := $(HANDOFF_DIR)/sae_slice_$(1)/sae_slice_$(2).lib)
+$(eval handoff_slice_lib := $(HANDOFF_DIR)/sae_slice_$(HANDOFF_SLICE_$(1))/sae_slice_$(2).lib)
 $(eval handoff_writes := liberty $(if $(filter slow,$(2)),lef))
 
 $(handoff_out)/stamps/model_$(2): $(handoff_source)/6_final.odb $(handoff_source)/6_final_$(2).spef \
@@ -180,7 +192,7 @@ endef
 # runs it on its default netlists, as make idle-power does.
 # $(call handoff_simulation,revision)
 define handoff_simulation
-$(eval handoff_slice_source := $(HANDOFF_sae_slice_$(1)))
+$(eval handoff_slice_source := $(HANDOFF_sae_slice_$(HANDOFF_SLICE_$(1))))
 $(eval handoff_top_source := $(HANDOFF_sae_top_$(1)))
 $(eval handoff_activity := $(HANDOFF_ACTIVITY_$(1)))
 
@@ -192,19 +204,26 @@ $(HANDOFF_DIR)/stamps/activity_$(1): $(handoff_top_source)/6_final.v $(handoff_s
 
 $(eval handoff_netlists := TOP_NETLIST=$(handoff_top_source)/6_final.v SLICE_NETLIST=$(handoff_slice_source)/6_final.v)
 
+# The ECO revisions' simulations build their gate-level models in one folder
+# (build/idle_power/model_custom), so they take a lock and run one at a time.
 $(handoff_activity)/sustained.saif $(handoff_activity)/idle.saif &: $(HANDOFF_DIR)/stamps/activity_$(1)
-	$(if $(filter base,$(1)),,$(handoff_netlists)) bash scripts/idle_power.sh --out $(handoff_activity)
+	$(if $(filter base,$(1)),,mkdir -p build/idle_power && \
+	    $(handoff_netlists) flock build/idle_power/model_custom.lock) bash scripts/idle_power.sh --out $(handoff_activity)
 endef
 
 # One session a corner reads both levels' netlists and both activity windows,
-# and reports the engine, the top's own cells and each slice.
+# and reports the engine, the top's own cells and each slice. A revision
+# without a slice folder of its own keeps the slices' report in the top's
+# logs, so that the folder of the slice that it shares stays as built.
 # $(call handoff_power,revision,corner)
 define handoff_power
-$(eval handoff_slice_source := $(HANDOFF_sae_slice_$(1)))
+$(eval handoff_slice_source := $(HANDOFF_sae_slice_$(HANDOFF_SLICE_$(1))))
 $(eval handoff_top_source := $(HANDOFF_sae_top_$(1)))
 $(eval handoff_activity := $(HANDOFF_ACTIVITY_$(1)))
 $(eval handoff_spef_corner := $(if $(filter SS,$(2)),slow,typical))
 $(eval handoff_out := $(HANDOFF_DIR)/sae_top_$(1))
+$(eval handoff_slice_report := $(if $(filter sae_slice,$(HANDOFF_LEVELS_$(1))), \
+    $(HANDOFF_DIR)/sae_slice_$(1)/reports/power_$(2).txt,$(handoff_out)/logs/power_slices_$(2).txt))
 
 $(handoff_out)/stamps/power_$(2): $(handoff_top_source)/6_final.v $(handoff_slice_source)/6_final.v \
         $(handoff_top_source)/6_final_$(handoff_spef_corner).spef $(handoff_slice_source)/6_final_$(handoff_spef_corner).spef \
@@ -212,14 +231,14 @@ $(handoff_out)/stamps/power_$(2): $(handoff_top_source)/6_final.v $(handoff_slic
         scripts/handoff_power.tcl $(HANDOFF_PLATFORM) $(SRAM_VIEW) content-stamp
 	$$(content_stamp)
 
-$(handoff_out)/reports/power_$(2).txt $(HANDOFF_DIR)/sae_slice_$(1)/reports/power_$(2).txt &: $(handoff_out)/stamps/power_$(2)
-	@mkdir -p $(HANDOFF_DIR)/sae_slice_$(1)/reports
+$(handoff_out)/reports/power_$(2).txt $(handoff_slice_report) &: $(handoff_out)/stamps/power_$(2)
+	@mkdir -p $(dir $(handoff_slice_report))
 	$$(call run_stage,power_$(2),$(handoff_out),env REPO_DIR=$(CURDIR) SRAM_LIB=$(SRAM_VIEW) CORNER=$(2) \
 	    LOG_DIR=$(handoff_out)/logs \
 	    TOP_NETLIST=$(handoff_top_source)/6_final.v SLICE_NETLIST=$(handoff_slice_source)/6_final.v \
 	    TOP_SPEF=$(handoff_top_source)/6_final_$(handoff_spef_corner).spef SLICE_SPEF=$(handoff_slice_source)/6_final_$(handoff_spef_corner).spef \
 	    SUSTAINED_SAIF=$(handoff_activity)/sustained.saif IDLE_SAIF=$(handoff_activity)/idle.saif \
-	    TOP_REPORT=$(handoff_out)/reports/power_$(2).txt SLICE_REPORT=$(HANDOFF_DIR)/sae_slice_$(1)/reports/power_$(2).txt \
+	    TOP_REPORT=$(handoff_out)/reports/power_$(2).txt SLICE_REPORT=$(handoff_slice_report) \
 	    $(HANDOFF_STA) scripts/handoff_power.tcl)
 endef
 
@@ -228,13 +247,14 @@ endef
 # -----------------------------------------------------------------------------
 
 $(foreach revision,$(HANDOFF_REVISIONS), \
-    $(foreach level,$(HANDOFF_LEVELS), \
+    $(foreach level,$(HANDOFF_LEVELS_$(revision)), \
         $(eval $(call handoff_level,$(level),$(revision))) \
         $(foreach corner,$(HANDOFF_CORNERS), \
             $(foreach mode,$(HANDOFF_MODES), \
                 $(eval $(call handoff_timing,$(level),$(revision),$(corner),$(mode)))))) \
     $(foreach corner,$(HANDOFF_CORNERS), \
-        $(eval $(call handoff_slice_views,$(revision),$(corner))) \
+        $(if $(filter sae_slice,$(HANDOFF_LEVELS_$(revision))), \
+            $(eval $(call handoff_slice_views,$(revision),$(corner)))) \
         $(eval $(call handoff_top_model,$(revision),$(corner)))) \
     $(eval $(call handoff_simulation,$(revision))) \
     $(foreach corner,SS TT, \

@@ -336,7 +336,7 @@ Other targets:
 | `make eco-rtl` | the ECO revision's sources under `build/eco/src/`, with every patch in `eco/` applied |
 | `make eco1-final`, `make eco2-final` | the ECO stages on the routed base databases |
 | `make eco3-rtl`, `make eco3-synth`, `make eco3-final` | ECO 3's sources under `build/eco3/src/`, its netlist, and its metal-only stages on ECO 2's final top |
-| `make handoff-base`, `make handoff` | the hand-off views and reports of each level, base revision or both revisions, in `build/handoff/LEVEL_REVISION/` (integration notes, section 9) |
+| `make handoff-base`, `make handoff` | the hand-off views and reports of each level, base revision or all three revisions (base, ECO 1 and 2, ECO 3 on the top), in `build/handoff/LEVEL_REVISION/` (integration notes, section 9) |
 
 The own checks cover what the sign-off command does not measure: a gate-level shift through every scan chain of both
 levels, flat timing of the whole hierarchy in OpenSTA with each copy's SPEF, utilization, aspect, channels, SLVT share
