@@ -53,14 +53,23 @@ $(SLICE_LYT): $(KIT_DIR)/KLayout/asap7.lyt
 # -----------------------------------------------------------------------------
 
 # Routing moves slack by some picoseconds either way, so the last misses are
-# repaired on the extracted database and the touched nets routed again.
+# repaired on the extracted database and the touched nets routed again. The
+# electrical repair comes first, since a weak scan flop's long output net can
+# end over the SS slew limit once routed (321 ps against 320 ps at one buffer
+# input in run r14).
+SLICE_ECO_STEPS ?= design setup hold
+
+$(SLICE_DIR)/stamps/eco_variables: content-stamp
+	$(call variable_stamp,SLICE_ECO_STEPS=$(SLICE_ECO_STEPS))
+
 $(SLICE_DIR)/stamps/eco: $(SLICE_DIR)/5_route.odb flow/eco_repair.tcl $(SLICE_SCRIPTS) \
-        $(SLICE_SDC) $(SRAM_VIEW) $(SLICE_DIR)/stamps/repair_variables content-stamp
+        $(SLICE_SDC) $(SRAM_VIEW) $(SLICE_DIR)/stamps/repair_variables $(SLICE_DIR)/stamps/eco_variables \
+        content-stamp
 	$(content_stamp)
 
 $(SLICE_DIR)/5_eco.odb: $(SLICE_DIR)/stamps/eco
 	$(call run_stage,5_eco,$(SLICE_DIR),env $(SLICE_ENV) LEVEL=slice STAGE=5_eco \
-	    IN_DB=$(SLICE_DIR)/5_route.odb OUT_DB=$@ CORNERS="slow fast" STEPS="setup hold" \
+	    IN_DB=$(SLICE_DIR)/5_route.odb OUT_DB=$@ CORNERS="slow fast" STEPS="$(SLICE_ECO_STEPS)" \
 	    MODE="$(REPAIR_MODES)" ROUTE=all THREADS=$(SLICE_THREADS) \
 	    $(SLICE_OPENROAD) flow/eco_repair.tcl)
 

@@ -615,6 +615,36 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - not run
      - 1 router marker
      - not run
+   * - slice-r14
+     - fc7b8fe
+     - sae_slice, six-beat eviction buffer, run r14, dev build from synthesis on a new machine
+     - GDS, SIGNOFF FAIL (electrical: one pin at 321 ps against 320 at SS; 27 other checks passed)
+     - +0.0017 (sign-off)
+     - 0
+     - +0.0081 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 5,114
+   * - slice-r14b
+     - fc7b8fe with the electrical repair in the slice's stage 5_eco
+     - sae_slice, copy of slice-r14 from 5_route
+     - GDS, SIGNOFF PASS (27 checks, lock not applicable in the copy)
+     - +0.0076 (sign-off)
+     - 0
+     - +0.0067 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 5,114
+   * - slice-eco1-r14
+     - fc7b8fe
+     - sae_slice with ECO 1, run r14, on slice-r14
+     - GDS, SIGNOFF PASS (29 checks)
+     - +0.0016 (sign-off)
+     - 0
+     - +0.0066 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 5,131
 
 The records of these runs and of the bench's decisions follow.
 
@@ -636,10 +666,12 @@ The records of these runs and of the bench's decisions follow.
 - ``closure_r9.rst``: run r9 (slice-r9, top-r9, slice-eco1-r5, top-eco2-r6), ``make signoff`` from an empty build folder, every part passed.
 - ``eco_room.rst``: setup slack and placement density around the ECO cones.
 - ``spares.rst``: run r13, the spare cells of both levels, the base signed off again, and what was left.
+- ``rate_r14.rst``: run r14, the sustained rate with evictions bunched across the slices, the six-beat buffers and
+  grant order, the slice's electrical miss and its repair.
 - ``eco_release_1_1.rst``: the cause of release 1.0's markers with the clock roots' rule kept, the ECO route trials
   slice-eco1-t1 to t8 and top-eco2-t5 to t8 on the dev build, the stubs, the frozen exceptions, the clock
   wiring report, runs r10, r11 and r12 (release 1.1), and the release-mode runs on the builds of r11 and r12.
 - ``signoff_paths.rst``: the worst paths of the signed-off runs slice-r5 and top-r5.
 
 The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``, and the spare maps
-``sae_slice_spares.png`` and ``sae_top_spares.png`` (run r13).
+``sae_slice_spares.png`` (run r14, slice-r14) and ``sae_top_spares.png`` (run r13).

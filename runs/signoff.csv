@@ -1,47 +1,47 @@
 name,figure,value
 sae_slice,bench_cycles_per_row,4
-sae_slice,bench_cycles_per_row_random,6.159
-sae_slice,cell_area_um2,4697.49
-sae_slice,core_area_um2,14417.9
-sae_slice,die_area_um2,14948.6
+sae_slice,bench_cycles_per_row_random,6.115
+sae_slice,cell_area_um2,5114.18
+sae_slice,core_area_um2,14826.2
+sae_slice,die_area_um2,15364.4
 sae_slice,excepted_endpoints,0
 sae_slice,exceptions,1
-sae_slice,hold_slack_ns,0.007808
+sae_slice,hold_slack_ns,0.006722
 sae_slice,period_ns,1.111
-sae_slice,power_mw,27.8741
-sae_slice,setup_slack_ns,0.003153
-sae_slice,synth_cells,26051
-sae_slice,timed_endpoints,26942
-sae_slice,wire_length_um,204902
+sae_slice,power_mw,29.9263
+sae_slice,setup_slack_ns,0.007576
+sae_slice,synth_cells,28057
+sae_slice,timed_endpoints,29190
+sae_slice,wire_length_um,216412
 sae_slice_eco1,bench_cycles_per_row,4
-sae_slice_eco1,cell_area_um2,4722.55
-sae_slice_eco1,core_area_um2,14417.9
-sae_slice_eco1,die_area_um2,14948.6
-sae_slice_eco1,eco_cells_added_moved,264
+sae_slice_eco1,cell_area_um2,5131.1
+sae_slice_eco1,core_area_um2,14826.2
+sae_slice_eco1,die_area_um2,15364.4
+sae_slice_eco1,eco_cells_added_moved,175
 sae_slice_eco1,excepted_endpoints,0
 sae_slice_eco1,exceptions,1
-sae_slice_eco1,hold_slack_ns,0.004717
+sae_slice_eco1,hold_slack_ns,0.006575
 sae_slice_eco1,period_ns,1.111
-sae_slice_eco1,power_mw,27.9238
-sae_slice_eco1,setup_slack_ns,0.003153
-sae_slice_eco1,synth_cells,26277
-sae_slice_eco1,timed_endpoints,26942
-sae_slice_eco1,wire_length_um,206251
+sae_slice_eco1,power_mw,29.964
+sae_slice_eco1,setup_slack_ns,0.001618
+sae_slice_eco1,synth_cells,27900
+sae_slice_eco1,timed_endpoints,29190
+sae_slice_eco1,wire_length_um,217145
 sae_top,bench_cycles_per_row,4
-sae_top,bench_cycles_per_row_random,6.159
-sae_top,cell_area_um2,3224.83
-sae_top,core_area_um2,81440.8
-sae_top,die_area_um2,82679.9
+sae_top,bench_cycles_per_row_random,6.115
+sae_top,cell_area_um2,3316.98
+sae_top,core_area_um2,83405.5
+sae_top,die_area_um2,84659.5
 sae_top,excepted_endpoints,48
 sae_top,exceptions,4
-sae_top,hold_slack_ns,0.005836
+sae_top,hold_slack_ns,0.002224
 sae_top,max_delays_ns,1.111
 sae_top,period_ns,1.111
-sae_top,power_mw,130.163
-sae_top,setup_slack_ns,0.012764
-sae_top,synth_cells,14812
-sae_top,timed_endpoints,24178
-sae_top,wire_length_um,283353
+sae_top,power_mw,140.641
+sae_top,setup_slack_ns,0.004778
+sae_top,synth_cells,15108
+sae_top,timed_endpoints,24266
+sae_top,wire_length_um,290322
 sae_top_eco2,bench_cycles_per_row,4
 sae_top_eco2,cell_area_um2,3225.52
 sae_top_eco2,core_area_um2,81440.8

@@ -14,39 +14,32 @@ top's logic and wiring, and the four writeback SRAMs in its eastern part. The ro
 
 ## Status
 
-**Toward release 2.0** (run r13, a build of this session in the dev folder; not a release). Both levels now carry
-spare cells (specification, section 15.1): 21 clusters of 16 cells in the slice (336 cells) and 13 at the top (208),
-with a spare scan flop on the root clock in each cluster. What stands:
+**Toward release 2.0, run r14** (a dev build of this session on a new machine, from an empty `build/`; not a
+release). The sustained rate now holds 4.0 cycles a row on every fixed placement of an even spread that the
+specification claims (section 5): six-beat eviction buffers in the slice and grants to the slice with the most beats
+waiting, with a 31-cycle wait limit. The workload run measures six placements and failed at 4.445 before the change
+(`runs/rate_r14.rst`). The slice core is 144.1 x 102.9 um (45.5% after global placement), the top's die 306.50 x
+276.21 um. The top has two spare clusters in each channel between the slices (17 clusters). What stands:
 
-- `sae_slice` with the spares: SIGNOFF PASS (28 checks) with every own check passing; setup +3.2 ps at SS (+4.8 in
-  release 1.1), hold +7.8 ps at FF, every standard cell within 24.5 um of a cluster (`runs/spares.rst`).
-- `sae_top` with the spares: SIGNOFF PASS (30 checks) with every own check passing; setup +12.8 ps at SS (+14.2 in
-  release 1.1), hold +5.8 ps at FF, after a new last electrical repair at SS (stage `5_6_slew_slow`) that mends a
-  long port net which the FF hold patch had left 35 ps over its slew limit; the largest distance from a standard cell
-  to a cluster is 143 um (below).
-- ECO 1 rebuilt on the spare-carrying slice: SIGNOFF PASS (29 checks), its own checks passing, no clock net changed,
-  no new wire within a clock root's rule spacing.
-- The ECO route now routes every net with a new wire within a clock root's rule spacing again beside a keep-out, and
-  the clock wiring report fails on any such place (its fixtures include one at single spacing). Release 1.1's ECO
-  databases hold 3 such places (ECO 1) and 14 (ECO 2); ECO 1 rebuilt on release 1.1's base and on run r13's slice
-  holds none, and so does ECO 2 rebuilt on release 1.1's top.
-- ECO 3 (`ERROR.DRAIN_IGNORED`, specification section 15): RTL patch, reference model, the revision's bench run
-  `drain_ignored` (fails on ECO 2's RTL, passes on ECO 3's, in CI), and a metal-only flow (`flow/eco3.mk`): a patch
-  that maps the changed cone onto the nearest free spares and a route on M2 to M4 with every other net and layer held,
-  with `signoff/sae_top_eco3.toml` (`[frozen]` keeps `base_layers` and the layers from V4 up). On a stand-in database
-  (release 1.1's ECO 2 top with spares added) it passed design, equivalence and frozen; it has not been run on the
-  real ECO 2 top.
+- CI at commit fc7b8fe on a clean clone with an empty HOME: 15 passed, 0 failed (mutants 2 of 2, coverage pass).
+- `sae_slice` (slice-r14): SIGNOFF FAIL on electrical alone (one pin at 321 ps against 320 ps at SS), 27 checks
+  passed, setup +1.7 ps, hold +8.1 ps; own checks pass (8 chains of 821, layout figures, spare map 24.7 um).
+  With the slice's repair after routing now starting with an electrical repair (`flow/slice_backend.mk`), a copy of
+  that build from `5_route` gave SIGNOFF PASS (slice-r14b: 27 checks, lock not applicable in the copy), setup
+  +7.6 ps, hold +6.7 ps. `runs/signoff.csv` holds slice-r14b's figures.
+- ECO 1 on slice-r14: SIGNOFF PASS (29 checks), setup +1.6 ps, hold +6.6 ps, 175 cells added or moved; own checks
+  pass.
 
-Open toward release 2.0:
+Open:
 
-- ECO 2 on the spare-carrying top stopped in its route stage with one router marker left after six rounds: a short
-  on M2 between a routed net and a clock-root keep-out that overlaps the net's own pin access by 2 nm. ECO 3 waits on
-  it.
-- The top's largest distance from a standard cell to a spare cluster is 143 um, at the south edge of the channel
-  between the southern slices, where the plan puts no cluster.
-- The release run: one `make signoff` over all five configurations from an empty `build/`, and its release-mode run.
-  Until then `runs/signoff.csv` holds run r13's figures for `sae_slice`, `sae_top` and `sae_slice_eco1`, release
-  1.1's (run r12) for `sae_top_eco2`, and none for `sae_top_eco3`.
+- `sae_top` (top-r14, on slice-r14's views): SIGNOFF FAIL on `ir` (2.10% VDD and 2.07% VSS against 2.0%, at the
+  slices' corners) and `levels` (slice-r14 failed); 28 checks passed. The top's own checks failed one part; not yet
+  read. The IR miss is new with the larger die and needs the grid looked at.
+- ECO 2 on top-r14 stopped in its route: a checker marker on M2 at a clock leaf net is again at a keep-out in round 2
+  (`eco_route.tcl` line 1290). ECO 3 has not run on a real database; its route now has the root-spacing loop and
+  `make handoff` builds its views, both untested on a database.
+- The release run (`make signoff` from an empty build, all five configurations, and its release-mode run).
+  `runs/signoff.csv` holds r14's rows for `sae_slice` (slice-r14b) and `sae_slice_eco1`; the top rows are r13's.
 
 Release 1.1 is built from its commit: a clean clone checked out at 1b77078, with an empty `build/`, and `make
 signoff` in it (296 minutes in run r12), then `make release` for the release bars.
