@@ -80,13 +80,18 @@ set pin_interfaces {
 
 # Spine rails and straps follow the platform's pattern. M7 straps cross every
 # slice's M6 supply pins, and the M8 and M9 mesh spans the die and is fed on M9.
+# Sign-off's static drop takes each slice's power at one node near its centre.
+# With the mesh at a 21.6 um pitch that node read 2.10% on VDD and 2.07% on
+# VSS in run r14 (die 306.5 x 276.2 um), against the top's share of 2.0%. The
+# same routed database with the grid rebuilt at a 10.8 um mesh pitch read
+# 1.56% and 1.48%. M8 and M9 carry no signal at the top.
 set m7_strap_width     0.544
 set m7_strap_spacing   0.128
 set m7_strap_pitch     10.8
 set m7_strap_offset    2.0
 set mesh_width         1.6
 set mesh_spacing       0.8
-set mesh_pitch         21.6
+set mesh_pitch         10.8
 set mesh_offset        4.0
 
 # Via arrays at the kit's cut spacing: V6 and V7 need 78 nm, V8 114 nm.
