@@ -1112,7 +1112,51 @@ for {set round 1} {1} {incr round} {
         }
         set box [keepout_box $layer $x1 $y1 $x2 $y2]
         if {$box in $keepouts} {
-            error "ECO: a checker marker at ($x1, $y1) on $layer is again at a keep-out: $marker_nets $marker_insts"
+            # The keep-out did not hold the routed net off: its wire at the
+            # marker is the access to a pin of a cell, which the router
+            # places the same way each round (ECO 2 in run r14: the same M2
+            # corner between a leaf clock net and an added gate's input in
+            # rounds 1 and 2). The cells that the ECO added on the routed
+            # nets within 2 um of the marker move off it, as at a router
+            # marker against a held clock wire, below.
+            set here {}
+            foreach net $routed_here {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[dict exists $base_cells [$inst getName]] || [$inst getName] in $cells} {
+                        continue
+                    }
+                    set ibox [$inst getBBox]
+                    set cx [expr {([$ibox xMin] + [$ibox xMax]) / 2.0 / $dbu}]
+                    set cy [expr {([$ibox yMin] + [$ibox yMax]) / 2.0 / $dbu}]
+                    if {abs($cx - ($x1 + $x2) / 2.0) < 2.0 && abs($cy - ($y1 + $y2) / 2.0) < 2.0} {
+                        lappend here $inst
+                    }
+                }
+            }
+            if {![llength $here]} {
+                error "ECO: a checker marker at ($x1, $y1) on $layer is again at a keep-out, with no added cell\
+                    of a routed net near it: $marker_nets $marker_insts"
+            }
+            foreach inst $here {
+                lappend cells [$inst getName]
+                foreach other [$inst getITerms] {
+                    set other_net [$other getNet]
+                    if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    if {[is_clock $other_net] && ![dict exists $leaf_wires [$other_net getName]]} {
+                        error "ECO: added cell [$inst getName] on the held clock net [$other_net getName] would move"
+                    }
+                    if {[dict exists $stub_leaves [$other_net getName]]} {
+                        error "ECO: the new flop [$inst getName], with a stub from [$other_net getName], would move"
+                    }
+                    dict set next [$other_net getName] 1
+                }
+            }
+            lappend boxes [list $x1 $y1 $x2 $y2]
+            lappend keepout_lines "round $round: $box again, [join $marker_nets { and }]; moved [join [lmap inst $here {$inst getName}] { and }]"
+            continue
         }
         lappend keepouts $box
         lappend keepout_lines "round $round: $box, [join $marker_nets { and }]"
