@@ -759,28 +759,20 @@ has 1,330 M4 tracks at 48 nm and 1,000 M6 tracks at 64 nm, so that cut uses
 
 The die is two slices wide plus the gap between them and two slices tall plus
 the spine, each rounded to the site and row grid, with a margin of 1.08 um on
-every side::
+every side. The placed top with the 4-lane slice's views (run r15, top
+``3_place``) measures as follows.
 
-    core width  = 2 x slice width + 11.664 um
-    core height = 2 x slice height + 63.99 um
-
-The top has been floorplanned and placed with the views of the 8-lane slice
-(148.18 x 106.38 um). The measured figures are given in the following table,
-with the figures that the same rules give for the 4-lane slice
-(144.18 x 103.68 um). The top has not yet been run with the 4-lane slice.
-
-====================================  ===========================  ==================
-Item                                  Placed top, 8-lane slice     4-lane slice,
-                                                                   derived
-====================================  ===========================  ==================
-Die                                   310.18 x 278.91 um (1.11:1)  302.18 x 273.51 um
-                                                                   (1.10:1)
-Core                                  308.02 x 276.75 um           300.02 x 271.35 um
-Gaps between slices                   11.64 um                     11.64 um
-Spine height                          63.99 um                     63.99 um
-Writeback SRAM pairs (x)              217.66 to 285.10 um          east third, 24 um
-                                                                   from the core edge
-====================================  ===========================  ==================
+====================================  ====================================
+Item                                  Placed top, 4-lane slice views
+====================================  ====================================
+Slice outline                         146.29 x 105.03 um
+Die                                   306.50 x 276.21 um (1.11:1),
+                                      84,660 um2
+Core                                  304.34 x 274.05 um
+Gap between the slices' columns       11.68 um
+Spine height                          63.99 um
+Writeback SRAMs (x)                   214.00 to 281.44 um
+====================================  ====================================
 
 The AXI registers, the divider and the slice root gates sit at the spine's
 centre, and the eviction arbiter just east of it. The four writeback SRAMs
@@ -949,14 +941,17 @@ Run                               Cells    Flops  Cell area (um2)     Utilizatio
 Slice synthesis, LANES = 8        31,129   6,547  4,642               not placed
 Slice synthesis, LANES = 4        28,065   6,547  4,339               44.4%
 Placed slice, LANES = 4           28,057   6,547  4,693               45.5%
-Top synthesis, own logic          15,015   5,111  2,763               not applicable
-Placed top, 8-lane slice views    16,564   5,111  2,827               15.6% of rows
+Top scan step, own logic          15,108   5,131  2,680               not applicable
+Placed top, 4-lane slice views    17,089   5,131  2,858               13.7% of the core
+                                                                      outside the macros
 ================================  =======  =====  ==================  =================
 
-With 4 lanes the engine comes to about 4 x 29,060 + 16,560 = 132,800 placed
-cells with 36 SRAMs. The top's own logic is about 23% above the estimate,
-with 5,111 flops against the 4,800 estimated. The cell areas include the scan flops.
-The top's placed figures will change when it is run with the 4-lane slice.
+The top's rows come from run r15 (``2_2_scan`` and ``3_place``); its placed
+count holds the 272 spare cells of section 15.1 and no well taps. With 4
+lanes the engine comes to about 4 x 28,060 + 17,090 = 129,300 placed cells
+with 36 SRAMs. The top's own logic is about 26% above the estimate, with
+5,131 flops against the 4,800 estimated. The cell areas include the scan
+flops.
 
 15 Changes after Netlist Freeze
 ===============================

@@ -129,12 +129,26 @@ $(TOP_DIR)/5_5_vt_swap.odb: $(TOP_DIR)/stamps/vt_swap
 # level is routed again in full, as in the stages above, because the router
 # stopped on the old guides of untouched nets with only the touched ones
 # unrouted (418,500 markers halfway through its first pass).
-$(TOP_DIR)/stamps/slew_slow: $(TOP_DIR)/5_5_vt_swap.odb $(TOP_ECO) content-stamp
+# Paths from a slice's output pin read hold at FF from the slice's view,
+# which carries only the late delay of each arc: flat timing of run r14 read
+# 14 ps less on slice 3's eviction data (-2.8 ps against +11.5). Their
+# endpoints are patched to 20 ps at FF (flow/top_crossing_hold.tcl); the
+# next stage routes the level again in full.
+$(TOP_DIR)/stamps/crossing_hold: $(TOP_DIR)/5_5_vt_swap.odb flow/top_crossing_hold.tcl \
+        $(TOP_STAGE_IN) content-stamp
+	$(content_stamp)
+
+$(TOP_DIR)/5_5_crossing_hold.odb: $(TOP_DIR)/stamps/crossing_hold
+	$(call run_stage,5_5_crossing_hold,$(TOP_DIR),env $(TOP_ENV) MODE="$(REPAIR_MODES)" STAGE=5_5_crossing_hold \
+	    IN_DB=$(TOP_DIR)/5_5_vt_swap.odb SPEF=$(TOP_DIR)/5_4_eco_fast.spef OUT_DB=$@ \
+	    $(TOP_OPENROAD) flow/top_crossing_hold.tcl)
+
+$(TOP_DIR)/stamps/slew_slow: $(TOP_DIR)/5_5_crossing_hold.odb $(TOP_ECO) content-stamp
 	$(content_stamp)
 
 $(TOP_DIR)/5_6_slew_slow.odb: $(TOP_DIR)/stamps/slew_slow
 	$(call run_stage,5_6_slew_slow,$(TOP_DIR),$(TOP_ECO_ENV) STAGE=5_6_slew_slow \
-	    IN_DB=$(TOP_DIR)/5_5_vt_swap.odb OUT_DB=$@ CORNERS=slow STEPS=design \
+	    IN_DB=$(TOP_DIR)/5_5_crossing_hold.odb OUT_DB=$@ CORNERS=slow STEPS=design \
 	    $(TOP_OPENROAD) flow/eco_repair.tcl)
 
 # -----------------------------------------------------------------------------

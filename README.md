@@ -266,7 +266,13 @@ The release run r8 repeated these checks on the same databases, and each passed 
 ### RTL freeze
 
 The RTL was frozen at commit 165e385. From there on an RTL change needs a reason from a report, a review or a failing
-test. Two changes have been made since. Commit c8e33bf clears the AXI4-Lite slave's readies from the first stage of
+test. Four changes have been made since. Commits 1f4928a and 62fd987 mend the sustained rate on even spreads whose
+misses line up across three or four slices (design review rows T4 to T6): the slice's eviction buffer holds six beats
+in place of four, and the top's eviction arbiter grants the slice with the most beats waiting, with a 31-cycle wait
+limit against starvation. Their reason is the workload run's placements: five misses in twenty rows, blocks of eight
+and shuffled blocks of four took up to 4.445 cycles a row on the old RTL against the specification's 4.0
+(`runs/rate_r14.rst`). The slice grew to 6,547 flops and its core to 144.1 x 102.9 um, the top's die to 306.5 x
+276.2 um. Commit c8e33bf clears the AXI4-Lite slave's readies from the first stage of
 the AXI reset synchronizer, two core cycles ahead of the slave's other registers, and lets a read taken at the last
 edge be answered. Its reason is design review row C6: a handshake completed at the first `axi_clk` edge after the
 reset was accepted and dropped, with no strobe and no response (the directed scan in `resets` failed 12 ways on the
