@@ -47,7 +47,10 @@ read_flow_constraints
 # port paths (axil_phase read -0.4 ps in run top-r5), which this mends
 # without another routing.
 set margin     3.0
-set max_rounds 4
+# ECO 1's routed slice read -65.7 ps in run r15 (placement estimate +5.7 ps)
+# and still -2.7 ps after four rounds, one endpoint left in each of rounds 2
+# to 4; five rounds gave +4.5 ps. The slice takes up to twelve.
+set max_rounds [expr {$level eq "slice" ? 12 : 4}]
 set db         [ord::get_db]
 
 set before [sta::worst_slack -max]
