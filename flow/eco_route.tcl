@@ -478,6 +478,52 @@ proc marker_key {entry} {
 
 # A cell that the ECO added moves off a marker: a hard blockage covers the
 # marker's place for one legalization, in which every other cell is locked.
+# An added cell may move unless a pin of it is on a held clock net or on a
+# leaf net with stubs (a new flop).
+proc cell_can_move {inst} {
+    global leaf_wires stub_leaves
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[dict exists $stub_leaves [$net getName]] ||
+            ([is_clock $net] && ![dict exists $leaf_wires [$net getName]])} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The signal nets of the cells within margin (um) of a box, less clock nets,
+# supply nets, special nets and leaf nets with stubs.
+proc nets_near_box {x1 y1 x2 y2 margin} {
+    global block dbu stub_leaves
+    set lx [expr {int(($x1 - $margin) * $dbu)}]
+    set ly [expr {int(($y1 - $margin) * $dbu)}]
+    set ux [expr {int(($x2 + $margin) * $dbu)}]
+    set uy [expr {int(($y2 + $margin) * $dbu)}]
+    set found [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $lx || [$box xMin] > $ux || [$box yMax] < $ly || [$box yMin] > $uy} {
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial] ||
+                [is_clock $net] || [dict exists $stub_leaves [$net getName]]} {
+                continue
+            }
+            dict set found [$net getName] 1
+        }
+    }
+    return [dict keys $found]
+}
+
 proc move_cells_off {cells boxes} {
     global block dbu
     set blockages {}
@@ -1091,6 +1137,9 @@ for {set round 1} {1} {incr round} {
     # A marker that names a held clock net, a rail or a stub's leaf net
     # routes again the routed nets that it names, and puts a keep-out over
     # its box; a stub's leaf net gets its stubs routed again.
+    # Keep-outs from earlier rounds; a box that this round's markers give
+    # twice is one place.
+    set earlier_keepouts $keepouts
     foreach entry [marker_entries $dir/check.rpt] {
         lassign $entry marker_nets x1 y1 x2 y2 layer marker_insts
         if {[dict exists $base_markers [marker_key $entry]]} {
@@ -1111,6 +1160,9 @@ for {set round 1} {1} {incr round} {
             dict set redo_leafs $leaf 1
         }
         set box [keepout_box $layer $x1 $y1 $x2 $y2]
+        if {$box in $keepouts && $box ni $earlier_keepouts} {
+            continue
+        }
         if {$box in $keepouts} {
             # The keep-out did not hold the routed net off: its wire at the
             # marker is the access to a pin of a cell, which the router
@@ -1129,14 +1181,17 @@ for {set round 1} {1} {incr round} {
                     set ibox [$inst getBBox]
                     set cx [expr {([$ibox xMin] + [$ibox xMax]) / 2.0 / $dbu}]
                     set cy [expr {([$ibox yMin] + [$ibox yMax]) / 2.0 / $dbu}]
-                    if {abs($cx - ($x1 + $x2) / 2.0) < 2.0 && abs($cy - ($y1 + $y2) / 2.0) < 2.0} {
+                    if {abs($cx - ($x1 + $x2) / 2.0) < 2.0 && abs($cy - ($y1 + $y2) / 2.0) < 2.0 &&
+                        [cell_can_move $inst]} {
                         lappend here $inst
                     }
                 }
             }
             if {![llength $here]} {
-                error "ECO: a checker marker at ($x1, $y1) on $layer is again at a keep-out, with no added cell\
-                    of a routed net near it: $marker_nets $marker_insts"
+                # Nothing may move: the routed nets are routed again, and the
+                # round limit stops the stage if the marker stays.
+                lappend keepout_lines "round $round: $box again, [join $marker_nets { and }]; no added cell may move"
+                continue
             }
             foreach inst $here {
                 lappend cells [$inst getName]
@@ -1262,9 +1317,27 @@ for {set round 1} {1} {incr round} {
                 }
             }
         }
+        # At the top, from round 3 on, a router marker also releases the
+        # signal nets of every cell within 2 um of it, so that the router may
+        # take a crowded place apart. With only the named nets released, ECO
+        # 2 on run r14's top went from 65 to 14, 9, 23, 6 and 18 router
+        # markers in six rounds, the last four rounds all within about 3 um
+        # of (163.5, 151.0) on M2 to M4. In the denser slice the same release
+        # took 112 and 119 nets into rounds 4 and 5 of ECO 1, whose new wires
+        # then lay beside clock roots until the rounds ran out; ECO 1 ended in
+        # round 4 without it.
+        if {$round >= 3 && $level eq "top"} {
+            foreach name [nets_near_box $x1 $y1 $x2 $y2 2.0] {
+                dict set next $name 1
+                if {![dict exists $ever_routed $name]} {
+                    lappend released $name
+                }
+            }
+        }
         # The cells to move: a cell that a marker names, and, against a held
         # clock wire, the routed nets' cells within 2 um. Only cells that the
         # ECO added may move.
+        set fixed_near 0
         set here {}
         foreach inst_name $marker_insts {
             set inst [$block findInst $inst_name]
@@ -1273,6 +1346,10 @@ for {set round 1} {1} {incr round} {
             }
             if {$inst eq "NULL" || [dict exists $base_cells [$inst getName]]} {
                 error "ECO: a marker at ($x1, $y1) names the cell $inst_name, which the ECO did not add"
+            }
+            if {![cell_can_move $inst]} {
+                incr fixed_near
+                continue
             }
             lappend here $inst
         }
@@ -1285,11 +1362,19 @@ for {set round 1} {1} {incr round} {
                     set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
                     if {abs($cx - ($x1 + $x2) / 2.0) < 2.0 && abs($cy - ($y1 + $y2) / 2.0) < 2.0 &&
                         ![dict exists $base_cells [$inst getName]]} {
-                        lappend here $inst
+                        if {[cell_can_move $inst]} {
+                            lappend here $inst
+                        } else {
+                            incr fixed_near
+                        }
                     }
                 }
             }
-            if {![llength $here]} {
+            # A new flop on a leaf net with stubs stays where its stub
+            # reaches it; with only such cells near, the routed nets are
+            # routed again without a move (ECO 2 in run r15: a marker beside
+            # u_regs.threshold_q[1] on clknet_leaf_18_clk_regs).
+            if {![llength $here] && !$fixed_near} {
                 error "ECO: a marker at ($x1, $y1) sets a held clock net against routed nets without an added cell near it"
             }
         }
