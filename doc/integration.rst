@@ -134,24 +134,23 @@ The block has 40 scan chains, all shifted on ``clk`` at 100 MHz with
 ``scan_en`` at 1. ``scan_en`` must be 0 in functional use. In shift it
 selects the chains and opens every clock gate of the block through the gates'
 SE pins. Capture uses the functional clock with ``scan_en`` at 0. The chains
-measured on the final netlists by the scan shift simulation (runs slice-r6
-and top-r6, 29,055 flops) are given in the following table. A chain marked
+measured on the final netlists by the scan shift simulation (run top-r15 on
+slice-r15, 31,420 flops with the spare flops) are given in the following table. A chain marked
 inverting delivers the complement of the shifted bit at its ``scan_out``.
 
 ===================  ====================  ===========  ====================
 Ports                Chains                Flops        Inverting chains
 ===================  ====================  ===========  ====================
-``scan_in[7:0]``     the top's own         638 to 639   ``[0]`` to ``[6]``
-``scan_in[15:8]``    ``u_slice_0``         748 to 749   ``[11]``, ``[15]``
-``scan_in[23:16]``   ``u_slice_1``         748 to 749   ``[19]``, ``[23]``
-``scan_in[31:24]``   ``u_slice_2``         748 to 749   ``[27]``, ``[31]``
-``scan_in[39:32]``   ``u_slice_3``         748 to 749   ``[35]``, ``[39]``
+``scan_in[7:0]``     the top's own         640 to 644   none
+``scan_in[15:8]``    ``u_slice_0``         821          ``[8]`` to ``[15]``
+``scan_in[23:16]``   ``u_slice_1``         821          ``[16]`` to ``[23]``
+``scan_in[31:24]``   ``u_slice_2``         821          ``[24]`` to ``[31]``
+``scan_in[39:32]``   ``u_slice_3``         821          ``[32]`` to ``[39]``
 ===================  ====================  ===========  ====================
 
-Chain 7 of the top holds 638 flops and its other chains 639. In each slice,
-chains 3 and 7 hold 749 flops and the others 748. ``scan_out[n]`` is the end
-of the chain that starts at ``scan_in[n]``. The longest chain shifts in
-7.49 us at 100 MHz. In shift the tester drives and samples every port at half
+Chain 7 of the top holds 640 flops and its other chains 644. Each slice's
+eight chains hold 821 flops. ``scan_out[n]`` is the end of the chain that
+starts at ``scan_in[n]``. The longest chain shifts in 8.21 us at 100 MHz. In shift the tester drives and samples every port at half
 the scan period, as the ``shift`` SDC states.
 
 6 Power Connection

@@ -645,6 +645,46 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - 0
      - 0 markers, DRC passed
      - 5,131
+   * - slice-r15
+     - 9723388 (slice-r14b's databases in the dev build)
+     - sae_slice, run r15
+     - GDS, SIGNOFF PASS (28 checks)
+     - +0.0076 (sign-off)
+     - 0
+     - +0.0067 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 5,114
+   * - top-r15
+     - e416f72
+     - sae_top, run r15, on slice-r15
+     - GDS, SIGNOFF PASS (30 checks)
+     - +0.0131 (sign-off)
+     - 0
+     - +0.0061 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 3,324
+   * - slice-eco1-r15
+     - f29b290; route stage with e2bd026's script and the top-only release of dd6f95e
+     - sae_slice with ECO 1, run r15, on slice-r15
+     - GDS, SIGNOFF PASS (29 checks)
+     - +0.0045 (sign-off)
+     - 0
+     - +0.0066 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 5,131
+   * - top-eco2-r15
+     - dd6f95e (copy of run r15's ECO 2 build)
+     - sae_top with ECO 2, route stage only
+     - running at the end of the session; an earlier start stopped in round 1
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The records of these runs and of the bench's decisions follow.
 

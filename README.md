@@ -8,38 +8,46 @@ flow is the project's own Yosys and OpenROAD Tcl driven by make, and sign-off is
 
 ![Routed top level](runs/sae_top_final.png)
 
-The picture shows the routed top level (run top-r5): the four slices as grey blocks, the spine between them with the
+The picture shows the routed top level (run top-r15): the four slices as grey blocks, the spine between them with the
 top's logic and wiring, and the four writeback SRAMs in its eastern part. The routed slice is in
 `runs/sae_slice_final.png` (run slice-r5).
 
 ## Status
 
-**Toward release 2.0, run r14** (a dev build of this session on a new machine, from an empty `build/`; not a
-release). The sustained rate now holds 4.0 cycles a row on every fixed placement of an even spread that the
-specification claims (section 5): six-beat eviction buffers in the slice and grants to the slice with the most beats
-waiting, with a 31-cycle wait limit. The workload run measures six placements and failed at 4.445 before the change
-(`runs/rate_r14.rst`). The slice core is 144.1 x 102.9 um (45.5% after global placement), the top's die 306.50 x
-276.21 um. The top has two spare clusters in each channel between the slices (17 clusters). What stands:
+**Toward release 2.0, run r15** (a dev build on the machine of run r14, not a release; `runs/r15.rst`). The sustained
+rate holds 4.0 cycles a row on every fixed placement of an even spread that the specification claims (section 5):
+six-beat eviction buffers in the slice and grants to the slice with the most beats waiting, with a 31-cycle wait
+limit (`runs/rate_r14.rst`). The slice core is 144.1 x 102.9 um (45.5% after global placement), the top's die 306.50 x
+276.21 um, with two spare clusters in each channel between the slices (17 clusters). What stands:
 
-- CI at commit fc7b8fe on a clean clone with an empty HOME: 15 passed, 0 failed (mutants 2 of 2, coverage pass).
-- `sae_slice` (slice-r14): SIGNOFF FAIL on electrical alone (one pin at 321 ps against 320 ps at SS), 27 checks
-  passed, setup +1.7 ps, hold +8.1 ps; own checks pass (8 chains of 821, layout figures, spare map 24.7 um).
-  With the slice's repair after routing now starting with an electrical repair (`flow/slice_backend.mk`), a copy of
-  that build from `5_route` gave SIGNOFF PASS (slice-r14b: 27 checks, lock not applicable in the copy), setup
-  +7.6 ps, hold +6.7 ps. `runs/signoff.csv` holds slice-r14b's figures.
-- ECO 1 on slice-r14: SIGNOFF PASS (29 checks), setup +1.6 ps, hold +6.6 ps, 175 cells added or moved; own checks
-  pass.
+- `sae_slice` (slice-r15, databases of slice-r14b, whose repair after routing starts with an electrical repair;
+  commit 9723388's flow): SIGNOFF PASS, 28 checks, setup +7.6 ps at SS, hold +6.7 ps at FF, 29.93 mW. Own checks
+  pass: 8 scan chains of 821 flops, floorplan 45.5%, layout figures, spare map.
+- `sae_top` (top-r15, commit e416f72's flow on slice-r15's views): SIGNOFF PASS, 30 checks, setup +13.1 ps at SS,
+  hold +6.1 ps at FF, static drop 1.56% VDD and 1.48% VSS (r14: 2.10% and 2.07%; the M8 and M9 mesh is now at a 10.8
+  um pitch). Own checks pass (5 of 5): 40 scan chains (31,420 flops), flat timing (setup +10.6 ps at SS, hold +6.1 ps
+  at FF on a crossing path, r14: -2.8 ps, now mended by the stage `5_5_crossing_hold`), layout figures, idle power
+  (8.84% at SS, 3.54% at TT), spare map (38.8 um).
+- ECO 1 (slice-eco1-r15, on slice-r15): SIGNOFF PASS, 29 checks, setup +4.5 ps at SS, hold +6.6 ps at FF, 173 cells
+  added or moved against the ceiling of 290, clock wiring report clean. Its first route read -65.7 ps and the
+  threshold swap's four rounds left -2.7 ps, which failed sign-off; the swap now takes up to twelve rounds in the
+  slice (five served). Own checks pass (3 of 3).
 
 Open:
 
-- `sae_top` (top-r14, on slice-r14's views): SIGNOFF FAIL on `ir` (2.10% VDD and 2.07% VSS against 2.0%, at the
-  slices' corners) and `levels` (slice-r14 failed); 28 checks passed. The top's own checks failed one part; not yet
-  read. The IR miss is new with the larger die and needs the grid looked at.
-- ECO 2 on top-r14 stopped in its route: a checker marker on M2 at a clock leaf net is again at a keep-out in round 2
-  (`eco_route.tcl` line 1290). ECO 3 has not run on a real database; its route now has the root-spacing loop and
-  `make handoff` builds its views, both untested on a database.
+- ECO 2 and ECO 3. Run r14's ECO 2 ran on a stale ECO 2 netlist: `make eco2-final` reads the netlist as it stands,
+  and it had been synthesized before the arbiter's wait limit, so the patch added 538 cells in one crowded place and
+  the route never converged. Synthesized again in run r15, the patch adds 65 cells. Its route then stopped in round 1
+  on two cases that the stage did not handle (a new flop with a stub beside a marker, and a marker box given twice in
+  one round); commit dd6f95e handles both and was started on a copy of that build, not yet to its end. No ECO 2 or
+  ECO 3 database of the current design has been routed or signed off.
 - The release run (`make signoff` from an empty build, all five configurations, and its release-mode run).
-  `runs/signoff.csv` holds r14's rows for `sae_slice` (slice-r14b) and `sae_slice_eco1`; the top rows are r13's.
+- Commits after the runs change stamps of this build: the ECO route script (dd6f95e) makes ECO 1's route stage run
+  again, with the same behaviour in the slice; the threshold swap's round limit (f29b290) makes the top's stage
+  `5_5_vt_swap` run again, with four rounds at the top as before.
+- `runs/signoff.csv` holds run r15's rows for `sae_slice`, `sae_top` and `sae_slice_eco1`, and older rows for
+  `sae_top_eco2`; the release run rewrites it.
+- CI at commit dd6f95e: see the closing line of this section.
 
 Release 1.1 is built from its commit: a clean clone checked out at 1b77078, with an empty `build/`, and `make
 signoff` in it (296 minutes in run r12), then `make release` for the release bars.
@@ -172,32 +180,32 @@ Earlier runs:
   the patch before its determinism fix (commit c74e239), which takes candidate nets in database order.
 - `runs/README.rst` lists every run behind a figure.
 
-The table below gives each target of the requirements against the figures of run r9 (commit e233d97), which equal
-those of release run r8 (commit 339f04d), of runs r11 and r12 (release 1.1, commit 1b77078) and of runs slice-r5 and
-top-r5, where the pictures and path excerpts come from.
+The table below gives each target of the requirements. Rows that name slice-r15 or top-r15 come from run r15
+(`runs/r15.rst`); the others from run r9 (commit e233d97), equal to release runs r8 and r12, and runs slice-r5 and
+top-r5, where the path excerpts come from.
 
 | Target | Specification | Measured | Runs |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | slice +4.8 ps; top +14.2 ps; whole design +8.4 ps in flat timing (func) | r9, r8; slice-r5, top-r5 |
-| Hold at SS, TT and FF | >= 0 | slice +8.1 ps at FF; top +5.2 ps at FF (func and shift) | r9, r8; slice-r5, top-r5 |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | slice +7.6 ps; top +13.1 ps; whole design +10.6 ps in flat timing (func) | slice-r15, top-r15 |
+| Hold at SS, TT and FF | >= 0 | slice +6.7 ps at FF; top +6.1 ps at FF (func and shift); whole design +6.1 ps at FF in flat timing | slice-r15, top-r15 |
 | Sustained rate | 4.0 cycles a row | 4.000 | sign-off bench, both levels |
-| Random spread (record only) | | 6.159 cycles a row | sign-off bench |
-| Cells a slice | about 27,000 | 26,051 at synthesis (LANES 4), 33,096 routed | r9, r8; slice-r5 |
-| Top's own cells | about 12,000 | 14,812 at synthesis, 21,309 routed | r9, r8; top-r5 |
+| Random spread (record only) | | 6.115 cycles a row | sign-off bench, top-r15 |
+| Cells a slice | about 27,000 | 28,057 after the scan step (LANES 4), 28,606 placed with 336 spares | slice-r15 (r14's databases) |
+| Top's own cells | about 12,000 | 15,108 after the scan step, 17,089 placed with 272 spares, 22,371 routed | top-r15 |
 | SRAM macros | 36 | 36 (8 a slice, 4 at the top) | |
-| Slice utilization | 45% within 1.5 points after global placement, about 1.4:1 | 44.1% after global placement, 142.0 x 101.5 um core (1.40:1); 48.3% routed, for the record | r9, r8; slice-r5 |
-| Top outline | roughly square | 302.3 x 273.5 um die (1.11:1) | r9, r8; top-r5 |
-| Channels between slices | at most 12 um | 11.664 um | r9, r8; top-r5 |
-| SLVT share | at most 35% of cells | slice 6.99%, top 1.65%, whole design 6.25% | r9, r8; slice-r5, top-r5 |
-| Idle power | at most 15% of full load | 8.23% at SS, 3.23% at TT | r9, r8; slice-r5, top-r5 |
-| Static IR drop | 3% (top 2.0%, slice 1.0%) | slice 0.36% VDD, 0.40% VSS; top 1.91% VDD, 1.87% VSS; sum 2.27% per rail | r9, r8; slice-r5, top-r5 |
+| Slice utilization | 45% within 1.5 points after global placement, about 1.4:1 | 45.5% after global placement, 144.1 x 102.9 um core (1.40:1) | slice-r15 (r14's databases) |
+| Top outline | roughly square | 306.5 x 276.2 um die (1.11:1) | top-r15 |
+| Channels between slices | at most 12 um | 11.676 um | top-r15 |
+| SLVT share | at most 35% of cells | slice 7.09%, top 2.22%, whole design 6.44% | slice-r15, top-r15 |
+| Idle power | at most 15% of full load | 8.84% at SS, 3.54% at TT | top-r15 |
+| Static IR drop | 3% (top 2.0%, slice 1.0%) | slice 0.38% VDD, 0.37% VSS; top 1.56% VDD, 1.48% VSS | slice-r15, top-r15 |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | held by sign-off's routing check at both levels | r9, r8; slice-r5, top-r5 |
-| Modes and scan | func and shift, full scan | 40 chains of 638 to 749 flops (29,055 flops) flushed at gate level, shift hold +5.2 ps at FF | r9, r8; slice-r5, top-r5 |
-| Levels' clock balance (own) | slices within 5% of the period | slice means 6.5 to 37.9 ps from the top's at SS (limit 55.5) | r9, r8; top-r5 |
+| Modes and scan | func and shift, full scan | 40 chains of 640 to 821 flops (31,420 scan flops, spares included) flushed at gate level | top-r15 |
+| Levels' clock balance (own) | slices within 5% of the period | slice means -8.7 to +9.4 ps from the top's at SS (limit 55.5) | top-r15 |
 
 Figures of paths that touch an SRAM rest on its typical-only view and are estimates. The cell counts are above the
-requirements' estimates (slice 26,051 against about 27,000 at synthesis is close; the top's 14,812 against about
-12,000 is 23% over), with LANES at 4; nothing was added or removed to meet them.
+requirements' estimates (slice 28,057 against about 27,000 after the scan step is 4% over; the top's 15,108 against
+about 12,000 is 26% over), with LANES at 4; nothing was added or removed to meet them.
 
 ### ECO revision
 
