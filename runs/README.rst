@@ -678,7 +678,7 @@ estimate, and area is standard-cell area without SRAMs or slices.
    * - top-eco2-r15
      - dd6f95e (copy of run r15's ECO 2 build)
      - sae_top with ECO 2, route stage only
-     - running at the end of the session; an earlier start stopped in round 1
+     - route round 2 reached (round 1: 8 router markers, 66 checker markers); an earlier start stopped in round 1
      - not run
      - not run
      - not run

@@ -136,3 +136,12 @@ threshold swap. The swap's change left the top's ``5_5_vt_swap.odb`` the
 same byte for byte when the stage ran again. The route script's change
 makes ECO 1's route stage run again in this build; in the slice it behaves
 as before (the top-only release, and cases that only ECO 2's stubs meet).
+
+ECO 2 of run r15 (the netlist synthesized again, 65 cells added) stopped in
+its route's round 1 on commit e2bd026's script: a marker beside the new flop
+``u_regs.threshold_q[1]``, whose stub from ``clknet_leaf_18_clk_regs`` keeps
+it in place, and then a checker marker box that round 1 gave twice. With
+commit dd6f95e the stage went through round 1 on a copy of that build (8
+router markers, 66 checker markers, 14 new wires beside clock roots) and was
+in round 2 when the session's runs ended. ECO 2 and ECO 3 are not routed or
+signed off on the current design.

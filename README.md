@@ -39,7 +39,8 @@ Open:
   and it had been synthesized before the arbiter's wait limit, so the patch added 538 cells in one crowded place and
   the route never converged. Synthesized again in run r15, the patch adds 65 cells. Its route then stopped in round 1
   on two cases that the stage did not handle (a new flop with a stub beside a marker, and a marker box given twice in
-  one round); commit dd6f95e handles both and was started on a copy of that build, not yet to its end. No ECO 2 or
+  one round); commit dd6f95e handles both. On a copy of that build it went through round 1 (8 router markers, 66
+  checker markers, 14 new wires beside clock roots) and was in round 2 when the session's runs ended. No ECO 2 or
   ECO 3 database of the current design has been routed or signed off.
 - The release run (`make signoff` from an empty build, all five configurations, and its release-mode run).
 - Commits after the runs change stamps of this build: the ECO route script (dd6f95e) makes ECO 1's route stage run
@@ -47,7 +48,8 @@ Open:
   `5_5_vt_swap` run again, with four rounds at the top as before.
 - `runs/signoff.csv` holds run r15's rows for `sae_slice`, `sae_top` and `sae_slice_eco1`, and older rows for
   `sae_top_eco2`; the release run rewrites it.
-- CI at commit dd6f95e: see the closing line of this section.
+- CI at commit dd6f95e on a clean clone with an empty HOME: 15 passed, 0 failed (about 20 minutes). Later commits
+  change records and documents only.
 
 Release 1.1 is built from its commit: a clean clone checked out at 1b77078, with an empty `build/`, and `make
 signoff` in it (296 minutes in run r12), then `make release` for the release bars.
