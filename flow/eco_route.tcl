@@ -48,10 +48,12 @@
 # A clock root's non-default rule asks for twice the kit's spacing. Beside
 # a held root the router keeps only the kit's, and the checker does not
 # judge the rule: read with the rule kept, it found none of the three new
-# wires at the kit's spacing beside roots in release 1.1's ECO 1. After each
-# round and each repair, scripts/eco_root_spacing.py compares the spliced
-# DEF with the base's, and a net whose new wire lies within a root's rule
-# spacing is routed again beside a keep-out along the root.
+# wires at the kit's spacing beside roots in release 1.1's ECO 1. Every
+# round therefore routes beside rings around the roots' shapes (root_rings,
+# below). After each round and each repair, scripts/eco_root_spacing.py
+# compares the spliced DEF with the base's, and a net whose new wire lies
+# within a root's rule spacing is routed again beside a keep-out along the
+# root.
 #
 # A listed leaf net (ECO 2's clock leaf nets that gain flops) keeps its
 # wire, and each new flop on it that the wire does not reach gets a stub
@@ -65,7 +67,8 @@
 # from the clock wire; so does an added cell that a marker names. Before
 # each round, the pins and obstructions of the cells that the ECO added,
 # moved or resized are compared with the other nets' wires: a signal net
-# over one is routed, and an added cell under a held clock wire moves. At
+# over one is routed, and an added cell under a held clock wire, or with a
+# pin within the layer's spacing of one, moves. At
 # most six rounds run; markers left after the sixth stop the stage.
 
 source $::env(FLOW_DIR)/platform.tcl
@@ -220,7 +223,7 @@ proc run_round {round names} {
     }
     close $handle
     set handle [open $dir/keepout.txt w]
-    foreach box $::keepouts {
+    foreach box [concat $::root_rings $::keepouts] {
         puts $handle $box
     }
     close $handle
@@ -446,6 +449,87 @@ proc check_base {} {
     }
     set ::base_def $dir/base.def
     return $markers
+}
+
+# The router keeps only the kit's spacing from a held clock root, whatever
+# its rule, so every round routes beside a ring around each root shape on M3
+# and above, as wide as the rule's spacing less the kit's. On ECO 2 of run
+# r15 the keep-outs at single places moved the new wires along the AXI
+# roots from round to round (14, 8, 8, 6, 1 and 1 places). No ring is drawn
+# on M2, where cells have pins, and a ring over a macro's, a slice's or a
+# port's pin shape of another net is dropped.
+proc root_rings {} {
+    global out_dir stage block
+    set dir $out_dir/${stage}_base_check
+    set command [list python3 $::env(FLOW_DIR)/../scripts/eco_root_spacing.py --base $::base_def \
+        --eco $::base_def --lef $::tech_lef --report $dir/root_rings_check.txt --rings $dir/root_rings.txt]
+    if {[catch {exec {*}$command > $dir/root_rings.log 2>@1} message]} {
+        error "ECO: the rings around the clock roots were not written: $message (see $dir/root_rings.log)"
+    }
+    set shapes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            foreach box [pin_boxes $iterm] {
+                lappend shapes [list [$iterm getNet] {*}$box]
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [$bterm getNet] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set bin [expr {2 * $::dbu}]
+    set pins [dict create]
+    foreach shape $shapes {
+        lassign $shape net layer x1 y1 x2 y2
+        for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+            for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+                dict lappend pins $layer,$bx,$by $shape
+            }
+        }
+    }
+    set rings {}
+    set dropped 0
+    set handle [open $dir/root_rings.txt]
+    while {[gets $handle line] >= 0} {
+        if {[llength $line] != 6} {
+            error "ECO: unreadable line of $dir/root_rings.txt: $line"
+        }
+        lassign $line layer x1 y1 x2 y2 name
+        if {$layer in {M1 M2}} {
+            continue
+        }
+        set root [find_net $name]
+        set clear 1
+        for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+            for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+                if {![dict exists $pins $layer,$bx,$by]} {
+                    continue
+                }
+                foreach pin [dict get $pins $layer,$bx,$by] {
+                    lassign $pin net pin_layer px1 py1 px2 py2
+                    if {$net ne $root && $x1 < $px2 && $x2 > $px1 && $y1 < $py2 && $y2 > $py1} {
+                        set clear 0
+                    }
+                }
+            }
+        }
+        if {$clear} {
+            lappend rings [list $layer $x1 $y1 $x2 $y2]
+        } else {
+            incr dropped
+        }
+    }
+    close $handle
+    puts "ECO: [llength $rings] ring boxes around the clock roots, $dropped dropped over pins of other nets"
+    return $rings
 }
 
 proc marker_entries {report} {
@@ -676,23 +760,35 @@ proc pin_conflicts {names} {
             }
         }
     }
+    # A held clock wire closer to a pin of an added cell than the layer's
+    # spacing is a conflict too: the router holds both, and the checker
+    # finds the gap (ECO 2 in run r15: a new flop's M2 scan enable pin 8 nm
+    # from its leaf net's via, in all six rounds).
     set conflicts [dict create]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL" ||
             [dict exists $names [$net getName]]} {
             continue
         }
+        set clock [is_clock $net]
         foreach box [wire_boxes [$net getWire]] {
             lassign $box layer x1 y1 x2 y2
-            for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-                for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+            set margin [expr {$clock ? [layer_spacing $layer] : 0}]
+            for {set bx [expr {($x1 - $margin) / $bin}]} {$bx <= ($x2 + $margin) / $bin} {incr bx} {
+                for {set by [expr {($y1 - $margin) / $bin}]} {$by <= ($y2 + $margin) / $bin} {incr by} {
                     if {![dict exists $pins $bx,$by]} {
                         continue
                     }
                     foreach pin [dict get $pins $bx,$by] {
                         lassign $pin pin_net cell pin_layer px1 py1 px2 py2
-                        if {$pin_net ne $net && $pin_layer eq $layer && $x1 < $px2 && $x2 > $px1 &&
-                            $y1 < $py2 && $y2 > $py1} {
+                        if {$pin_net eq $net || $pin_layer ne $layer} {
+                            continue
+                        }
+                        if {$x1 < $px2 && $x2 > $px1 && $y1 < $py2 && $y2 > $py1} {
+                            dict set conflicts [$net getName],$cell [list $net $cell $layer $x1 $y1 $x2 $y2]
+                        } elseif {$margin && $pin_net ne "OBS" && ![dict exists $base_cells $cell] &&
+                            $x1 - $margin < $px2 && $x2 + $margin > $px1 &&
+                            $y1 - $margin < $py2 && $y2 + $margin > $py1} {
                             dict set conflicts [$net getName],$cell [list $net $cell $layer $x1 $y1 $x2 $y2]
                         }
                     }
@@ -702,6 +798,15 @@ proc pin_conflicts {names} {
     }
     return [dict values $conflicts]
 }
+
+proc layer_spacing {name} {
+    global layer_spacings
+    if {![dict exists $layer_spacings $name]} {
+        dict set layer_spacings $name [[[ord::get_db_tech] findLayer $name] getSpacing]
+    }
+    return [dict get $layer_spacings $name]
+}
+set layer_spacings [dict create]
 
 # -----------------------------------------------------------------------------
 # Stubs from listed leaf nets to their new flops
@@ -1000,6 +1105,7 @@ proc repair_markers {} {
 set base_markers [dict create]
 set base_markers [check_base]
 puts "ECO: the checker finds [dict size $base_markers] markers on the base database"
+set root_rings [root_rings]
 
 set round_iterations 6
 set names $route_names
@@ -1028,7 +1134,7 @@ for {set round 1} {1} {incr round} {
         set boxes {}
         foreach conflict $conflicts {
             lassign $conflict net cell layer x1 y1 x2 y2
-            lappend pin_lines "round $round: [$net getName] over a pin of $cell on $layer"
+            lappend pin_lines "round $round: [$net getName] over or beside a pin of $cell on $layer"
             if {![is_clock $net]} {
                 if {![dict exists $names [$net getName]]} {
                     lappend released [$net getName]
@@ -1445,6 +1551,7 @@ puts $summary [format "%-22s %d" checker_markers $check_markers]
 puts $summary [format "%-22s %d" checker_base_markers [dict size $base_markers]]
 puts $summary [format "%-22s %d" root_spacing_places $place_count]
 puts $summary [format "%-22s %d" keep_outs [llength $keepouts]]
+puts $summary [format "%-22s %d" root_ring_boxes [llength $root_rings]]
 puts $summary [join $round_lines \n]
 puts $summary [join $repair_lines \n]
 puts $summary "\nHeld signal nets routed again"

@@ -18,16 +18,50 @@ technology LEF's layer widths and vias, and the DEF's own VIAS.
 The report gives the places by layer and one line each. With --keepouts,
 each place's keep-outs are written one a line (layer, box in DEF units, the
 new net): a band beside the root's edge that faces the new wire, as wide as
-the rule's spacing less the kit's. The exit status is 0 without a place, 1
-with one, and 2 when a file cannot be read.
+the rule's spacing less the kit's. With --rings, a ring of that width
+around every root shape of ECO.def is written in the same form, with the
+root's name, so that the ECO route keeps new wires out of the roots' rule
+spacing before they are drawn. The exit status is 0 without a place, 1 with
+one, and 2 when a file cannot be read.
 
 Usage: eco_root_spacing.py --base BASE.def --eco ECO.def --lef TECH.lef
-                           --report OUT [--keepouts FILE] [--title TEXT]
+                           --report OUT [--keepouts FILE] [--rings FILE]
+                           [--title TEXT]
 """
 import argparse
+import math
 import sys
 
-from eco_wiring import DefError, read_nets, read_technology, root_layer_lines, root_places, place_line
+from eco_wiring import (DefError, read_nets, read_technology, root_layer_lines, root_places, place_line,
+                        statement_shapes)
+
+
+def root_rings(eco, tech):
+    """Four boxes around each shape at a root's rule, each as wide as the
+    rule's spacing less the kit's, in whole DEF units."""
+    rings = set()
+    for name, net in eco.items():
+        if not net["rule"]:
+            continue
+        if net["rule"] not in tech["rules"]:
+            raise DefError(f"{name}: rule {net['rule']} is not in NONDEFAULTRULES")
+        for statement in net["route"]:
+            shapes, ruled = statement_shapes(statement, net["rule"], tech)
+            if not ruled:
+                continue
+            for layer, x1, y1, x2, y2 in shapes:
+                spacing = tech["rules"][net["rule"]].get(layer, {}).get("spacing")
+                if not spacing or spacing <= tech["layers"][layer]["spacing"]:
+                    continue
+                across = spacing - tech["layers"][layer]["spacing"]
+                lx, ly = math.floor(x1 - across), math.floor(y1 - across)
+                hx, hy = math.ceil(x2 + across), math.ceil(y2 + across)
+                ix1, iy1, ix2, iy2 = math.floor(x1), math.floor(y1), math.ceil(x2), math.ceil(y2)
+                rings.add((layer, lx, ly, ix1, hy, name))
+                rings.add((layer, ix2, ly, hx, hy, name))
+                rings.add((layer, ix1, ly, ix2, iy1, name))
+                rings.add((layer, ix1, iy2, ix2, hy, name))
+    return sorted(rings)
 
 
 def main():
@@ -37,6 +71,7 @@ def main():
     parser.add_argument("--lef", required=True, help="the kit's technology LEF")
     parser.add_argument("--report", required=True)
     parser.add_argument("--keepouts")
+    parser.add_argument("--rings")
     parser.add_argument("--title", default="ECO")
     args = parser.parse_args()
 
@@ -45,6 +80,7 @@ def main():
         base = read_nets(args.base)
         eco = read_nets(args.eco)
         result = root_places(base, eco, tech)
+        rings = root_rings(eco, tech) if args.rings else []
     except (OSError, ValueError, DefError) as error:
         print(f"eco_root_spacing: {error}", file=sys.stderr)
         return 2
@@ -73,6 +109,10 @@ def main():
             for place in places:
                 for box in place["keepouts"]:
                     handle.write(f"{place['layer']} {' '.join(str(v) for v in box)} {{{place['net']}}}\n")
+    if args.rings:
+        with open(args.rings, "w") as handle:
+            for layer, x1, y1, x2, y2, name in rings:
+                handle.write(f"{layer} {x1} {y1} {x2} {y2} {{{name}}}\n")
     print("\n".join(lines[1:-len(places) or -1]))
     if places:
         print(f"eco_root_spacing: {len(places)} places, see {args.report}")
