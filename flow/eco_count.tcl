@@ -160,6 +160,11 @@ foreach list_file $::env(CHANGE_LISTS) {
                 dict incr kinds $kind
                 if {$kind eq "moved"} {
                     dict set moved_only $plain 1
+                } elseif {$kind eq "removed" && [dict exists $created $plain]} {
+                    # Created by an earlier stage and removed by a later
+                    # one: never in the base, so nothing for the frozen
+                    # check to except.
+                    dict unset excepted $plain
                 } else {
                     dict set kept_kinds $plain 1
                 }

@@ -221,16 +221,36 @@ puts "ECO: [array size eco_to_base] state cells in both netlists, [llength $new_
 # block of 32 patterns a bus (a register or port without its last index) is
 # random, all zeros, all ones, sparse (ones at 1/16) or dense (ones at
 # 15/16). Equal values are taken as equal logic. The result is proved by the
-# equivalence check of sign-off.
+# equivalence check of sign-off, and each patched input is compared with
+# its ECO cone at the end of this stage (section Proof of the patched inputs).
+# A difference found there is a counterexample: an assignment of the state
+# outputs and ports that the two cones read. flow/eco_patch.sh then runs the
+# stage again with each counterexample as the first pattern blocks, in which
+# those names take the counterexample's values in all 32 patterns.
 set pattern_blocks 2048
 expr {srand(7)}
+set counterexample_file $out_dir/${prefix}_counterexamples.txt
+set counterexamples {}
+if {[file exists $counterexample_file]} {
+    set handle [open $counterexample_file]
+    while {[gets $handle line] >= 0} {
+        if {[string trim $line] ne "" && ![string match #* $line]} {
+            lappend counterexamples $line
+        }
+    }
+    close $handle
+}
+if {[llength $counterexamples] > $pattern_blocks} {
+    error "ECO: [llength $counterexamples] counterexamples, more than the $pattern_blocks pattern blocks"
+}
+puts "ECO: [llength $counterexamples] counterexamples from earlier attempts"
 
 proc random_word {} {
     return [expr {int(rand() * 4294967296.0)}]
 }
 
 proc pattern {name} {
-    global patterns bus_modes pattern_blocks
+    global patterns bus_modes pattern_blocks counterexamples
     if {[info exists patterns($name)]} {
         return $patterns($name)
     }
@@ -252,6 +272,13 @@ proc pattern {name} {
             4 { set word [expr {[random_word] | [random_word] | [random_word] | [random_word]}] }
         }
         lappend words [format %08x $word]
+    }
+    set index 0
+    foreach example $counterexamples {
+        if {[dict exists $example $name]} {
+            lset words $index [expr {[dict get $example $name] ? "ffffffff" : "00000000"}]
+        }
+        incr index
     }
     set patterns($name) [expr "0x[join $words {}]"]
     return $patterns($name)
@@ -1063,6 +1090,230 @@ global_connect
 puts "ECO: [llength $new_cells] cells added, [llength $removed] removed, $reused nets reused, $resubstituted inputs by one gate"
 
 # =============================================================================
+# Proof of the patched inputs
+# =============================================================================
+
+# The patch takes equal values over the patterns as equal logic, which a
+# condition that few patterns reach can fool: in one ECO a read-back bit was
+# joined to a neighbouring bit's decode, since the few patterns that reached
+# the register's address held equal bits in the whole bus. Each patched input
+# and the data input of each new flop is therefore compared here with its
+# cone in the ECO netlist, over every assignment of the names that the two
+# cones read (state outputs, ports and open pins) where they read at most
+# proof_limit names. A wider pair is compared on 65,536 independent random
+# patterns, which can find a difference but proves nothing, and is reported
+# as not proved. A difference is written to the counterexample file, and
+# the stage fails so that flow/eco_patch.sh runs it again with the
+# counterexample among its patterns.
+set proof_limit 22
+
+# The names that a net's cone reads, with the spelling of base_value and
+# eco_value. A new flop's output is named after its ECO cell in eco_value
+# (eco:NAME/QN) and after the new database cell in base_value (NAME/QN): the
+# two are one name here.
+proc database_support {net} {
+    set leaves [dict create]
+    set seen [dict create]
+    set stack [list $net]
+    while {[llength $stack]} {
+        set item [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $seen $item]} {
+            continue
+        }
+        dict set seen $item 1
+        set driver [net_driver $item]
+        if {$driver eq ""} {
+            set name open:[$item getName]
+            foreach bterm [$item getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    set name port:[$bterm getName]
+                }
+            }
+            dict set leaves $name 1
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$driver getMTerm] getName]
+        lassign [cell_model $master] inputs functions
+        if {[dict get $functions $pin] eq ""} {
+            dict set leaves [$inst getName]/$pin 1
+            continue
+        }
+        foreach input [lindex [evaluator $master $pin] 0] {
+            set input_net [[$inst findITerm $input] getNet]
+            if {$input_net eq "NULL"} {
+                dict set leaves open:[$inst getName]/$input 1
+            } else {
+                lappend stack $input_net
+            }
+        }
+    }
+    return [dict keys $leaves]
+}
+
+proc eco_support {net} {
+    global eco_port eco_driver eco_master eco_pins eco_to_base
+    set leaves [dict create]
+    set seen [dict create]
+    set stack [list $net]
+    while {[llength $stack]} {
+        set item [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $seen $item]} {
+            continue
+        }
+        dict set seen $item 1
+        if {[info exists eco_port($item)]} {
+            dict set leaves port:$eco_port($item) 1
+            continue
+        }
+        if {![info exists eco_driver($item)]} {
+            dict set leaves open:eco:$item 1
+            continue
+        }
+        lassign $eco_driver($item) inst pin
+        lassign [cell_model $eco_master($inst)] inputs functions
+        if {[dict get $functions $pin] eq ""} {
+            set owner [expr {[info exists eco_to_base($inst)] ? $eco_to_base($inst) : "eco:$inst"}]
+            dict set leaves $owner/$pin 1
+            continue
+        }
+        foreach input [lindex [evaluator $eco_master($inst) $pin] 0] {
+            if {[dict exists $eco_pins($inst) $input]} {
+                lappend stack [dict get $eco_pins($inst) $input]
+            } else {
+                dict set leaves open:eco:$inst/$input 1
+            }
+        }
+    }
+    return [dict keys $leaves]
+}
+
+proc proof_name {name} {
+    return [expr {[string match eco:*/* $name] && ![string match open:* $name] ? [string range $name 4 end] : $name}]
+}
+
+# Bit j of name number index is bit index of j, over 2^count patterns.
+proc exhaustive_pattern {index count} {
+    set words [expr {1 << ($count - 5)}]
+    if {$index < 5} {
+        set word [lindex {aaaaaaaa cccccccc f0f0f0f0 ff00ff00 ffff0000} $index]
+        return [expr "0x[string repeat $word $words]"]
+    }
+    set run [expr {1 << ($index - 5)}]
+    set pair "[string repeat ffffffff $run][string repeat 00000000 $run]"
+    return [expr "0x[string repeat $pair [expr {$words / (2 * $run)}]]"]
+}
+
+proc independent_pattern {count} {
+    set words {}
+    for {set index 0} {$index < (1 << ($count - 5))} {incr index} {
+        lappend words [format %08x [random_word]]
+    }
+    return [expr "0x[join $words {}]"]
+}
+
+# The lowest pattern at which a nonzero value is 1.
+proc lowest_bit {value} {
+    set hex [format %llx $value]
+    set trimmed [string trimright $hex 0]
+    set bit [expr {4 * ([string length $hex] - [string length $trimmed])}]
+    set digit [expr "0x[string index $trimmed end]"]
+    while {!($digit & 1)} {
+        set digit [expr {$digit >> 1}]
+        incr bit
+    }
+    return $bit
+}
+
+set proof_items {}
+foreach entry $changed {
+    lassign $entry inst pin eco_net
+    lappend proof_items [list $inst $pin $eco_net]
+}
+foreach inst $new_flops {
+    lappend proof_items [list $inst D [dict get $eco_pins([$inst getName]) D]]
+}
+array set saved_patterns [array get patterns]
+array set saved_eco_values [array get eco_values]
+array set saved_base_values [array get base_values]
+set proof_report {}
+set new_counterexamples {}
+set unproved 0
+expr {srand(11)}
+foreach item $proof_items {
+    lassign $item inst pin eco_net
+    set net [[$inst findITerm $pin] getNet]
+    set names [dict create]
+    set eco_names {}
+    foreach name [eco_support $eco_net] {
+        dict set names [proof_name $name] 1
+        lappend eco_names $name
+    }
+    set database_names [expr {$net eq "NULL" ? {} : [database_support $net]}]
+    foreach name $database_names {
+        dict set names $name 1
+    }
+    set names [lsort [dict keys $names]]
+    set count [llength $names]
+    set exhaustive [expr {$count <= $proof_limit}]
+    set width [expr {$exhaustive ? max(5, $count) : 16}]
+    array unset patterns
+    array unset eco_values
+    array unset base_values
+    set index 0
+    foreach name $names {
+        set patterns($name) [expr {$exhaustive ? [exhaustive_pattern $index $width] : [independent_pattern $width]}]
+        incr index
+    }
+    foreach name $eco_names {
+        set patterns($name) $patterns([proof_name $name])
+    }
+    set mask [expr {(1 << (1 << $width)) - 1}]
+    set database [expr {$net eq "NULL" ? 0 : [base_value $net] & $mask}]
+    set eco [expr {[eco_value $eco_net] & $mask}]
+    set difference [expr {$database ^ $eco}]
+    if {$difference == 0} {
+        set result [expr {$exhaustive ? "proved" : "not proved, equal on 65536 random patterns"}]
+        if {!$exhaustive} {
+            incr unproved
+        }
+    } else {
+        set bit [lowest_bit $difference]
+        set example {}
+        foreach name $names {
+            lappend example $name [expr {($patterns($name) >> $bit) & 1}]
+        }
+        foreach name $eco_names {
+            if {$name ne [proof_name $name]} {
+                lappend example $name [expr {($patterns($name) >> $bit) & 1}]
+            }
+        }
+        lappend new_counterexamples $example
+        set result "differs"
+    }
+    lappend proof_report [format "%-60s %-4s %3d names  %s" [$inst getName] $pin $count $result]
+    puts "ECO: proof of [$inst getName]/$pin over $count names: $result"
+}
+array unset patterns
+array set patterns [array get saved_patterns]
+array unset eco_values
+array set eco_values [array get saved_eco_values]
+array unset base_values
+array set base_values [array get saved_base_values]
+if {[llength $new_counterexamples]} {
+    set handle [open $counterexample_file a]
+    foreach example $new_counterexamples {
+        puts $handle $example
+    }
+    close $handle
+    error "ECO: [llength $new_counterexamples] patched inputs differ from the ECO netlist; counterexamples added to $counterexample_file"
+}
+puts "ECO: [llength $proof_items] patched inputs compared, [expr {[llength $proof_items] - $unproved}] proved, $unproved not proved"
+
+# =============================================================================
 # Placement of the new cells
 # =============================================================================
 
@@ -1271,8 +1522,12 @@ puts $summary [format "%-22s %d" cells_removed [llength $removed]]
 puts $summary [format "%-22s %d" nets_reused $reused]
 puts $summary [format "%-22s %d" nets_touched [llength $touched_nets]]
 puts $summary [format "%-22s %d" leaf_nets [dict size $leaf_nets]]
+puts $summary [format "%-22s %d" counterexamples [llength $counterexamples]]
+puts $summary [format "%-22s %d" inputs_not_proved $unproved]
 puts $summary "\nPatched inputs"
 puts $summary [join $patched_report \n]
+puts $summary "\nProof of the patched inputs and new flops' data inputs against the ECO netlist"
+puts $summary [join $proof_report \n]
 puts $summary "\nRemoved cells"
 puts $summary [join $removed \n]
 puts $summary "\nNew flops, each on the free site nearest to its clock leaf's driver"

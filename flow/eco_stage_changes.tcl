@@ -8,8 +8,10 @@
 #
 #     BEFORE_DB  the stage's input database
 #     AFTER_DB   the stage's output database
-#     CHANGES    the list to write: 'created NAME', 'resized NAME' and, for a
-#                cell that the stage's legalization moved, 'moved NAME' lines
+#     CHANGES    the list to write: 'created NAME', 'resized NAME',
+#                'removed NAME' for a cell that the stage took out (the
+#                resizer's setup repair removes buffers), and, for a cell
+#                that the stage's legalization moved, 'moved NAME' lines
 #
 # The list is the stage's own change, its output against its input, so that
 # the frozen check's exceptions (flow/eco_count.tcl) name what the ECO's
@@ -50,5 +52,16 @@ foreach inst [[[$after_db getChip] getBlock] getInsts] {
         }
     }
 }
+set removed 0
+set after_names [dict create]
+foreach inst [[[$after_db getChip] getBlock] getInsts] {
+    dict set after_names [$inst getName] 1
+}
+foreach name [dict keys $before] {
+    if {![dict exists $after_names $name]} {
+        puts $handle [list removed $name]
+        incr removed
+    }
+}
 close $handle
-puts "ECO changes: $created cells created, $resized resized, $moved moved"
+puts "ECO changes: $created cells created, $resized resized, $removed removed, $moved moved"
