@@ -218,20 +218,18 @@ sign (0x7F7FFFFF or 0xFF7FFFFF) instead of going to infinity. ECO 2 adds the
 field ``WB_THRESHOLD.THRESHOLD`` at offset ``0x00C``, given in the following
 table. The pins, outline, power connection and scan ports are those of the
 base revision. The eight flops that ECO 2 adds (``WB_THRESHOLD`` and three
-write data bits that the base synthesis had removed as unread) join chain 3
-of the top, which holds 647 flops in the ECO revision (run top-eco2-r4,
-29,063 flops in all). Every other chain is as section 5 gives.
+write data bits that the base synthesis had removed as unread) join chain
+3 of the top, which then holds 652 flops, 31,428 in all. Every other chain is
+as section 5 gives.
 
-The ECO routes of release 1.1 hold every clock net that an ECO does not
-change, with the base revision's wiring and non-default rule, and may route
-signal nets beside the changed ones again (``runs/eco_release_1_1.rst``).
-Two clock nets change: the leaf nets ``clknet_leaf_3_clk_regs`` and
-``clknet_1_1__leaf_u_axil_slave.u_write_gate.gated_clk`` of the top, to which
-ECO 2 adds its flops, are routed again in full. Each ECO folder holds a
-clock wiring report, ``reports/eco1_wiring.txt`` and
-``reports/eco2_wiring.txt``, which lists every net whose wiring differs from
-the base revision's. The hand-off of release 1.0 (run r8) was built with
-release 1.0's route, which took the rule off the clock roots.
+Every clock net that an ECO does not change keeps the base revision's wiring
+and non-default rule. Two clock nets change: the leaf nets
+``clknet_leaf_18_clk_regs`` and
+``clknet_1_1__leaf_u_axil_slave.u_write_gate.gated_clk`` of the top, to which ECO 2 adds its flops, keep their wiring and gain
+a stub to each new flop. Signal nets beside the changed ones may be routed
+again. Each ECO folder holds a clock wiring report,
+``reports/eco1_wiring.txt`` and ``reports/eco2_wiring.txt``, which lists every
+net whose wiring differs from the base revision's.
 
 ================  ======  =====  =====  ======================================
 Register          Offset  Bits   Reset  Function

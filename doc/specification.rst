@@ -281,16 +281,15 @@ directly after another one completes.
 5 Performance
 =============
 
-The engine sustains one row every 4 cycles when the indices are spread evenly
-over the slices and at least half the rows hit, with the hits placed as in
-the first part of the table at the end of this section. The indices are
-spread evenly when each aligned group of four rows holds one row of each
-slice, in any order, or when the rows come in pairs of one slice
-(``index[1:0]`` = 0, 0, 1, 1, 2, 2, 3, 3) with the hits alternating. With
-exactly half the rows hitting, blocks of eight misses and eight hits hold the
-rate only when they start with no eviction beat waiting. Other placements at
-that share, and hits at random, are slower, as the table gives. The sizes
-that set this rate are derived below.
+The requirements ask for one row every 4 cycles with the indices spread over
+the slices and at least half the rows hitting. The indices are spread evenly
+when each aligned group of four rows holds one row of each slice, in any
+order, or when the rows come in pairs of one slice (``index[1:0]`` = 0, 0, 1,
+1, 2, 2, 3, 3). The engine holds 4.0 cycles a row on the placements of hits
+in the first table at the end of this section. The placements in the second
+table are even spreads with at least half the rows hitting too, and they
+miss the requirement's rate at this size; they are misses of the
+requirement, not outside it. The sizes that set the rate are derived below.
 
 *Slice rate.* With 4 lanes a beat takes 4 cycles and a row 16. An even spread
 gives each slice one row in 16 cycles, which is exactly its capacity, so a
@@ -356,16 +355,19 @@ four rows sent to the slices in a shuffled order. Blocks of eight follow the
 five-and-fifteen placement, which leaves no backlog. For each placement it
 counts the cycles from the first to the last accepted beat of its last 256
 rows, plus one, and divides by 256. It prints ``FIGURE cycles_per_row``, the
-largest of the six, which must be 4.0. A second run with a uniformly random
-``index[1:0]`` prints ``FIGURE cycles_per_row_random`` for the record only. The
-figures for other placements, for the record, come from the testbench's
-``rate_study`` test, which measures 2,000 rows after 32 rows of warm-up from
-a full tag array, for blocks of eight after other traffic behind a lead-in
-of 320 rows of that traffic (seeds 1 to 4 for each of 50%, 62.5% and 75%). The measured figures are given in the following table, with
-the range over seeds 1 to 4 where the placement draws from the random source.
+largest of the six, which must be 4.0. That figure covers the placements of
+the first table only. A second run with a uniformly random ``index[1:0]``
+prints ``FIGURE cycles_per_row_random`` for the record only. The other
+figures come from the testbench's ``rate_study`` test, which measures 2,000
+rows after 32 rows of warm-up from a full tag array, for blocks of eight
+after other traffic behind a lead-in of 320 rows of that traffic (seeds 1 to
+4 for each of 50%, 62.5% and 75%). A range is over seeds 1 to 4 where the
+placement draws from the random source. Rows are in rotation unless stated.
+
+The following table gives the placements that hold the rate.
 
 ====================================================  =====  ================
-Placement, rows in rotation unless stated             Hits   Cycles a row
+Placement that holds 4.0 cycles a row                 Hits   Cycles a row
 ====================================================  =====  ================
 Hits alternating                                      50%    4.000
 Blocks of four misses and four hits                   50%    4.000
@@ -373,17 +375,33 @@ Indices in pairs, hits alternating                    50%    4.000
 Groups of four in shuffled slice order, alternating   50%    4.000
 Blocks of four, groups in shuffled slice order        50%    4.000
 Five misses and fifteen hits                          75%    4.000
-Blocks of eight misses and eight hits                 50%    4.000
-Blocks of eight, after random hits at 50% to 75%      50%    4.000 to 4.812
-Blocks of eight, after shuffled blocks of four        50%    4.750
+Blocks of eight misses and eight hits, settled        50%    4.000
+====================================================  =====  ================
+
+The following table gives the placements that miss the requirement's rate.
+Each is an even spread with at least half the rows hitting.
+
+====================================================  =====  ================
+Placement that misses 4.0 cycles a row                Hits   Cycles a row
+====================================================  =====  ================
 At random                                             75%    4.000 to 4.008
 At random                                             62.5%  4.028 to 4.064
 At random                                             50%    4.316 to 4.388
-Blocks of sixteen misses and sixteen hits             50%    4.907
-Indices in pairs, blocks of eight                     50%    4.125
 Indices in pairs, hits at random                      75%    4.000 to 4.010
-Uniformly random ``index[1:0]``, hits alternating     50%    6.115
+Indices in pairs, blocks of eight                     50%    4.125
+Blocks of eight, after random hits at 50% to 75%      50%    4.000 to 4.812
+Blocks of eight, after shuffled blocks of four        50%    4.750
+Blocks of sixteen misses and sixteen hits             50%    4.907
 ====================================================  =====  ================
+
+"Settled" means that the block starts with no eviction beat waiting, as after
+five misses and fifteen hits. At exactly half the rows missing the writeback
+port has no spare cycle, so a backlog that a run of misses leaves is not
+drained, and the rate stays below 4.0 for as long as the placement lasts.
+These placements are listed as misses and are not mended at this size.
+
+A uniformly random ``index[1:0]`` is not an even spread and lies outside the
+requirement: with hits alternating it gives 6.115 cycles a row.
 
 6 Memories
 ==========
@@ -705,9 +723,9 @@ In the RTL each slice ties its ``scan_out`` to 0 and the top ties
 ``scan_out[7:0]`` to 0. The flow substitutes scan flops and stitches the chains
 after placement. The slice's 6,547 flops (slice scan step, ``LANES`` = 4) and
 its 21 spare flops give chains of 821 flops, which shift in 8.2 us at
-100 MHz. The top's 5,111
-flops (top scan step) give chains of 638 or 639. Flops added by an ECO join
-existing chains.
+100 MHz. The top's 5,131 flops (top scan step, section 14) and its 17 spare
+flops make the top's eight chains. The length of every chain is given in the
+integration notes, section 5. Flops added by an ECO join existing chains.
 
 11 Floorplan
 ============
@@ -1058,6 +1076,73 @@ change must take its cells from the nearest clusters, take a spare's inputs
 off the tie-low net, keep the used register in its scan chain, and change no
 base layer. Its placement figure is the largest distance from any standard
 cell to the nearest cluster centre, which the spare map gives for each level.
+
+15.2 ECO Stages
+---------------
+
+ECO 1 and ECO 2 are RTL patches in ``eco/``, which ``make eco-rtl`` applies
+to a copy of the sources under ``build/eco/src/`` together with the ECO
+revision's testbench (``eco/eco_tests.patch``). ECO 3 is a patch on that copy
+(``eco/eco3/``). Each ECO has its own sign-off configuration with the base
+limits and a [frozen] table.
+
+The stages of ECO 1 and ECO 2 (``flow/eco.mk``) start from the routed base
+database before fill. The patch (``flow/eco_patch.tcl``) copies the changed
+registers' input cones from the ECO netlist into the database, reusing the
+database's nets whose values over its simulation patterns equal the cone's,
+and gives the touched nets new global routes. It then compares each patched
+input, and the data input of each new flop, with its cone in the ECO netlist
+over every assignment of the state outputs and ports that the two cones read,
+where they read at most 22. A wider pair is compared on 65,536 independent
+random patterns, which proves nothing, and the patch report lists it as not
+proved; sign-off's equivalence check judges every register. A difference
+fails the stage, and ``flow/eco_patch.sh`` runs it again with the
+counterexample among the patterns, up to eight times. The base repair code
+then runs with every unchanged cell locked: ECO 1 in both modes at SS and FF
+on placement estimates, ECO 2 at SS and then at FF on the base's extraction,
+in which the added nets have no wires. A detailed route connects the nets
+without wires. A threshold
+swap at SS follows, and at the top a hold repair at FF on the routed
+parasitics with a second route of the nets that it changes. Fill, GDS and the
+count against the 1% ceiling close each ECO, and ECO 1 writes the slice views
+that ECO 2 and ECO 3 read. No level is synthesized, placed or routed again as
+a whole.
+
+The ECO route (``flow/eco_route.tcl``) holds every net that the ECO does not
+change. Each round writes the database as DEF and routes the changed nets in
+a scratch session read from it (``flow/eco_route_scratch.tcl``). There every
+other net is a special net whose wiring is its wire's shapes, so the router
+neither rips it up nor reroutes it. The routed wires are then copied back and
+compared with the round's DEF. The router keeps no corner spacing from
+special wiring, so after each round its own checker reads the spliced DEF
+with every net regular (``flow/eco_route_check.tcl``). A checker marker at a
+held clock net, a rail or a stub routes the nets that it names again beside
+a keep-out, and an added cell that such a marker finds again at its keep-out
+moves off it. Markers between signal nets only are repaired at the end by the
+detailed router in the stage's own session, after which every clock net's
+wire is copied back from the database as it stood before. Every clock root
+is ringed by keep-outs on M3 and above at its rule's spacing from the first
+round, and an added cell whose pin lies within a layer's spacing of a held
+clock wire moves before the first round. A new wire that still comes within
+a clock root's double spacing is routed again beside a keep-out. The stage
+fails after six rounds.
+
+ECO 2's clock leaf nets keep their wires, and each new flop gets a stub: a
+piece of the leaf's wire near the flop becomes the pin of a stub net, whose
+routed wire is appended to the leaf's. The clock roots keep their
+double-spacing rule. The patch and repair stages list the cells that they
+change, and the count writes sign-off's [frozen] exceptions from those lists.
+The clock wiring report (``scripts/eco_wiring.py``, a stage of each ECO)
+compares every net of the final DEF with the base's. It fails on a clock net
+that changed and is not a leaf net to which ECO 2 adds a flop, and on such a
+leaf net that lost any of its base wiring.
+
+ECO 3 (``flow/eco3.mk``) starts from ECO 2's filled top. Its patch
+(``flow/eco3_spares.tcl``) maps the changed logic onto free spare cells within
+60 um of the changed registers and takes a spare register for the new flag.
+Its route (``flow/eco3_route.tcl``) routes the listed nets and stubs on M2 to
+M4 in the same scratch session, and checks that every other net keeps the
+base's wire.
 
 16 Verification
 ===============

@@ -685,6 +685,56 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - not run
      - not run
      - not run
+   * - slice-r16
+     - cdf1651 (run r16, clean clone, no lock beside it)
+     - sae_slice, run r16
+     - GDS, SIGNOFF PASS (27 checks, lock N/A)
+     - +0.0076 (sign-off)
+     - 0
+     - +0.0067 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 5,114
+   * - top-r16
+     - cdf1651 to 5_route, 853fa5c after (run r16)
+     - sae_top, run r16, on slice-r16
+     - GDS, SIGNOFF PASS (29 checks, lock N/A)
+     - +0.0131 (sign-off)
+     - 0
+     - +0.0061 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 3,324
+   * - slice-eco1-r16
+     - 853fa5c (run r16)
+     - sae_slice with ECO 1, on slice-r16
+     - GDS, SIGNOFF PASS (28 checks, lock N/A)
+     - +0.0049 (sign-off)
+     - 0
+     - +0.0066 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 5,131
+   * - top-eco2-r16
+     - 853fa5c (run r16)
+     - sae_top with ECO 2, on top-r16 and slice-eco1-r16
+     - GDS, SIGNOFF FAIL (gatesim, equiv, rtl, frozen, slack)
+     - -0.0046 (sign-off)
+     - -0.0046
+     - +0.0061 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 3,335
+   * - top-eco3-r16
+     - 853fa5c (run r16)
+     - sae_top with ECO 3, on top-eco2-r16
+     - patch stopped: too few free INVx1 spares within 60 um
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The records of these runs and of the bench's decisions follow.
 
@@ -712,6 +762,8 @@ The records of these runs and of the bench's decisions follow.
   slice-eco1-t1 to t8 and top-eco2-t5 to t8 on the dev build, the stubs, the frozen exceptions, the clock
   wiring report, runs r10, r11 and r12 (release 1.1), and the release-mode runs on the builds of r11 and r12.
 - ``signoff_paths.rst``: the worst paths of the signed-off runs slice-r5 and top-r5.
+- ``r15.rst``: run r15, the top's grid, hold on paths from the slices and the ECO 2 route.
+- ``r16.rst``: run r16, the first ``make signoff`` of the mended rate design, ECO 2's failed sign-off and its causes.
 
 The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``, and the spare maps
 ``sae_slice_spares.png`` (run r14, slice-r14) and ``sae_top_spares.png`` (run r13).

@@ -15,9 +15,11 @@ top's logic and wiring, and the four writeback SRAMs in its eastern part. The ro
 ## Status
 
 **Toward release 2.0, run r15** (a dev build on the machine of run r14, not a release; `runs/r15.rst`). The sustained
-rate holds 4.0 cycles a row on every fixed placement of an even spread that the specification claims (section 5):
-six-beat eviction buffers in the slice and grants to the slice with the most beats waiting, with a 31-cycle wait
-limit (`runs/rate_r14.rst`). The slice core is 144.1 x 102.9 um (45.5% after global placement), the top's die 306.50 x
+rate holds 4.0 cycles a row on the placements of the specification's first rate table (section 5), with six-beat
+eviction buffers in the slice and grants to the slice with the most beats waiting, with a 31-cycle wait limit
+(`runs/rate_r14.rst`). It **misses** the requirement on eight other placements of even spreads with at least half the
+rows hitting (hits at random, blocks of eight after other traffic, blocks of sixteen, indices in pairs with blocks of
+eight), at 4.008 to 4.907 cycles a row; the targets table and `signoff/pending` list each. The slice core is 144.1 x 102.9 um (45.5% after global placement), the top's die 306.50 x
 276.21 um, with two spare clusters in each channel between the slices (17 clusters). What stands:
 
 - `sae_slice` (slice-r15, databases of slice-r14b, whose repair after routing starts with an electrical repair;
@@ -190,7 +192,15 @@ top-r5, where the path excerpts come from.
 |---|---|---|---|
 | Core clock at SS, setup | 1.111 ns, WNS >= 0 | slice +7.6 ps; top +13.1 ps; whole design +10.6 ps in flat timing (func) | slice-r15, top-r15 |
 | Hold at SS, TT and FF | >= 0 | slice +6.7 ps at FF; top +6.1 ps at FF (func and shift); whole design +6.1 ps at FF in flat timing | slice-r15, top-r15 |
-| Sustained rate | 4.0 cycles a row | 4.000 | sign-off bench, both levels |
+| Sustained rate, placements of the specification's first rate table (section 5) | 4.0 cycles a row | 4.000, met | sign-off bench, both levels |
+| Sustained rate, hits at random, 75% | 4.0 cycles a row | 4.000 to 4.008, **missed** | `rate_study`, seeds 1 to 4 |
+| Sustained rate, hits at random, 62.5% | 4.0 cycles a row | 4.028 to 4.064, **missed** | `rate_study`, seeds 1 to 4 |
+| Sustained rate, hits at random, 50% | 4.0 cycles a row | 4.316 to 4.388, **missed** | `rate_study`, seeds 1 to 4 |
+| Sustained rate, indices in pairs, hits at random, 75% | 4.0 cycles a row | 4.000 to 4.010, **missed** | `rate_study`, seeds 1 to 4 |
+| Sustained rate, indices in pairs, blocks of eight, 50% | 4.0 cycles a row | 4.125, **missed** | `rate_study` |
+| Sustained rate, blocks of eight after random hits, 50% | 4.0 cycles a row | 4.000 to 4.812, **missed** | `rate_study`, seeds 1 to 4 |
+| Sustained rate, blocks of eight after shuffled blocks of four, 50% | 4.0 cycles a row | 4.750, **missed** | `rate_study` |
+| Sustained rate, blocks of sixteen misses and sixteen hits, 50% | 4.0 cycles a row | 4.907, **missed** | `rate_study` |
 | Random spread (record only) | | 6.115 cycles a row | sign-off bench, top-r15 |
 | Cells a slice | about 27,000 | 28,057 after the scan step (LANES 4), 28,606 placed with 336 spares | slice-r15 (r14's databases) |
 | Top's own cells | about 12,000 | 15,108 after the scan step, 17,089 placed with 272 spares, 22,371 routed | top-r15 |
