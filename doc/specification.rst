@@ -1098,10 +1098,11 @@ random patterns, which proves nothing, and the patch report lists it as not
 proved; sign-off's equivalence check judges every register. A difference
 fails the stage, and ``flow/eco_patch.sh`` runs it again with the
 counterexample among the patterns, up to eight times. The base repair code
-then runs with every unchanged cell locked: ECO 1 in both modes at SS and FF
-on placement estimates, ECO 2 at SS and then at FF on the base's extraction,
-in which the added nets have no wires. A detailed route connects the nets
-without wires. A threshold
+then runs on placement estimates with every unchanged cell locked: ECO 1 in
+both modes at SS and FF, ECO 2 at SS and then at FF. An ECO changes no
+output's logic, so ECO 2's hold steps leave the nets of every output port's
+fan-in cone untouched (``flow/eco_hold_guard.tcl``). A detailed route
+connects the nets without wires. A threshold
 swap at SS follows, and at the top a hold repair at FF on the routed
 parasitics with a second route of the nets that it changes. Fill, GDS and the
 count against the 1% ceiling close each ECO, and ECO 1 writes the slice views

@@ -12,7 +12,6 @@ ECO1_NETLIST  ?= $(ECO1_DIR)/1_synth.v
 ECO2_NETLIST  ?= $(ECO2_DIR)/1_synth.v
 ECO1_BASE_DB  ?= $(SLICE_DIR)/5_eco.odb
 ECO2_BASE_DB  ?= $(TOP_DIR)/5_6_slew_slow.odb
-ECO2_BASE_SPEF ?= $(TOP_DIR)/5_6_slew_slow.spef
 ECO1_VIEWS    := $(ECO1_DIR)/views
 
 # The specification's ceiling: 1% of each level's placed cells.
@@ -204,30 +203,24 @@ $(ECO2_DIR)/5_1_patch.odb $(ECO2_DIR)/eco2_patch_changes.txt &: $(ECO2_DIR)/stam
 # Repair and routing
 # -----------------------------------------------------------------------------
 
-# The base top's repair steps, one corner a session, while the touched nets
-# have no wires: slew, setup and hold at SS, then hold at FF. Both read the
-# base's extraction, in which the nets that the patch added have no wires:
-# on placement estimates of every net, the clock trees' latencies read
-# otherwise than extracted, and the FF hold step of one run buffered the
-# axil_phase output for a hold miss that the routed base does not have,
-# which took that output 4.6 ps below its setup budget at SS after routing. The hold step is the slice's resizer repair: the base top's hold
+# The base top's repair steps, one corner a session, on placement estimates
+# while the touched nets have no wires: slew, setup and hold at SS, then hold
+# at FF. ECO 2's repair stages run flow/eco_repair.tcl through
+# flow/eco_hold_guard.tcl, which keeps the output ports' fan-in cones out of
+# hold repair. The hold step is the slice's resizer repair: the base top's hold
 # patch lists an endpoint once for each clock of the merged modes and so
 # buffers it twice, which took the patch of run top-r5 over the ceiling with
 # 119 buffers on 14 pins of the new flops. The touched nets are then routed in detail, and the base's
 # threshold swap mends setup paths within 3 ps at SS without routing.
-ECO2_REPAIR_IN := flow/eco_repair.tcl flow/eco_stage_changes.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(ECO2_SLICE_VIEWS) $(SRAM_VIEW)
+ECO2_REPAIR_IN := flow/eco_repair.tcl flow/eco_hold_guard.tcl flow/eco_stage_changes.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(ECO2_SLICE_VIEWS) $(SRAM_VIEW)
 
-# The base stage that writes ECO2_BASE_DB writes its extraction beside it.
-$(ECO2_BASE_SPEF): $(ECO2_BASE_DB)
-	@test -f $@
-
-$(ECO2_DIR)/stamps/repair: $(ECO_RECIPES) $(ECO2_DIR)/5_1_patch.odb $(ECO2_REPAIR_IN) $(ECO2_BASE_SPEF) content-stamp
+$(ECO2_DIR)/stamps/repair: $(ECO_RECIPES) $(ECO2_DIR)/5_1_patch.odb $(ECO2_REPAIR_IN) content-stamp
 	$(content_stamp)
 
 $(ECO2_DIR)/5_2_repair_slow.odb $(ECO2_DIR)/5_2_repair_slow_changes.txt &: $(ECO2_DIR)/stamps/repair
 	$(call run_stage,5_2_repair_slow,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_2_repair_slow \
 	    IN_DB=$(ECO2_DIR)/5_1_patch.odb OUT_DB=$(ECO2_DIR)/5_2_repair_slow.odb CORNERS=slow STEPS="design setup hold" \
-	    MODE="$(REPAIR_MODES)" ROUTE=none PARASITICS=spef SPEF=$(ECO2_BASE_SPEF) $(ECO_OPENROAD) flow/eco_repair.tcl)
+	    MODE="$(REPAIR_MODES)" ROUTE=none PARASITICS=placement $(ECO_OPENROAD) flow/eco_hold_guard.tcl)
 	$(call run_stage,5_2_repair_slow_changes,$(ECO2_DIR),env BEFORE_DB=$(ECO2_DIR)/5_1_patch.odb \
 	    AFTER_DB=$(ECO2_DIR)/5_2_repair_slow.odb CHANGES=$(ECO2_DIR)/5_2_repair_slow_changes.txt \
 	    $(ECO_OPENROAD) flow/eco_stage_changes.tcl)
@@ -235,7 +228,7 @@ $(ECO2_DIR)/5_2_repair_slow.odb $(ECO2_DIR)/5_2_repair_slow_changes.txt &: $(ECO
 $(ECO2_DIR)/5_2_repair_fast.odb $(ECO2_DIR)/5_2_repair_fast_changes.txt &: $(ECO2_DIR)/5_2_repair_slow.odb
 	$(call run_stage,5_2_repair_fast,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_2_repair_fast \
 	    IN_DB=$< OUT_DB=$(ECO2_DIR)/5_2_repair_fast.odb CORNERS=fast STEPS=hold \
-	    MODE="$(REPAIR_MODES)" ROUTE=none PARASITICS=spef SPEF=$(ECO2_BASE_SPEF) $(ECO_OPENROAD) flow/eco_repair.tcl)
+	    MODE="$(REPAIR_MODES)" ROUTE=none PARASITICS=placement $(ECO_OPENROAD) flow/eco_hold_guard.tcl)
 	$(call run_stage,5_2_repair_fast_changes,$(ECO2_DIR),env BEFORE_DB=$(ECO2_DIR)/5_2_repair_slow.odb \
 	    AFTER_DB=$(ECO2_DIR)/5_2_repair_fast.odb CHANGES=$(ECO2_DIR)/5_2_repair_fast_changes.txt \
 	    $(ECO_OPENROAD) flow/eco_stage_changes.tcl)
@@ -275,7 +268,7 @@ $(ECO2_DIR)/5_5_hold_fast.odb $(ECO2_DIR)/5_5_hold_fast_changes.txt &: $(ECO2_DI
 	$(call run_stage,5_5_hold_fast,$(ECO2_DIR),$(ECO2_ENV) STAGE=5_5_hold_fast \
 	    IN_DB=$(ECO2_DIR)/5_4_vt_swap.odb OUT_DB=$(ECO2_DIR)/5_5_hold_fast.odb CORNERS=fast STEPS=hold HOLD_MARGIN=4 \
 	    MODE="$(REPAIR_MODES)" ROUTE=none PARASITICS=spef SPEF=$(ECO2_DIR)/5_3_route.spef \
-	    $(ECO_OPENROAD) flow/eco_repair.tcl)
+	    $(ECO_OPENROAD) flow/eco_hold_guard.tcl)
 	$(call run_stage,5_5_hold_fast_changes,$(ECO2_DIR),env BEFORE_DB=$(ECO2_DIR)/5_4_vt_swap.odb \
 	    AFTER_DB=$(ECO2_DIR)/5_5_hold_fast.odb CHANGES=$(ECO2_DIR)/5_5_hold_fast_changes.txt \
 	    $(ECO_OPENROAD) flow/eco_stage_changes.tcl)

@@ -92,7 +92,8 @@ free ``INVx1`` spares than lie within 60 um.
 4 Changes after the run
 =======================
 
-Commit 97c4731 changes ECO stages only; no base stage's inputs change.
+Commits 97c4731 and the next change ECO stages only; no base stage's inputs
+change.
 
 - The patch compares each patched input and each new flop's data input with
   its cone in the ECO netlist, over every assignment of the names that the
@@ -103,8 +104,12 @@ Commit 97c4731 changes ECO stages only; no base stage's inputs change.
   ``rdata_q[4]`` different (20 names), and the second proved 13 of the 14
   inputs; ``u_ingress.in_ready_q`` (38 names) was equal on the random patterns
   and is left to sign-off's equivalence check. The patch adds 66 cells.
-- ECO 2's two repair stages read the base's extraction in place of placement
-  estimates.
+- ECO 2's hold steps keep the nets of every output port's fan-in cone out of
+  the repair (``flow/eco_hold_guard.tcl``). A first try read the base's
+  extraction in place of the placement estimates; the nets that the patch
+  added then had no parasitics (wire-load models), read hold misses of up to
+  57 ps at SS, and the two steps inserted 119 buffers and left setup at
+  -30.7 ps, so that stage was stopped.
 - The stages' change lists name removed cells, and the count excepts them.
 
 Run r17 is the next ``make signoff`` from a clean clone, at commit 97c4731.
