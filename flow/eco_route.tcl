@@ -1092,8 +1092,15 @@ proc repair_markers {} {
             puts "ECO: clock nets moved by the repair and copied back: $moved_clocks"
         }
     }
+    # Markers that three passes of the repair leave (ECO 2 of run r16's
+    # inputs after 97c4731: a minimum width and two end-of-line keep-outs on
+    # an added gate's input net, the same after each pass, while the router
+    # read none) go back to the rounds: the routed nets that they name are
+    # routed again beside a keep-out over each, and the round limit stops the
+    # stage if they stay.
     if {$check_markers} {
-        error "ECO: $check_markers checker markers remain after the repair, see $dir/check.rpt"
+        puts "ECO: $check_markers checker markers remain after the repair; their nets are routed again, see $dir/check.rpt"
+        set ::repair_left $dir/check.rpt
     }
     return [root_check $dir]
 }
@@ -1221,16 +1228,21 @@ for {set round 1} {1} {incr round} {
     puts "ECO: round $round ended with $markers router markers, $check_markers checker markers and $place_count\
         new wires within a clock root's rule spacing"
     set fixed_count [fixed_markers $dir/check.rpt]
+    set repair_left ""
     if {!$markers && !$fixed_count && !$place_count && $check_markers} {
         lassign [repair_markers] place_count places
         lappend round_lines "repair after round $round: $place_count new wires within a clock root's rule spacing"
+        if {$repair_left ne ""} {
+            lappend round_lines "repair after round $round: $check_markers checker markers left, routed again"
+        }
     }
-    if {!$markers && !$fixed_count && !$place_count} {
+    if {!$markers && !$fixed_count && !$place_count && $repair_left eq ""} {
         break
     }
     if {$round >= 6} {
-        error "ECO: $markers router markers, $fixed_count checker markers at held clock nets, rails or stubs and\
-            $place_count new wires within a clock root's rule spacing remain after round $round, see $dir"
+        error "ECO: $markers router markers, $fixed_count checker markers at held clock nets, rails or stubs,\
+            $place_count new wires within a clock root's rule spacing and [expr {$repair_left ne "" ? $check_markers : 0}]\
+            checker markers after the repair remain after round $round, see $dir"
     }
 
     # The nets of the next round, and the added cells to move.
@@ -1245,15 +1257,25 @@ for {set round 1} {1} {incr round} {
     # its box; a stub's leaf net gets its stubs routed again.
     # Keep-outs from earlier rounds; a box that this round's markers give
     # twice is one place.
+    # After a repair that left markers, its checker report is read instead,
+    # and every new marker in it is taken, between signal nets too; a held
+    # signal net that such a marker names alone is released.
     set earlier_keepouts $keepouts
-    foreach entry [marker_entries $dir/check.rpt] {
+    set check_report [expr {$repair_left ne "" ? $repair_left : "$dir/check.rpt"}]
+    foreach entry [marker_entries $check_report] {
         lassign $entry marker_nets x1 y1 x2 y2 layer marker_insts
         if {[dict exists $base_markers [marker_key $entry]]} {
             continue
         }
         lassign [marker_classes $entry] routed_here leafs held_fixed held_signal
-        if {![llength $leafs] && ![llength $held_fixed]} {
+        if {![llength $leafs] && ![llength $held_fixed] && $repair_left eq ""} {
             continue
+        }
+        if {$repair_left ne "" && ![llength $routed_here] && ![llength $leafs]} {
+            foreach net $held_signal {
+                lappend released [$net getName]
+            }
+            set routed_here $held_signal
         }
         if {![llength $routed_here] && ![llength $leafs]} {
             error "ECO: a new checker marker at ($x1, $y1) on $layer names no net that may be routed:\
