@@ -7,8 +7,8 @@ Sparse-Gradient Scatter-Add Engine: Integration Notes
 
 ``sae_top`` is a hard macro in ASAP7 that contains four hardened
 ``sae_slice`` partitions and 36 SRAMs. The chip holds eight of them, one per
-memory channel group. The routed block (run top-r6, ``build/sae_top/6_final.odb``)
-measures 302.292 x 273.51 um. Its signals use M1 to M7, and M8 and M9 carry
+memory channel group. The routed block (run top-r18, ``build/sae_top/6_final.odb``)
+measures 306.504 x 276.21 um. Its signals use M1 to M7, and M8 and M9 carry
 only power. The abstract obstructs M1 to M9 over the whole die, so the chip
 routes no signal across the block.
 
@@ -49,26 +49,26 @@ the specification.
 Each engine is placed with its ingress edge towards the fabric router, its
 drain edge towards the DMA and its AXI4-Lite edge towards the register
 master. Pins take every second track and are centred on their edge. The pin
-groups of the routed block, read from its abstract, are given in the
-following table. Positions are along the edge from the die's lower left
+groups of the routed block, read from its final DEF (run top-r18), are given
+in the following table. Positions are along the edge from the die's lower left
 corner.
 
 =====  =====  ====  =========================================  ====================
 Edge   Layer  Pins  Ports                                      Span (um)
 =====  =====  ====  =========================================  ====================
-West   M4     283   ``in_valid``, ``in_ready``, ``in_last``,   y 123.180 to 150.252
+West   M4     283   ``in_valid``, ``in_ready``, ``in_last``,   y 124.572 to 151.644
                     ``in_index[23:0]``, ``in_data[255:0]``
-East   M4     283   ``out_valid``, ``out_ready``,              y 123.180 to 150.252
+East   M4     283   ``out_valid``, ``out_ready``,              y 124.572 to 151.644
                     ``out_last``, ``out_index[23:0]``,
                     ``out_data[255:0]``
-North  M3     108   every ``axil_*`` port, with                x 147.249 to 154.953
+North  M3     108   every ``axil_*`` port, with                x 149.373 to 157.077
                     ``axil_rst_n`` and ``axil_phase``
-South  M3     83    ``clk``, ``rst_n``, ``scan_en``,           x 148.149 to 154.053
+South  M3     83    ``clk``, ``rst_n``, ``scan_en``,           x 150.273 to 156.177
                     ``scan_in[39:0]``, ``scan_out[39:0]``
 =====  =====  ====  =========================================  ====================
 
 The ingress and drain pins lie within the spine, between the north and south
-slices. The north and south pins lie in the 11.664 um channel between two
+slices. The north and south pins lie in the 11.676 um channel between two
 slices, so the chip's wires to them must enter from that edge.
 
 3 Clocks
@@ -134,8 +134,8 @@ The block has 40 scan chains, all shifted on ``clk`` at 100 MHz with
 ``scan_en`` at 1. ``scan_en`` must be 0 in functional use. In shift it
 selects the chains and opens every clock gate of the block through the gates'
 SE pins. Capture uses the functional clock with ``scan_en`` at 0. The chains
-measured on the final netlists by the scan shift simulation (run top-r15 on
-slice-r15, 31,420 flops with the spare flops) are given in the following table. A chain marked
+measured on the final netlists by the scan shift simulation (run top-r18 on
+slice-r18, 31,420 flops with the spare flops) are given in the following table. A chain marked
 inverting delivers the complement of the shifted bit at its ``scan_out``.
 
 ===================  ====================  ===========  ====================
@@ -158,44 +158,45 @@ the scan period, as the ``shift`` SDC states.
 
 The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its
 mesh is on M8 (horizontal) and M9 (vertical), with stripes 1.6 um wide at a
-pitch of 21.6 um, and it is joined by via stacks to the slices' M6 supply pins
-and to the spine's own grid. The supply pins are the M9 stripes, 14 for each
-net, each running the full height of the die. The chip must connect every M9
+pitch of 10.8 um, and it is joined by via stacks to the slices' M6 supply pins
+and to the spine's own grid. The supply pins are the M9 stripes, 28 for each
+net, each running the height of the core. The chip must connect every M9
 stripe to its bumps or to its own grid above. The stripes lie inside the
 abstract's M9 obstruction, so the chip's tools must connect to the pin shapes
 themselves.
 
-The static IR drop is signed off with ideal supplies on all 28 M9 stripes at
+The static IR drop is signed off with ideal supplies on all 56 M9 stripes at
 the typical corner, so the chip's own drop to the stripes comes on top of the
 figures below. The limit of 3% a rail is split into 2.0% for the top and 1.0%
 for each slice, because their drops add. The measured drops are given in the
 following table.
 
 ======  ==================  ==================  ============  =========
-Rail    Top (run top-r6)    Slice (slice-r6)    Sum           Limit
+Rail    Top (run top-r18)   Slice (slice-r18)   Sum           Limit
 ======  ==================  ==================  ============  =========
-VDD     1.909% (13.4 mV)    0.363% (2.54 mV)    2.27%         3.0%
-VSS     1.870% (13.1 mV)    0.403% (2.82 mV)    2.27%         3.0%
+VDD     1.560% (10.9 mV)    0.384% (2.68 mV)    1.94%         3.0%
+VSS     1.478% (10.3 mV)    0.372% (2.61 mV)    1.85%         3.0%
 ======  ==================  ==================  ============  =========
 
 The power of the engine at the sustained rate and at idle with the clock
-running is given in the following table, from the base revision's power
-reports of ``make handoff`` on runs slice-r6 and top-r6
-(``build/handoff/sae_top_base/reports/power_SS.txt`` and ``power_TT.txt``).
-Standard-cell power is measured on the final netlists with extracted
+running is given in the following table, from the idle power check of run
+r18 on the base revision's final netlists (slice-r18 and top-r18,
+``build/idle_power/report.txt``). The hand-off's power reports (``make
+handoff``, not run in run r18) take their activity from the same
+simulation. Standard-cell power is measured with extracted
 parasitics and the activity of the testbench's gate-level simulation. Each
 SRAM is counted at 2.5 mW in both windows, because its view has no power.
 
 ========  ==========  ======================  =============  ================
 Corner    Window      Standard cells (mW)     SRAMs (mW)     Engine (mW)
 ========  ==========  ======================  =============  ================
-SS        sustained   40.5                    90.0           130.5
-SS        idle        3.34                    90.0           93.3
-TT        sustained   47.8                    90.0           137.8
-TT        idle        1.55                    90.0           91.5
+SS        sustained   42.7                    90.0           132.7
+SS        idle        3.77                    90.0           93.8
+TT        sustained   50.1                    90.0           140.1
+TT        idle        1.77                    90.0           91.8
 ========  ==========  ======================  =============  ================
 
-Idle standard-cell power is 8.22% of the sustained figure at SS and 3.23% at
+Idle standard-cell power is 8.84% of the sustained figure at SS and 3.54% at
 TT, against the specification's limit of 15%.
 
 7 SRAM Model
@@ -316,28 +317,26 @@ shared ``sae_slice_eco`` folder keeps the ECO revision's.
 10 Open Items
 =============
 
-Both revisions pass the sign-off command at both levels at its sign-off
-bars: the base revision in runs slice-r6 and top-r6, ECO 1 in run
-slice-eco1-r3 and ECO 2 in run top-eco2-r4 (README, Status), and all four
-again in run r9, one ``make signoff`` from an empty build folder whose every
-part passed. Release 1.0 is declared from release run r8. Runs r8 and r9
-built the same databases. Release 1.1, whose ECO routes hold the base's
-clock nets with their wiring and non-default rule, is not declared: its
-route has not yet passed sign-off (``runs/eco_release_1_1.rst``). The
-following items are not closed.
+The design is not signed off. In run r18, one ``make signoff`` from a clean
+checkout, the base revision (``sae_slice``, ``sae_top``) and ECO 1
+(``sae_slice_eco1``) end in SIGNOFF PASS and their own checks pass
+(README, Status). The following items are not closed.
 
-* At the release bars the design is not signed off. ``sae_top`` and
-  ``sae_top_eco2`` fail one check there, the mutant check, which at a
-  release counts only the main testbench: it catches 25 of the 30 drawn
-  mutants (83.3%, against 85%). The five others change no port within the
-  specification's rules or only the slice clocks, which the second testbench
-  checks (``runs/mutants.rst``, ``runs/release_r8.rst``). Every other check
-  passes at both levels of both revisions.
-* ECO 2's two clock leaf nets that gain flops are routed again in full, not
-  only by stubs to the new flops (section 8); the detailed router adds no
-  stub to a net that keeps its wire.
+* ECO 2 (``sae_top_eco2``) and ECO 3 (``sae_top_eco3``) are not signed off
+  on the current design. Run r16's ECO 2 failed sign-off (``runs/r16.rst``).
+  Run r18 had not finished ECO 2's route when this text was written, and
+  ECO 3 has no layout yet. Section 8 describes the ECO revision as
+  specified.
+* Eight placements of an even spread with at least half the rows hitting
+  miss the sustained rate of 4.0 cycles a row, at 4.000 to 4.907
+  (specification, section 5, second table).
+* At the release bars the top's main testbench caught 25 of its 30 drawn
+  mutants in the release runs of the earlier design (83.3%, against 85%);
+  with the second testbench, which checks that the slice clocks stop, it
+  passes at the sign-off bars (``runs/mutants.rst``). No release-mode run
+  of the current design has been made.
 * ECO 2 adds eight flops where the specification estimates five, and ECO 1
-  adds 261 cells where it estimates about 100. Both stay within the 1%
+  changes 173 cells where it estimates about 100. Both stay within the 1%
   ceiling.
 * Every figure that rests on the SRAM's typical-only view is an estimate
   (section 7).

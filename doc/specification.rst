@@ -777,7 +777,7 @@ has 1,330 M4 tracks at 48 nm and 1,000 M6 tracks at 64 nm, so that cut uses
 
 The die is two slices wide plus the gap between them and two slices tall plus
 the spine, each rounded to the site and row grid, with a margin of 1.08 um on
-every side. The placed top with the 4-lane slice's views (run r15, top
+every side. The placed top with the 4-lane slice's views (run r18, top
 ``3_place``) measures as follows.
 
 ====================================  ====================================
@@ -964,7 +964,7 @@ Placed top, 4-lane slice views    17,089   5,131  2,858               13.7% of t
                                                                       outside the macros
 ================================  =======  =====  ==================  =================
 
-The top's rows come from run r15 (``2_2_scan`` and ``3_place``); its placed
+The top's rows come from run r18 (``2_2_scan`` and ``3_place``); its placed
 count holds the 272 spare cells of section 15.1 and no well taps. With 4
 lanes the engine comes to about 4 x 28,060 + 17,090 = 129,300 placed cells
 with 36 SRAMs. The top's own logic is about 26% above the estimate, with

@@ -735,6 +735,56 @@ estimate, and area is standard-cell area without SRAMs or slices.
      - not run
      - not run
      - not run
+   * - slice-r18
+     - 39c3853 (run r18, clean clone beside the locked limits)
+     - sae_slice, run r18
+     - GDS, SIGNOFF PASS (28 checks, lock passed)
+     - +0.0076 (sign-off)
+     - 0
+     - +0.0067 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 5,114
+   * - top-r18
+     - 39c3853 (run r18)
+     - sae_top, run r18, on slice-r18
+     - GDS, SIGNOFF PASS (30 checks, lock passed)
+     - +0.0131 (sign-off)
+     - 0
+     - +0.0061 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 3,324
+   * - slice-eco1-r18
+     - 39c3853 (run r18)
+     - sae_slice with ECO 1, on slice-r18
+     - GDS, SIGNOFF PASS (29 checks, lock passed)
+     - +0.0049 (sign-off)
+     - 0
+     - +0.0066 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 5,131
+   * - top-eco2-r18
+     - 39c3853 (run r18)
+     - sae_top with ECO 2, on top-r18 and slice-eco1-r18
+     - route (run in progress when recorded)
+     - +0.0054 (SS repair, estimate)
+     - 0
+     - +0.0079 (FF repair, estimate)
+     - not run
+     - not run
+     - not run
+   * - top-eco3-r18
+     - 39c3853 (run r18)
+     - sae_top with ECO 3, on top-eco2-r18
+     - not started when recorded
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The records of these runs and of the bench's decisions follow.
 
@@ -764,6 +814,8 @@ The records of these runs and of the bench's decisions follow.
 - ``signoff_paths.rst``: the worst paths of the signed-off runs slice-r5 and top-r5.
 - ``r15.rst``: run r15, the top's grid, hold on paths from the slices and the ECO 2 route.
 - ``r16.rst``: run r16, the first ``make signoff`` of the mended rate design, ECO 2's failed sign-off and its causes.
+- ``r18.rst``: run r18, one ``make signoff`` of commit 39c3853 from a clean clone, all five configurations.
 
-The layout pictures are ``sae_slice_place.png`` and ``sae_top_place.png``, and the spare maps
+The routed pictures are ``sae_slice_final.png`` (slice-r18) and ``sae_top_final.png`` (top-r18, equal byte for
+byte to top-r15's), the placed ones ``sae_slice_place.png`` and ``sae_top_place.png``, and the spare maps
 ``sae_slice_spares.png`` (run r14, slice-r14) and ``sae_top_spares.png`` (run r13).

@@ -22,11 +22,11 @@ sae_slice_eco1,excepted_endpoints,0
 sae_slice_eco1,exceptions,1
 sae_slice_eco1,hold_slack_ns,0.006612
 sae_slice_eco1,period_ns,1.111
-sae_slice_eco1,power_mw,29.9655
-sae_slice_eco1,setup_slack_ns,0.00453
+sae_slice_eco1,power_mw,29.9656
+sae_slice_eco1,setup_slack_ns,0.004928
 sae_slice_eco1,synth_cells,27900
 sae_slice_eco1,timed_endpoints,29190
-sae_slice_eco1,wire_length_um,217113
+sae_slice_eco1,wire_length_um,217109
 sae_top,bench_cycles_per_row,4
 sae_top,bench_cycles_per_row_random,6.115
 sae_top,cell_area_um2,3324.41
