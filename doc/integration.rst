@@ -319,13 +319,12 @@ shared ``sae_slice_eco`` folder keeps the ECO revision's.
 
 The design is not signed off. In run r18, one ``make signoff`` from a clean
 checkout, the base revision (``sae_slice``, ``sae_top``) and ECO 1
-(``sae_slice_eco1``) end in SIGNOFF PASS and their own checks pass
+(``sae_slice_eco1``) and ECO 2 (``sae_top_eco2``) end in SIGNOFF PASS
 (README, Status). The following items are not closed.
 
-* ECO 2 (``sae_top_eco2``) and ECO 3 (``sae_top_eco3``) are not signed off
-  on the current design. Run r16's ECO 2 failed sign-off (``runs/r16.rst``).
-  Run r18 had not finished ECO 2's route when this text was written, and
-  ECO 3 has no layout yet. Section 8 describes the ECO revision as
+* ECO 3 (``sae_top_eco3``) has no layout: its patch stopped in run r18
+  with too few free spares of a type near its cone. ECO 2 signs off in run
+  r18 (SIGNOFF PASS, 30 checks). Section 8 describes the ECO revision as
   specified.
 * Eight placements of an even spread with at least half the rows hitting
   miss the sustained rate of 4.0 cycles a row, at 4.000 to 4.907

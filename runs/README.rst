@@ -768,17 +768,17 @@ estimate, and area is standard-cell area without SRAMs or slices.
    * - top-eco2-r18
      - 39c3853 (run r18)
      - sae_top with ECO 2, on top-r18 and slice-eco1-r18
-     - route (run in progress when recorded)
-     - +0.0054 (SS repair, estimate)
+     - GDS, SIGNOFF PASS (30 checks, lock passed)
+     - +0.0160 (sign-off)
      - 0
-     - +0.0079 (FF repair, estimate)
-     - not run
-     - not run
-     - not run
+     - +0.0061 (FF)
+     - 0
+     - 0 markers, DRC passed
+     - 3,335
    * - top-eco3-r18
      - 39c3853 (run r18)
      - sae_top with ECO 3, on top-eco2-r18
-     - not started when recorded
+     - patch stopped: too few free spares of a type within 60 um
      - not run
      - not run
      - not run

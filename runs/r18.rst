@@ -7,8 +7,7 @@ clone of the repository with an empty ``build/`` (a folder under
 ``/var/cache``, not committed), on a machine that held no earlier build. The
 clone stood beside the locked limits, so sign-off's ``lock`` check compared
 them. The run builds every level and revision from the sources: the slice,
-the top, ECO 1, ECO 2 and ECO 3. It had not been stopped or started again
-when this record was written. Figures below name the stage or the sign-off
+the top, ECO 1, ECO 2 and ECO 3. It was not stopped or started again. Figures below name the stage or the sign-off
 run that gave them.
 
 1 Parts
@@ -29,11 +28,15 @@ top-signoff                   18:20:54  18:48:29  1 passed, 0 failed
 top-checks                    18:20:54  19:00:28  5 passed, 0 failed
 ir                            18:48:29  18:48:29  1 passed, 0 failed
 faults                        19:00:28  19:17:22  8 passed, 0 failed
-eco-top-signoff               not yet   not yet   waits for ECO 2's route
-eco-top-checks                not yet   not yet   waits for ECO 2's route
-eco-ir                        not yet   not yet   waits for ECO 2's sign-off
-eco3-top-signoff              not yet   not yet   waits for ECO 3's stages
-eco3-top-checks               not yet   not yet   waits for ECO 3's stages
+eco-top-signoff               19:44:35  20:21:15  1 passed, 0 failed
+eco-top-checks                19:44:35  running   scan shift, flat timing and
+                                                  layout figures passed; idle
+                                                  power running when recorded
+eco-ir                        20:21:15  20:21:15  1 passed, 0 failed
+eco3-top-signoff              -         -         did not run: ECO 3's patch
+                                                  stopped
+eco3-top-checks               -         -         did not run: ECO 3's patch
+                                                  stopped
 ============================  ========  ========  ========================
 
 The run began at 14:43.
@@ -47,8 +50,8 @@ Configuration             Verdict                              Setup SS  Hold FF
 ``sae_slice``             SIGNOFF PASS, 28 checks              +7.6 ps   +6.7 ps
 ``sae_top``               SIGNOFF PASS, 30 checks              +13.1 ps  +6.1 ps
 ``sae_slice_eco1``        SIGNOFF PASS, 29 checks              +4.9 ps   +6.6 ps
-``sae_top_eco2``          not yet run                          -         -
-``sae_top_eco3``          not yet run                          -         -
+``sae_top_eco2``          SIGNOFF PASS, 30 checks              +16.0 ps  +6.1 ps
+``sae_top_eco3``          not run: patch stopped               -         -
 ========================  ===================================  ========  ========
 
 Each passed ``lock`` (2 of 2 items). The slice's sign-off lists as not
@@ -101,15 +104,39 @@ from -16.9 to +5.4 ps and hold from -86.5 to +12.5 ps; the FF repair took
 hold from -23.7 to +7.9 ps (placement estimates, output ports' fan-in cones
 held).
 
-When this record was written the route stage was in its repair passes:
-7,980 ring boxes around the clock roots; round 1 routed 156 nets and 8 stubs
-(7 router and 59 checker markers, and the added cell ``eco2_cell_61`` moved
-off the markers), round 2 16 nets and 3 stubs (0 router and 55 checker
-markers), round 3 one net (54 checker markers, between signal nets, left to
-the repair); repair passes 1 and 2 each left 3 checker markers.
+The route: 7,980 ring boxes around the clock roots; round 1 routed 156
+nets and 8 stubs (7 router and 59 checker markers; the added cell
+``eco2_cell_61`` moved off the markers), round 2 16 nets and 3 stubs (55
+checker markers), round 3 one net (54 checker markers, between signal nets,
+left to the repair). Three repair passes each left 3 checker markers; round
+4 routed their net again beside keep-outs and ended with none (the change of
+commit 959a304, run here for the first time). 147 nets were routed, 13 held
+signal nets released, 178 of 178 rule nets kept, no new wire within a clock
+root's rule spacing. Routed, SS setup read +16.0 ps and hold +12.8 ps; the
+threshold swap changed nothing; the FF hold step found nothing to repair
+(+6.1 ps), so the second route had no net to route. The count: 92 cells
+added (8 flops), 1 moved (``hold8411``), 1 removed, 1 resized; 93 against
+the ceiling of 165. The clock wiring report: only the two listed leaf nets
+changed, with their base wiring kept and stubs added.
+
+Sign-off: SIGNOFF PASS, 30 checks, setup +16.0 ps at SS, hold +6.1 ps at FF;
+``equiv`` proved 5,161 register next states and 325 outputs (with
+``u_ingress.in_ready_q``), ``frozen`` passed, mutants 27 of 30 (all) and 19
+of 20 (control), static drop 1.56% VDD and 1.48% VSS. Own checks: scan shift
+through 40 chains (31,428 flops; chain 3 holds 652), flat timing (setup
++4.9 ps at SS inside a slice, hold +6.1 ps at FF) and layout figures passed;
+the idle power check was still running when this record was written.
 
 6 ECO 3
 =======
 
-ECO 3 starts from ECO 2's final database, and had not started when this
-record was written.
+The patch stopped, so ECO 3 has no layout and its sign-off and own checks
+did not run. The changed inputs were ``u_axil_slave.rdata_q[1]`` (the old
+net ORed with a product of 4 literals) and the spare register
+``spare_regs0_SDFHx1_0``, which becomes ``drain_ignored_q``. The cone mapped
+to 18 gates, 14 of them AND2x2; each spare cluster holds one AND2x2, two
+NAND2x1 and two INVx1. Without AND2x2 it took 21 gates (7 NAND2x1), without
+NAND2x1 35 (17 INVx1), and the clusters within 60 um of the cone's anchor
+(the centre of the two registers) held too few of a type each time. The
+mapping, not the spare count, is the first suspect: a 4-literal product ORed
+with the old net and a sticky flag need far fewer gates. Not yet examined.

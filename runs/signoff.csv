@@ -43,17 +43,17 @@ sae_top,synth_cells,15108
 sae_top,timed_endpoints,24266
 sae_top,wire_length_um,289571
 sae_top_eco2,bench_cycles_per_row,4
-sae_top_eco2,cell_area_um2,3225.52
-sae_top_eco2,core_area_um2,81440.8
-sae_top_eco2,die_area_um2,82679.9
-sae_top_eco2,eco_cells_added_moved,85
+sae_top_eco2,cell_area_um2,3335.15
+sae_top_eco2,core_area_um2,83405.5
+sae_top_eco2,die_area_um2,84659.5
+sae_top_eco2,eco_cells_added_moved,93
 sae_top_eco2,excepted_endpoints,48
 sae_top_eco2,exceptions,4
-sae_top_eco2,hold_slack_ns,0.005328
+sae_top_eco2,hold_slack_ns,0.006139
 sae_top_eco2,max_delays_ns,1.111
 sae_top_eco2,period_ns,1.111
-sae_top_eco2,power_mw,129.828
-sae_top_eco2,setup_slack_ns,0.022413
-sae_top_eco2,synth_cells,14829
-sae_top_eco2,timed_endpoints,24184
-sae_top_eco2,wire_length_um,282501
+sae_top_eco2,power_mw,140.94
+sae_top_eco2,setup_slack_ns,0.016039
+sae_top_eco2,synth_cells,15302
+sae_top_eco2,timed_endpoints,24298
+sae_top_eco2,wire_length_um,291926
