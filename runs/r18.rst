@@ -13,8 +13,7 @@ run that gave them.
 1 Parts
 =======
 
-The parts that had ended when this record was written, with the clock
-times (UTC) of the run's log. The flows took 4,733 s of stage time for the
+The parts, with the clock times (UTC) of the run's log. The flows took 4,733 s of stage time for the
 slice, 8,166 s for the top and 2,927 s for ECO 1.
 
 ============================  ========  ========  ========================
@@ -29,9 +28,7 @@ top-checks                    18:20:54  19:00:28  5 passed, 0 failed
 ir                            18:48:29  18:48:29  1 passed, 0 failed
 faults                        19:00:28  19:17:22  8 passed, 0 failed
 eco-top-signoff               19:44:35  20:21:15  1 passed, 0 failed
-eco-top-checks                19:44:35  running   scan shift, flat timing and
-                                                  layout figures passed; idle
-                                                  power running when recorded
+eco-top-checks                19:44:35  20:45:29  4 passed, 0 failed
 eco-ir                        20:21:15  20:21:15  1 passed, 0 failed
 eco3-top-signoff              -         -         did not run: ECO 3's patch
                                                   stopped
@@ -39,7 +36,8 @@ eco3-top-checks               -         -         did not run: ECO 3's patch
                                                   stopped
 ============================  ========  ========  ========================
 
-The run began at 14:43.
+The run began at 14:43 and ended at 20:45 (about 6 hours) with ``sign-off
+parts: 2 of 13 failed or did not run``: the two ECO 3 parts.
 
 2 Verdicts
 ==========
@@ -124,8 +122,8 @@ Sign-off: SIGNOFF PASS, 30 checks, setup +16.0 ps at SS, hold +6.1 ps at FF;
 ``u_ingress.in_ready_q``), ``frozen`` passed, mutants 27 of 30 (all) and 19
 of 20 (control), static drop 1.56% VDD and 1.48% VSS. Own checks: scan shift
 through 40 chains (31,428 flops; chain 3 holds 652), flat timing (setup
-+4.9 ps at SS inside a slice, hold +6.1 ps at FF) and layout figures passed;
-the idle power check was still running when this record was written.
++4.9 ps at SS inside a slice, hold +6.1 ps at FF) and layout figures passed,
+and idle power (8.97% at SS, 3.57% at TT): 4 of 4.
 
 6 ECO 3
 =======

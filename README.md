@@ -25,7 +25,7 @@ last finished layout:
 | `sae_slice` | slice-r18, 39c3853 | SIGNOFF PASS, 28 checks | +7.6 ps | +6.7 ps | 4 of 4 pass |
 | `sae_top` | top-r18, 39c3853 | SIGNOFF PASS, 30 checks | +13.1 ps | +6.1 ps | 5 of 5 pass; planted faults 8 of 8 |
 | `sae_slice_eco1` | slice-eco1-r18, 39c3853 | SIGNOFF PASS, 29 checks | +4.9 ps | +6.6 ps | 3 of 3 pass |
-| `sae_top_eco2` | top-eco2-r18, 39c3853 | SIGNOFF PASS, 30 checks | +16.0 ps | +6.1 ps | scan shift, flat timing and layout figures pass; idle power was running at this commit |
+| `sae_top_eco2` | top-eco2-r18, 39c3853 | SIGNOFF PASS, 30 checks | +16.0 ps | +6.1 ps | 4 of 4 pass |
 | `sae_top_eco3` | none: run r18's patch stopped (too few free spares near the cone) | not run | | | not run |
 
 ECO 2 signs off in run r18 with the mended patch and hold steps (specification, section 15.2): its patch found
@@ -41,8 +41,8 @@ its sign-off and own checks did not run. It is listed in `signoff/pending` under
 
 Open:
 
-- ECO 3 (above): `sae_top_eco3` has no layout, so the ECO 3 revision is not signed off. The own checks of ECO 2's
-  revision had not ended at this commit (`runs/r18.rst`).
+- ECO 3 (above): `sae_top_eco3` has no layout, so the ECO 3 revision is not signed off. Run r18 ended with 11 of
+  its 13 parts passing; the two ECO 3 parts did not run (`runs/r18.rst`).
 - The sustained rate on eight placements of the specification's second rate table (section 5): 4.000 to 4.907
   cycles a row against 4.0 (targets below). Each stands in `signoff/pending` under a key `rate_study-...`, the
   testbench's test that measures it. Sign-off's workload run covers the first table's placements, which meet 4.0.
